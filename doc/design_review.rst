@@ -1,0 +1,167 @@
+Design review
+=============
+
+The plan was reviewed by reading, before any design work, by reviewers who had
+no part in it. Each worked concrete cases through the plan and reported only
+faults shown by a failing case. A second reading of the plan added R14 to R18.
+Every fix below is in the specification. The last column names the bench run
+(``tb/redwing_dpd_tb.sv``, by its ``+test`` name), model test or flow run that
+covers the case, and the status of each is in the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R1
+     - An eight-entry buffer overflows at every start. The core side sees the
+       fill two synchronizer cycles late, and the start passes three more
+       registers, so sample 8 overwrites sample 0 on every lane.
+     - high
+     - Sixteen entries. The start level (2) is derived from the start path so
+       that the fill at the first read is eight. Errors allow for the
+       synchronizer lag. Restarts are common to all lanes.
+     - bench ``align``: rx phases 0.05, 0.3, 0.5 and 0.95 of a period with 1.5
+       cycles of drift, no sticky error, first transmit sample from receive
+       sample 0 on every lane
+   * - R2
+     - A core reset alone in mid-traffic releases each lane's ``rx_clk`` reset
+       on a different edge. With ``rx_valid`` high, lanes start one sample
+       apart for good.
+     - high
+     - A write side starts on the first rising edge of ``rx_valid`` after its
+       reset releases. The integration notes require ``rx_valid`` low until
+       every lane is armed.
+     - bench ``core_reset``: reset in traffic with lanes at 0.05 and 0.6 of a
+       period, sample index compared across lanes, and ``rx_valid`` high
+       through the release (lanes stay stopped and say so)
+   * - R3
+     - Transmit data trail ``tx_clk`` by 57 ps before derates with an RVT scan
+       flop against the ICG, against a window of 60 ps.
+     - high
+     - SLVT launch flops storing the data inverted, and a matched delay after
+       the clock gate if needed. Data minus clock between -52 and +30 ps.
+     - lane timing of ``tx_*`` against ``tx_clk`` at each corner, and the
+       per-lane transmit skew table from flat timing (after clock tree)
+   * - R4
+     - Band registers are clocked 180 to 280 ps before lane registers, which
+       only flat timing shows.
+     - high
+     - Every ``core_clk`` sink of both levels aims at one arrival. Band sinks
+       and SRAM clock pins hang at lane-pin depth behind a delay. ``cfg_clk``
+       is built to the same arrival.
+     - flat timing of both netlists with each lane's parasitics, insertion and
+       skew over all sinks (after clock tree)
+   * - R5
+     - A 16-bit power average floors each step and stalls 12% low at k = 10,
+       and never rises at k = 15.
+     - high
+     - A 31-bit accumulator with 15 fraction bits, one carry-save row and one
+       carry-propagate add, rounded to ``power_avg``.
+     - model tests at k = 4, 10 and 15, bench ``power`` at k = 4 and 10 with
+       m = 8192, lane placed-timing report naming the accumulator loop
+   * - R6
+     - A swap pairs old thresholds with new coefficients for ``NUM_TAPS``
+       outputs, because S6 segments a cycle before S7 selects and taps reuse
+       old segments.
+     - medium
+     - Every tap is segmented in S6 from its own delayed envelope. Thresholds
+       are copied one cycle before the coefficients.
+     - bench ``swap``: thresholds moved while the envelope sweeps across them,
+       against the model; model tests at ``NUM_TAPS`` 1, 2 and 3
+   * - R7
+     - A one-cycle ``cfg_clk`` command is taken twice, and a core event on a
+       shared edge is lost, so every other update raises no interrupt.
+     - medium
+     - A ``cfg_clk`` toggle sampled on ``core_clk`` gives the phase. Commands
+       are taken once, and events are held until ``cfg_clk`` takes them.
+     - bench ``events``: back-to-back commands and updates of both parities,
+       one start per command and one interrupt per completion
+   * - R8
+     - No ASAP7 scan flop has an asynchronous reset, so asynchronous resets on
+       the bank flops would leave 8,000 flops out of the chains.
+     - medium
+     - Synchronous resets from the synchronizers. Synchronizers stay out of
+       the chains and are held released in ``scan_mode``. Clock gates are
+       enabled in reset.
+     - flop-type check after the scan swap (synchronizers only are not scan),
+       scan shift simulation through all 18 chains and the four-state reset
+       simulation (after stitching)
+   * - R9
+     - With the strobe both arming updates and releasing swaps, the strobe
+       that released a swap was counted as a busy trigger, and the set changed
+       every second frame.
+     - medium
+     - A strobe that releases a waiting swap also starts the next update.
+     - bench ``events``: four strobes with ARM and SWAP_ON_STROBE, swaps on
+       strobes 2, 3 and 4 and no ignored trigger
+   * - R10
+     - The top's IR share was too small for the SRAM cluster at 2.9 W/mm2.
+     - medium
+     - 0.5% in a lane and 2.5% at the top, coefficient SRAMs in four pairs,
+       bumps as 16 um pads of points on the M9 straps.
+     - top sign-off ``ir`` read over the SRAM pairs, and the lane's ``ir``
+       (after routing)
+   * - R11
+     - The stage budget of 700 ps is 70 ps too kind.
+     - medium
+     - 630 ps, and the power average in carry-save form.
+     - placed timing at SS within 5% of the period, worst path of each stage
+       in the run record
+   * - R12
+     - The kit's SRAM models OR a write into the old word, so rewrites read
+       back wrong in simulation.
+     - medium
+     - The project's own overwriting models, named under ``[[macro]]``.
+     - bench ``memories``: one coefficient word written twice and read back,
+       and a second capture over a first
+   * - R13
+     - At I = Q = -32768 the magnitude is 1.414, which a 16-bit signed first
+       CORDIC stage overflows.
+     - medium
+     - m is unsigned Q1.15 and the first stage is 17 bits.
+     - model test and bench ``corners`` with the full-scale corners
+   * - R14
+     - A buffer restart in traffic re-arms each write side on its own
+       ``rx_clk`` edge. With ``rx_valid`` toggling, lanes start on different
+       rising edges and stay two samples apart, with no error.
+     - high
+     - ``STATUS.BUF_ARMED`` shows that every write side is armed. The
+       front end holds ``rx_valid`` low from any reset or restart until it is
+       set.
+     - bench ``restart``: restart in traffic with ``rx_valid`` low until
+       BUF_ARMED, lanes aligned afterwards
+   * - R15
+     - Invalid slots enter as zero samples and drained the power average.
+       After 10,240 idle slots at k = 10 an update weighted for zero power.
+     - medium
+     - The accumulator holds in invalid slots.
+     - model test of a 10,240-slot gap, bench ``power`` with a gap
+   * - R16
+     - A command while a swap waits either overwrote the shadow banks, so a
+       later strobe swapped a mixed set, or was lost and stalled AXI.
+     - high
+     - The update ends at its last shadow write. A command while a swap waits
+       cancels it and reloads all lanes before any swap.
+     - bench ``events``: a command while a swap waits, then a strobe
+   * - R17
+     - The reset synchronizer output asserts asynchronously into synchronous
+       resets, so one register of a transfer can reset an edge before another.
+     - medium
+     - Each synchronizer is followed by two plain flops, and all other flops
+       reset from the last.
+     - sign-off ``crossings`` (scheme reset) and structure; bench
+       ``cfg_reset``
+   * - R18
+     - After a ``cfg_clk`` reset alone, the core side completed an old read
+       as the answer to a new one.
+     - high
+     - The ``cfg_clk`` reset is passed to the core side, which drops waiting
+       accesses and held events. AXI ready stays low until the core side holds
+       no access.
+     - bench ``cfg_reset``: a capture memory read waiting when ``cfg_rst_n``
+       pulses, then a new read that must return its own word

@@ -1,0 +1,488 @@
+Redwing-DPD specification
+=========================
+
+Redwing-DPD is the transmit side of an 8T8R radio unit. Each of its eight
+lanes takes crest-reduced samples from the transmit front end on a forwarded
+clock, predistorts them with a two-tap decomposed vector rotation (DVR) model in
+piecewise form, and hands them to the converter tile on a forwarded clock of
+its own. A sequencer at the top weights each antenna's coefficients by that
+lane's average power and swaps all lanes to the new set on one sample. We build
+it on ASAP7 at 1105.92 MHz.
+
+The model is the decomposed vector rotation model of "Power Adaptive Decomposed
+Vector Rotation Based Digital Predistortion for RF Power Amplifiers in Dynamic
+Power Transmission" (Section II.B). Its terms \|\|x(n-t)\| - beta_k\| x(n-t) make
+each tap's gain piecewise linear in the envelope, with breaks at the
+thresholds beta_k. We build that equivalent form: each memory tap multiplies its
+delayed sample by a complex gain that is linear in the envelope within one of
+seven segments. The power weighting of the same paper (Section II.B, with the
+average power of its equation (6)) is applied by the sequencer to whole
+coefficient sets, once a frame. The lane is a moving-average structure only;
+the recursive part of "A Recursive Digital Predistorter for Linearizing RF Power
+Amplifiers with Memory Effects" (Section IV) is not built.
+
+Ports and registers are listed in the interface specification
+(``interface.rst``). This document gives the function, the number formats and
+the timing that verification needs, and the floorplan and clocking.
+
+Levels
+------
+
+The design has two levels.
+
+* ``dpd_lane`` is the lane partition. It is hardened once and placed eight
+  times, as ``u_lane0`` to ``u_lane7``.
+* ``redwing_dpd`` is the top. It holds the lanes, ten SRAMs, the sequencer,
+  the capture unit and the AXI4-Lite register file.
+
+The number of memory taps is the parameter ``NUM_TAPS`` of ``dpd_lane`` (1 to
+3). Its value is fixed in the RTL and is the only sizing parameter.
+
+Clocks
+------
+
+==============  =========  ==================================  ==========================================
+clock           period     source                              drives
+==============  =========  ==================================  ==========================================
+``core_clk``    904.22 ps  top pin, north edge                 lanes, sequencer, SRAMs, capture
+``cfg_clk``     1808.45 ps top pin, 2:1 to ``core_clk``,       AXI4-Lite slave and registers
+                           edge-aligned
+``rxN_clk``     904.22 ps  forwarded by the front end,         capture flops and write side of lane N's
+                           phase unknown                       elastic buffer (``rx_clk`` in the lane)
+``txN_clk``     904.22 ps  ``core_clk`` through a clock gate   forwarded to the converter tile
+                           in lane N                           (``tx_clk`` in the lane)
+``scan_clk``    5 ns       top pin                             every flop in scan shift
+==============  =========  ==================================  ==========================================
+
+``cfg_clk`` and ``core_clk`` come from one source and are timed together.
+Every path between them is a single-cycle path at the ``core_clk`` period. The
+core side learns the ``cfg_clk`` phase from a toggle flop on ``cfg_clk``
+sampled on ``core_clk``. A command from ``cfg_clk`` is taken exactly once, in
+the ``core_clk`` cycle that starts on a ``cfg_clk`` edge. An event for
+``cfg_clk`` is held on the core side until a ``cfg_clk`` edge has taken it.
+
+``rx_clk`` is frequency-locked to ``core_clk`` by the radio's reference, with
+unknown and slowly drifting phase. It is treated as asynchronous, and only the
+elastic buffer crosses it.
+
+There are two modes. In ``func`` the clocks above run. In ``shift``
+(``scan_mode`` high, ``scan_en`` high) a clock-mux wrapper at each clock root
+selects ``scan_clk``. In the lane the ``rx_clk`` mux selects the lane's
+``core_clk`` port, which carries ``scan_clk`` in shift.
+
+Lane
+----
+
+The lane is one pipeline at one sample per ``core_clk`` cycle. Samples are
+16-bit two's complement I and Q in Q1.15. An invalid slot (``rx_valid`` low)
+enters the pipeline as the zero sample, and ``tx_valid`` repeats ``rx_valid``
+with the same delay as the data.
+
+Pipeline
+~~~~~~~~
+
+Sample n is loaded into the R register (the elastic buffer's output register)
+on core_clk edge e(n). Every later stage is loaded one edge after the one above
+it, so stage S is loaded on edge e(n) + cycle(S).
+
+=========  =====  ==============================================================
+stage      cycle  work
+=========  =====  ==============================================================
+R          0      elastic buffer output register, the latency reference
+E1..E5     1..5   envelope m(n) = \|x(n)\| by CORDIC vectoring, gain removed
+S6         6      segment of every tap, power average update
+S7         7      segment select from the active bank for every tap
+G8..G9     8..9   gain g_t = o_t[seg] + s_t[seg] * m_t
+M10..M11   10..11 products g_t * x(n-t) for all taps, one carry-save tree for I
+                  and one for Q
+A12        12     carry-propagate add
+O13        13     round to Q1.15 and saturate
+P14        14     launch flops at the ``tx_*`` pins
+=========  =====  ==============================================================
+
+The latency from R to the pins is 14 cycles on every lane. The cap is 16.
+Output n is on ``tx_i``, ``tx_q`` and ``tx_valid`` from edge e(n) + 14 until
+edge e(n) + 15.
+
+Tap t (0 to ``NUM_TAPS`` - 1) of output n uses x(n-t) and m(n-t), which are
+delayed copies of the tap 0 values. Before the first sample of a run, and
+throughout reset, x and m are taken as zero.
+
+Envelope
+~~~~~~~~
+
+The envelope is m = \|x\| in unsigned Q1.15 (16 bits, 46341 at I = Q = -32768).
+It is computed by the following integer algorithm, which the RTL and the model
+both follow bit for bit. ``>>`` on a signed value is an arithmetic shift.
+
+.. code-block:: text
+
+   x0 = |I| << 4            unsigned, I sign-extended to 17 bits first
+   y0 = |Q| << 4
+   for i in 0 .. 11:
+       if y >= 0:  x, y = x + (y >> i), y - (x >> i)
+       else:       x, y = x - (y >> i), y + (x >> i)
+   m = (x12 * 39797 + 2^19) >> 20
+
+x stays below 2^21 and \|y\| below 2^21. 39797 is 2^16 / K rounded, where K is
+the CORDIC gain of twelve iterations. The error of m against the exact
+magnitude is below 2^-14 of full scale (2 LSB) over the whole I/Q plane, and
+the model's tests check this bound. The first stage is 17 bits wide, so the
+corner I = Q = -32768 does not overflow.
+
+Segments
+~~~~~~~~
+
+Each lane has six 16-bit unsigned thresholds th[0..5] in Q1.15. In S6 each
+tap's envelope m(n-t) is compared with all six, c[j] = (m >= th[j]), and the
+segment is
+
+.. code-block:: text
+
+   seg = j + 1   for the highest j with c[j] = 1
+   seg = 0       if no c[j] is 1
+
+It is held as a one-hot vector of seven bits. Software writes ascending
+thresholds, and the rule above is still exactly one segment for any order.
+
+Every tap of output n is segmented in S6 with one set of thresholds and selected
+in S7 from one bank, so one output never mixes two threshold sets or two banks.
+
+Gain and products
+~~~~~~~~~~~~~~~~~
+
+Each tap t has, for each segment s, a complex offset o_t[s] and a complex slope
+s_t[s]. Each part is 16-bit signed Q2.14. With o and s the selected values:
+
+.. code-block:: text
+
+   gI = (sI * m + (oI << 15) + 2^14) >> 15      18-bit signed, Q4.14
+   gQ = (sQ * m + (oQ << 15) + 2^14) >> 15
+   accI = sum over t of (gI_t * xI(n-t) - gQ_t * xQ(n-t))
+   accQ = sum over t of (gI_t * xQ(n-t) + gQ_t * xI(n-t))
+   yI = sat16((accI + 2^13) >> 14)
+   yQ = sat16((accQ + 2^13) >> 14)
+
+m here is m(n-t), unsigned. sat16 clamps to -32768 .. 32767. The gain never
+overflows 18 bits, and the sums never overflow 38 bits, so no other
+saturation point exists. The identity set (tap 0 offset 1.0 = 16384 in every
+segment, everything else zero) gives y = x exactly.
+
+Power average
+~~~~~~~~~~~~~
+
+The lane keeps a 31-bit unsigned accumulator A, the power average with 15 more
+fraction bits. It updates in S6 on every valid sample and holds in invalid
+slots:
+
+.. code-block:: text
+
+   A(n) = A(n-1) - (A(n-1) >> k) + (m(n) << (15 - k))     if valid(n)
+   A(n) = A(n-1)                                            otherwise
+   power_avg = min((A + 2^14) >> 15, 65535)
+
+k is ``POWER_SHIFT`` (4 to 15, default 10, near the weighting factor 0.001
+used in Section IV of the power adaptive DVR paper). The update is one carry-save row and
+one carry-propagate add in a cycle. A resets to zero. A 16-bit average that
+floors each step would stall up to 2^k LSB below the mean, and at k = 15 never
+rise, so the fraction bits are kept.
+
+Holding A in invalid slots keeps a gap in the traffic from draining the
+average. After a gap of 10,240 slots at k = 10, an update still weights the
+coefficients with the power that the antenna had before the gap.
+
+``power_avg`` at the lane port is A after the update of sample n, rounded, and
+is registered once in the lane.
+
+Coefficient banks
+~~~~~~~~~~~~~~~~~
+
+Each lane has an active bank and a shadow bank, both in flip-flops behind
+clock-gate wrappers. A bank holds 14 x ``NUM_TAPS`` complex coefficients and the
+six thresholds. The sequencer writes the shadow bank one 32-bit word a cycle
+through ``coef_we``, ``coef_addr`` and ``coef_data``.
+
+===========================  =============================================
+shadow address               content
+===========================  =============================================
+14 t + 2 s + 0               o_t[s]: I in [15:0], Q in [31:16]
+14 t + 2 s + 1               s_t[s]: I in [15:0], Q in [31:16]
+48                           th[0] in [15:0], th[1] in [31:16]
+49                           th[2] in [15:0], th[3] in [31:16]
+50                           th[4] in [15:0], th[5] in [31:16]
+any other                    no effect
+===========================  =============================================
+
+A swap copies the shadow thresholds to the active bank, and the shadow
+coefficients one cycle later. If the lane's ``swap`` input register is loaded
+high on edge b, the thresholds are loaded on edge b + 1 and the coefficients on
+edge b + 2. The first sample that uses the new set is the one whose R load is on
+edge b - 4, so its S6 sees the new thresholds and its S7 the new coefficients.
+
+The active bank resets to the identity set. The shadow bank has no reset, and
+its content is undefined until the sequencer has written it. The sequencer
+never writes a lane's shadow bank in the two cycles after it sends that lane a
+swap.
+
+Elastic buffer
+~~~~~~~~~~~~~~
+
+The buffer has sixteen entries of I, Q and valid. The write side runs on
+``rx_clk`` and the read side on ``core_clk``. Pointers are five bits, and the
+write pointer crosses in Gray code through a two-flop synchronizer.
+
+* The receive pins are captured in flops on ``rx_clk``. The write side is armed
+  when its reset releases. It starts on the first rising edge of the captured
+  ``rx_valid`` (high after low) once armed. A ``rx_valid`` that is high when the
+  reset releases is not a rising edge. The sample of that edge is sample 0 and
+  lands in entry 0.
+* Once started, the write side writes one entry on every ``rx_clk`` cycle,
+  valid or not, until the next reset.
+* The read side reports ``buf_ready`` when the write side has started and the
+  synchronized write pointer is at least 2. The top starts all eight read sides
+  on one cycle with ``buf_start`` once every lane reports ready.
+* From then on the read side reads one entry on every ``core_clk`` cycle into R.
+
+The start level of 2 is derived from the registers in the start path. The
+synchronized pointer lags the true one by one to two cycles. ``buf_ready``, the
+top's all-lanes register, the top's ``buf_start`` register and the lane's
+``buf_start`` input register add four edges, and the first read is on the fifth.
+The last lane to report therefore holds eight or nine samples at its first read,
+the centre of sixteen entries.
+
+The read side compares its pointer with the synchronized write pointer. The
+synchronized fill is below 1 only if the true fill has fallen to about two, and
+above 13 only if it has reached about fifteen. Either sets ``buf_underflow`` or
+``buf_overflow`` for as long as it holds, and the top keeps a sticky error bit
+for each. The read side keeps running. Software restarts all lanes together
+with ``CMD.BUF_RESTART``, so a lane never realigns alone.
+
+Restart and alignment
+~~~~~~~~~~~~~~~~~~~~~
+
+A core reset or ``CMD.BUF_RESTART`` resets both sides of every buffer. Each
+write side leaves reset through its own ``rx_clk`` synchronizer, so the lanes
+are armed on different edges. The front end must hold ``rx_valid`` low on all
+lanes from the reset or restart until ``STATUS.BUF_ARMED`` is set, which takes
+at most eight ``core_clk`` cycles after ``core_rst_n`` releases. With ``rx_valid``
+low until every lane is armed, every lane starts on the same sample. With
+``rx_valid`` high through the release, no lane starts, and ``STATUS.LANE_STARTED``
+says so.
+
+Forwarded clock
+~~~~~~~~~~~~~~~
+
+``tx_clk`` is driven by a clock-gate wrapper, enabled in every mode, from the
+same leaf clock net as the ``tx_*`` launch flops. Both then pass the same output
+buffer type. The launch flops are SLVT with the data stored inverted, so QN
+drives the pin without an inverter. An RVT scan flop's CK to QN (about 85 ps at
+SS) and the ICG's CLK to GCLK (about 28 ps) would differ by 57 ps, nearly the
+whole window, so the arcs are matched this way. Data minus clock at the pin must
+lie between -52 and +30 ps at SS and at FF, and we aim at -10 ps. The launch
+flops sit within 5 um of their pins.
+
+Lane resets
+~~~~~~~~~~~
+
+The lane's ``core_rst_n`` is synchronous and registered in the lane. Its
+``rx_clk`` reset comes from a reset synchronizer in the lane (asynchronous
+assertion from the core reset or the restart, release on ``rx_clk``) followed by
+a plain flop, so that the rest of the write side sees both edges of the reset
+on ``rx_clk``. In reset the R register loads zero and ``tx_valid`` is low, so
+the datapath is flushed to zero after 14 cycles of reset.
+
+Top
+---
+
+Coefficient memories
+~~~~~~~~~~~~~~~~~~~~
+
+Antenna a has one 256x64 SRAM (``fakeram_256x64`` behind ``ram_256x64``).
+Configuration c (0 to 5) holds 14 x ``NUM_TAPS`` words from word 14 x
+``NUM_TAPS`` x c, one word for each shadow coefficient address w in order.
+
+=========  ===============================================================
+bits       content of a coefficient word
+=========  ===============================================================
+[15:0]     base bI, Q2.14
+[31:16]    base bQ
+[47:32]    delta dI, Q2.14
+[63:48]    delta dQ
+=========  ===============================================================
+
+Word 254 holds th[0] to th[3] in [15:0], [31:16], [47:32] and [63:48]. Word 255
+holds th[4] in [15:0] and th[5] in [31:16], and its upper half is unused. The
+thresholds are copied unweighted. 6 x 42 + 2 = 254 words, so three taps still
+fit.
+
+The SRAMs are read-first: a write returns the old word on ``rd_out``. The kit's
+simulation model ORs a write into the old word, so the bench uses its own model,
+which overwrites.
+
+Sequencer
+~~~~~~~~~
+
+An update is started by a trigger: ``CMD.UPDATE``, or a rising edge of
+``frame_strobe`` while ``CTRL.ARM`` is set.
+
+1. On the trigger the sequencer latches every lane's ``power_avg`` (readable as
+   ``P_LATCHED``), ``CTRL.CFG_SEL`` as c, and ``P_REF[c]``.
+2. For lane a from 0 to 7 it reads the words of configuration c from SRAM a, in
+   order of w, then words 254 and 255. For each coefficient word it forms, for
+   each part,
+
+   .. code-block:: text
+
+      cI = sat16(bI + (((p[a] - p_ref) * dI + 2^14) >> 15))
+      cQ = sat16(bQ + (((p[a] - p_ref) * dQ + 2^14) >> 15))
+
+   in one shared pipelined unit. p and p_ref are unsigned Q1.15, so p - p_ref is
+   17-bit signed. It writes {cQ, cI} to shadow address w of lane a, and the
+   thresholds to addresses 48 to 50.
+3. The update ends at the last shadow write of lane 7. AXI accesses to the
+   coefficient memories wait for this.
+4. With ``CTRL.SWAP_ON_STROBE`` clear, the sequencer sends one swap pulse, through
+   equal register stages, to every lane on the same cycle. With it set, the swap
+   waits for the next rising edge of ``frame_strobe``.
+5. ``IRQ_STATUS.UPDATE_DONE`` is set when the swap is sent.
+
+A trigger that arrives while an update runs (step 1 to 3) is ignored and counted
+in ``TRIG_IGNORED``. A ``CMD.UPDATE`` while a swap waits cancels the waiting swap
+and starts a new update, and no swap is sent until all eight lanes are loaded
+again. A strobe while a swap waits sends the swap, and also starts the next
+update if ``CTRL.ARM`` is set, so with both bits set the set changes on every
+frame. A waiting swap is sent at once if ``CTRL.SWAP_ON_STROBE`` is cleared.
+
+The swap released by a strobe has a fixed timing. If the ``frame_strobe`` input
+register first holds the strobe high after edge f, every lane's ``swap`` input
+register is loaded high on edge f + 4, and the first sample to use the new set
+is the one that R loads on edge f. All lanes are aligned, so this is the same
+sample index on every lane. The first shadow write of an update started by the
+same strobe lands after edge f + 6.
+
+Capture
+~~~~~~~
+
+``CMD.CAPTURE`` captures 1,024 consecutive samples of the antenna in
+``CAPTURE_SEL`` (latched at the command). The input samples (R stage, zero in
+invalid slots) go to the 256x128 SRAM at 0x8000 and the output samples
+(``tx_i``, ``tx_q``) of the same sample indices go to the one at 0x9000. Sample
+4k + j is in word k, bits [32j + 31 : 32j], with I in the low 16 bits and Q in
+the high 16. The command is ignored while a capture runs or while the read sides
+are stopped. ``IRQ_STATUS.CAPTURE_DONE`` is set when both memories are written.
+AXI accesses to the capture memories wait while a capture runs. They are read
+only.
+
+AXI4-Lite slave
+~~~~~~~~~~~~~~~
+
+The slave runs on ``cfg_clk`` with a 16-bit byte address and 32-bit data. It
+handles one access at a time. It takes a write when both ``AWVALID`` and
+``WVALID`` are high, and a read when ``ARVALID`` is high. When a read and a write
+are offered on the same cycle, the write goes first. Registers are in the
+``cfg_clk`` domain. Memory accesses are passed to the core side, which performs
+them when the memory is free and returns the completion as a held event.
+
+A 64-bit coefficient word is written in two halves. A write to the low half
+(offset bit 2 clear) is staged in one register common to all antennas. A write
+to the high half writes {high, staged} to the word it addresses. A read of
+either half reads the SRAM.
+
+Resets
+~~~~~~
+
+``core_rst_n`` and ``cfg_rst_n`` assert asynchronously and release through
+reset synchronizers in their own domains. Each synchronizer is followed by two
+plain flops in its domain, and every other flop resets synchronously from the
+last one. Assertion is therefore timed like any other path, and no flop of a
+domain can see the reset one edge apart from its neighbours. No ASAP7 scan flop
+has an asynchronous reset, so this also keeps every flop but the synchronizers
+in the scan chains.
+
+The synchronizers stay out of the scan chains and are held released while
+``scan_mode`` is high. Clock gates are enabled in reset, and ``core_clk`` must
+run while ``core_rst_n`` is asserted. ``core_rst_n`` must be held low for at
+least 16 ``core_clk`` cycles. ``cfg_clk`` must run while ``cfg_rst_n`` is
+asserted.
+
+What each reset alone does is listed in the interface specification.
+
+Floorplan
+---------
+
+The converter tile abuts the whole south edge and sets the pin order there. The
+lanes stand in one row along that edge, ``u_lane0`` at the west end, flush with
+the core edge so that their pins meet the die edge, 10 um apart (at most 12 um).
+A band across the north holds the SRAMs, the sequencer and control, under the
+``core_clk`` and AXI pins. The outline is about 3:1.
+
+On the south edge the order from the west is rx0, tx0, rx1, tx1 and so on. Each
+lane's 33 bits run I[0] to I[15], then the forwarded clock, then Q[0] to Q[15]
+and valid. The lane has the same south pins without the index.
+
+The sizes are redone from each synthesis. The plan starts from 28,000 cells with
+about 4,000 scan flops in a lane, about 3,300 um2 of cells, so a lane core at 58%
+utilization is about 5,700 um2. The band is about 100 um tall for the 84 um
+capture SRAMs with their halos and pin channels. With a die width of 8 w + 80 um
+and a height of a third of that, w is about 63 um, the lane 63 x 90 um and the
+die about 586 x 195 um.
+
+In the band the AXI slave and registers sit at the north centre under their
+pins, the sequencer below them, and the capture SRAMs at the centre above the
+capture mux. The eight coefficient SRAMs stand in four pairs at the quarter
+points of the band, which spreads their 24 mW over the bump grid, with their pin
+edges facing the centre, so the west pairs are mirrored. Read data and the AXI
+write bus are registered once on the way. Macros keep a channel of at least
+8 um on their pin side for hold buffers.
+
+Power
+-----
+
+The top routes signals to M7 and the lanes to M6. The lane grid runs M1 and M2
+rails with M5 and M6 straps, and its supply pins are its M6 straps. The top adds
+M7 straps over the lanes and an M8 and M9 mesh over the whole die. The supply
+enters from the SoC's bumps, one per rail every 50 um in each direction, each
+bump a 16 um pad given as points on the M9 straps under it. The static drop
+limit of 3% is shared as 0.5% in a lane and 2.5% at the top, because the drops
+add.
+
+Clock trees
+-----------
+
+The ``core_clk`` tree starts at the north-centre pin, runs a trunk to the lower
+edge of the band, and splits as an H-tree to the eight lane pins at the middle
+of each lane's north edge. Every ``core_clk`` sink of both levels aims at one
+arrival, about 500 ps at SS. Band registers and SRAM clock pins are fed from the
+H-tree at lane-pin depth, through a delay that stands in for the lane's own
+tree, and the SRAM clock pins join the register tree after CTS. The ``cfg_clk``
+tree is built to the same register arrival, within 30 ps.
+
+Budgets
+-------
+
+============================================  ===================================  ==========
+item                                          budget                               limit
+============================================  ===================================  ==========
+logic in one stage at SS                      630 ps (904 less clock-to-Q 97,      period
+                                              setup 39, uncertainty 30, skew 60,
+                                              derates 46)
+``core_clk`` insertion                        300 ps to lane pins, 200 ps in the   600 ps
+                                              lane, band sinks matched to 500 ps
+``core_clk`` skew                             60 ps in a lane, 90 ps over every    80, 100 ps
+                                              sink of both levels
+``rx_clk`` skew at capture flops              20 ps                                25 ps
+receive window                                200 ps each side at the pins, less   positive
+                                              setup, hold and uncertainty          margin
+transmit skew, data minus clock               -52 to +30 ps, aim -10 ps            60 ps
+lane ports                                    half the period outside the lane,
+                                              each way
+static IR drop                                0.5% in a lane, 2.5% at the top      3%
+SLVT share                                    25% of cells                         35%
+lane latency, R to pins                       14 cycles                            16
+============================================  ===================================  ==========
+
+The lane's port budgets follow from the half-period rule. Every lane port is
+registered in the lane, so an input has 452 ps outside the lane (input delay
+452.11 ps) and an output leaves 452 ps for the top (output delay 452.11 ps).
+Inputs are specified as driven by a BUFx4 of the primary Vt, and outputs drive
+4 fF on the south edge, where the tile abuts, and 10 fF elsewhere.

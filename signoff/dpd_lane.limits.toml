@@ -1,0 +1,22 @@
+kind = "block"
+kit = "asap7"
+cells = 56000
+
+[limits]
+ir_drop_pct = 0.5
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 5.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "*"
+modes = ["func"]
+period_ns = 0.90422
+uncertainty_ns = [0.008, 0.030]
