@@ -127,8 +127,8 @@ both follow bit for bit. ``>>`` on a signed value is an arithmetic shift.
 x stays below 2^21 and \|y\| below 2^21. 39797 is 2^16 / K rounded, where K is
 the CORDIC gain of twelve iterations. The error of m against the exact
 magnitude is below 2^-14 of full scale (2 LSB) over the whole I/Q plane, and
-the model's tests check this bound. The first stage is 17 bits wide, so the
-corner I = Q = -32768 does not overflow.
+the model's tests check this bound. \|I\| and \|Q\| are formed in 17 bits
+before the shift, so the corner I = Q = -32768 (2^15 each) does not overflow.
 
 Segments
 ~~~~~~~~
@@ -183,7 +183,8 @@ slots:
 
 k is ``POWER_SHIFT`` (4 to 15, default 10, near the weighting factor 0.001
 used in Section IV of the power adaptive DVR paper). The update is one carry-save row and
-one carry-propagate add in a cycle. A resets to zero. A 16-bit average that
+one carry-propagate add in a cycle. A resets to zero on a core reset. A buffer
+restart does not clear it, and the invalid slots of the restart hold it. A 16-bit average that
 floors each step would stall up to 2^k LSB below the mean, and at k = 15 never
 rise, so the fraction bits are kept.
 
@@ -263,8 +264,7 @@ Restart and alignment
 A core reset or ``CMD.BUF_RESTART`` resets both sides of every buffer. Each
 write side leaves reset through its own ``rx_clk`` synchronizer, so the lanes
 are armed on different edges. The front end must hold ``rx_valid`` low on all
-lanes from the reset or restart until ``STATUS.BUF_ARMED`` is set, which takes
-at most eight ``core_clk`` cycles after ``core_rst_n`` releases. With ``rx_valid``
+lanes from the reset or restart until ``STATUS.BUF_ARMED`` is set. With ``rx_valid``
 low until every lane is armed, every lane starts on the same sample. With
 ``rx_valid`` high through the release, no lane starts, and ``STATUS.LANE_STARTED``
 says so.
