@@ -160,8 +160,9 @@ Unlisted bits read as zero and ignore writes.
 
 Every access completes with OKAY, except:
 
-* an address with no target, or a write to a read-only register or a capture
-  memory: SLVERR, no effect, reads return zero;
+* an address with no target (an unlisted register offset included), or a write
+  to a read-only register or a capture memory: SLVERR, no effect, reads return
+  zero;
 * a write whose ``s_axi_wstrb`` is not all ones: SLVERR, no effect;
 * a write to CMD, or any memory access, while the core domain is in reset:
   SLVERR, no effect, reads return zero. An access that the core side holds when
@@ -187,6 +188,10 @@ strobe while a swap waits                      the swap is sent, and with CTRL.A
                                                update starts on the same strobe
 ``CMD.UPDATE`` and an armed strobe on one      one update starts, TRIG_IGNORED counts one
 cycle with the sequencer idle
+``CMD.UPDATE`` and a strobe on one cycle       the swap is sent and one update starts; with
+while a swap waits                             CTRL.ARM set, TRIG_IGNORED counts one
+TRIG_IGNORED written on the cycle of an        the count restarts from the triggers of that
+ignored trigger                                cycle
 swap and a shadow write of one lane            never on one cycle, by the sequencer's order
 CTRL.CFG_SEL or P_REF written while an         the running update keeps the values latched at
 update runs                                    its trigger, the write serves the next update
@@ -197,6 +202,8 @@ CAPTURE_SEL written while a capture runs       the capture keeps the antenna lat
 capture runs                                   then send
 high-half write after a low-half write to      {high, staged low} is written to the addressed
 another word                                   word
+low-half write while an update runs            completes at once, since it only loads the
+                                               staging register
 =============================================  ==================================================
 
 Resets
@@ -214,13 +221,17 @@ lane buffers           both sides reset, write sides re-armed       unchanged
                        once every lane is ready
 active banks           identity set                                 unchanged
 power averages         zero                                         unchanged
-sequencer              idle, a waiting swap is dropped              an update goes on, its UPDATE_DONE event
-                                                                    is dropped; a waiting swap is sent at once,
-                                                                    since SWAP_ON_STROBE reads zero
-capture                stopped, the memory keeps what was written   goes on, its CAPTURE_DONE event is dropped
+sequencer              idle, a waiting swap is dropped              an update goes on, and the UPDATE_DONE
+                                                                    event of an update that ran or waited
+                                                                    during the reset is dropped; a waiting swap
+                                                                    is sent at once, since SWAP_ON_STROBE
+                                                                    reads zero
+capture                stopped, the memory keeps what was written   goes on, and its CAPTURE_DONE event is
+                                                                    dropped
 SRAM contents          kept                                         kept
-registers              kept, STATUS and BUF_ERROR show the reset    reset values; lanes take POWER_SHIFT 10
-                       core (BUF_ERROR clears)
+registers              kept, STATUS and BUF_ERROR show the reset    reset values; lanes take POWER_SHIFT 10;
+                       core (BUF_ERROR clears)                      BUF_ERROR clears; P_LATCHED reads zero
+                                                                    until the next update latches new values
 pending AXI access     completes with SLVERR                        dropped on both sides
 AXI ready outputs      unchanged                                    low during reset and until the core side
                                                                     reports that it holds no access
