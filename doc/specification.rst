@@ -21,8 +21,8 @@ coefficient sets, once a frame. The lane is a moving-average structure only;
 the recursive part of "A Recursive Digital Predistorter for Linearizing RF Power
 Amplifiers with Memory Effects" (Section IV) is not built.
 
-Ports and registers are listed in the interface specification
-(``interface.rst``). This document gives the function, the number formats and
+Ports and registers are listed in the Redwing-DPD interface specification. This
+document gives the function, the number formats and
 the timing that verification needs, and the floorplan and clocking.
 
 Levels

@@ -128,12 +128,13 @@ module capture_unit (
 
   // WORD ASSEMBLY
   // The assembly registers drive the memories, which take a word on the edge after its fourth sample.
+  // Each sample enters at the top and moves down one slot per sample, so the first of four ends in bits [31:0].
   always @(posedge clk) begin
     if (in_active) begin
-      in_data[in_count[1:0] * 32 +: 32] <= rx_sample;
+      in_data <= {rx_sample, in_data[127:32]};
     end
     if (out_active) begin
-      out_data[out_count[1:0] * 32 +: 32] <= tx_sample;
+      out_data <= {tx_sample, out_data[127:32]};
     end
   end
 

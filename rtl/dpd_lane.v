@@ -1,6 +1,6 @@
 // Predistortion lane from the receive pins to the transmit pins.
 module dpd_lane #(
-  parameter NUM_TAPS = 2
+  parameter NUM_TAPS = 1
 ) (
   input         core_clk,
   input         core_rst_n,

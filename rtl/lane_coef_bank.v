@@ -1,6 +1,6 @@
 // Shadow and active coefficient banks in gated flops.
 module lane_coef_bank #(
-  parameter NUM_TAPS = 2
+  parameter NUM_TAPS = 1
 ) (
   input                         clk,
   input                         reset,

@@ -1,6 +1,6 @@
 // Sum of all tap products, rounded to Q1.15 and saturated.
 module lane_output #(
-  parameter NUM_TAPS = 2
+  parameter NUM_TAPS = 1
 ) (
   input                      clk,
   input  [208*NUM_TAPS-1:0]  half_products,

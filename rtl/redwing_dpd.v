@@ -105,7 +105,7 @@ module redwing_dpd (
 );
 
   // Must equal NUM_TAPS of dpd_lane, whose default the lanes use.
-  localparam NUM_TAPS = 2;
+  localparam NUM_TAPS = 1;
 
   wire core_clock;
   wire cfg_clock;

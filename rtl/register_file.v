@@ -1,6 +1,6 @@
 // Control and status registers on the cfg clock.
 module register_file #(
-  parameter NUM_TAPS = 2
+  parameter NUM_TAPS = 1
 ) (
   input clk,
   input reset_n,

@@ -1,6 +1,6 @@
 // Coefficient update sequencer with its memory port and the swap to every lane.
 module sequencer #(
-  parameter NUM_TAPS = 2
+  parameter NUM_TAPS = 1
 ) (
   input clk,
   input reset_n,

@@ -1,0 +1,1574 @@
+`timescale 1ns/1ps
+
+module redwing_dpd_tb;
+
+  // CONSTANTS
+  localparam int LANES = 8;
+  localparam int LATENCY = 14;
+  localparam logic [31:0] VECTOR_MAGIC = 32'h52440001;
+  localparam logic [31:0] NO_STREAM = 32'hFFFFFFFF;
+  localparam int INFINITE = 32'h7FFFFFFF;
+
+  localparam int SET_IDENTITY = 0;
+  localparam int SET_A = 1;
+  localparam int SET_B = 2;
+  localparam int SET_D = 3;
+  localparam int SET_W = 4;
+  localparam int SET_W2 = 5;
+
+  localparam int FAMILY_GAP = -1;
+  localparam int FAMILY_DENSE = 0;
+  localparam int FAMILY_GAPS = 1;
+  localparam int FAMILY_SWEEP = 2;
+  localparam int FAMILY_FLAT8192 = 3;
+  localparam int FAMILY_FLAT = 4;
+
+  localparam logic [15:0] REG_ID = 16'h0000;
+  localparam logic [15:0] REG_BUILD = 16'h0004;
+  localparam logic [15:0] REG_CTRL = 16'h0008;
+  localparam logic [15:0] REG_CMD = 16'h000C;
+  localparam logic [15:0] REG_STATUS = 16'h0010;
+  localparam logic [15:0] REG_BUF_ERROR = 16'h0014;
+  localparam logic [15:0] REG_IRQ_STATUS = 16'h0018;
+  localparam logic [15:0] REG_IRQ_ENABLE = 16'h001C;
+  localparam logic [15:0] REG_TRIG_IGNORED = 16'h0020;
+  localparam logic [15:0] REG_CAPTURE_SEL = 16'h0024;
+  localparam logic [15:0] REG_P_REF = 16'h0030;
+  localparam logic [15:0] REG_POWER_AVG = 16'h0060;
+  localparam logic [15:0] REG_P_LATCHED = 16'h0080;
+  localparam logic [15:0] COEF_BASE = 16'h4000;
+  localparam logic [15:0] CAPTURE_IN = 16'h8000;
+  localparam logic [15:0] CAPTURE_OUT = 16'h9000;
+
+  localparam logic [31:0] CMD_UPDATE = 32'h1;
+  localparam logic [31:0] CMD_BUF_RESTART = 32'h2;
+  localparam logic [31:0] CMD_CAPTURE = 32'h4;
+
+  localparam logic [31:0] STATUS_UPDATE_BUSY = 32'h1;
+  localparam logic [31:0] STATUS_SWAP_PENDING = 32'h2;
+  localparam logic [31:0] STATUS_CAPTURE_BUSY = 32'h4;
+  localparam logic [31:0] STATUS_BUF_RUNNING = 32'h8;
+  localparam logic [31:0] STATUS_BUF_ARMED = 32'h10;
+  localparam logic [31:0] STATUS_CORE_IN_RESET = 32'h20;
+
+  localparam logic [1:0] RESP_OKAY = 2'b00;
+  localparam logic [1:0] RESP_SLVERR = 2'b10;
+  localparam logic [1:0] RESP_ABORTED = 2'b11;
+
+  // CLOCKS, RESETS AND PINS
+  real period = 0.90422;
+  real half = 0.452;
+  logic core_clk = 1'b0;
+  logic cfg_clk = 1'b0;
+  logic scan_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic cfg_rst_n = 1'b0;
+  logic frame_strobe = 1'b0;
+  logic [7:0] rx_clk = 8'h00;
+  logic [15:0] rx_i [LANES];
+  logic [15:0] rx_q [LANES];
+  logic [7:0] rx_valid = 8'h00;
+  wire [7:0] tx_clk;
+  wire [15:0] tx_i [LANES];
+  wire [15:0] tx_q [LANES];
+  wire [7:0] tx_valid;
+
+  logic [15:0] s_axi_awaddr = 16'h0;
+  logic s_axi_awvalid = 1'b0;
+  wire s_axi_awready;
+  logic [31:0] s_axi_wdata = 32'h0;
+  logic [3:0] s_axi_wstrb = 4'hF;
+  logic s_axi_wvalid = 1'b0;
+  wire s_axi_wready;
+  wire [1:0] s_axi_bresp;
+  wire s_axi_bvalid;
+  logic s_axi_bready = 1'b0;
+  logic [15:0] s_axi_araddr = 16'h0;
+  logic s_axi_arvalid = 1'b0;
+  wire s_axi_arready;
+  wire [31:0] s_axi_rdata;
+  wire [1:0] s_axi_rresp;
+  wire s_axi_rvalid;
+  logic s_axi_rready = 1'b0;
+  wire irq;
+
+  logic scan_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [17:0] scan_in = 18'h0;
+  wire [17:0] scan_out;
+
+  // DESIGN
+  redwing_dpd dut (
+    .core_clk(core_clk),
+    .cfg_clk(cfg_clk),
+    .scan_clk(scan_clk),
+    .core_rst_n(core_rst_n),
+    .cfg_rst_n(cfg_rst_n),
+    .s_axi_awaddr(s_axi_awaddr),
+    .s_axi_awvalid(s_axi_awvalid),
+    .s_axi_awready(s_axi_awready),
+    .s_axi_wdata(s_axi_wdata),
+    .s_axi_wstrb(s_axi_wstrb),
+    .s_axi_wvalid(s_axi_wvalid),
+    .s_axi_wready(s_axi_wready),
+    .s_axi_bresp(s_axi_bresp),
+    .s_axi_bvalid(s_axi_bvalid),
+    .s_axi_bready(s_axi_bready),
+    .s_axi_araddr(s_axi_araddr),
+    .s_axi_arvalid(s_axi_arvalid),
+    .s_axi_arready(s_axi_arready),
+    .s_axi_rdata(s_axi_rdata),
+    .s_axi_rresp(s_axi_rresp),
+    .s_axi_rvalid(s_axi_rvalid),
+    .s_axi_rready(s_axi_rready),
+    .irq(irq),
+    .frame_strobe(frame_strobe),
+    .rx0_clk(rx_clk[0]),
+    .rx0_i(rx_i[0]),
+    .rx0_q(rx_q[0]),
+    .rx0_valid(rx_valid[0]),
+    .tx0_clk(tx_clk[0]),
+    .tx0_i(tx_i[0]),
+    .tx0_q(tx_q[0]),
+    .tx0_valid(tx_valid[0]),
+    .rx1_clk(rx_clk[1]),
+    .rx1_i(rx_i[1]),
+    .rx1_q(rx_q[1]),
+    .rx1_valid(rx_valid[1]),
+    .tx1_clk(tx_clk[1]),
+    .tx1_i(tx_i[1]),
+    .tx1_q(tx_q[1]),
+    .tx1_valid(tx_valid[1]),
+    .rx2_clk(rx_clk[2]),
+    .rx2_i(rx_i[2]),
+    .rx2_q(rx_q[2]),
+    .rx2_valid(rx_valid[2]),
+    .tx2_clk(tx_clk[2]),
+    .tx2_i(tx_i[2]),
+    .tx2_q(tx_q[2]),
+    .tx2_valid(tx_valid[2]),
+    .rx3_clk(rx_clk[3]),
+    .rx3_i(rx_i[3]),
+    .rx3_q(rx_q[3]),
+    .rx3_valid(rx_valid[3]),
+    .tx3_clk(tx_clk[3]),
+    .tx3_i(tx_i[3]),
+    .tx3_q(tx_q[3]),
+    .tx3_valid(tx_valid[3]),
+    .rx4_clk(rx_clk[4]),
+    .rx4_i(rx_i[4]),
+    .rx4_q(rx_q[4]),
+    .rx4_valid(rx_valid[4]),
+    .tx4_clk(tx_clk[4]),
+    .tx4_i(tx_i[4]),
+    .tx4_q(tx_q[4]),
+    .tx4_valid(tx_valid[4]),
+    .rx5_clk(rx_clk[5]),
+    .rx5_i(rx_i[5]),
+    .rx5_q(rx_q[5]),
+    .rx5_valid(rx_valid[5]),
+    .tx5_clk(tx_clk[5]),
+    .tx5_i(tx_i[5]),
+    .tx5_q(tx_q[5]),
+    .tx5_valid(tx_valid[5]),
+    .rx6_clk(rx_clk[6]),
+    .rx6_i(rx_i[6]),
+    .rx6_q(rx_q[6]),
+    .rx6_valid(rx_valid[6]),
+    .tx6_clk(tx_clk[6]),
+    .tx6_i(tx_i[6]),
+    .tx6_q(tx_q[6]),
+    .tx6_valid(tx_valid[6]),
+    .rx7_clk(rx_clk[7]),
+    .rx7_i(rx_i[7]),
+    .rx7_q(rx_q[7]),
+    .rx7_valid(rx_valid[7]),
+    .tx7_clk(tx_clk[7]),
+    .tx7_i(tx_i[7]),
+    .tx7_q(tx_q[7]),
+    .tx7_valid(tx_valid[7]),
+    .scan_mode(scan_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // FAILURES
+  string test_name = "workload";
+  int failures = 0;
+
+  function automatic void fail(input string message);
+    failures++;
+    $display("BENCH FAIL [%s] edge %0d: %s", test_name, core_edge, message);
+    if (failures >= 10) begin
+      $display("BENCH FAIL [%s] stopped after %0d failures", test_name, failures);
+      $finish;
+    end
+  endfunction
+
+  // CORE AND CFG CLOCKS
+  // Both clocks are set in one process, so that every cfg_clk edge falls in
+  // the same time step as its core_clk edge and neither sees the other's
+  // flops update first.
+  int core_edge = 0;
+
+  initial begin
+    forever begin
+      #(half);
+      core_clk = 1'b1;
+      cfg_clk = ~cfg_clk;
+      core_edge++;
+      #(half);
+      core_clk = 1'b0;
+    end
+  end
+
+  // RECEIVE CLOCKS
+  real rx_phase [LANES];
+  int rx_drift [LANES];
+  real rx_drift_step [LANES];
+  bit clocks_set = 1'b0;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : receive_clock
+    initial begin
+      wait (clocks_set);
+      @(posedge core_clk);
+      #(rx_phase[lane] * 2.0 * half);
+      forever begin
+        rx_clk[lane] = 1'b1;
+        #(half);
+        rx_clk[lane] = 1'b0;
+        if (rx_drift[lane] > 0) begin
+          #(half + rx_drift_step[lane]);
+          rx_drift[lane]--;
+        end else if (rx_drift[lane] < 0) begin
+          #(half - rx_drift_step[lane]);
+          rx_drift[lane]++;
+        end else begin
+          #(half);
+        end
+      end
+    end
+  end
+
+  // VECTORS
+  logic [31:0] info [0:127];
+  logic [35:0] rx_vectors [0:32767];
+  logic [35:0] expected_vectors [0:262143];
+  logic [63:0] sram_image [0:4095];
+  int num_taps = 0;
+  int family_length [5];
+  int family_base [5];
+
+  task automatic load_vectors();
+    logic [31:0] build;
+    string name;
+    reg_read(REG_BUILD, build);
+    num_taps = int'(build[1:0]);
+    if (build[7:4] != 4'd8) fail($sformatf("BUILD reports %0d lanes", build[7:4]));
+    if (num_taps < 1 || num_taps > 3) fail($sformatf("BUILD reports NUM_TAPS %0d", num_taps));
+    for (int i = 0; i < 128; i++) info[i] = 32'h0;
+    name = $sformatf("tests/cases/info_t%0d.hex", num_taps);
+    $readmemh(name, info);
+    if (info[0] != VECTOR_MAGIC || info[1] != num_taps) begin
+      fail($sformatf("no vectors for NUM_TAPS %0d in tests/cases (run model/make_cases.py --taps %0d)", num_taps, num_taps));
+      $finish;
+    end
+    $readmemh("tests/cases/rx.hex", rx_vectors);
+    $readmemh($sformatf("tests/cases/expected_t%0d.hex", num_taps), expected_vectors);
+    $readmemh($sformatf("tests/cases/sram_t%0d.hex", num_taps), sram_image);
+    for (int family = 0; family < 5; family++) begin
+      family_length[family] = int'(info[8 + 2 * family]);
+      family_base[family] = int'(info[9 + 2 * family]);
+    end
+  endtask
+
+  function automatic int stream_base(input int family, input int set);
+    return int'(info[64 + 8 * family + set]);
+  endfunction
+
+  // SCHEDULE OF RECEIVE SLOTS
+  // Slot n of an epoch is the n-th rx_clk cycle from its sample 0. Every lane
+  // plays the same schedule, so equal slots must leave on equal edges.
+  int schedule_start [8];
+  int schedule_family [8];
+  int schedule_count = 0;
+  int schedule_end = INFINITE;
+
+  task automatic set_schedule(input int family);
+    schedule_start[0] = 0;
+    schedule_family[0] = family;
+    schedule_count = 1;
+    schedule_end = INFINITE;
+  endtask
+
+  task automatic add_segment(input int first, input int family);
+    schedule_start[schedule_count] = first;
+    schedule_family[schedule_count] = family;
+    schedule_count++;
+  endtask
+
+  function automatic void locate(input int slot, output int family, output int offset);
+    family = FAMILY_GAP;
+    offset = slot - schedule_end;
+    if (slot < schedule_end) begin
+      for (int i = 0; i < schedule_count; i++) begin
+        if (schedule_start[i] <= slot) begin
+          family = schedule_family[i];
+          offset = slot - schedule_start[i];
+        end
+      end
+    end
+  endfunction
+
+  function automatic logic [35:0] input_at(input int lane, input int slot);
+    int family;
+    int offset;
+    locate(slot, family, offset);
+    if (family == FAMILY_GAP) return {4'h0, 16'($urandom), 16'($urandom)};
+    return rx_vectors[(family_base[family] + offset % family_length[family]) * LANES + lane];
+  endfunction
+
+  // The first outputs of a gap still carry the last samples through the
+  // later taps, so their data is left unchecked.
+  function automatic void expected_at(input int lane, input int slot, input int set,
+                                      output logic [35:0] value, output bit data_free);
+    int family;
+    int offset;
+    int base;
+    int length;
+    locate(slot, family, offset);
+    data_free = 1'b0;
+    if (family == FAMILY_GAP) begin
+      value = 36'h0;
+      data_free = (offset < 3);
+      return;
+    end
+    base = stream_base(family, set);
+    if (base == int'(NO_STREAM)) begin
+      fail($sformatf("no expected stream for family %0d and set %0d", family, set));
+      value = 36'h0;
+      return;
+    end
+    length = family_length[family];
+    value = expected_vectors[(base + (offset < length ? offset : length + offset % length)) * LANES + lane];
+  endfunction
+
+  // RECEIVE DRIVERS
+  localparam int DRIVE_IDLE = 0;
+  localparam int DRIVE_PLAY = 1;
+  localparam int DRIVE_HIGH = 2;
+  int drive_mode = DRIVE_IDLE;
+  realtime play_from = 0.0;
+  int lane_slot [LANES];
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : receive
+    initial begin
+      rx_i[lane] = 16'h0;
+      rx_q[lane] = 16'h0;
+      lane_slot[lane] = -1;
+    end
+
+    // Inputs change on the falling edge, half a period from the capture edge.
+    always @(negedge rx_clk[lane]) begin
+      logic [35:0] sample;
+      if (drive_mode == DRIVE_PLAY && lane_slot[lane] < 0 && $realtime >= play_from) lane_slot[lane] = 0;
+      if (drive_mode == DRIVE_PLAY && lane_slot[lane] >= 0) begin
+        sample = input_at(lane, lane_slot[lane]);
+        lane_slot[lane]++;
+      end else begin
+        sample = {3'b000, drive_mode == DRIVE_HIGH, 16'($urandom), 16'($urandom)};
+      end
+      rx_valid[lane] = sample[32];
+      rx_i[lane] = sample[31:16];
+      rx_q[lane] = sample[15:0];
+    end
+  end
+
+  function automatic int slowest_slot();
+    int slot = INFINITE;
+    for (int lane = 0; lane < LANES; lane++) if (lane_slot[lane] < slot) slot = lane_slot[lane];
+    return slot;
+  endfunction
+
+  function automatic int fastest_slot();
+    int slot = -1;
+    for (int lane = 0; lane < LANES; lane++) if (lane_slot[lane] > slot) slot = lane_slot[lane];
+    return slot;
+  endfunction
+
+  // TRANSMIT CHECKER
+  localparam int CHECK_OFF = 0;
+  localparam int CHECK_IDLE = 1;
+  localparam int CHECK_RUN = 2;
+  localparam int CHECK_RESET = 3;
+  int check_state = CHECK_OFF;
+  bit start_allowed = 1'b0;
+  int quiet_until = 0;
+  int epoch_edge = 0;
+  int epoch_count = 0;
+  int out_index = -1;
+  int active_set = SET_IDENTITY;
+  int known_index = -1;
+  int known_set = SET_IDENTITY;
+  int pending_set = -1;
+  int pending_low [LANES];
+  int pending_high [LANES];
+  int reset_edge = 0;
+  longint valid_count = 0;
+  int window_first = -1;
+  int window_last = -1;
+  bit window_open = 1'b0;
+
+  always @(negedge core_clk) begin
+    if (check_state != CHECK_OFF) check_outputs();
+  end
+
+  task automatic check_outputs();
+    logic [35:0] got;
+    logic [35:0] old_value;
+    logic [35:0] new_value;
+    bit old_free;
+    bit new_free;
+    case (check_state)
+      CHECK_RESET: begin
+        if (core_edge >= reset_edge + 8 && tx_valid != 8'h00)
+          fail($sformatf("tx_valid %b still high %0d cycles into the core reset", tx_valid, core_edge - reset_edge));
+        if (core_edge >= reset_edge + 8 + LATENCY + 2)
+          for (int lane = 0; lane < LANES; lane++)
+            if (tx_i[lane] != 16'h0 || tx_q[lane] != 16'h0)
+              fail($sformatf("lane %0d sends %h %h, not zero, in the core reset", lane, tx_i[lane], tx_q[lane]));
+      end
+      CHECK_IDLE: begin
+        if (tx_valid != 8'h00) begin
+          if (!start_allowed) fail($sformatf("tx_valid %b rises although no lane may start", tx_valid));
+          if (tx_valid != 8'hFF) fail($sformatf("lanes start apart, tx_valid %b", tx_valid));
+          epoch_edge = core_edge;
+          epoch_count++;
+          check_state = CHECK_RUN;
+        end else if (core_edge >= quiet_until) begin
+          for (int lane = 0; lane < LANES; lane++)
+            if (tx_i[lane] != 16'h0 || tx_q[lane] != 16'h0)
+              fail($sformatf("lane %0d sends %h %h before samples flow", lane, tx_i[lane], tx_q[lane]));
+        end
+      end
+      default: ;
+    endcase
+    if (check_state == CHECK_RUN) begin
+      out_index = core_edge - epoch_edge;
+      if (known_index >= 0 && out_index >= known_index) begin
+        active_set = known_set;
+        known_index = -1;
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        got = {3'b000, tx_valid[lane], tx_i[lane], tx_q[lane]};
+        expected_at(lane, out_index, active_set, old_value, old_free);
+        if (pending_set < 0) begin
+          if (got[32] != old_value[32] || (!old_free && got != old_value))
+            fail($sformatf("lane %0d output %0d is %h, expected %h (set %0d)", lane, out_index, got, old_value, active_set));
+        end else begin
+          expected_at(lane, out_index, pending_set, new_value, new_free);
+          if (got[32] != old_value[32] || (!old_free && got != old_value && got != new_value))
+            fail($sformatf("lane %0d output %0d is %h, neither set %0d (%h) nor set %0d (%h)",
+                           lane, out_index, got, active_set, old_value, pending_set, new_value));
+          if (!old_free && got != old_value && out_index < pending_high[lane]) pending_high[lane] = out_index;
+          if (!new_free && got != new_value && out_index + 1 > pending_low[lane]) pending_low[lane] = out_index + 1;
+        end
+        if (window_open) valid_count += longint'(tx_valid[lane]);
+      end
+      if (window_open) begin
+        if (window_first < 0) window_first = core_edge;
+        window_last = core_edge;
+      end
+    end
+  endtask
+
+  // Sample s uses the new set when the frame_strobe input register first
+  // holds high on edge f, with f = e(s), and e(s) = e(0) + s.
+  function automatic int switch_index_for_edge(input int strobe_edge);
+    return strobe_edge - (epoch_edge - LATENCY);
+  endfunction
+
+  task automatic expect_known_switch(input int index, input int set);
+    known_index = index;
+    known_set = set;
+  endtask
+
+  task automatic expect_switch(input int set);
+    pending_set = set;
+    for (int lane = 0; lane < LANES; lane++) begin
+      pending_low[lane] = out_index + 1;
+      pending_high[lane] = INFINITE;
+    end
+  endtask
+
+  // Switch on an unknown sample, common to every lane
+  task automatic settle_switch();
+    int low = 0;
+    int high = INFINITE;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (pending_high[lane] == INFINITE) fail($sformatf("lane %0d never changed to set %0d", lane, pending_set));
+      if (pending_low[lane] > pending_high[lane])
+        fail($sformatf("lane %0d mixes set %0d and set %0d between outputs %0d and %0d",
+                       lane, active_set, pending_set, pending_high[lane], pending_low[lane]));
+      if (pending_low[lane] > low) low = pending_low[lane];
+      if (pending_high[lane] < high) high = pending_high[lane];
+    end
+    if (low > high) fail($sformatf("lanes change to set %0d on different samples (%0d to %0d)", pending_set, low, high));
+    active_set = pending_set;
+    pending_set = -1;
+  endtask
+
+  task automatic wait_index(input int index);
+    while (check_state != CHECK_RUN || out_index < index) @(negedge core_clk);
+  endtask
+
+  task automatic wait_cycles(input int cycles);
+    repeat (cycles) @(negedge core_clk);
+  endtask
+
+  task automatic wait_edge(input int edge_number);
+    while (core_edge < edge_number) @(negedge core_clk);
+  endtask
+
+  // TRANSMIT CLOCKS
+  int tx_edges [LANES];
+  int core_edges_seen = 0;
+  for (genvar lane = 0; lane < LANES; lane++) begin : transmit_clock
+    initial tx_edges[lane] = 0;
+    always @(posedge tx_clk[lane]) tx_edges[lane]++;
+  end
+
+  task automatic check_transmit_clocks();
+    for (int lane = 0; lane < LANES; lane++)
+      if (tx_edges[lane] < core_edge - 40 || tx_edges[lane] > core_edge)
+        fail($sformatf("tx%0d_clk rose %0d times in %0d core_clk cycles", lane, tx_edges[lane], core_edge));
+  endtask
+
+  // TRAFFIC
+  task automatic start_epoch();
+    for (int lane = 0; lane < LANES; lane++) lane_slot[lane] = -1;
+    schedule_end = INFINITE;
+    play_from = $realtime + 2.0 * period;
+    start_allowed = 1'b1;
+    drive_mode = DRIVE_PLAY;
+  endtask
+
+  // Every lane plays up to the same slot, then drives invalid slots.
+  task automatic stop_traffic();
+    schedule_end = fastest_slot() + 3;
+    while (slowest_slot() < schedule_end + 2) @(negedge core_clk);
+    drive_mode = DRIVE_IDLE;
+  endtask
+
+  task automatic end_epoch();
+    check_state = CHECK_IDLE;
+    start_allowed = 1'b0;
+    quiet_until = core_edge + LATENCY + 4;
+  endtask
+
+  // CFG_CLK CYCLE POINTS
+  // Inputs change at the core_clk falling edge after a cfg_clk rising edge,
+  // and outputs are sampled at the core_clk falling edge before the next one,
+  // where no clock of the design moves.
+  task automatic to_drive_point();
+    do @(negedge core_clk); while (cfg_clk != 1'b1);
+  endtask
+
+  task automatic to_sample_point();
+    do @(negedge core_clk); while (cfg_clk != 1'b0);
+  endtask
+
+  // AXI4-LITE MASTER
+  bit axi_abort = 1'b0;
+  bit axi_now = 1'b0;
+  int axi_timeout = 4000;
+
+  // With axi_now set the caller stands at a drive point, and the access is
+  // offered there instead of one cfg_clk cycle later.
+  task automatic axi_start();
+    if (!(axi_now && cfg_clk && !core_clk)) to_drive_point();
+    axi_now = 1'b0;
+  endtask
+
+  task automatic axi_write(input logic [15:0] addr, input logic [31:0] data, input logic [3:0] strobe,
+                           output logic [1:0] resp);
+    bit address_done = 1'b0;
+    bit data_done = 1'b0;
+    bit response_done = 1'b0;
+    bit address_taken;
+    bit data_taken;
+    int cycles = 0;
+    resp = RESP_ABORTED;
+    axi_start();
+    s_axi_awaddr = addr;
+    s_axi_awvalid = 1'b1;
+    s_axi_wdata = data;
+    s_axi_wstrb = strobe;
+    s_axi_wvalid = 1'b1;
+    s_axi_bready = 1'b1;
+    while (!response_done) begin
+      to_sample_point();
+      address_taken = s_axi_awvalid && s_axi_awready;
+      data_taken = s_axi_wvalid && s_axi_wready;
+      if (s_axi_bvalid && address_done && data_done) begin
+        resp = s_axi_bresp;
+        response_done = 1'b1;
+      end else if (s_axi_bvalid) begin
+        fail($sformatf("write response to %h before its address and data were taken", addr));
+      end
+      to_drive_point();
+      if (address_taken) begin
+        s_axi_awvalid = 1'b0;
+        address_done = 1'b1;
+      end
+      if (data_taken) begin
+        s_axi_wvalid = 1'b0;
+        data_done = 1'b1;
+      end
+      cycles++;
+      if (axi_abort) break;
+      if (cycles > axi_timeout) begin
+        fail($sformatf("write to %h gets no response", addr));
+        break;
+      end
+    end
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_bready = 1'b0;
+  endtask
+
+  task automatic axi_read(input logic [15:0] addr, output logic [31:0] data, output logic [1:0] resp);
+    bit address_done = 1'b0;
+    bit response_done = 1'b0;
+    bit address_taken;
+    int cycles = 0;
+    resp = RESP_ABORTED;
+    data = 32'h0;
+    axi_start();
+    s_axi_araddr = addr;
+    s_axi_arvalid = 1'b1;
+    s_axi_rready = 1'b1;
+    while (!response_done) begin
+      to_sample_point();
+      address_taken = s_axi_arvalid && s_axi_arready;
+      if (s_axi_rvalid && address_done) begin
+        data = s_axi_rdata;
+        resp = s_axi_rresp;
+        response_done = 1'b1;
+      end else if (s_axi_rvalid) begin
+        fail($sformatf("read data from %h before its address was taken", addr));
+      end
+      to_drive_point();
+      if (address_taken) begin
+        s_axi_arvalid = 1'b0;
+        address_done = 1'b1;
+      end
+      cycles++;
+      if (axi_abort) break;
+      if (cycles > axi_timeout) begin
+        fail($sformatf("read of %h gets no response", addr));
+        break;
+      end
+    end
+    s_axi_arvalid = 1'b0;
+    s_axi_rready = 1'b0;
+  endtask
+
+  task automatic reg_write(input logic [15:0] addr, input logic [31:0] data);
+    logic [1:0] resp;
+    axi_write(addr, data, 4'hF, resp);
+    if (resp != RESP_OKAY) fail($sformatf("write of %h to %h answers %0d", data, addr, resp));
+  endtask
+
+  task automatic reg_read(input logic [15:0] addr, output logic [31:0] data);
+    logic [1:0] resp;
+    axi_read(addr, data, resp);
+    if (resp != RESP_OKAY) fail($sformatf("read of %h answers %0d", addr, resp));
+  endtask
+
+  task automatic expect_reg(input logic [15:0] addr, input logic [31:0] mask, input logic [31:0] value);
+    logic [31:0] data;
+    reg_read(addr, data);
+    if ((data & mask) != value) fail($sformatf("register %h reads %h, expected %h under mask %h", addr, data, value, mask));
+  endtask
+
+  task automatic expect_write_error(input logic [15:0] addr, input logic [31:0] data, input logic [3:0] strobe);
+    logic [1:0] resp;
+    axi_write(addr, data, strobe, resp);
+    if (resp != RESP_SLVERR) fail($sformatf("write to %h with strobe %h answers %0d, not SLVERR", addr, strobe, resp));
+  endtask
+
+  task automatic expect_read_error(input logic [15:0] addr);
+    logic [31:0] data;
+    logic [1:0] resp;
+    axi_read(addr, data, resp);
+    if (resp != RESP_SLVERR || data != 32'h0) fail($sformatf("read of %h answers %0d with %h, not SLVERR and zero", addr, resp, data));
+  endtask
+
+  function automatic logic [31:0] ctrl_value(input bit arm, input bit swap_on_strobe, input int config_select, input int shift);
+    return {20'h0, 4'(shift), 1'b0, 3'(config_select), 2'b00, swap_on_strobe, arm};
+  endfunction
+
+  task automatic wait_status(input logic [31:0] mask, input logic [31:0] value, input int tries);
+    logic [31:0] status;
+    for (int attempt = 0; attempt < tries; attempt++) begin
+      reg_read(REG_STATUS, status);
+      if ((status & mask) == value) return;
+    end
+    fail($sformatf("STATUS %h never shows %h under mask %h", status, value, mask));
+  endtask
+
+  // One event per completion
+  task automatic take_interrupt(input logic [31:0] bit_mask, input int cycles);
+    logic [31:0] status;
+    int waited = 0;
+    while (!irq && waited < cycles) begin
+      to_sample_point();
+      waited++;
+    end
+    if (!irq) begin
+      fail($sformatf("no interrupt for IRQ_STATUS %h", bit_mask));
+      return;
+    end
+    reg_read(REG_IRQ_STATUS, status);
+    if (status != bit_mask) fail($sformatf("IRQ_STATUS is %h, expected %h", status, bit_mask));
+    reg_write(REG_IRQ_STATUS, status);
+    wait_cycles(24);
+    reg_read(REG_IRQ_STATUS, status);
+    if (status != 32'h0) fail($sformatf("IRQ_STATUS is %h after the clear, so one completion raised two events", status));
+    if (irq) fail("irq stays high with IRQ_STATUS clear");
+  endtask
+
+  // COEFFICIENT MEMORIES
+  function automatic logic [15:0] coef_addr(input int antenna, input int word, input bit high);
+    return 16'(COEF_BASE + 16'h800 * antenna + 8 * word + (high ? 4 : 0));
+  endfunction
+
+  // The low half is staged in one register for all antennas, so a word whose
+  // low half is common is written once low and then high in every antenna.
+  task automatic write_memory_word(input int page, input int word);
+    logic [63:0] value [LANES];
+    bit common = 1'b1;
+    for (int antenna = 0; antenna < LANES; antenna++) begin
+      value[antenna] = sram_image[page * 2048 + antenna * 256 + word];
+      if (value[antenna][31:0] != value[0][31:0]) common = 1'b0;
+    end
+    if (common) reg_write(coef_addr(0, word, 1'b0), value[0][31:0]);
+    for (int antenna = 0; antenna < LANES; antenna++) begin
+      if (!common) reg_write(coef_addr(antenna, word, 1'b0), value[antenna][31:0]);
+      reg_write(coef_addr(antenna, word, 1'b1), value[antenna][63:32]);
+    end
+  endtask
+
+  task automatic load_config(input int config_select);
+    for (int word = 0; word < 14 * num_taps; word++) write_memory_word(0, 14 * num_taps * config_select + word);
+  endtask
+
+  task automatic load_thresholds(input int page);
+    write_memory_word(page, 254);
+    write_memory_word(page, 255);
+  endtask
+
+  task automatic expect_memory_word(input int antenna, input int word, input logic [63:0] value);
+    logic [31:0] low;
+    logic [31:0] high;
+    reg_read(coef_addr(antenna, word, 1'b0), low);
+    reg_read(coef_addr(antenna, word, 1'b1), high);
+    if ({high, low} != value) fail($sformatf("coefficient word %0d of antenna %0d reads %h, expected %h", word, antenna, {high, low}, value));
+  endtask
+
+  // FRAME STROBE
+  // The strobe is raised before edge f, so its input register holds it from f.
+  task automatic strobe_at(input int strobe_edge);
+    if (core_edge >= strobe_edge - 1) fail($sformatf("strobe for edge %0d placed too late", strobe_edge));
+    while (core_edge < strobe_edge - 1) @(negedge core_clk);
+    frame_strobe = 1'b1;
+    wait_cycles(3);
+    frame_strobe = 1'b0;
+  endtask
+
+  // Strobe edge for a family slot
+  function automatic int strobe_edge_for_slot(input int earliest_edge, input int family_slot, input int period_slots, input int segment_first);
+    int index = switch_index_for_edge(earliest_edge);
+    int offset = ((family_slot - (index - segment_first)) % period_slots + period_slots) % period_slots;
+    return earliest_edge + offset;
+  endfunction
+
+  // CAPTURE
+  function automatic logic [31:0] captured_input(input int lane, input int index);
+    logic [35:0] sample = input_at_checked(lane, index);
+    return sample[32] ? {sample[15:0], sample[31:16]} : 32'h0;
+  endfunction
+
+  function automatic logic [35:0] input_at_checked(input int lane, input int slot);
+    int family;
+    int offset;
+    locate(slot, family, offset);
+    if (family == FAMILY_GAP) return 36'h0;
+    return rx_vectors[(family_base[family] + offset % family_length[family]) * LANES + lane];
+  endfunction
+
+  function automatic logic [31:0] captured_output(input int lane, input int index);
+    logic [35:0] value;
+    bit data_free;
+    expected_at(lane, index, active_set, value, data_free);
+    return {value[15:0], value[31:16]};
+  endfunction
+
+  // Capture contents from the first index that matches word 0
+  task automatic check_capture(input int lane, input int first_low, input int first_high);
+    logic [31:0] data [4];
+    logic [31:0] value;
+    int first = -1;
+    int words [8] = '{0, 1, 2, 127, 128, 200, 254, 255};
+    for (int j = 0; j < 4; j++) reg_read(16'(CAPTURE_IN + 4 * j), data[j]);
+    for (int index = first_low; index <= first_high && first < 0; index++) begin
+      if (data[0] == captured_input(lane, index) && data[1] == captured_input(lane, index + 1) &&
+          data[2] == captured_input(lane, index + 2) && data[3] == captured_input(lane, index + 3))
+        first = index;
+    end
+    if (first < 0) begin
+      fail($sformatf("captured input %h %h %h %h matches no sample %0d to %0d of lane %0d",
+                     data[0], data[1], data[2], data[3], first_low, first_high, lane));
+      return;
+    end
+    foreach (words[w]) begin
+      for (int j = 0; j < 4; j++) begin
+        reg_read(16'(CAPTURE_IN + 16 * words[w] + 4 * j), value);
+        if (value != captured_input(lane, first + 4 * words[w] + j))
+          fail($sformatf("input capture word %0d sample %0d is %h, expected %h", words[w], j, value, captured_input(lane, first + 4 * words[w] + j)));
+        reg_read(16'(CAPTURE_OUT + 16 * words[w] + 4 * j), value);
+        if (value != captured_output(lane, first + 4 * words[w] + j))
+          fail($sformatf("output capture word %0d sample %0d is %h, expected %h", words[w], j, value, captured_output(lane, first + 4 * words[w] + j)));
+      end
+    end
+  endtask
+
+  // RESETS
+  task automatic assert_core_reset();
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    reset_edge = core_edge;
+    check_state = CHECK_RESET;
+    start_allowed = 1'b0;
+    known_index = -1;
+    pending_set = -1;
+    active_set = SET_IDENTITY;
+  endtask
+
+  task automatic release_core_reset();
+    to_drive_point();
+    if (core_edge - reset_edge < 8 + LATENCY + 4) fail("core reset released before the outputs were checked");
+    core_rst_n = 1'b1;
+    axi_now = 1'b1;
+    check_state = CHECK_IDLE;
+    quiet_until = core_edge;
+  endtask
+
+  int cfg_reset_edges = 0;
+
+  task automatic assert_cfg_reset();
+    to_drive_point();
+    cfg_rst_n = 1'b0;
+    axi_abort = 1'b1;
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_arvalid = 1'b0;
+    s_axi_bready = 1'b0;
+    s_axi_rready = 1'b0;
+  endtask
+
+  task automatic release_cfg_reset();
+    to_drive_point();
+    cfg_rst_n = 1'b1;
+    axi_abort = 1'b0;
+    axi_now = 1'b1;
+  endtask
+
+  // A port in reset accepts nothing. Ready is checked from the fourth cfg_clk
+  // edge, once the synchronizer and its two flops have passed the reset on.
+  always @(posedge cfg_clk) begin
+    if (!cfg_rst_n) cfg_reset_edges++;
+    else cfg_reset_edges = 0;
+  end
+
+  always @(negedge core_clk) begin
+    if (!cfg_clk && !cfg_rst_n && cfg_reset_edges >= 4 && (s_axi_awready || s_axi_wready || s_axi_arready))
+      fail($sformatf("AXI ready high in cfg reset (aw %b w %b ar %b)", s_axi_awready, s_axi_wready, s_axi_arready));
+    if (!cfg_clk && !cfg_rst_n && cfg_reset_edges >= 4 && irq) fail("irq high in cfg reset");
+  end
+
+  // STARTUP
+  task automatic power_on();
+    wait_cycles(32);
+    to_drive_point();
+    cfg_rst_n = 1'b1;
+    core_rst_n = 1'b1;
+    reset_edge = core_edge;
+    quiet_until = core_edge + 2;
+    check_state = CHECK_IDLE;
+    wait_cycles(16);
+    load_vectors();
+    expect_reg(REG_ID, 32'hFFFFFFFF, 32'h52445044);
+  endtask
+
+  // First epoch once every write side is armed
+  task automatic start_traffic(input int family);
+    wait_status(STATUS_BUF_ARMED | STATUS_CORE_IN_RESET, STATUS_BUF_ARMED, 40);
+    set_schedule(family);
+    start_epoch();
+    wait_index(0);
+  endtask
+
+  task automatic set_phases(input real phase0, input real phase1, input real phase2, input real phase3);
+    real phases [4] = '{phase0, phase1, phase2, phase3};
+    for (int lane = 0; lane < LANES; lane++) begin
+      rx_phase[lane] = phases[lane % 4];
+      rx_drift[lane] = 0;
+      rx_drift_step[lane] = 0.001;
+    end
+    clocks_set = 1'b1;
+  endtask
+
+  task automatic finish_checks();
+    logic [31:0] value;
+    check_transmit_clocks();
+    expect_reg(REG_BUF_ERROR, 32'hFFFFFFFF, 32'h0);
+    reg_read(REG_IRQ_STATUS, value);
+    if (value[2]) fail("IRQ_STATUS.BUF_ERROR is set");
+  endtask
+
+  // WORKLOAD WITH FRAME UPDATES
+  // ARM and SWAP_ON_STROBE together: each strobe sends the waiting swap and
+  // starts the next update, so strobes 2, 3 and 4 each change the set.
+  task automatic test_workload();
+    int config_a;
+    int config_b;
+    int strobe_edge;
+    int sets [5] = '{SET_IDENTITY, SET_IDENTITY, SET_A, SET_B, SET_A};
+    set_phases(0.05, 0.3, 0.5, 0.95);
+    power_on();
+    config_a = int'(info[44]);
+    config_b = int'(info[45]);
+    start_traffic(FAMILY_DENSE);
+    window_open = 1'b1;
+    reg_write(REG_IRQ_ENABLE, 32'h1);
+    load_config(config_a);
+    load_config(config_b);
+    load_thresholds(0);
+    reg_write(REG_CTRL, ctrl_value(1'b1, 1'b1, config_a, 10));
+
+    for (int strobe = 1; strobe <= 4; strobe++) begin
+      strobe_edge = core_edge + 8;
+      if (strobe >= 2) expect_known_switch(switch_index_for_edge(strobe_edge), sets[strobe]);
+      strobe_at(strobe_edge);
+      if (strobe >= 2) take_interrupt(32'h1, 400);
+      wait_status(STATUS_UPDATE_BUSY | STATUS_SWAP_PENDING, STATUS_SWAP_PENDING, 200);
+      if (strobe == 1) expect_reg(REG_IRQ_STATUS, 32'hFFFFFFFF, 32'h0);
+      reg_write(REG_CTRL, ctrl_value(1'b1, 1'b1, (strobe % 2 == 1) ? config_b : config_a, 10));
+    end
+
+    expect_reg(REG_TRIG_IGNORED, 32'hFFFFFFFF, 32'h0);
+    wait_cycles(64);
+    window_open = 1'b0;
+    $display("FIGURE tx_samples_per_cycle %0.4f", real'(valid_count) / real'(LANES * (window_last - window_first + 1)));
+  endtask
+
+  // PHASE SPREAD, DRIFT AND A MOVED THRESHOLD
+  task automatic test_drift();
+    int strobe_edge;
+    set_phases(0.05, 0.3, 0.5, 0.95);
+    power_on();
+    start_traffic(FAMILY_SWEEP);
+    rx_drift[1] = 1356;
+    rx_drift[3] = 1356;
+    rx_drift[6] = -1356;
+    load_config(int'(info[44]));
+    load_thresholds(0);
+    reg_write(REG_CTRL, ctrl_value(1'b0, 1'b1, int'(info[44]), 10));
+    reg_write(REG_CMD, CMD_UPDATE);
+    wait_status(STATUS_UPDATE_BUSY | STATUS_SWAP_PENDING, STATUS_SWAP_PENDING, 200);
+    strobe_edge = strobe_edge_for_slot(core_edge + 8, int'(info[43]), family_length[FAMILY_SWEEP], 0);
+    expect_known_switch(switch_index_for_edge(strobe_edge), SET_A);
+    strobe_at(strobe_edge);
+
+    // The second swap moves th[3] while the envelope crosses both positions.
+    load_config(int'(info[47]));
+    load_thresholds(1);
+    reg_write(REG_CTRL, ctrl_value(1'b0, 1'b1, int'(info[47]), 10));
+    reg_write(REG_CMD, CMD_UPDATE);
+    wait_status(STATUS_UPDATE_BUSY | STATUS_SWAP_PENDING, STATUS_SWAP_PENDING, 200);
+    strobe_edge = strobe_edge_for_slot(core_edge + 8, int'(info[43]), family_length[FAMILY_SWEEP], 0);
+    expect_known_switch(switch_index_for_edge(strobe_edge), SET_D);
+    strobe_at(strobe_edge);
+
+    while (rx_drift[1] != 0 || rx_drift[3] != 0 || rx_drift[6] != 0) wait_cycles(16);
+    wait_cycles(200);
+    expect_reg(REG_STATUS, 32'h00FFFF08, 32'h00FFFF08);
+  endtask
+
+  // CORE RESET ALONE
+  task automatic test_core_reset();
+    logic [31:0] data;
+    logic [1:0] resp;
+    int config_a;
+    int release_edge;
+    set_phases(0.05, 0.6, 0.05, 0.6);
+    power_on();
+    config_a = int'(info[44]);
+    start_traffic(FAMILY_GAPS);
+    reg_write(REG_IRQ_ENABLE, 32'h3);
+    reg_write(REG_P_REF, 32'h1234);
+    reg_write(REG_CAPTURE_SEL, 32'h3);
+    load_config(config_a);
+    load_thresholds(0);
+    reg_write(REG_CTRL, ctrl_value(1'b0, 1'b0, config_a, 7));
+    reg_write(REG_CMD, CMD_UPDATE);
+    expect_switch(SET_A);
+    take_interrupt(32'h1, 2000);
+    wait_cycles(32);
+    settle_switch();
+
+    // A finished capture leaves CAPTURE_DONE set through the reset.
+    reg_write(REG_CMD, CMD_CAPTURE);
+    wait_status(STATUS_CAPTURE_BUSY, 32'h0, 400);
+    expect_reg(REG_IRQ_STATUS, 32'hFFFFFFFF, 32'h2);
+
+    // A read that waits for a second capture is held when the reset asserts.
+    reg_write(REG_CMD, CMD_CAPTURE);
+    fork
+      axi_read(CAPTURE_IN, data, resp);
+      begin
+        wait_cycles(150);
+        assert_core_reset();
+      end
+    join
+    if (resp != RESP_SLVERR || data != 32'h0) fail($sformatf("held capture read answers %0d with %h in the core reset", resp, data));
+    drive_mode = DRIVE_IDLE;
+
+    expect_reg(REG_STATUS, STATUS_CORE_IN_RESET, STATUS_CORE_IN_RESET);
+    expect_write_error(REG_CMD, CMD_UPDATE, 4'hF);
+    expect_read_error(coef_addr(0, 0, 1'b0));
+    expect_write_error(coef_addr(0, 0, 1'b0), 32'h0, 4'hF);
+    reg_write(REG_P_REF + 4, 32'h4321);
+    wait_cycles(8 + LATENCY + 8);
+    release_core_reset();
+
+    // First cycle after the release: registers are kept. The write sides
+    // must be armed eight cycles after the release, and STATUS is read
+    // after sixteen to leave room for its own registers.
+    release_edge = core_edge;
+    expect_reg(REG_CTRL, 32'hFFFFFFFF, ctrl_value(1'b0, 1'b0, config_a, 7));
+    wait_edge(release_edge + 16);
+    reg_read(REG_STATUS, data);
+    if ((data & (STATUS_CORE_IN_RESET | STATUS_BUF_ARMED)) != STATUS_BUF_ARMED)
+      fail($sformatf("STATUS %h sixteen cycles after the core reset", data));
+    expect_memory_word(0, 14 * num_taps * config_a, sram_image[14 * num_taps * config_a]);
+    expect_reg(REG_P_REF, 32'hFFFFFFFF, 32'h1234);
+    expect_reg(REG_P_REF + 4, 32'hFFFFFFFF, 32'h4321);
+    expect_reg(REG_BUF_ERROR, 32'hFFFFFFFF, 32'h0);
+    expect_reg(REG_IRQ_STATUS, 32'hFFFFFFFF, 32'h2);
+    if (!irq) fail("irq low although CAPTURE_DONE is kept and enabled");
+    expect_reg(REG_POWER_AVG, 32'hFFFFFFFF, 32'h0);
+    expect_reg(REG_STATUS, 32'h0000FF08, 32'h0);
+
+    // Samples flow again through the identity set.
+    set_schedule(FAMILY_GAPS);
+    start_epoch();
+    wait_index(600);
+    expect_reg(REG_STATUS, 32'h00FFFF08, 32'h00FFFF08);
+
+    // With rx_valid high through the release no lane may start.
+    drive_mode = DRIVE_HIGH;
+    wait_cycles(20);
+    assert_core_reset();
+    wait_cycles(8 + LATENCY + 8);
+    release_core_reset();
+    wait_status(STATUS_BUF_ARMED | STATUS_CORE_IN_RESET, STATUS_BUF_ARMED, 40);
+    wait_cycles(100);
+    expect_reg(REG_STATUS, 32'h00FFFF08, 32'h0);
+    drive_mode = DRIVE_IDLE;
+    wait_cycles(16);
+    set_schedule(FAMILY_GAPS);
+    start_epoch();
+    wait_index(300);
+    expect_reg(REG_STATUS, 32'h00FFFF08, 32'h00FFFF08);
+  endtask
+
+  // CFG RESET ALONE
+  task automatic test_cfg_reset();
+    logic [31:0] data;
+    logic [1:0] resp;
+    int config_a;
+    int config_b;
+    set_phases(0.3, 0.95, 0.5, 0.05);
+    power_on();
+    config_a = int'(info[44]);
+    config_b = int'(info[45]);
+    start_traffic(FAMILY_DENSE);
+    load_config(config_a);
+    load_config(config_b);
+    load_thresholds(0);
+    reg_write(REG_CTRL, ctrl_value(1'b0, 1'b1, config_a, 6));
+    reg_write(REG_P_REF + 8, 32'h777);
+    reg_write(REG_IRQ_ENABLE, 32'h3);
+    reg_write(REG_CAPTURE_SEL, 32'h2);
+    reg_write(REG_CMD, CMD_UPDATE);
+    wait_status(STATUS_UPDATE_BUSY | STATUS_SWAP_PENDING, STATUS_SWAP_PENDING, 200);
+
+    // A waiting swap and a held capture read meet the reset. The swap goes
+    // out at once, and the read is dropped.
+    reg_write(REG_CMD, CMD_CAPTURE);
+    fork
+      axi_read(CAPTURE_IN, data, resp);
+      begin
+        wait_cycles(100);
+        expect_switch(SET_A);
+        assert_cfg_reset();
+      end
+    join
+    if (resp != RESP_ABORTED) fail($sformatf("held capture read completed with %0d across the cfg reset", resp));
+    wait_cycles(24);
+    release_cfg_reset();
+    expect_reg(REG_ID, 32'hFFFFFFFF, 32'h52445044);
+    expect_reg(REG_CTRL, 32'hFFFFFFFF, 32'h00000A00);
+    expect_reg(REG_IRQ_ENABLE, 32'hFFFFFFFF, 32'h0);
+    expect_reg(REG_P_REF + 8, 32'hFFFFFFFF, 32'h0);
+    expect_reg(REG_CAPTURE_SEL, 32'hFFFFFFFF, 32'h0);
+    wait_cycles(40);
+    settle_switch();
+    wait_status(STATUS_CAPTURE_BUSY | STATUS_SWAP_PENDING, 32'h0, 400);
+    expect_reg(REG_IRQ_STATUS, 32'hFFFFFFFF, 32'h0);
+
+    // A running update and a coefficient read held behind it meet the reset.
+    reg_write(REG_CTRL, ctrl_value(1'b0, 1'b0, config_b, 10));
+    reg_write(REG_IRQ_ENABLE, 32'h1);
+    reg_write(REG_CMD, CMD_UPDATE);
+    expect_switch(SET_B);
+    fork
+      axi_read(coef_addr(3, 0, 1'b1), data, resp);
+      begin
+        wait_cycles(20);
+        assert_cfg_reset();
+      end
+    join
+    if (resp != RESP_ABORTED) fail($sformatf("held coefficient read completed with %0d across the cfg reset", resp));
+    wait_cycles(24);
+    release_cfg_reset();
+    expect_reg(REG_BUILD, 32'h000000F0, 32'h00000080);
+    wait_status(STATUS_UPDATE_BUSY | STATUS_SWAP_PENDING, 32'h0, 400);
+    wait_cycles(40);
+    settle_switch();
+    expect_reg(REG_IRQ_STATUS, 32'hFFFFFFFF, 32'h0);
+    expect_memory_word(3, 0, sram_image[3 * 256]);
+  endtask
+
+  // POWER AVERAGE AND WEIGHTED UPDATES
+  task automatic test_power();
+    logic [31:0] value;
+    int config_w;
+    int gap_first;
+    int flat_again;
+    int long_first;
+    int strobe_edge;
+    set_phases(0.05, 0.3, 0.5, 0.95);
+    power_on();
+    config_w = int'(info[46]);
+    reg_write(REG_CTRL, ctrl_value(1'b0, 1'b0, config_w, 3));
+    expect_reg(REG_CTRL, 32'hFFFFFFFF, ctrl_value(1'b0, 1'b0, config_w, 4));
+    gap_first = 20 * family_length[FAMILY_FLAT];
+    flat_again = gap_first + 600;
+    long_first = flat_again + 8 * family_length[FAMILY_FLAT];
+    start_traffic(FAMILY_FLAT);
+    add_segment(gap_first, FAMILY_GAP);
+    add_segment(flat_again, FAMILY_FLAT);
+    add_segment(long_first, FAMILY_FLAT8192);
+
+    // k = 4 from zero, lane 0 at 8192
+    wait_index(12 * 16 + 8);
+    reg_read(REG_POWER_AVG, value);
+    if (value > 8192 + 2 || value + 2 < 8192) fail($sformatf("POWER_AVG0 is %0d after 12 x 16 samples at k = 4", value));
+    reg_write(REG_P_REF + 4 * config_w, info[41]);
+    reg_write(REG_IRQ_ENABLE, 32'h1);
+    load_config(config_w);
+    load_thresholds(0);
+    if (out_index > gap_first - 200) fail("coefficient load ran into the gap, lengthen the first flat segment");
+    for (int lane = 0; lane < LANES; lane++) expect_reg(16'(REG_POWER_AVG + 4 * lane), 32'hFFFFFFFF, info[32 + lane]);
+
+    // A gap of invalid slots holds the average.
+    wait_index(gap_first + 500);
+    for (int lane = 0; lane < LANES; lane++) expect_reg(16'(REG_POWER_AVG + 4 * lane), 32'hFFFFFFFF, info[32 + lane]);
+
+    // P_REF written during the update serves only the next one.
+    wait_index(flat_again + 40);
+    reg_write(REG_CMD, CMD_UPDATE);
+    expect_switch(SET_W);
+    reg_write(REG_P_REF + 4 * config_w, info[42]);
+    take_interrupt(32'h1, 2000);
+    wait_cycles(32);
+    settle_switch();
+    for (int lane = 0; lane < LANES; lane++) expect_reg(16'(REG_P_LATCHED + 4 * lane), 32'hFFFFFFFF, info[32 + lane]);
+    reg_write(REG_CTRL, ctrl_value(1'b0, 1'b1, config_w, 4));
+    reg_write(REG_CMD, CMD_UPDATE);
+    wait_status(STATUS_UPDATE_BUSY | STATUS_SWAP_PENDING, STATUS_SWAP_PENDING, 200);
+    strobe_edge = core_edge + 8;
+    expect_known_switch(switch_index_for_edge(strobe_edge), SET_W2);
+    strobe_at(strobe_edge);
+    take_interrupt(32'h1, 400);
+    for (int lane = 0; lane < LANES; lane++) expect_reg(16'(REG_P_LATCHED + 4 * lane), 32'hFFFFFFFF, info[32 + lane]);
+    if (out_index > long_first - 20) fail("updates ran into the last segment, lengthen the second flat segment");
+
+    // k = 10 from the lane levels to 8192
+    wait_index(long_first - 8);
+    reg_write(REG_CTRL, ctrl_value(1'b0, 1'b1, config_w, 10));
+    wait_index(long_first + 12 * 1024 * 256 / 253 + 16);
+    for (int lane = 0; lane < LANES; lane++) begin
+      reg_read(16'(REG_POWER_AVG + 4 * lane), value);
+      if (value > 8192 + 2 || value + 2 < 8192) fail($sformatf("POWER_AVG%0d is %0d after 12 x 1024 samples at k = 10", lane, value));
+    end
+  endtask
+
+  // COMMANDS, TRIGGERS AND INTERRUPTS
+  task automatic test_commands();
+    int config_a;
+    int config_b;
+    int strobe_edge;
+    int start_edge;
+    logic [31:0] value;
+    set_phases(0.5, 0.05, 0.95, 0.3);
+    power_on();
+    config_a = int'(info[44]);
+    config_b = int'(info[45]);
+    start_traffic(FAMILY_DENSE);
+    load_config(config_a);
+    load_config(config_b);
+    load_thresholds(0);
+    reg_write(REG_IRQ_ENABLE, 32'h1);
+
+    // One command, CFG_SEL rewritten while the update runs
+    reg_write(REG_CTRL, ctrl_value(1'b0, 1'b0, config_a, 10));
+    reg_write(REG_CMD, CMD_UPDATE);
+    expect_switch(SET_A);
+    reg_write(REG_CTRL, ctrl_value(1'b0, 1'b0, config_b, 10));
+    take_interrupt(32'h1, 2000);
+    wait_cycles(32);
+    settle_switch();
+    expect_reg(REG_TRIG_IGNORED, 32'hFFFFFFFF, 32'h0);
+
+    // Three commands back to back start one update
+    expect_switch(SET_B);
+    reg_write(REG_CMD, CMD_UPDATE);
+    reg_write(REG_CMD, CMD_UPDATE);
+    reg_write(REG_CMD, CMD_UPDATE);
+    take_interrupt(32'h1, 2000);
+    wait_cycles(32);
+    settle_switch();
+    expect_reg(REG_TRIG_IGNORED, 32'hFFFFFFFF, 32'h2);
+    reg_write(REG_TRIG_IGNORED, 32'h5);
+    expect_reg(REG_TRIG_IGNORED, 32'hFFFFFFFF, 32'h0);
+
+    // Strobe triggers on both core_clk parities, swaps sent at once
+    for (int parity = 0; parity < 2; parity++) begin
+      reg_write(REG_CTRL, ctrl_value(1'b1, 1'b0, parity == 0 ? config_a : config_b, 10));
+      strobe_edge = core_edge + 8;
+      if (strobe_edge % 2 != parity) strobe_edge++;
+      expect_switch(parity == 0 ? SET_A : SET_B);
+      strobe_at(strobe_edge);
+      take_interrupt(32'h1, 2000);
+      wait_cycles(32);
+      settle_switch();
+    end
+
+    // Swaps released by strobes on both parities
+    for (int parity = 0; parity < 2; parity++) begin
+      reg_write(REG_CTRL, ctrl_value(1'b0, 1'b1, parity == 0 ? config_a : config_b, 10));
+      reg_write(REG_CMD, CMD_UPDATE);
+      wait_status(STATUS_UPDATE_BUSY | STATUS_SWAP_PENDING, STATUS_SWAP_PENDING, 200);
+      start_edge = core_edge;
+      expect_memory_word(parity + 1, 3, sram_image[(parity + 1) * 256 + 3]);
+      if (core_edge - start_edge > 200) fail("coefficient read waits although only a swap is pending");
+      expect_reg(REG_STATUS, STATUS_SWAP_PENDING, STATUS_SWAP_PENDING);
+      expect_reg(REG_IRQ_STATUS, 32'hFFFFFFFF, 32'h0);
+      strobe_edge = core_edge + 8;
+      if (strobe_edge % 2 != parity) strobe_edge++;
+      expect_known_switch(switch_index_for_edge(strobe_edge), parity == 0 ? SET_A : SET_B);
+      strobe_at(strobe_edge);
+      take_interrupt(32'h1, 400);
+    end
+
+    // CMD.UPDATE while a swap waits cancels it and loads again
+    reg_write(REG_CTRL, ctrl_value(1'b0, 1'b1, config_a, 10));
+    reg_write(REG_CMD, CMD_UPDATE);
+    wait_status(STATUS_UPDATE_BUSY | STATUS_SWAP_PENDING, STATUS_SWAP_PENDING, 200);
+    reg_write(REG_CTRL, ctrl_value(1'b0, 1'b1, config_b, 10));
+    reg_write(REG_CMD, CMD_UPDATE);
+    expect_reg(REG_STATUS, STATUS_UPDATE_BUSY | STATUS_SWAP_PENDING, STATUS_UPDATE_BUSY);
+    wait_status(STATUS_UPDATE_BUSY | STATUS_SWAP_PENDING, STATUS_SWAP_PENDING, 200);
+    expect_reg(REG_TRIG_IGNORED, 32'hFFFFFFFF, 32'h0);
+    expect_reg(REG_IRQ_STATUS, 32'hFFFFFFFF, 32'h0);
+    strobe_edge = core_edge + 8;
+    expect_known_switch(switch_index_for_edge(strobe_edge), SET_B);
+    strobe_at(strobe_edge);
+    take_interrupt(32'h1, 400);
+
+    // A waiting swap goes out when SWAP_ON_STROBE is cleared
+    reg_write(REG_CTRL, ctrl_value(1'b0, 1'b1, config_a, 10));
+    reg_write(REG_CMD, CMD_UPDATE);
+    wait_status(STATUS_UPDATE_BUSY | STATUS_SWAP_PENDING, STATUS_SWAP_PENDING, 200);
+    expect_switch(SET_A);
+    reg_write(REG_CTRL, ctrl_value(1'b0, 1'b0, config_a, 10));
+    take_interrupt(32'h1, 400);
+    wait_cycles(32);
+    settle_switch();
+
+    // CMD.UPDATE and an armed strobe together start one update
+    reg_write(REG_CTRL, ctrl_value(1'b1, 1'b0, config_b, 10));
+    expect_switch(SET_B);
+    fork
+      reg_write(REG_CMD, CMD_UPDATE);
+      begin
+        to_drive_point();
+        wait_cycles(3);
+        frame_strobe = 1'b1;
+        wait_cycles(3);
+        frame_strobe = 1'b0;
+      end
+    join
+    take_interrupt(32'h1, 2000);
+    wait_cycles(32);
+    settle_switch();
+    expect_reg(REG_TRIG_IGNORED, 32'hFFFFFFFF, 32'h1);
+
+    // A coefficient read during an update waits for its last shadow write
+    reg_write(REG_CTRL, ctrl_value(1'b0, 1'b1, config_a, 10));
+    reg_write(REG_CMD, CMD_UPDATE);
+    start_edge = core_edge;
+    expect_memory_word(5, 14 * num_taps * config_a, sram_image[5 * 256 + 14 * num_taps * config_a]);
+    if (core_edge - start_edge < 8 * (14 * num_taps + 2)) fail($sformatf("coefficient read during an update took only %0d cycles", core_edge - start_edge));
+    expect_reg(REG_STATUS, STATUS_UPDATE_BUSY | STATUS_SWAP_PENDING, STATUS_SWAP_PENDING);
+    expect_switch(SET_A);
+    reg_write(REG_CTRL, ctrl_value(1'b0, 1'b0, config_a, 10));
+    take_interrupt(32'h1, 400);
+    wait_cycles(32);
+    settle_switch();
+    expect_reg(REG_TRIG_IGNORED, 32'hFFFFFFFF, 32'h1);
+  endtask
+
+  // REGISTERS, MEMORIES AND CAPTURE
+  task automatic test_memory();
+    logic [31:0] value;
+    logic [1:0] write_resp;
+    logic [1:0] read_resp;
+    int config_b;
+    int first;
+    set_phases(0.95, 0.5, 0.3, 0.05);
+    power_on();
+    config_b = int'(info[45]);
+
+    // Reset values
+    expect_reg(REG_BUILD, 32'hFFFFFFFF, {24'h0, 4'h8, 2'b00, 2'(num_taps)});
+    expect_reg(REG_CTRL, 32'hFFFFFFFF, 32'h00000A00);
+    expect_reg(REG_CMD, 32'hFFFFFFFF, 32'h0);
+    expect_reg(REG_BUF_ERROR, 32'hFFFFFFFF, 32'h0);
+    expect_reg(REG_IRQ_STATUS, 32'hFFFFFFFF, 32'h0);
+    expect_reg(REG_IRQ_ENABLE, 32'hFFFFFFFF, 32'h0);
+    expect_reg(REG_TRIG_IGNORED, 32'hFFFFFFFF, 32'h0);
+    expect_reg(REG_CAPTURE_SEL, 32'hFFFFFFFF, 32'h0);
+    for (int c = 0; c < 6; c++) expect_reg(16'(REG_P_REF + 4 * c), 32'hFFFFFFFF, 32'h0);
+    for (int lane = 0; lane < LANES; lane++) expect_reg(16'(REG_P_LATCHED + 4 * lane), 32'hFFFFFFFF, 32'h0);
+    expect_reg(REG_STATUS, 32'hFFFFFFFF, STATUS_BUF_ARMED);
+    start_traffic(FAMILY_GAPS);
+
+    // Register fields
+    reg_write(REG_CTRL, 32'hFFFF0000 | ctrl_value(1'b1, 1'b1, 2, 9));
+    expect_reg(REG_CTRL, 32'hFFFFFFFF, ctrl_value(1'b1, 1'b1, 2, 9));
+    reg_write(REG_CTRL, ctrl_value(1'b0, 1'b0, 6, 9));
+    expect_reg(REG_CTRL, 32'hFFFFFFFF, ctrl_value(1'b0, 1'b0, 2, 9));
+    reg_write(REG_CTRL, ctrl_value(1'b0, 1'b0, 7, 1));
+    expect_reg(REG_CTRL, 32'hFFFFFFFF, ctrl_value(1'b0, 1'b0, 2, 4));
+    reg_write(REG_IRQ_ENABLE, 32'hFFFFFFFF);
+    expect_reg(REG_IRQ_ENABLE, 32'hFFFFFFFF, 32'h7);
+    reg_write(REG_CAPTURE_SEL, 32'hFFFFFFFF);
+    expect_reg(REG_CAPTURE_SEL, 32'hFFFFFFFF, 32'h7);
+    reg_write(REG_P_REF + 20, 32'h00012345);
+    expect_reg(REG_P_REF + 20, 32'hFFFFFFFF, 32'h2345);
+    expect_reg(REG_BUF_ERROR, 32'hFFFFFFFF, 32'h0);
+
+    // Error responses
+    expect_read_error(16'h00F0);
+    expect_read_error(16'h3000);
+    expect_read_error(16'hA000);
+    expect_read_error(16'hFFFC);
+    expect_write_error(16'h00F0, 32'h1, 4'hF);
+    expect_write_error(REG_ID, 32'h1, 4'hF);
+    expect_write_error(REG_BUILD, 32'h1, 4'hF);
+    expect_write_error(REG_STATUS, 32'h1, 4'hF);
+    expect_write_error(REG_POWER_AVG, 32'h1, 4'hF);
+    expect_write_error(REG_P_LATCHED + 28, 32'h1, 4'hF);
+    expect_write_error(CAPTURE_IN + 16, 32'h1, 4'hF);
+    expect_write_error(CAPTURE_OUT, 32'h1, 4'hF);
+    expect_write_error(REG_P_REF + 20, 32'h00001111, 4'h3);
+    expect_reg(REG_P_REF + 20, 32'hFFFFFFFF, 32'h2345);
+    expect_write_error(REG_CMD, CMD_CAPTURE, 4'h1);
+    expect_reg(REG_STATUS, STATUS_CAPTURE_BUSY, 32'h0);
+
+    // A read and a write offered together: the write goes first
+    fork
+      axi_write(REG_P_REF + 4, 32'h0000BEEF, 4'hF, write_resp);
+      axi_read(REG_P_REF + 4, value, read_resp);
+    join
+    if (write_resp != RESP_OKAY || read_resp != RESP_OKAY || value != 32'h0000BEEF)
+      fail($sformatf("read offered with a write returns %h (%0d, %0d)", value, write_resp, read_resp));
+
+    // A word written twice reads back as the second write
+    reg_write(coef_addr(2, 253, 1'b0), 32'h0F0F0F0F);
+    reg_write(coef_addr(2, 253, 1'b1), 32'hFFFF0000);
+    reg_write(coef_addr(2, 253, 1'b0), 32'hF0F0F0F0);
+    reg_write(coef_addr(2, 253, 1'b1), 32'h0000FFFF);
+    expect_memory_word(2, 253, 64'h0000FFFF_F0F0F0F0);
+    expect_write_error(coef_addr(2, 253, 1'b1), 32'h12345678, 4'h7);
+    expect_memory_word(2, 253, 64'h0000FFFF_F0F0F0F0);
+
+    // A high half after a low half to another word
+    reg_write(coef_addr(0, 252, 1'b0), 32'hA5A5A5A5);
+    reg_write(coef_addr(6, 253, 1'b1), 32'h5A5A5A5A);
+    expect_memory_word(6, 253, 64'h5A5A5A5A_A5A5A5A5);
+
+    // Capture with a set whose output differs from its input
+    load_config(config_b);
+    load_thresholds(0);
+    reg_write(REG_CTRL, ctrl_value(1'b0, 1'b0, config_b, 10));
+    reg_write(REG_IRQ_ENABLE, 32'h3);
+    reg_write(REG_CMD, CMD_UPDATE);
+    expect_switch(SET_B);
+    take_interrupt(32'h1, 2000);
+    wait_cycles(32);
+    settle_switch();
+
+    reg_write(REG_CAPTURE_SEL, 32'h3);
+    first = out_index + LATENCY;
+    reg_write(REG_CMD, CMD_CAPTURE);
+    reg_write(REG_CAPTURE_SEL, 32'h5);
+    wait_cycles(100);
+    reg_write(REG_CMD, CMD_CAPTURE);
+    reg_read(CAPTURE_OUT + 16 * 255 + 12, value);
+    expect_reg(REG_STATUS, STATUS_CAPTURE_BUSY, 32'h0);
+    take_interrupt(32'h2, 400);
+    check_capture(3, first, first + 40);
+
+    // A second capture over the first
+    first = out_index + LATENCY;
+    reg_write(REG_CMD, CMD_CAPTURE);
+    wait_status(STATUS_CAPTURE_BUSY, 32'h0, 400);
+    take_interrupt(32'h2, 400);
+    check_capture(5, first, first + 40);
+  endtask
+
+  // BUFFER RESTART
+  task automatic test_restart();
+    int config_b;
+    int strobe_edge;
+    set_phases(0.05, 0.3, 0.5, 0.95);
+    power_on();
+    config_b = int'(info[45]);
+    start_traffic(FAMILY_DENSE);
+    load_config(config_b);
+    load_thresholds(0);
+    reg_write(REG_CTRL, ctrl_value(1'b0, 1'b1, config_b, 10));
+    reg_write(REG_IRQ_ENABLE, 32'h3);
+
+    // The restart meets a running update and a running capture.
+    reg_write(REG_CMD, CMD_UPDATE);
+    reg_write(REG_CMD, CMD_CAPTURE);
+    stop_traffic();
+    reg_write(REG_CMD, CMD_BUF_RESTART);
+    wait_cycles(LATENCY + 8);
+    end_epoch();
+    expect_reg(REG_STATUS, STATUS_BUF_RUNNING | 32'h0000FF00, 32'h0);
+    wait_status(STATUS_BUF_ARMED, STATUS_BUF_ARMED, 40);
+    set_schedule(FAMILY_DENSE);
+    start_epoch();
+    wait_index(0);
+    expect_reg(REG_STATUS, STATUS_BUF_RUNNING | 32'h00FFFF00, STATUS_BUF_RUNNING | 32'h00FFFF00);
+
+    wait_status(STATUS_CAPTURE_BUSY, 32'h0, 400);
+    take_interrupt(32'h2, 400);
+    wait_status(STATUS_UPDATE_BUSY | STATUS_SWAP_PENDING, STATUS_SWAP_PENDING, 200);
+    strobe_edge = core_edge + 8;
+    expect_known_switch(switch_index_for_edge(strobe_edge), SET_B);
+    strobe_at(strobe_edge);
+    take_interrupt(32'h1, 400);
+
+    // A plain restart in traffic keeps the set and the alignment.
+    wait_index(out_index + 200);
+    stop_traffic();
+    reg_write(REG_CMD, CMD_BUF_RESTART);
+    wait_cycles(LATENCY + 8);
+    end_epoch();
+    wait_status(STATUS_BUF_ARMED, STATUS_BUF_ARMED, 40);
+    set_schedule(FAMILY_DENSE);
+    start_epoch();
+    wait_index(400);
+
+    // Eight cycles of drift overflow lane 2 and seven underflow lane 5. The
+    // data is then undefined, so the outputs go unchecked until the restart.
+    // Once a pointer passes the other the fill wraps, so either flag may
+    // follow on those two lanes, but no other lane may report one.
+    reg_write(REG_IRQ_ENABLE, 32'h4);
+    check_state = CHECK_OFF;
+    rx_drift_step[2] = 0.008;
+    rx_drift_step[5] = 0.008;
+    rx_drift[2] = -904;
+    rx_drift[5] = 791;
+    while (rx_drift[2] != 0 || rx_drift[5] != 0) wait_cycles(16);
+    wait_cycles(64);
+    if (!irq) fail("no interrupt for the buffer errors");
+    expect_reg(REG_BUF_ERROR, 32'hFFFFDFFB, 32'h00000420);
+    expect_reg(REG_IRQ_STATUS, 32'hFFFFFFFF, 32'h4);
+    stop_traffic();
+    reg_write(REG_CMD, CMD_BUF_RESTART);
+    wait_cycles(LATENCY + 8);
+    end_epoch();
+    reg_write(REG_BUF_ERROR, 32'h00002424);
+    reg_write(REG_IRQ_STATUS, 32'h4);
+    expect_reg(REG_BUF_ERROR, 32'hFFFFFFFF, 32'h0);
+    expect_reg(REG_IRQ_STATUS, 32'hFFFFFFFF, 32'h0);
+    wait_status(STATUS_BUF_ARMED, STATUS_BUF_ARMED, 40);
+    set_schedule(FAMILY_DENSE);
+    start_epoch();
+    wait_index(300);
+  endtask
+
+  // RUN CONTROL
+  initial begin
+    real period_arg;
+    if ($value$plusargs("period_ns=%f", period_arg)) period = period_arg;
+    half = real'($rtoi(period * 500.0 + 0.5)) / 1000.0;
+    void'($value$plusargs("test=%s", test_name));
+    case (test_name)
+      "workload": test_workload();
+      "drift": test_drift();
+      "core_reset": test_core_reset();
+      "cfg_reset": test_cfg_reset();
+      "power": test_power();
+      "commands": test_commands();
+      "memory": test_memory();
+      "restart": test_restart();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_checks();
+    if (failures == 0 && epoch_count == 0) fail("no samples were checked");
+    if (failures == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL [%s] %0d failures", test_name, failures);
+    $finish;
+  end
+
+  initial begin
+    wait_cycles(40000);
+    fail("watchdog after 40000 core_clk cycles");
+    $display("BENCH FAIL [%s] %0d failures", test_name, failures);
+    $finish;
+  end
+
+endmodule
