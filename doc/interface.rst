@@ -212,9 +212,9 @@ Resets
 =====================  ===========================================  ============================================
 output or state        ``core_rst_n`` alone                         ``cfg_rst_n`` alone
 =====================  ===========================================  ============================================
-``txN_i``, ``txN_q``   zero within 20 edges after                 unchanged
+``txN_i``, ``txN_q``   zero within 20 edges after                   unchanged
                        ``core_rst_n`` falls
-``txN_valid``          low within 6 edges after ``core_rst_n``     unchanged
+``txN_valid``          low within 6 edges after ``core_rst_n``      unchanged
                        falls, stays low until samples flow
 ``txN_clk``            keeps running                                keeps running
 lane buffers           both sides reset, write sides re-armed       unchanged

@@ -41,20 +41,23 @@ The number of memory taps is the parameter ``NUM_TAPS`` of ``dpd_lane`` (1 to
 Clocks
 ------
 
-==============  =========  ==================================  ==========================================
-clock           period     source                              drives
-==============  =========  ==================================  ==========================================
-``core_clk``    904.22 ps  top pin, north edge                 lanes, sequencer, SRAMs, capture
-``cfg_clk``     1808.45 ps top pin, 2:1 to ``core_clk``,       AXI4-Lite slave and registers
-                           edge-aligned
-``rxN_clk``     904.22 ps  forwarded by the front end,         capture flops and write side of lane N's
-                           phase unknown                       elastic buffer (``rx_clk`` in the lane)
-``txN_clk``     904.22 ps  ``core_clk`` through a clock gate   forwarded to the converter tile
-                           in lane N                           (``tx_clk`` in the lane)
-``scan_clk``    5 ns       top pin                             every flop in scan shift
-==============  =========  ==================================  ==========================================
+==============  ==========  ==================================  ==========================================
+clock           period      source                              drives
+==============  ==========  ==================================  ==========================================
+``core_clk``    904.22 ps   top pin, north edge                 lanes, sequencer, SRAMs, capture
+``cfg_clk``     1808.44 ps  top pin, 2:1 to ``core_clk``,       AXI4-Lite slave and registers
+                            edge-aligned
+``rxN_clk``     904.22 ps   forwarded by the front end,         capture flops and write side of lane N's
+                            phase unknown                       elastic buffer (``rx_clk`` in the lane)
+``txN_clk``     904.22 ps   ``core_clk`` through a clock gate   forwarded to the converter tile
+                            in lane N                           (``tx_clk`` in the lane)
+``scan_clk``    5 ns        top pin                             every flop in scan shift
+==============  ==========  ==================================  ==========================================
 
-``cfg_clk`` and ``core_clk`` come from one source and are timed together.
+``cfg_clk`` and ``core_clk`` come from one source and are timed together. The
+``cfg_clk`` period is exactly twice the ``core_clk`` period (1808.44 ps, within
+the 1808.45 ps that the clock limits give), so that their edges coincide in
+timing analysis.
 Every path between them is a single-cycle path at the ``core_clk`` period. The
 core side learns the ``cfg_clk`` phase from a toggle flop on ``cfg_clk``
 sampled on ``core_clk``. A command from ``cfg_clk`` is taken exactly once, in
@@ -85,20 +88,20 @@ Sample n is loaded into the R register (the elastic buffer's output register)
 on core_clk edge e(n). Every later stage is loaded one edge after the one above
 it, so stage S is loaded on edge e(n) + cycle(S).
 
-=========  =====  ==============================================================
-stage      cycle  work
-=========  =====  ==============================================================
-R          0      elastic buffer output register, the latency reference
-E1..E5     1..5   envelope m(n) = \|x(n)\| by CORDIC vectoring, gain removed
-S6         6      segment of every tap, power average update
-S7         7      segment select from the active bank for every tap
-G8..G9     8..9   gain g_t = o_t[seg] + s_t[seg] * m_t
-M10..M11   10..11 products g_t * x(n-t) for all taps, one carry-save tree for I
-                  and one for Q
-A12        12     carry-propagate add
-O13        13     round to Q1.15 and saturate
-P14        14     launch flops at the ``tx_*`` pins
-=========  =====  ==============================================================
+=========  ======  ==============================================================
+stage      cycle   work
+=========  ======  ==============================================================
+R          0       elastic buffer output register, the latency reference
+E1..E5     1..5    envelope m(n) = \|x(n)\| by CORDIC vectoring, gain removed
+S6         6       segment of every tap, power average update
+S7         7       segment select from the active bank for every tap
+G8..G9     8..9    gain g_t = o_t[seg] + s_t[seg] * m_t
+M10..M11   10..11  products g_t * x(n-t) for all taps, one carry-save tree for I
+                   and one for Q
+A12        12      carry-propagate add
+O13        13      round to Q1.15 and saturate
+P14        14      launch flops at the ``tx_*`` pins
+=========  ======  ==============================================================
 
 The latency from R to the pins is 14 cycles on every lane. The cap is 16.
 Output n is on ``tx_i``, ``tx_q`` and ``tx_valid`` from edge e(n) + 14 until
