@@ -67,7 +67,10 @@
       "+test=power",
       "+test=commands",
       "+test=memory",
-      "+test=restart"
+      "+test=restart",
+      "+test=weighting",
+      "+test=rounding",
+      "+test=errors"
     ]
   },
   "spec": "doc/specification.rst",

@@ -5,7 +5,9 @@ module redwing_dpd_tb;
   // CONSTANTS
   localparam int LANES = 8;
   localparam int LATENCY = 14;
-  localparam logic [31:0] VECTOR_MAGIC = 32'h52440001;
+  localparam int VALID_RESET_EDGES = 6;
+  localparam int DATA_RESET_EDGES = 20;
+  localparam logic [31:0] VECTOR_MAGIC = 32'h52440002;
   localparam logic [31:0] NO_STREAM = 32'hFFFFFFFF;
   localparam int INFINITE = 32'h7FFFFFFF;
 
@@ -15,6 +17,9 @@ module redwing_dpd_tb;
   localparam int SET_D = 3;
   localparam int SET_W = 4;
   localparam int SET_W2 = 5;
+  localparam int SET_V1 = 6;
+  localparam int SET_V2 = 7;
+  localparam int SET_R = 8;
 
   localparam int FAMILY_GAP = -1;
   localparam int FAMILY_DENSE = 0;
@@ -22,6 +27,11 @@ module redwing_dpd_tb;
   localparam int FAMILY_SWEEP = 2;
   localparam int FAMILY_FLAT8192 = 3;
   localparam int FAMILY_FLAT = 4;
+  localparam int FAMILY_LEVELS = 5;
+  localparam int FAMILY_LEVELS_INVERSE = 6;
+  localparam int FAMILY_FULL_SWEEP = 7;
+  localparam int FAMILY_ROUNDING = 8;
+  localparam int FAMILIES = 9;
 
   localparam logic [15:0] REG_ID = 16'h0000;
   localparam logic [15:0] REG_BUILD = 16'h0004;
@@ -252,13 +262,13 @@ module redwing_dpd_tb;
   end
 
   // VECTORS
-  logic [31:0] info [0:127];
+  logic [31:0] info [0:511];
   logic [35:0] rx_vectors [0:32767];
   logic [35:0] expected_vectors [0:262143];
   logic [63:0] sram_image [0:4095];
   int num_taps = 0;
-  int family_length [5];
-  int family_base [5];
+  int family_length [FAMILIES];
+  int family_base [FAMILIES];
 
   task automatic load_vectors();
     logic [31:0] build;
@@ -267,24 +277,24 @@ module redwing_dpd_tb;
     num_taps = int'(build[1:0]);
     if (build[7:4] != 4'd8) fail($sformatf("BUILD reports %0d lanes", build[7:4]));
     if (num_taps < 1 || num_taps > 3) fail($sformatf("BUILD reports NUM_TAPS %0d", num_taps));
-    for (int i = 0; i < 128; i++) info[i] = 32'h0;
+    for (int i = 0; i < 512; i++) info[i] = 32'h0;
     name = $sformatf("tests/cases/info_t%0d.hex", num_taps);
     $readmemh(name, info);
-    if (info[0] != VECTOR_MAGIC || info[1] != num_taps) begin
+    if (info[0] != VECTOR_MAGIC || info[1] != num_taps || info[2] != FAMILIES) begin
       fail($sformatf("no vectors for NUM_TAPS %0d in tests/cases (run model/make_cases.py --taps %0d)", num_taps, num_taps));
       $finish;
     end
     $readmemh("tests/cases/rx.hex", rx_vectors);
     $readmemh($sformatf("tests/cases/expected_t%0d.hex", num_taps), expected_vectors);
     $readmemh($sformatf("tests/cases/sram_t%0d.hex", num_taps), sram_image);
-    for (int family = 0; family < 5; family++) begin
+    for (int family = 0; family < FAMILIES; family++) begin
       family_length[family] = int'(info[8 + 2 * family]);
       family_base[family] = int'(info[9 + 2 * family]);
     end
   endtask
 
   function automatic int stream_base(input int family, input int set);
-    return int'(info[64 + 8 * family + set]);
+    return int'(info[256 + 16 * family + set]);
   endfunction
 
   // SCHEDULE OF RECEIVE SLOTS
@@ -432,9 +442,9 @@ module redwing_dpd_tb;
     bit new_free;
     case (check_state)
       CHECK_RESET: begin
-        if (core_edge >= reset_edge + 8 && tx_valid != 8'h00)
-          fail($sformatf("tx_valid %b still high %0d cycles into the core reset", tx_valid, core_edge - reset_edge));
-        if (core_edge >= reset_edge + 8 + LATENCY + 2)
+        if (core_edge >= reset_edge + VALID_RESET_EDGES && tx_valid != 8'h00)
+          fail($sformatf("tx_valid %b still high %0d edges after core_rst_n fell", tx_valid, core_edge - reset_edge));
+        if (core_edge >= reset_edge + DATA_RESET_EDGES)
           for (int lane = 0; lane < LANES; lane++)
             if (tx_i[lane] != 16'h0 || tx_q[lane] != 16'h0)
               fail($sformatf("lane %0d sends %h %h, not zero, in the core reset", lane, tx_i[lane], tx_q[lane]));
@@ -859,7 +869,7 @@ module redwing_dpd_tb;
 
   task automatic release_core_reset();
     to_drive_point();
-    if (core_edge - reset_edge < 8 + LATENCY + 4) fail("core reset released before the outputs were checked");
+    if (core_edge - reset_edge < DATA_RESET_EDGES + 4) fail("core reset released before the outputs were checked");
     core_rst_n = 1'b1;
     axi_now = 1'b1;
     check_state = CHECK_IDLE;
@@ -1009,10 +1019,30 @@ module redwing_dpd_tb;
   endtask
 
   // CORE RESET ALONE
+  // Words well past the point where the reset stops the second capture
+  int kept_word_numbers [4] = '{64, 128, 200, 255};
+  logic [31:0] kept_words [2][4][4];
+
+  task automatic keep_capture_words(input bit compare);
+    logic [31:0] value;
+    for (int side = 0; side < 2; side++) begin
+      for (int w = 0; w < 4; w++) begin
+        for (int j = 0; j < 4; j++) begin
+          reg_read(16'((side == 1 ? CAPTURE_OUT : CAPTURE_IN) + 16 * kept_word_numbers[w] + 4 * j), value);
+          if (!compare) kept_words[side][w][j] = value;
+          else if (value != kept_words[side][w][j])
+            fail($sformatf("%s capture word %0d sample %0d changed from %h to %h after the core reset",
+                           side == 1 ? "output" : "input", kept_word_numbers[w], j, kept_words[side][w][j], value));
+        end
+      end
+    end
+  endtask
+
   task automatic test_core_reset();
     logic [31:0] data;
     logic [1:0] resp;
     int config_a;
+    int first;
     int release_edge;
     set_phases(0.05, 0.6, 0.05, 0.6);
     power_on();
@@ -1031,9 +1061,12 @@ module redwing_dpd_tb;
     settle_switch();
 
     // A finished capture leaves CAPTURE_DONE set through the reset.
+    first = out_index + LATENCY;
     reg_write(REG_CMD, CMD_CAPTURE);
     wait_status(STATUS_CAPTURE_BUSY, 32'h0, 400);
     expect_reg(REG_IRQ_STATUS, 32'hFFFFFFFF, 32'h2);
+    check_capture(3, first, first + 40);
+    keep_capture_words(1'b0);
 
     // A read that waits for a second capture is held when the reset asserts.
     reg_write(REG_CMD, CMD_CAPTURE);
@@ -1070,14 +1103,22 @@ module redwing_dpd_tb;
     expect_reg(REG_BUF_ERROR, 32'hFFFFFFFF, 32'h0);
     expect_reg(REG_IRQ_STATUS, 32'hFFFFFFFF, 32'h2);
     if (!irq) fail("irq low although CAPTURE_DONE is kept and enabled");
+    reg_write(REG_IRQ_STATUS, 32'h2);
     expect_reg(REG_POWER_AVG, 32'hFFFFFFFF, 32'h0);
-    expect_reg(REG_STATUS, 32'h0000FF08, 32'h0);
+    expect_reg(REG_STATUS, 32'h0000FF0C, 32'h0);
 
     // Samples flow again through the identity set.
     set_schedule(FAMILY_GAPS);
     start_epoch();
     wait_index(600);
     expect_reg(REG_STATUS, 32'h00FFFF08, 32'h00FFFF08);
+
+    // The stopped capture would have ended by now. It must neither have
+    // written past the reset point nor raised CAPTURE_DONE.
+    wait_edge(release_edge + 1100);
+    expect_reg(REG_IRQ_STATUS, 32'hFFFFFFFF, 32'h0);
+    expect_reg(REG_STATUS, STATUS_CAPTURE_BUSY, 32'h0);
+    keep_capture_words(1'b1);
 
     // With rx_valid high through the release no lane may start.
     drive_mode = DRIVE_HIGH;
@@ -1147,7 +1188,7 @@ module redwing_dpd_tb;
     reg_write(REG_CMD, CMD_UPDATE);
     expect_switch(SET_B);
     fork
-      axi_read(coef_addr(3, 0, 1'b1), data, resp);
+      axi_read(coef_addr(3, 14 * num_taps * config_b, 1'b1), data, resp);
       begin
         wait_cycles(20);
         assert_cfg_reset();
@@ -1161,7 +1202,7 @@ module redwing_dpd_tb;
     wait_cycles(40);
     settle_switch();
     expect_reg(REG_IRQ_STATUS, 32'hFFFFFFFF, 32'h0);
-    expect_memory_word(3, 0, sram_image[3 * 256]);
+    expect_memory_word(3, 14 * num_taps * config_b, sram_image[3 * 256 + 14 * num_taps * config_b]);
   endtask
 
   // POWER AVERAGE AND WEIGHTED UPDATES
@@ -1286,7 +1327,7 @@ module redwing_dpd_tb;
       reg_write(REG_CMD, CMD_UPDATE);
       wait_status(STATUS_UPDATE_BUSY | STATUS_SWAP_PENDING, STATUS_SWAP_PENDING, 200);
       start_edge = core_edge;
-      expect_memory_word(parity + 1, 3, sram_image[(parity + 1) * 256 + 3]);
+      expect_memory_word(parity + 1, 14 * num_taps * config_a + 3, sram_image[(parity + 1) * 256 + 14 * num_taps * config_a + 3]);
       if (core_edge - start_edge > 200) fail("coefficient read waits although only a swap is pending");
       expect_reg(REG_STATUS, STATUS_SWAP_PENDING, STATUS_SWAP_PENDING);
       expect_reg(REG_IRQ_STATUS, 32'hFFFFFFFF, 32'h0);
@@ -1353,6 +1394,25 @@ module redwing_dpd_tb;
     wait_cycles(32);
     settle_switch();
     expect_reg(REG_TRIG_IGNORED, 32'hFFFFFFFF, 32'h1);
+
+    // A coefficient write during an update is answered after the last shadow
+    // write. A low half only loads the staging register, so it completes at once.
+    reg_write(REG_CTRL, ctrl_value(1'b0, 1'b1, config_b, 10));
+    reg_write(REG_CMD, CMD_UPDATE);
+    start_edge = core_edge;
+    reg_write(coef_addr(4, 253, 1'b0), 32'h13579BDF);
+    if (core_edge - start_edge > 40) fail($sformatf("low-half write during an update took %0d cycles", core_edge - start_edge));
+    expect_reg(REG_STATUS, STATUS_UPDATE_BUSY, STATUS_UPDATE_BUSY);
+    reg_write(coef_addr(4, 253, 1'b1), 32'h2468ACE0);
+    if (core_edge - start_edge < 8 * (14 * num_taps + 2)) fail($sformatf("coefficient write during an update took only %0d cycles", core_edge - start_edge));
+    expect_reg(REG_STATUS, STATUS_UPDATE_BUSY | STATUS_SWAP_PENDING, STATUS_SWAP_PENDING);
+    expect_memory_word(4, 253, 64'h2468ACE0_13579BDF);
+    expect_memory_word(4, 14 * num_taps * config_b, sram_image[4 * 256 + 14 * num_taps * config_b]);
+    expect_switch(SET_B);
+    reg_write(REG_CTRL, ctrl_value(1'b0, 1'b0, config_b, 10));
+    take_interrupt(32'h1, 400);
+    wait_cycles(32);
+    settle_switch();
   endtask
 
   // REGISTERS, MEMORIES AND CAPTURE
@@ -1540,6 +1600,129 @@ module redwing_dpd_tb;
     wait_index(300);
   endtask
 
+  // WEIGHTED SETS OVER EVERY SEGMENT
+  // Each lane holds one level and then its complement, so every bit of the
+  // averages and latched powers is seen both ways. Each update is triggered
+  // on a settled level, so p is exact, and its swap lands on the first
+  // sample of a sweep through all seven segments.
+  task automatic weighted_update(input int config_select, input int settled_index, input int level_entry,
+                                 input logic [31:0] reference, input int switch_index, input int set);
+    int strobe_edge;
+    wait_index(settled_index);
+    for (int lane = 0; lane < LANES; lane++) expect_reg(16'(REG_POWER_AVG + 4 * lane), 32'hFFFFFFFF, info[level_entry + lane]);
+    reg_write(16'(REG_P_REF + 4 * config_select), reference);
+    reg_write(REG_CMD, CMD_UPDATE);
+    wait_status(STATUS_UPDATE_BUSY | STATUS_SWAP_PENDING, STATUS_SWAP_PENDING, 200);
+    for (int lane = 0; lane < LANES; lane++) expect_reg(16'(REG_P_LATCHED + 4 * lane), 32'hFFFFFFFF, info[level_entry + lane]);
+    strobe_edge = switch_index + epoch_edge - LATENCY;
+    if (strobe_edge < core_edge + 4) begin
+      fail($sformatf("update for set %0d ended after its switch at sample %0d, lengthen the level segments", set, switch_index));
+      return;
+    end
+    expect_known_switch(switch_index, set);
+    strobe_at(strobe_edge);
+    take_interrupt(32'h1, 400);
+  endtask
+
+  task automatic test_weighting();
+    int config_v;
+    int settle;
+    int sweep_first;
+    int inverse_first;
+    int last_sweep_first;
+    set_phases(0.95, 0.3, 0.05, 0.5);
+    power_on();
+    config_v = int'(info[64]);
+    settle = int'(info[69]);
+    sweep_first = int'(info[70]);
+    inverse_first = sweep_first + int'(info[71]);
+    last_sweep_first = inverse_first + int'(info[70]);
+    load_config(config_v);
+    load_thresholds(0);
+    reg_write(REG_CTRL, ctrl_value(1'b0, 1'b1, config_v, int'(info[68])));
+    reg_write(REG_IRQ_ENABLE, 32'h1);
+
+    start_traffic(FAMILY_LEVELS);
+    add_segment(sweep_first, FAMILY_FULL_SWEEP);
+    add_segment(inverse_first, FAMILY_LEVELS_INVERSE);
+    add_segment(last_sweep_first, FAMILY_FULL_SWEEP);
+    weighted_update(config_v, settle, 48, info[66], sweep_first, SET_V1);
+    weighted_update(config_v, inverse_first + settle, 56, info[67], last_sweep_first, SET_V2);
+    wait_index(last_sweep_first + int'(info[71]));
+  endtask
+
+  // ROUNDING POINT OF THE OUTPUT SUMS
+  // A gain of 1 + 2^-14 with a cross gain of 2^-14 walks the low bits of
+  // each sum through the rounding point on every lane.
+  task automatic test_rounding();
+    int config_r;
+    set_phases(0.5, 0.95, 0.3, 0.05);
+    power_on();
+    config_r = int'(info[65]);
+    load_config(config_r);
+    load_thresholds(0);
+    reg_write(REG_CTRL, ctrl_value(1'b0, 1'b0, config_r, 10));
+    reg_write(REG_IRQ_ENABLE, 32'h1);
+    start_traffic(FAMILY_ROUNDING);
+    wait_index(64);
+    reg_write(REG_CMD, CMD_UPDATE);
+    expect_switch(SET_R);
+    take_interrupt(32'h1, 2000);
+    wait_cycles(32);
+    settle_switch();
+    wait_index(out_index + 2 * family_length[FAMILY_ROUNDING]);
+  endtask
+
+  // BUFFER ERRORS LANE BY LANE
+  // One lane at a time drifts until the interrupt shows its error, and then
+  // stops, so that no second flag follows. BUF_ERROR must hold exactly that
+  // bit. The data is undefined meanwhile, so the outputs go unchecked until
+  // the restart.
+  task automatic restart_buffers();
+    stop_traffic();
+    reg_write(REG_CMD, CMD_BUF_RESTART);
+    wait_cycles(LATENCY + 8);
+    end_epoch();
+    expect_reg(REG_STATUS, STATUS_BUF_RUNNING, 32'h0);
+    wait_status(STATUS_BUF_ARMED, STATUS_BUF_ARMED, 40);
+    set_schedule(FAMILY_DENSE);
+    start_epoch();
+    wait_index(0);
+    expect_reg(REG_STATUS, STATUS_BUF_RUNNING | 32'h00FFFF00, STATUS_BUF_RUNNING | 32'h00FFFF00);
+  endtask
+
+  task automatic force_buffer_error(input int lane, input bit overflow);
+    logic [31:0] flag;
+    flag = overflow ? (32'h100 << lane) : (32'h1 << lane);
+    check_state = CHECK_OFF;
+    rx_drift_step[lane] = 0.03;         // one sample of slip in 30 cycles
+    rx_drift[lane] = overflow ? -400 : 400;
+    while (!irq && rx_drift[lane] != 0) @(negedge core_clk);
+    rx_drift[lane] = 0;
+    if (!irq) fail($sformatf("no interrupt for %s on lane %0d", overflow ? "overflow" : "underflow", lane));
+    expect_reg(REG_BUF_ERROR, 32'hFFFFFFFF, flag);
+    expect_reg(REG_IRQ_STATUS, 32'hFFFFFFFF, 32'h4);
+    restart_buffers();
+    reg_write(REG_BUF_ERROR, flag);
+    reg_write(REG_IRQ_STATUS, 32'h4);
+    expect_reg(REG_BUF_ERROR, 32'hFFFFFFFF, 32'h0);
+    expect_reg(REG_IRQ_STATUS, 32'hFFFFFFFF, 32'h0);
+    if (irq) fail("irq stays high with IRQ_STATUS clear");
+    wait_index(64);
+  endtask
+
+  task automatic test_errors();
+    set_phases(0.3, 0.05, 0.95, 0.5);
+    power_on();
+    start_traffic(FAMILY_DENSE);
+    reg_write(REG_IRQ_ENABLE, 32'h4);
+    wait_index(64);
+    for (int lane = 0; lane < LANES; lane++) begin
+      force_buffer_error(lane, 1'b0);
+      force_buffer_error(lane, 1'b1);
+    end
+  endtask
+
   // RUN CONTROL
   initial begin
     real period_arg;
@@ -1555,6 +1738,9 @@ module redwing_dpd_tb;
       "commands": test_commands();
       "memory": test_memory();
       "restart": test_restart();
+      "weighting": test_weighting();
+      "rounding": test_rounding();
+      "errors": test_errors();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_checks();
