@@ -1,0 +1,54 @@
+Mutants and coverage, first draw
+================================
+
+The first run of the sign-off mutant check on ``redwing_dpd`` (bench of eight
+runs, ``NUM_TAPS`` 1) passed its bars with eight survivors. Coverage passed.
+
+.. code-block:: text
+
+   PASS  coverage     3 of 3 items passed, 33 s
+   PASS  mutants      2 of 2 items passed, 331 s
+   survivor 11 (all): rtl/lane_power.v:28: u_lane6.power.power_avg[2] stuck at 0
+   survivor 14 (all): rtl/buffer_control.v:98: lane_error[2] stuck at 0
+   survivor 16 (all): rtl/lane_csa_tree.v:33: bit 2 of a constant inverted
+   survivor 27 (all): rtl/weighting_unit.v:109: bit 5 of 'difference_1 * delta_q_low' stuck at 1
+   survivor 92 (control): rtl/capture_unit.v:106: reset stuck at 1, in the logic of u_capture.out_active
+   survivor 98 (control): rtl/buffer_control.v:75: restart stuck at 1 in 'restart | (waiting & ~all_ready)'
+   survivor 101 (control): rtl/dpd_lane.v:133: u_lane3.core_reset_n stuck at 1 for valid_line
+   survivor 104 (control): rtl/axi_slave.v:190: 'memory_done || core_in_reset' stuck at 1, s_axi_bresp
+
+Each survivor was answered with a better test, and the RTL was left alone.
+
+* The ``weighting`` run plays each lane's level and then its complement, so
+  every bit of ``power_avg`` is 1 and 0 on every lane, and checks
+  ``POWER_AVG`` and ``P_LATCHED`` exactly. It also sweeps all seven segments
+  after a weighted swap (survivor 11).
+* The ``errors`` run drives each lane alone into underflow and then overflow
+  and checks ``BUF_ERROR`` bit by bit (survivor 14).
+* The ``rounding`` run uses a gain of 1 + 2^-14 and walks the low bits of both
+  sums across the rounding point on every lane (survivor 16).
+* ``core_reset`` resets the core in the middle of a second capture and checks
+  that the first capture's words are kept (survivor 92).
+* The reset bounds of the interface specification (``tx_valid`` low within 6
+  edges, data zero within 20) are now checked on all eight lanes.
+
+Four survivors change no output that the specification defines, so no test can
+catch them:
+
+* 27: bits 0 to 7 of that partial product reach the weighting sum unchanged,
+  because every other term is a multiple of 256. Forcing bit 5 high adds 32
+  only where it was low, which never carries into bit 15. This was checked
+  over every 17-bit difference and 8-bit low byte.
+* 98: the mutant adds ``buf_start`` pulses only while the read sides already
+  run, and a running read side ignores them.
+* 101: the valid pipeline is also flushed by R, which loads an invalid slot
+  in reset. A reset of the specified 16 cycles or more flushes it either way.
+* 104: the mutant changes ``s_axi_bresp`` only while ``s_axi_bvalid`` is low,
+  where AXI gives it no meaning.
+
+After the new tests (eleven runs, 39 s of bench in sign-off):
+
+.. code-block:: text
+
+   PASS  coverage     3 of 3 items passed, 49 s     lines 99.6%, branches 98.7%
+   PASS  mutants      2 of 2 items passed, 373 s    all 29 of 30, control 17 of 20
