@@ -1,0 +1,52 @@
+# Writes the die, the pins and every placed instance with its unit, for layout_picture.py.
+read_db $::env(PICTURE_DB)
+set block [ord::get_db_block]
+set out [open $::env(PICTURE_BOXES) w]
+
+set die [$block getDieArea]
+puts $out "die [$die xMin] [$die yMin] [$die xMax] [$die yMax] [$block getDefUnits]"
+
+foreach term [$block getBTerms] {
+    foreach pin [$term getBPins] {
+        set box [$pin getBBox]
+        puts $out "pin [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$term getName]"
+    }
+}
+
+# UNIT OF EACH CELL
+# Flat synthesis keeps names on registers only, so a gate takes the name of
+# the first register or macro that its output reaches.
+proc owner {inst depth} {
+    global owners
+    set name [$inst getName]
+    if {[info exists owners($name)]} {
+        return $owners($name)
+    }
+    set owners($name) $name
+    if {[$inst isBlock] || [[$inst getMaster] isSequential] || $depth > 12} {
+        return $name
+    }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach sink [[$iterm getNet] getITerms] {
+            if {[$sink isInputSignal]} {
+                set owners($name) [owner [$sink getInst] [expr {$depth + 1}]]
+                return $owners($name)
+            }
+        }
+    }
+    return $name
+}
+
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isFiller] || [$master getType] eq "CORE_WELLTAP" || [$master getType] eq "ENDCAP"} {
+        continue
+    }
+    set box [$inst getBBox]
+    set kind [expr {[$master isBlock] ? "macro" : "cell"}]
+    puts $out "$kind [$box xMin] [$box yMin] [$box xMax] [$box yMax] [owner $inst 0]"
+}
+close $out
