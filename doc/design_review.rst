@@ -66,11 +66,11 @@ covers the case, and the status of each is in the README.
        m = 8192, lane placed-timing report naming the accumulator loop
    * - R6
      - A swap pairs old thresholds with new coefficients for ``NUM_TAPS``
-       outputs, because S6 segments a cycle before S7 selects and taps reuse
+       outputs, because segmenting comes a cycle before selecting and taps reuse
        old segments.
      - medium
-     - Every tap is segmented in S6 from its own delayed envelope. Thresholds
-       are copied one cycle before the coefficients.
+     - Every tap is segmented in one stage from its own delayed envelope.
+       Thresholds are copied one cycle before the coefficients.
      - bench ``swap``: thresholds moved while the envelope sweeps across them,
        against the model; model tests at ``NUM_TAPS`` 1, 2 and 3
    * - R7

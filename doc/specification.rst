@@ -91,17 +91,25 @@ it, so stage S is loaded on edge e(n) + cycle(S).
 =========  ======  ==============================================================
 stage      cycle   work
 =========  ======  ==============================================================
-R          0       elastic buffer output register, the latency reference
-E1..E5     1..5    envelope m(n) = \|x(n)\| by CORDIC vectoring, gain removed
-S6         6       segment of every tap, power average update
-S7         7       segment select from the active bank for every tap
-G8..G9     8..9    gain g_t = o_t[seg] + s_t[seg] * m_t
-M10..M11   10..11  products g_t * x(n-t) for all taps, one carry-save tree for I
-                   and one for Q
+R          0       elastic buffer output register, the latency reference; it
+                   also holds \|I\| and \|Q\| for the envelope
+E1..E6     1..6    envelope m(n) = \|x(n)\| by CORDIC vectoring, gain removed
+S7         7       segment of every tap, power average update
+S8         8       segment select from the active bank for every tap
+G9..G10    9..10   gain g_t = o_t[seg] + s_t[seg] * m_t, the slope product,
+                   offset and rounding as rows of one carry-save tree in G9,
+                   added in G10
+M11        11      products g_t * x(n-t) for all taps as Booth rows, merged into
+                   one carry-save tree for I and one for Q
 A12        12      carry-propagate add
 O13        13      round to Q1.15 and saturate
 P14        14      launch flops at the ``tx_*`` pins
 =========  ======  ==============================================================
+
+The plan had five envelope stages and two product stages. Placed timing at the
+slow corner showed that the CORDIC needs two iterations a cycle at most, so the
+envelope takes six cycles and the products one, with Booth rows to keep the
+tree short. The latency is unchanged.
 
 The latency from R to the pins is 14 cycles on every lane. The cap is 16.
 Output n is on ``tx_i``, ``tx_q`` and ``tx_valid`` from edge e(n) + 14 until
@@ -136,7 +144,7 @@ before the shift, so the corner I = Q = -32768 (2^15 each) does not overflow.
 Segments
 ~~~~~~~~
 
-Each lane has six 16-bit unsigned thresholds th[0..5] in Q1.15. In S6 each
+Each lane has six 16-bit unsigned thresholds th[0..5] in Q1.15. In S7 each
 tap's envelope m(n-t) is compared with all six, c[j] = (m >= th[j]), and the
 segment is
 
@@ -145,11 +153,12 @@ segment is
    seg = j + 1   for the highest j with c[j] = 1
    seg = 0       if no c[j] is 1
 
-It is held as a one-hot vector of seven bits. Software writes ascending
+It is held as a one-hot vector of seven bits, with one copy for each field of
+the bank that it selects, to limit the fan-out. Software writes ascending
 thresholds, and the rule above is still exactly one segment for any order.
 
-Every tap of output n is segmented in S6 with one set of thresholds and selected
-in S7 from one bank, so one output never mixes two threshold sets or two banks.
+Every tap of output n is segmented in S7 with one set of thresholds and selected
+in S8 from one bank, so one output never mixes two threshold sets or two banks.
 
 Gain and products
 ~~~~~~~~~~~~~~~~~
@@ -175,7 +184,7 @@ Power average
 ~~~~~~~~~~~~~
 
 The lane keeps a 31-bit unsigned accumulator A, the power average with 15 more
-fraction bits. It updates in S6 on every valid sample and holds in invalid
+fraction bits. It updates in S7 on every valid sample and holds in invalid
 slots:
 
 .. code-block:: text
@@ -219,9 +228,9 @@ any other                    no effect
 
 A swap copies the shadow thresholds to the active bank, and the shadow
 coefficients one cycle later. If the lane's ``swap`` input register is loaded
-high on edge b, the thresholds are loaded on edge b + 1 and the coefficients on
-edge b + 2. The first sample that uses the new set is the one whose R load is on
-edge b - 4, so its S6 sees the new thresholds and its S7 the new coefficients.
+high on edge b, the thresholds are loaded on edge b + 2 and the coefficients on
+edge b + 3. The first sample that uses the new set is the one whose R load is on
+edge b - 4, so its S7 sees the new thresholds and its S8 the new coefficients.
 
 The active bank resets to the identity set. The shadow bank has no reset, and
 its content is undefined until the sequencer has written it. The sequencer

@@ -47,9 +47,10 @@ module dpd_lane #(
   reg [31:0] coef_data_reg;
   reg        swap_reg;
   reg        swap_delayed;
+  reg        swap_delayed_twice;
   reg        buf_start_reg;
   reg        buf_restart_reg;
-  reg [3:0]  power_shift_reg;
+  reg [15:0] power_shift_select;        // one-hot k
 
   wire reset = ~core_reset_n;
 
@@ -58,7 +59,7 @@ module dpd_lane #(
     buffer_reset_n <= core_rst_n & ~buf_restart;
     coef_addr_reg <= coef_addr;
     coef_data_reg <= coef_data;
-    power_shift_reg <= power_shift;
+    power_shift_select <= 16'd1 << power_shift;
   end
 
   always @(posedge core_clk) begin
@@ -66,12 +67,14 @@ module dpd_lane #(
       coef_we_reg <= 1'b0;
       swap_reg <= 1'b0;
       swap_delayed <= 1'b0;
+      swap_delayed_twice <= 1'b0;
       buf_start_reg <= 1'b0;
       buf_restart_reg <= 1'b0;
     end else begin
       coef_we_reg <= coef_we;
       swap_reg <= swap;
       swap_delayed <= swap_reg;
+      swap_delayed_twice <= swap_delayed;
       buf_start_reg <= buf_start;
       buf_restart_reg <= buf_restart;
     end
@@ -101,6 +104,8 @@ module dpd_lane #(
   wire [15:0] sample_i;
   wire [15:0] sample_q;
   wire        sample_valid;
+  wire [14:0] magnitude_i;
+  wire [14:0] magnitude_q;
 
   lane_buffer buffer (
     .core_clk     (core_clk),
@@ -116,6 +121,8 @@ module dpd_lane #(
     .sample_i     (sample_i),
     .sample_q     (sample_q),
     .sample_valid (sample_valid),
+    .magnitude_i  (magnitude_i),
+    .magnitude_q  (magnitude_q),
     .armed        (buf_armed),
     .started      (buf_started),
     .ready        (buf_ready),
@@ -124,7 +131,8 @@ module dpd_lane #(
   );
 
   // VALID AND SAMPLE DELAY
-  // Stage 9 + t of the sample line holds x(n - t) when tap t needs it in M10.
+  // Stage 8 + t of the sample line holds x(n - t) when its Booth digits are
+  // registered for tap t in G10.
   reg [13:1] valid_line;
   reg [32*(8+NUM_TAPS)-1:0] sample_line;
 
@@ -143,14 +151,16 @@ module dpd_lane #(
   assign cap_rx_i = sample_line[15:0];
   assign cap_rx_q = sample_line[31:16];
 
-  // E1 TO E5 ENVELOPE
+  // E1 TO E6 ENVELOPE
   wire [15:0] envelope;
 
   lane_envelope envelope_unit (
-    .clk      (core_clk),
-    .sample_i (sample_i),
-    .sample_q (sample_q),
-    .envelope (envelope)
+    .clk         (core_clk),
+    .sign_i      (sample_i[15]),
+    .sign_q      (sample_q[15]),
+    .magnitude_i (magnitude_i),
+    .magnitude_q (magnitude_q),
+    .envelope    (envelope)
   );
 
   wire [16*NUM_TAPS-1:0] envelope_taps;
@@ -169,17 +179,20 @@ module dpd_lane #(
     end
   endgenerate
 
-  // S6 POWER AVERAGE
+  // S7 POWER AVERAGE
   lane_power power (
-    .clk       (core_clk),
-    .reset     (reset),
-    .valid     (valid_line[5]),
-    .envelope  (envelope),
-    .shift     (power_shift_reg),
-    .power_avg (power_avg)
+    .clk          (core_clk),
+    .reset        (reset),
+    .valid        (valid_line[6]),
+    .envelope     (envelope),
+    .shift_select (power_shift_select),
+    .power_avg    (power_avg)
   );
 
   // COEFFICIENT BANKS
+  // S7 segments with the active thresholds and S8 selects from the active
+  // coefficients, so the thresholds are copied two edges after the swap
+  // input register and the coefficients three.
   wire [95:0]             thresholds;
   wire [448*NUM_TAPS-1:0] coefficients;
 
@@ -192,24 +205,23 @@ module dpd_lane #(
     .write_enable      (coef_we_reg),
     .write_address     (coef_addr_reg),
     .write_data        (coef_data_reg),
-    .swap_thresholds   (swap_reg),
-    .swap_coefficients (swap_delayed),
+    .swap_thresholds   (swap_delayed),
+    .swap_coefficients (swap_delayed_twice),
     .thresholds        (thresholds),
     .coefficients      (coefficients)
   );
 
-  // S6 TO M10 TAPS
-  wire [208*NUM_TAPS-1:0] half_products;
+  // S7 TO G10 TAPS
+  wire [36*NUM_TAPS-1:0] gains;
 
   generate
     for (tap = 0; tap < NUM_TAPS; tap = tap + 1) begin : TAP
       lane_tap unit (
-        .clk           (core_clk),
-        .envelope      (envelope_taps[16*tap+15 -: 16]),
-        .thresholds    (thresholds),
-        .coefficients  (coefficients[448*tap+447 -: 448]),
-        .sample        (sample_line[32*(9+tap)-1 -: 32]),
-        .half_products (half_products[208*tap+207 -: 208])
+        .clk          (core_clk),
+        .envelope     (envelope_taps[16*tap+15 -: 16]),
+        .thresholds   (thresholds),
+        .coefficients (coefficients[448*tap+447 -: 448]),
+        .gain         (gains[36*tap+35 -: 36])
       );
     end
   endgenerate
@@ -221,10 +233,11 @@ module dpd_lane #(
   lane_output #(
     .NUM_TAPS (NUM_TAPS)
   ) output_unit (
-    .clk           (core_clk),
-    .half_products (half_products),
-    .result_i      (result_i),
-    .result_q      (result_q)
+    .clk      (core_clk),
+    .gains    (gains),
+    .samples  (sample_line[32*(8+NUM_TAPS)-1 -: 32*NUM_TAPS]),
+    .result_i (result_i),
+    .result_q (result_q)
   );
 
   // P14 LAUNCH

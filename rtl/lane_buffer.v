@@ -13,6 +13,8 @@ module lane_buffer (
   output reg [15:0] sample_i,
   output reg [15:0] sample_q,
   output reg        sample_valid,
+  output reg [14:0] magnitude_i,       // sample with its sign folded out
+  output reg [14:0] magnitude_q,
   output reg        armed,
   output reg        started,
   output reg        ready,
@@ -142,12 +144,16 @@ module lane_buffer (
   end
 
   // R REGISTER
+  // The envelope takes |I| as the folded sample plus its sign bit. Folding
+  // here keeps an XOR level and the fan-out of the sample bits out of E1.
   wire take = reading & ~clear & head[32];
 
   always @(posedge core_clk) begin
     sample_i <= take ? head[15:0] : 16'd0;
     sample_q <= take ? head[31:16] : 16'd0;
     sample_valid <= take;
+    magnitude_i <= take ? head[14:0] ^ {15{head[15]}} : 15'd0;
+    magnitude_q <= take ? head[30:16] ^ {15{head[31]}} : 15'd0;
   end
 
   // STATUS

@@ -1,141 +1,245 @@
 // Envelope of one sample by CORDIC vectoring with the gain removed.
 module lane_envelope (
   input             clk,
-  input      [15:0] sample_i,
-  input      [15:0] sample_q,
+  input             sign_i,
+  input             sign_q,
+  input      [14:0] magnitude_i,
+  input      [14:0] magnitude_q,
   output reg [15:0] envelope
 );
 
-  // E1 MAGNITUDES AND ITERATIONS 0 TO 2
-  // |I| is kept as the inverted sample plus its sign bit, and likewise |Q|.
-  // After three iterations x and y are exact multiples of |I| and |Q|, so
-  // each of the four outcomes is one sum, chosen by two comparisons.
-  wire sign_i = sample_i[15];
-  wire sign_q = sample_q[15];
-  wire [15:0] folded_i = sample_i ^ {16{sign_i}};
-  wire [15:0] folded_q = sample_q ^ {16{sign_q}};
+  // E1 ITERATIONS 0 TO 2
+  // |I| is the folded sample plus its sign bit, and likewise |Q|. After
+  // three iterations x and y are exact multiples of |I| and |Q|, so each of
+  // the four outcomes is one sum, chosen by two comparisons. A subtracted
+  // multiple enters inverted, and the sign bits and the +1 of each inverted
+  // row are folded into one constant row per sum.
+  wire [21:0] u = {7'd0, magnitude_i};
+  wire [21:0] v = {7'd0, magnitude_q};
 
-  wire [18:0] u_compare = {3'd0, folded_i};
-  wire [18:0] v_compare = {3'd0, folded_q};
-  wire [18:0] u_sign_compare = {18'd0, sign_i};
-  wire [18:0] v_sign_compare = {18'd0, sign_q};
-  wire signed [18:0] v_less_u = v_compare + v_sign_compare - u_compare - u_sign_compare;
-  wire signed [18:0] v_less_3u = v_compare + v_sign_compare - 19'd3 * u_compare - 19'd3 * u_sign_compare;
-  wire signed [18:0] v3_less_u = 19'd3 * v_compare + 19'd3 * v_sign_compare - u_compare - u_sign_compare;
+  // compare rows
+  wire [21:0] v_less_u_constant = sign_q ? (sign_i ? 22'd1 : 22'd2) : (sign_i ? 22'd0 : 22'd1);
+  wire [21:0] v_less_3u_constant = sign_q ? (sign_i ? 22'd0 : 22'd3) : (sign_i ? 22'h3fffff : 22'd2);
+  wire [21:0] v3_less_u_constant = sign_q ? (sign_i ? 22'd3 : 22'd4) : (sign_i ? 22'd0 : 22'd1);
 
-  wire [21:0] u_x = {6'd0, folded_i};
-  wire [21:0] v_x = {6'd0, folded_q};
-  wire [21:0] u_sign_x = {21'd0, sign_i};
-  wire [21:0] v_sign_x = {21'd0, sign_q};
-  wire [21:0] x_candidate_0 = 22'd2 * u_x + 22'd26 * v_x + 22'd2 * u_sign_x + 22'd26 * v_sign_x;
-  wire [21:0] x_candidate_1 = 22'd14 * u_x + 22'd22 * v_x + 22'd14 * u_sign_x + 22'd22 * v_sign_x;
-  wire [21:0] x_candidate_2 = 22'd22 * u_x + 22'd14 * v_x + 22'd22 * u_sign_x + 22'd14 * v_sign_x;
-  wire [21:0] x_candidate_3 = 22'd26 * u_x + 22'd2 * v_x + 22'd26 * u_sign_x + 22'd2 * v_sign_x;
+  wire [21:0] v_less_u_sum;
+  wire [21:0] v_less_u_carry;
+  wire [21:0] v_less_3u_sum;
+  wire [21:0] v_less_3u_carry;
+  wire [21:0] v3_less_u_sum;
+  wire [21:0] v3_less_u_carry;
 
-  wire [19:0] u_y = {4'd0, folded_i};
-  wire [19:0] v_y = {4'd0, folded_q};
-  wire [19:0] u_sign_y = {19'd0, sign_i};
-  wire [19:0] v_sign_y = {19'd0, sign_q};
-  wire [19:0] y_candidate_0 = 20'd2 * v_y + 20'd2 * v_sign_y - 20'd26 * u_y - 20'd26 * u_sign_y;
-  wire [19:0] y_candidate_1 = 20'd14 * v_y + 20'd14 * v_sign_y - 20'd22 * u_y - 20'd22 * u_sign_y;
-  wire [19:0] y_candidate_2 = 20'd22 * v_y + 20'd22 * v_sign_y - 20'd14 * u_y - 20'd14 * u_sign_y;
-  wire [19:0] y_candidate_3 = 20'd26 * v_y + 20'd26 * v_sign_y - 20'd2 * u_y - 20'd2 * u_sign_y;
+  lane_csa_tree #(.OPERANDS (3), .WIDTH (22)) v_less_u_tree (
+    .operands ({v_less_u_constant, ~u, v}),
+    .sum      (v_less_u_sum),
+    .carry    (v_less_u_carry)
+  );
 
-  wire first_up = v_less_u >= 19'sd0;
-  wire second_up = first_up ? v_less_3u >= 19'sd0 : v3_less_u >= 19'sd0;
+  lane_csa_tree #(.OPERANDS (4), .WIDTH (22)) v_less_3u_tree (
+    .operands ({v_less_3u_constant, ~u, ~(u << 1), v}),
+    .sum      (v_less_3u_sum),
+    .carry    (v_less_3u_carry)
+  );
+
+  lane_csa_tree #(.OPERANDS (4), .WIDTH (22)) v3_less_u_tree (
+    .operands ({v3_less_u_constant, ~u, v << 1, v}),
+    .sum      (v3_less_u_sum),
+    .carry    (v3_less_u_carry)
+  );
+
+  // only the signs are used
+  // verilator lint_off UNUSEDSIGNAL
+  wire [21:0] v_less_u = v_less_u_sum + v_less_u_carry;
+  wire [21:0] v_less_3u = v_less_3u_sum + v_less_3u_carry;
+  wire [21:0] v3_less_u = v3_less_u_sum + v3_less_u_carry;
+  // verilator lint_on UNUSEDSIGNAL
+
+  wire first_up = ~v_less_u[21];
+  wire second_up = first_up ? ~v_less_3u[21] : ~v3_less_u[21];
   wire [1:0] branch = {~first_up, ~second_up};
 
+  // x candidates: 2u + 26v, 14u + 22v, 22u + 14v, 26u + 2v
+  wire [21:0] x0_constant = sign_q ? (sign_i ? 22'd28 : 22'd26) : (sign_i ? 22'd2 : 22'd0);
+  wire [21:0] x1_constant = sign_q ? (sign_i ? 22'd37 : 22'd23) : (sign_i ? 22'd15 : 22'd1);
+  wire [21:0] x2_constant = sign_q ? (sign_i ? 22'd37 : 22'd15) : (sign_i ? 22'd23 : 22'd1);
+  wire [21:0] x3_constant = sign_q ? (sign_i ? 22'd28 : 22'd2) : (sign_i ? 22'd26 : 22'd0);
+
+  // y candidates: 2v - 26u, 14v - 22u, 22v - 14u, 26v - 2u
+  wire [21:0] y0_constant = sign_q ? (sign_i ? 22'h3fffeb : 22'd5) : (sign_i ? 22'h3fffe9 : 22'd3);
+  wire [21:0] y1_constant = sign_q ? (sign_i ? 22'h3ffffc : 22'd18) : (sign_i ? 22'h3fffee : 22'd4);
+  wire [21:0] y2_constant = sign_q ? (sign_i ? 22'd9 : 22'd23) : (sign_i ? 22'h3ffff3 : 22'd1);
+  wire [21:0] y3_constant = sign_q ? (sign_i ? 22'd25 : 22'd27) : (sign_i ? 22'h3fffff : 22'd1);
+
+  wire [21:0] x_candidate [0:3];
+  wire [21:0] y_candidate [0:3];
+  wire [22*6-1:0] x_rows [0:3];
+  wire [22*6-1:0] y_rows [0:3];
+
+  assign x_rows[0] = {x0_constant, 22'd0, u << 1, v << 4, v << 3, v << 1};
+  assign x_rows[1] = {x1_constant, u << 4, ~(u << 1), v << 4, v << 2, v << 1};
+  assign x_rows[2] = {x2_constant, v << 4, ~(v << 1), u << 4, u << 2, u << 1};
+  assign x_rows[3] = {x3_constant, 22'd0, v << 1, u << 4, u << 3, u << 1};
+
+  assign y_rows[0] = {y0_constant, 22'd0, v << 1, ~(u << 4), ~(u << 3), ~(u << 1)};
+  assign y_rows[1] = {y1_constant, v << 4, ~(v << 1), ~(u << 4), ~(u << 2), ~(u << 1)};
+  assign y_rows[2] = {y2_constant, v << 4, v << 2, v << 1, ~(u << 4), u << 1};
+  assign y_rows[3] = {y3_constant, 22'd0, v << 4, v << 3, v << 1, ~(u << 1)};
+
+  genvar outcome;
+
+  generate
+    for (outcome = 0; outcome < 4; outcome = outcome + 1) begin : CANDIDATE
+      wire [21:0] x_sum;
+      wire [21:0] x_carry;
+      wire [21:0] y_sum;
+      wire [21:0] y_carry;
+
+      lane_csa_tree #(.OPERANDS (6), .WIDTH (22)) x_tree (
+        .operands (x_rows[outcome]),
+        .sum      (x_sum),
+        .carry    (x_carry)
+      );
+
+      lane_csa_tree #(.OPERANDS (6), .WIDTH (22)) y_tree (
+        .operands (y_rows[outcome]),
+        .sum      (y_sum),
+        .carry    (y_carry)
+      );
+
+      assign x_candidate[outcome] = x_sum + x_carry;
+      assign y_candidate[outcome] = y_sum + y_carry;
+    end
+  endgenerate
+
+  // The sign of y steers every row of the next step, so it is also held
+  // inverted in a register of its own that serves the x side. Being the
+  // complement, it is not merged with the sign bit of y by synthesis.
   reg [21:0] x3;
   reg [19:0] y3;
+  reg        y3_positive;
 
   always @(posedge clk) begin
-    case (branch)
-      2'd0: x3 <= x_candidate_0;
-      2'd1: x3 <= x_candidate_1;
-      2'd2: x3 <= x_candidate_2;
-      default: x3 <= x_candidate_3;
-    endcase
-    case (branch)
-      2'd0: y3 <= y_candidate_0;
-      2'd1: y3 <= y_candidate_1;
-      2'd2: y3 <= y_candidate_2;
-      default: y3 <= y_candidate_3;
-    endcase
+    x3 <= x_candidate[branch];
+    y3 <= y_candidate[branch][19:0];
+    y3_positive <= ~y_candidate[branch][19];
   end
 
-  // E2 ITERATIONS 3 AND 4
+  // E2 TO E5 ITERATIONS 3 TO 10
   // Each y width holds the largest |y| that the integer algorithm reaches at
   // that step for any |I| and |Q|, from 262144 after step 2 to 1192 after
   // step 10.
-  wire [21:0] x4;
-  wire [17:0] y4;
-  wire [21:0] x5;
-  wire [17:0] y5;
+  wire [21:0] x5_next;
+  wire [17:0] y5_next;
+  wire        y5_positive_next;
+  reg  [21:0] x5;
+  reg  [17:0] y5;
+  reg         y5_positive;
 
-  lane_cordic_step #(.SHIFT (3), .Y_IN_WIDTH (20), .Y_OUT_WIDTH (18)) step3 (.x_in (x3), .y_in (y3), .x_out (x4), .y_out (y4));
-  lane_cordic_step #(.SHIFT (4), .Y_IN_WIDTH (18), .Y_OUT_WIDTH (18)) step4 (.x_in (x4), .y_in (y4), .x_out (x5), .y_out (y5));
-
-  reg [21:0] x5_stage;
-  reg [17:0] y5_stage;
-
-  always @(posedge clk) begin
-    x5_stage <= x5;
-    y5_stage <= y5;
-  end
-
-  // E3 ITERATIONS 5 TO 7
-  wire [21:0] x6;
-  wire [16:0] y6;
-  wire [21:0] x7;
-  wire [15:0] y7;
-  wire [21:0] x8;
-  wire [14:0] y8;
-
-  lane_cordic_step #(.SHIFT (5), .Y_IN_WIDTH (18), .Y_OUT_WIDTH (17)) step5 (.x_in (x5_stage), .y_in (y5_stage), .x_out (x6), .y_out (y6));
-  lane_cordic_step #(.SHIFT (6), .Y_IN_WIDTH (17), .Y_OUT_WIDTH (16)) step6 (.x_in (x6), .y_in (y6), .x_out (x7), .y_out (y7));
-  lane_cordic_step #(.SHIFT (7), .Y_IN_WIDTH (16), .Y_OUT_WIDTH (15)) step7 (.x_in (x7), .y_in (y7), .x_out (x8), .y_out (y8));
-
-  reg [21:0] x8_stage;
-  reg [14:0] y8_stage;
+  lane_cordic_step #(.SHIFT (3), .Y_IN_WIDTH (20), .Y_MID_WIDTH (18), .Y_OUT_WIDTH (18)) steps_3_4 (
+    .x_in           (x3),
+    .y_in           (y3),
+    .y_positive     (y3_positive),
+    .x_out          (x5_next),
+    .y_out          (y5_next),
+    .y_positive_out (y5_positive_next)
+  );
 
   always @(posedge clk) begin
-    x8_stage <= x8;
-    y8_stage <= y8;
+    x5 <= x5_next;
+    y5 <= y5_next;
+    y5_positive <= y5_positive_next;
   end
 
-  // E4 ITERATIONS 8 TO 10
-  wire [21:0] x9;
-  wire [13:0] y9;
-  wire [21:0] x10;
-  wire [12:0] y10;
-  wire [21:0] x11;
+  wire [21:0] x7_next;
+  wire [15:0] y7_next;
+  wire        y7_positive_next;
+  reg  [21:0] x7;
+  reg  [15:0] y7;
+  reg         y7_positive;
+
+  lane_cordic_step #(.SHIFT (5), .Y_IN_WIDTH (18), .Y_MID_WIDTH (17), .Y_OUT_WIDTH (16)) steps_5_6 (
+    .x_in           (x5),
+    .y_in           (y5),
+    .y_positive     (y5_positive),
+    .x_out          (x7_next),
+    .y_out          (y7_next),
+    .y_positive_out (y7_positive_next)
+  );
+
+  always @(posedge clk) begin
+    x7 <= x7_next;
+    y7 <= y7_next;
+    y7_positive <= y7_positive_next;
+  end
+
+  wire [21:0] x9_next;
+  wire [13:0] y9_next;
+  wire        y9_positive_next;
+  reg  [21:0] x9;
+  reg  [13:0] y9;
+  reg         y9_positive;
+
+  lane_cordic_step #(.SHIFT (7), .Y_IN_WIDTH (16), .Y_MID_WIDTH (15), .Y_OUT_WIDTH (14)) steps_7_8 (
+    .x_in           (x7),
+    .y_in           (y7),
+    .y_positive     (y7_positive),
+    .x_out          (x9_next),
+    .y_out          (y9_next),
+    .y_positive_out (y9_positive_next)
+  );
+
+  always @(posedge clk) begin
+    x9 <= x9_next;
+    y9 <= y9_next;
+    y9_positive <= y9_positive_next;
+  end
+
+  wire [21:0] x11_next;
 
   // only the sign is used
   // verilator lint_off UNUSEDSIGNAL
-  wire [11:0] y11;
+  wire [11:0] y11_next;
   // verilator lint_on UNUSEDSIGNAL
 
-  lane_cordic_step #(.SHIFT (8), .Y_IN_WIDTH (15), .Y_OUT_WIDTH (14)) step8 (.x_in (x8_stage), .y_in (y8_stage), .x_out (x9), .y_out (y9));
-  lane_cordic_step #(.SHIFT (9), .Y_IN_WIDTH (14), .Y_OUT_WIDTH (13)) step9 (.x_in (x9), .y_in (y9), .x_out (x10), .y_out (y10));
-  lane_cordic_step #(.SHIFT (10), .Y_IN_WIDTH (13), .Y_OUT_WIDTH (12)) step10 (.x_in (x10), .y_in (y10), .x_out (x11), .y_out (y11));
+  reg  [21:0] x11;
+  reg         y11_negative;
 
-  reg [21:0] x11_stage;
-  reg        y11_negative;
+  // verilator lint_off PINCONNECTEMPTY
+  lane_cordic_step #(.SHIFT (9), .Y_IN_WIDTH (14), .Y_MID_WIDTH (13), .Y_OUT_WIDTH (12)) steps_9_10 (
+    .x_in           (x9),
+    .y_in           (y9),
+    .y_positive     (y9_positive),
+    .x_out          (x11_next),
+    .y_out          (y11_next),
+    .y_positive_out ()
+  );
+  // verilator lint_on PINCONNECTEMPTY
 
   always @(posedge clk) begin
-    x11_stage <= x11;
-    y11_negative <= y11[11];
+    x11 <= x11_next;
+    y11_negative <= y11_next[11];
   end
 
-  // E5 ITERATION 11 AND GAIN REMOVAL
+  // E6 ITERATION 11 AND GAIN REMOVAL
   // |y11| stays below 2^11, so iteration 11 only adds the sign of y11 to x.
-  // That increment enters the product with 39797 as one more row, and the
-  // constant is written in canonical signed digits.
-  wire [35:0] x11_wide = {14'd0, x11_stage};
-  wire [35:0] increment_row = y11_negative ? 36'd39797 : 36'd0;
+  // That increment enters the product with 39797 as one more row. The
+  // constant is written in canonical signed digits, and the +1 of each of
+  // the three subtracted rows joins the rounding constant.
+  wire [35:0] x11_wide = {14'd0, x11};
+  wire [35:0] constant_row = y11_negative ? 36'd564088 : 36'd524291;
+  wire [36*8-1:0] gain_rows = {constant_row, x11_wide, x11_wide << 2, ~(x11_wide << 4), ~(x11_wide << 7), ~(x11_wide << 10), x11_wide << 13, x11_wide << 15};
+
+  wire [35:0] gain_sum;
+  wire [35:0] gain_carry;
+
+  lane_csa_tree #(.OPERANDS (8), .WIDTH (36)) gain_tree (
+    .operands (gain_rows),
+    .sum      (gain_sum),
+    .carry    (gain_carry)
+  );
 
   // verilator lint_off UNUSEDSIGNAL
-  wire [35:0] scaled = (x11_wide << 15) + (x11_wide << 13) - (x11_wide << 10) - (x11_wide << 7) - (x11_wide << 4) + (x11_wide << 2) + x11_wide + increment_row + 36'd524288;
+  wire [35:0] scaled = gain_sum + gain_carry;
   // verilator lint_on UNUSEDSIGNAL
 
   always @(posedge clk) begin

@@ -1,17 +1,17 @@
-// One memory tap, from its segment to the half-products of its gain and sample.
+// One memory tap, from its segment to its complex gain.
 module lane_tap (
   input          clk,
   input   [15:0] envelope,
   input   [95:0] thresholds,
   input  [447:0] coefficients,
-  input   [31:0] sample,
-  output [207:0] half_products
+  output  [35:0] gain
 );
 
   genvar bound;
+  genvar bit_index;
   integer segment;
 
-  // S6 SEGMENT
+  // S7 SEGMENT
   wire [5:0] above;
 
   generate
@@ -33,17 +33,17 @@ module lane_tap (
   (* keep *) reg [6:0] segment_offset_q;
   (* keep *) reg [6:0] segment_slope_i;
   (* keep *) reg [6:0] segment_slope_q;
-  reg [15:0] envelope_s6;
+  reg [15:0] envelope_s7;
 
   always @(posedge clk) begin
     segment_offset_i <= one_hot;
     segment_offset_q <= one_hot;
     segment_slope_i <= one_hot;
     segment_slope_q <= one_hot;
-    envelope_s6 <= envelope;
+    envelope_s7 <= envelope;
   end
 
-  // S7 SELECT
+  // S8 SELECT
   reg [15:0] offset_i_selected;
   reg [15:0] offset_q_selected;
   reg [15:0] slope_i_selected;
@@ -62,81 +62,86 @@ module lane_tap (
     end
   end
 
-  reg signed [15:0] offset_i;
-  reg signed [15:0] offset_q;
-  reg signed [15:0] slope_i;
-  reg signed [15:0] slope_q;
-  reg [15:0] envelope_s7;
+  reg [15:0] offset_i;
+  reg [15:0] offset_q;
+  reg [15:0] slope_i;
+  reg [15:0] slope_q;
+  reg [15:0] envelope_s8;
 
   always @(posedge clk) begin
     offset_i <= offset_i_selected;
     offset_q <= offset_q_selected;
     slope_i <= slope_i_selected;
     slope_q <= slope_q_selected;
-    envelope_s7 <= envelope_s6;
+    envelope_s8 <= envelope_s7;
   end
 
-  // G8 SLOPE PRODUCTS
-  wire signed [8:0] envelope_low = {1'b0, envelope_s7[7:0]};
-  wire signed [8:0] envelope_high = {1'b0, envelope_s7[15:8]};
+  // G9 GAIN ROWS
+  // The signed slope times the unsigned envelope is built in Baugh-Wooley
+  // form: every partial product with the slope's sign bit is inverted, and
+  // the offset enters with its sign bit inverted. The constant row carries
+  // the corrections of both and the rounding 2^14.
+  localparam [32:0] GAIN_CONSTANT = 33'h14000c000;
 
-  reg signed [23:0] slope_i_low;
-  reg signed [23:0] slope_i_high;
-  reg signed [23:0] slope_q_low;
-  reg signed [23:0] slope_q_high;
-  reg signed [15:0] offset_i_g8;
-  reg signed [15:0] offset_q_g8;
+  wire [33*18-1:0] gain_rows_i;
+  wire [33*18-1:0] gain_rows_q;
+
+  generate
+    for (bit_index = 0; bit_index < 16; bit_index = bit_index + 1) begin : GAIN_ROW
+      wire [15:0] product_i = {~(envelope_s8[bit_index] & slope_i[15]), {15{envelope_s8[bit_index]}} & slope_i[14:0]};
+      wire [15:0] product_q = {~(envelope_s8[bit_index] & slope_q[15]), {15{envelope_s8[bit_index]}} & slope_q[14:0]};
+
+      assign gain_rows_i[33*bit_index+32 -: 33] = {17'd0, product_i} << bit_index;
+      assign gain_rows_q[33*bit_index+32 -: 33] = {17'd0, product_q} << bit_index;
+    end
+  endgenerate
+
+  assign gain_rows_i[33*18-1 -: 66] = {GAIN_CONSTANT, 2'd0, ~offset_i[15], offset_i[14:0], 15'd0};
+  assign gain_rows_q[33*18-1 -: 66] = {GAIN_CONSTANT, 2'd0, ~offset_q[15], offset_q[14:0], 15'd0};
+
+  wire [32:0] gain_tree_sum_i;
+  wire [32:0] gain_tree_carry_i;
+  wire [32:0] gain_tree_sum_q;
+  wire [32:0] gain_tree_carry_q;
+
+  lane_csa_tree #(.OPERANDS (18), .WIDTH (33)) gain_tree_i (
+    .operands (gain_rows_i),
+    .sum      (gain_tree_sum_i),
+    .carry    (gain_tree_carry_i)
+  );
+
+  lane_csa_tree #(.OPERANDS (18), .WIDTH (33)) gain_tree_q (
+    .operands (gain_rows_q),
+    .sum      (gain_tree_sum_q),
+    .carry    (gain_tree_carry_q)
+  );
+
+  reg [32:0] partial_sum_i;
+  reg [32:0] partial_carry_i;
+  reg [32:0] partial_sum_q;
+  reg [32:0] partial_carry_q;
 
   always @(posedge clk) begin
-    slope_i_low <= slope_i * envelope_low;
-    slope_i_high <= slope_i * envelope_high;
-    slope_q_low <= slope_q * envelope_low;
-    slope_q_high <= slope_q * envelope_high;
-    offset_i_g8 <= offset_i;
-    offset_q_g8 <= offset_q;
+    partial_sum_i <= gain_tree_sum_i;
+    partial_carry_i <= gain_tree_carry_i;
+    partial_sum_q <= gain_tree_sum_q;
+    partial_carry_q <= gain_tree_carry_q;
   end
 
-  // G9 GAIN
-  // The offset and the rounding constant go in as two more rows of the sum.
+  // G10 GAIN
   // verilator lint_off UNUSEDSIGNAL
-  wire [32:0] gain_i_sum = {slope_i_high[23], slope_i_high, 8'd0} + {{9{slope_i_low[23]}}, slope_i_low} + {{2{offset_i_g8[15]}}, offset_i_g8, 15'd0} + 33'd16384;
-  wire [32:0] gain_q_sum = {slope_q_high[23], slope_q_high, 8'd0} + {{9{slope_q_low[23]}}, slope_q_low} + {{2{offset_q_g8[15]}}, offset_q_g8, 15'd0} + 33'd16384;
+  wire [32:0] gain_i_sum = partial_sum_i + partial_carry_i;
+  wire [32:0] gain_q_sum = partial_sum_q + partial_carry_q;
   // verilator lint_on UNUSEDSIGNAL
 
-  reg signed [17:0] gain_i;
-  reg signed [17:0] gain_q;
+  reg [17:0] gain_i;
+  reg [17:0] gain_q;
 
   always @(posedge clk) begin
     gain_i <= gain_i_sum[32:15];
     gain_q <= gain_q_sum[32:15];
   end
 
-  // M10 HALF-PRODUCTS
-  wire signed [8:0] sample_i_low = {1'b0, sample[7:0]};
-  wire signed [7:0] sample_i_high = sample[15:8];
-  wire signed [8:0] sample_q_low = {1'b0, sample[23:16]};
-  wire signed [7:0] sample_q_high = sample[31:24];
-
-  reg signed [25:0] ii_low;
-  reg signed [25:0] ii_high;
-  reg signed [25:0] qq_low;
-  reg signed [25:0] qq_high;
-  reg signed [25:0] iq_low;
-  reg signed [25:0] iq_high;
-  reg signed [25:0] qi_low;
-  reg signed [25:0] qi_high;
-
-  always @(posedge clk) begin
-    ii_low <= gain_i * sample_i_low;
-    ii_high <= gain_i * sample_i_high;
-    qq_low <= gain_q * sample_q_low;
-    qq_high <= gain_q * sample_q_high;
-    iq_low <= gain_i * sample_q_low;
-    iq_high <= gain_i * sample_q_high;
-    qi_low <= gain_q * sample_i_low;
-    qi_high <= gain_q * sample_i_high;
-  end
-
-  assign half_products = {qi_high, qi_low, iq_high, iq_low, qq_high, qq_low, ii_high, ii_low};
+  assign gain = {gain_q, gain_i};
 
 endmodule
