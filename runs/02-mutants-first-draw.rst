@@ -52,3 +52,22 @@ After the new tests (eleven runs, 39 s of bench in sign-off):
 
    PASS  coverage     3 of 3 items passed, 49 s     lines 99.6%, branches 98.7%
    PASS  mutants      2 of 2 items passed, 373 s    all 29 of 30, control 17 of 20
+
+Second draw, after the pipeline rework
+--------------------------------------
+
+The lane RTL changed, so the draw moved. The check passed again with five
+survivors, four of them the equivalent ones above (27 is now 30, 98 is 97,
+101 is 100):
+
+.. code-block:: text
+
+   PASS  coverage     3 of 3 items passed, 74 s
+   PASS  mutants      2 of 2 items passed, 420 s
+   survivor 6 (all): rtl/lane_csa_tree.v:33: u_lane6.envelope_unit.CANDIDATE[1].y_tree.LEVEL.ADDER[1].third[3]
+     stuck at 1 in 'first ^ second ^ third' (Yosys's $xor, pin B, bit 20 of 22)
+
+Survivor 6 changes no output either. The E1 candidates are summed in 22 bits,
+but only bits 0 to 19 of the chosen y candidate are registered (bit 19 is its
+sign). A fault in bit 20 of a carry-save row reaches only bits 20 and 21 of the
+sum, which nothing reads.
