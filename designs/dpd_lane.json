@@ -45,6 +45,7 @@
       "rtl/memory_access.v",
       "rtl/ram_256x128.v",
       "rtl/ram_256x64.v",
+      "rtl/read_register.v",
       "rtl/redwing_dpd.v",
       "rtl/register_file.v",
       "rtl/sequencer.v",

@@ -23,7 +23,7 @@ module axi_slave (
   input s_axi_rready,
 
   // CORE STATE
-  input core_in_reset,
+  input core_in_reset,                // registered on cfg_clk, one cycle behind the core
   input core_idle,
 
   // REGISTER FILE
@@ -47,10 +47,11 @@ module axi_slave (
   input [31:0] memory_read_data
 );
 
-  localparam STATE_IDLE = 2'd0;
-  localparam STATE_HANDSHAKE = 2'd1;
-  localparam STATE_WAIT = 2'd2;
-  localparam STATE_RESPOND = 2'd3;
+  localparam STATE_IDLE = 3'd0;
+  localparam STATE_HANDSHAKE = 3'd1;
+  localparam STATE_WAIT = 3'd2;
+  localparam STATE_RESPOND = 3'd3;
+  localparam STATE_COMMAND = 3'd4;
 
   localparam TARGET_COEFFICIENT = 2'd0;
   localparam TARGET_CAPTURE_IN = 2'd1;
@@ -59,9 +60,11 @@ module axi_slave (
   localparam RESPONSE_OKAY = 2'b00;
   localparam RESPONSE_SLVERR = 2'b10;
 
-  reg [1:0] state;
+  reg [2:0] state;
   reg access_write;
-  reg [15:0] access_address;
+  // verilator lint_off UNUSEDSIGNAL
+  reg [15:0] access_address;          // the two low bits are ignored
+  // verilator lint_on UNUSEDSIGNAL
   reg [31:0] access_data;
   reg access_strobe_full;
   reg [31:0] staged_low;
@@ -77,6 +80,9 @@ module axi_slave (
   wire target_present;
   wire access_error;
   wire stage_low_half;
+  wire command_write;
+  wire core_needed;
+  wire proceed;
   wire start_memory;
 
   // ACCEPT
@@ -111,21 +117,29 @@ module axi_slave (
   assign target_capture_out = (access_address[15:12] == 4'h9);
   assign target_memory = target_coefficient || target_capture_in || target_capture_out;
   assign target_present = target_register ? register_present : target_memory;
+  assign command_write = access_write && target_register && register_is_command;
 
   assign access_error = !target_present
     || (access_write && target_register && !register_writable)
     || (access_write && (target_capture_in || target_capture_out))
     || (access_write && !access_strobe_full)
     || (core_in_reset && target_memory)
-    || (core_in_reset && access_write && target_register && register_is_command);
+    || (core_in_reset && command_write);
 
   assign stage_low_half = access_write && target_coefficient && !access_address[2];
-  assign start_memory = (state == STATE_HANDSHAKE) && !access_error && target_memory && !stage_low_half;
+
+  // CORE HANDOVER
+  // An access accepted while the core reset was seen can meet its release. A
+  // memory access or command therefore waits until the core side is idle,
+  // which implies locked, before it is passed on.
+  assign core_needed = (target_memory && !stage_low_half) || command_write;
+  assign proceed = (state == STATE_HANDSHAKE) && !access_error && (core_idle || !core_needed);
+  assign start_memory = proceed && target_memory && !stage_low_half;
 
   // REGISTER PORT
   assign register_offset = access_address[7:2];
   assign register_write_data = access_data;
-  assign register_write = (state == STATE_HANDSHAKE) && access_write && target_register && !access_error;
+  assign register_write = proceed && access_write && target_register;
 
   // MEMORY PORT
   assign memory_write = access_write;
@@ -138,7 +152,7 @@ module axi_slave (
   always @(posedge clk) begin
     if (!reset_n) begin
       staged_low <= 32'd0;
-    end else if ((state == STATE_HANDSHAKE) && stage_low_half && !access_error) begin
+    end else if (proceed && stage_low_half) begin
       staged_low <= access_data;
     end
   end
@@ -176,7 +190,9 @@ module axi_slave (
         STATE_HANDSHAKE: begin
           if (start_memory) begin
             state <= STATE_WAIT;
-          end else begin
+          end else if (proceed && command_write) begin
+            state <= STATE_COMMAND;
+          end else if (proceed || access_error) begin
             state <= STATE_RESPOND;
             s_axi_bvalid <= access_write;
             s_axi_bresp <= access_error ? RESPONSE_SLVERR : RESPONSE_OKAY;
@@ -195,6 +211,14 @@ module axi_slave (
             s_axi_rresp <= memory_done ? RESPONSE_OKAY : RESPONSE_SLVERR;
             s_axi_rdata <= memory_done ? memory_read_data : 32'd0;
           end
+        end
+
+        // The reset view lags the core by one cfg cycle. A command is answered
+        // one cycle later, when the view shows whether the core took it.
+        STATE_COMMAND: begin
+          state <= STATE_RESPOND;
+          s_axi_bvalid <= 1'b1;
+          s_axi_bresp <= core_in_reset ? RESPONSE_SLVERR : RESPONSE_OKAY;
         end
 
         default: begin

@@ -8,7 +8,6 @@ module memory_access (
   input request,
   input request_write,
   input [1:0] request_target,
-  input [2:0] request_antenna,
   input [1:0] request_select,
 
   // MEMORY OWNERS
@@ -16,7 +15,7 @@ module memory_access (
   input capture_busy,
   output coefficient_access,
   output capture_access,
-  input [511:0] coefficient_words,
+  input [63:0] coefficient_word,     // merged read word of the coefficient memories
   input [127:0] capture_in_word,
   input [127:0] capture_out_word,
 
@@ -34,21 +33,34 @@ module memory_access (
   reg memory_cycle;
   reg read_cycle;
 
+  reg access_write;
+  reg [1:0] access_target;
+  reg [1:0] access_select;
+
   wire take;
   wire target_free;
   wire issue;
-  wire [63:0] coefficient_word;
   wire [31:0] coefficient_half;
   wire [127:0] capture_word;
   wire [31:0] capture_sample;
 
   // TAKE AND WAIT
   assign take = request & cfg_edge & locked;
-  assign target_free = (request_target == TARGET_COEFFICIENT) ? !update_busy : !capture_busy;
+  assign target_free = (access_target == TARGET_COEFFICIENT) ? !update_busy : !capture_busy;
   assign issue = pending & target_free;
 
-  assign coefficient_access = issue & (request_target == TARGET_COEFFICIENT);
-  assign capture_access = issue & (request_target != TARGET_COEFFICIENT);
+  assign coefficient_access = issue & (access_target == TARGET_COEFFICIENT);
+  assign capture_access = issue & (access_target != TARGET_COEFFICIENT);
+
+  // The read selection uses these copies rather than the slave's address
+  // register, whose bits fan out across the band.
+  always @(posedge clk) begin
+    if (take) begin
+      access_write <= request_write;
+      access_target <= request_target;
+      access_select <= request_select;
+    end
+  end
 
   always @(posedge clk) begin
     if (!locked) begin
@@ -73,14 +85,13 @@ module memory_access (
   end
 
   // READ DATA
-  assign coefficient_word = coefficient_words[request_antenna * 64 +: 64];
-  assign coefficient_half = request_select[0] ? coefficient_word[63:32] : coefficient_word[31:0];
-  assign capture_word = (request_target == TARGET_CAPTURE_IN) ? capture_in_word : capture_out_word;
-  assign capture_sample = capture_word[request_select * 32 +: 32];
+  assign coefficient_half = access_select[0] ? coefficient_word[63:32] : coefficient_word[31:0];
+  assign capture_word = (access_target == TARGET_CAPTURE_IN) ? capture_in_word : capture_out_word;
+  assign capture_sample = capture_word[access_select * 32 +: 32];
 
   always @(posedge clk) begin
-    if (read_cycle && !request_write) begin
-      read_data <= (request_target == TARGET_COEFFICIENT) ? coefficient_half : capture_sample;
+    if (read_cycle && !access_write) begin
+      read_data <= (access_target == TARGET_COEFFICIENT) ? coefficient_half : capture_sample;
     end
   end
 

@@ -100,7 +100,9 @@ module redwing_dpd (
   // TEST
   input scan_mode,
   input scan_en,
-  input [17:0] scan_in,
+  // verilator lint_off UNUSEDSIGNAL
+  input [17:0] scan_in,               // chains 0 and 1 are stitched after placement
+  // verilator lint_on UNUSEDSIGNAL
   output [17:0] scan_out
 );
 
@@ -112,6 +114,7 @@ module redwing_dpd (
   wire core_reset_n;
   wire cfg_reset_n;
   wire core_in_reset;
+  reg core_reset_view;                // core reset state as the cfg side sees it
 
   reg lane_reset_n;
   reg [3:0] lane_power_shift;
@@ -161,7 +164,8 @@ module redwing_dpd (
   wire [7:0] coef_ram_address;
   wire [63:0] coef_ram_write_data;
   wire [511:0] coef_ram_read_data;
-  wire [511:0] coef_words;
+  wire [511:0] coef_read_words;
+  wire [63:0] coef_word;
   wire [7:0] coef_we;
   wire [5:0] coef_addr;
   wire [31:0] coef_data;
@@ -239,6 +243,12 @@ module redwing_dpd (
 
   assign core_in_reset = ~core_reset_n;
 
+  // The cfg side has its own flop of the core reset state. No path then
+  // carries both the core reset tree and the AXI decisions in one cycle.
+  always @(posedge cfg_clock) begin
+    core_reset_view <= core_in_reset;
+  end
+
   always @(posedge core_clock) begin
     if (!core_reset_n) begin
       lane_reset_n <= 1'b0;
@@ -285,7 +295,7 @@ module redwing_dpd (
     .s_axi_rresp(s_axi_rresp),
     .s_axi_rvalid(s_axi_rvalid),
     .s_axi_rready(s_axi_rready),
-    .core_in_reset(core_in_reset),
+    .core_in_reset(core_reset_view),
     .core_idle(core_idle),
     .register_write(register_write),
     .register_offset(register_offset),
@@ -305,7 +315,7 @@ module redwing_dpd (
     .memory_read_data(memory_read_data)
   );
 
-  assign status = {ready_status, started_status, 2'd0, core_in_reset, buffer_armed, buffer_running, capture_busy, swap_pending, update_busy};
+  assign status = {ready_status, started_status, 2'd0, core_reset_view, buffer_armed, buffer_running, capture_busy, swap_pending, update_busy};
 
   register_file #(
     .NUM_TAPS(NUM_TAPS)
@@ -350,13 +360,12 @@ module redwing_dpd (
     .request(memory_request),
     .request_write(memory_write),
     .request_target(memory_target),
-    .request_antenna(memory_antenna),
     .request_select(memory_select),
     .update_busy(update_busy),
     .capture_busy(capture_busy),
     .coefficient_access(coefficient_access),
     .capture_access(capture_access),
-    .coefficient_words(coef_words),
+    .coefficient_word(coef_word),
     .capture_in_word(capture_in_word),
     .capture_out_word(capture_out_word),
     .done(memory_done),
@@ -386,8 +395,8 @@ module redwing_dpd (
     .ram_write(coef_ram_write),
     .ram_address(coef_ram_address),
     .ram_write_data(coef_ram_write_data),
-    .ram_read_data(coef_ram_read_data),
-    .read_words(coef_words),
+    .ram_read_words(coef_read_words),
+    .read_word(coef_word),
     .access(coefficient_access),
     .access_write(memory_write),
     .access_antenna(memory_antenna),
@@ -414,6 +423,14 @@ module redwing_dpd (
     .read_data(coef_ram_read_data[63:0])
   );
 
+  read_register u_coef_read0 (
+    .clk(core_clock),
+    .enable(coef_ram_enable[0]),
+    .write(coef_ram_write),
+    .read_data(coef_ram_read_data[63:0]),
+    .word(coef_read_words[63:0])
+  );
+
   ram_256x64 u_coef_ram1 (
     .clk(core_clock),
     .enable(coef_ram_enable[1]),
@@ -421,6 +438,14 @@ module redwing_dpd (
     .address(coef_ram_address),
     .write_data(coef_ram_write_data),
     .read_data(coef_ram_read_data[127:64])
+  );
+
+  read_register u_coef_read1 (
+    .clk(core_clock),
+    .enable(coef_ram_enable[1]),
+    .write(coef_ram_write),
+    .read_data(coef_ram_read_data[127:64]),
+    .word(coef_read_words[127:64])
   );
 
   ram_256x64 u_coef_ram2 (
@@ -432,6 +457,14 @@ module redwing_dpd (
     .read_data(coef_ram_read_data[191:128])
   );
 
+  read_register u_coef_read2 (
+    .clk(core_clock),
+    .enable(coef_ram_enable[2]),
+    .write(coef_ram_write),
+    .read_data(coef_ram_read_data[191:128]),
+    .word(coef_read_words[191:128])
+  );
+
   ram_256x64 u_coef_ram3 (
     .clk(core_clock),
     .enable(coef_ram_enable[3]),
@@ -439,6 +472,14 @@ module redwing_dpd (
     .address(coef_ram_address),
     .write_data(coef_ram_write_data),
     .read_data(coef_ram_read_data[255:192])
+  );
+
+  read_register u_coef_read3 (
+    .clk(core_clock),
+    .enable(coef_ram_enable[3]),
+    .write(coef_ram_write),
+    .read_data(coef_ram_read_data[255:192]),
+    .word(coef_read_words[255:192])
   );
 
   ram_256x64 u_coef_ram4 (
@@ -450,6 +491,14 @@ module redwing_dpd (
     .read_data(coef_ram_read_data[319:256])
   );
 
+  read_register u_coef_read4 (
+    .clk(core_clock),
+    .enable(coef_ram_enable[4]),
+    .write(coef_ram_write),
+    .read_data(coef_ram_read_data[319:256]),
+    .word(coef_read_words[319:256])
+  );
+
   ram_256x64 u_coef_ram5 (
     .clk(core_clock),
     .enable(coef_ram_enable[5]),
@@ -457,6 +506,14 @@ module redwing_dpd (
     .address(coef_ram_address),
     .write_data(coef_ram_write_data),
     .read_data(coef_ram_read_data[383:320])
+  );
+
+  read_register u_coef_read5 (
+    .clk(core_clock),
+    .enable(coef_ram_enable[5]),
+    .write(coef_ram_write),
+    .read_data(coef_ram_read_data[383:320]),
+    .word(coef_read_words[383:320])
   );
 
   ram_256x64 u_coef_ram6 (
@@ -468,6 +525,14 @@ module redwing_dpd (
     .read_data(coef_ram_read_data[447:384])
   );
 
+  read_register u_coef_read6 (
+    .clk(core_clock),
+    .enable(coef_ram_enable[6]),
+    .write(coef_ram_write),
+    .read_data(coef_ram_read_data[447:384]),
+    .word(coef_read_words[447:384])
+  );
+
   ram_256x64 u_coef_ram7 (
     .clk(core_clock),
     .enable(coef_ram_enable[7]),
@@ -475,6 +540,14 @@ module redwing_dpd (
     .address(coef_ram_address),
     .write_data(coef_ram_write_data),
     .read_data(coef_ram_read_data[511:448])
+  );
+
+  read_register u_coef_read7 (
+    .clk(core_clock),
+    .enable(coef_ram_enable[7]),
+    .write(coef_ram_write),
+    .read_data(coef_ram_read_data[511:448]),
+    .word(coef_read_words[511:448])
   );
 
   // CAPTURE

@@ -26,8 +26,8 @@ module sequencer #(
   output reg ram_write,
   output reg [7:0] ram_address,
   output reg [63:0] ram_write_data,
-  input [511:0] ram_read_data,
-  output [511:0] read_words,
+  input [511:0] ram_read_words,       // from the read registers, zero but for the word just read
+  output reg [63:0] read_word,
 
   // AXI ACCESS PORT
   input access,
@@ -94,9 +94,7 @@ module sequencer #(
   reg [5:0] read_address;
   reg read_pass;
   reg read_high;
-
-  reg [7:0] word_loaded;
-  reg [63:0] word_register [0:7];
+  reg [15:0] read_power;              // latched power of the lane being read
 
   reg swap_fire;
   reg swap_middle;
@@ -113,7 +111,6 @@ module sequencer #(
   wire slot_coefficient;
   wire [7:0] slot_ram_address;
   wire [5:0] slot_write_address;
-  wire [63:0] selected_word;
 
   integer index;
 
@@ -255,25 +252,14 @@ module sequencer #(
     end
   end
 
-  // READ REGISTERS
-  always @(posedge clk) begin
-    if (!reset_n) begin
-      word_loaded <= 8'd0;
-    end else begin
-      word_loaded <= ram_write ? 8'd0 : ram_enable;
-    end
-  end
-
-  always @(posedge clk) begin
+  // READ WORD
+  // A read register holds zero except in the cycle after its read, and one memory is read at a time.
+  always @* begin
+    read_word = 64'd0;
     for (index = 0; index < 8; index = index + 1) begin
-      if (word_loaded[index]) begin
-        word_register[index] <= ram_read_data[index * 64 +: 64];
-      end
+      read_word = read_word | ram_read_words[index * 64 +: 64];
     end
   end
-
-  assign read_words = {word_register[7], word_register[6], word_register[5], word_register[4],
-                       word_register[3], word_register[2], word_register[1], word_register[0]};
 
   // SLOT TAGS
   always @(posedge clk) begin
@@ -304,11 +290,10 @@ module sequencer #(
     read_address <= reading_address;
     read_pass <= reading_pass;
     read_high <= reading_high;
+    read_power <= power_latched[reading_lane * 16 +: 16];
   end
 
   // WEIGHTING
-  assign selected_word = word_register[read_lane];
-
   weighting_unit u_weighting (
     .clk(clk),
     .reset_n(reset_n),
@@ -317,8 +302,9 @@ module sequencer #(
     .in_lane(read_lane),
     .in_address(read_address),
     .in_pass(read_pass),
-    .in_word(read_high ? {selected_word[31:0], selected_word[63:32]} : selected_word),
-    .in_power(power_latched[read_lane * 16 +: 16]),
+    .in_high(read_high),
+    .in_word(read_word),
+    .in_power(read_power),
     .in_reference(reference_latched),
     .coef_we(coef_we),
     .coef_addr(coef_addr),
