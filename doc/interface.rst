@@ -166,7 +166,17 @@ Every access completes with OKAY, except:
 * a write whose ``s_axi_wstrb`` is not all ones: SLVERR, no effect;
 * a write to CMD, or any memory access, while the core domain is in reset:
   SLVERR, no effect, reads return zero. An access that the core side holds when
-  the core reset asserts completes the same way.
+  the core reset asserts completes the same way, with one exception: a memory
+  write that the core side has already issued to its SRAM (four to five
+  ``core_clk`` cycles before the reset) has taken effect, although it is
+  answered SLVERR.
+
+The slave sees the core reset through a register of its own, so
+STATUS.CORE_IN_RESET follows the core reset one ``cfg_clk`` cycle late. A CMD
+write is answered one ``cfg_clk`` cycle after the command is taken, so that
+the response can say whether the core side took it. An access that the slave
+accepts in the last cycle in which it still sees the core reset waits for the
+core side and then completes normally.
 
 Requests that meet
 ------------------

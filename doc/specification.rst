@@ -443,8 +443,10 @@ In the band the AXI slave and registers sit at the north centre under their
 pins, the sequencer below them, and the capture SRAMs at the centre above the
 capture mux. The eight coefficient SRAMs stand in four pairs at the quarter
 points of the band, which spreads their 24 mW over the bump grid, with their pin
-edges facing the centre, so the west pairs are mirrored. Read data and the AXI
-write bus are registered once on the way. Macros keep a channel of at least
+edges facing the centre, so the west pairs are mirrored. Each coefficient SRAM's
+read word is registered beside it (``u_coef_readN``, zero unless that SRAM was
+read), and the eight words are merged and registered once more at the
+sequencer. The AXI write bus is registered once on the way. Macros keep a channel of at least
 8 um on their pin side for hold buffers.
 
 Power

@@ -42,7 +42,7 @@ proc owner {inst depth} {
 
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isFiller] || [$master getType] eq "CORE_WELLTAP" || [$master getType] eq "ENDCAP"} {
+    if {[$master isFiller] || [string match TAPCELL* [$master getName]] || [string match DECAP* [$master getName]]} {
         continue
     }
     set box [$inst getBBox]

@@ -1,0 +1,71 @@
+Redwing-DPD
+===========
+
+Redwing-DPD is the transmit side of an 8T8R radio unit: eight lanes of digital
+predistortion between the transmit front end and the converter tile, built on
+ASAP7 at 1105.92 MHz. Each lane takes 16-bit I/Q samples on a forwarded receive
+clock, applies a piecewise decomposed vector rotation model with
+``NUM_TAPS`` memory taps, and sends the result on a forwarded transmit clock. A
+sequencer at the top weights each antenna's coefficients by the lane's average
+power and swaps all lanes on one sample. The lane partition ``dpd_lane`` is
+hardened once and placed eight times in ``redwing_dpd``, beside ten SRAMs, the
+sequencer, a capture unit and an AXI4-Lite register file.
+
+![Placed top level](runs/redwing_dpd_placed.png)
+
+*Placed top (`redwing_dpd`), run 06 of `runs/runs.rst`: eight lanes in a row
+along the south edge, the band of SRAMs and control above them.*
+
+**Status: not signed off.** Both levels are synthesized and placed. Clock trees,
+routing, GDS and the full sign-off are not done yet. The figures below come from
+commit `FIGURES_COMMIT` and name the run that made them.
+
+Targets and results
+-------------------
+
+| target | specification | measured | run |
+|---|---|---|---|
+| core clock | 904.22 ps (1105.92 MHz) | lane placed WNS LANE_WNS ps, top TOP_WNS ps (SS, ideal clocks) | 05, 07 |
+| setup / hold uncertainty | 30 / 8 ps | in every SDC | - |
+| lane latency, buffer to pins | 16 cycles at most, equal on all lanes | 14 on every lane | bench |
+| throughput | 1 sample per cycle per lane | `tx_samples_per_cycle` 1.0 | bench `workload` |
+| lane size | about 28,000 cells, `NUM_TAPS` the only knob | 25,160 cells at `NUM_TAPS` 1 (26,882 at the first synthesis) | 01, 05 |
+| block size | about 240,000 placed cells | TOTAL_CELLS (eight lanes and top) | 05, 07 |
+| SLVT share | 35% of cells at most | lane 6.9%, top TOP_SLVT | 05, 07 |
+| lane starting utilization | 58% | 57.9% | 05 |
+| outline | about 3:1 | DIE_OUTLINE | 07 |
+| channels between lanes | 12 um at most | 10 um | 07 |
+| routing layers | lanes to M6, top to M7 | set in the flow, not routed yet | - |
+| core_clk insertion | 600 ps at most | not built yet | - |
+| core_clk skew | 80 ps in a lane, 100 ps over the block | not built yet | - |
+| rx_clk skew | 25 ps at the capture flops | not built yet (37 ps in a trial tree) | 05 |
+| static IR drop | 3% per rail | not analysed yet | - |
+| transmit skew, receive margin | both windows met at SS and FF on all lanes | not measured yet | - |
+
+Open items are listed in `signoff/pending`.
+
+Using it
+--------
+
+The project needs the tools of its machine: OpenROAD-flow-scripts (`$FLOW_HOME`)
+with the asap7 platform, OpenROAD, Yosys, Verilator, KLayout's Python
+(`$PYTHON_EXE`) and the `signoff` command, which is the project's sign-off.
+
+| command | what it does |
+|---|---|
+| `make ci` | the test command: model tests, bench with coverage and mutants at both levels, the lane through global placement with its floorplan and constraint checks, and the early sign-off of both levels |
+| `make place` | both levels through synthesis, floorplan, power grid and placement |
+| `make lane-place`, `make top-place` | one level |
+| `make pictures` | the layout pictures in `runs/` |
+| `python3 model/make_cases.py` | regenerates the bench vectors in `tests/cases/` |
+
+Build results go to `build/`, which may be a link to a cache folder.
+
+Documents
+---------
+
+- `doc/specification.rst`: the design, number formats, pipeline, floorplan and clocking.
+- `doc/interface.rst`: ports, registers and what happens when requests meet.
+- `doc/integration.rst`: what the SoC and its software must do.
+- `doc/design_review.rst`: the review findings and the test or run that covers each.
+- `runs/runs.rst`: the run table and the records of the runs that decided something.
