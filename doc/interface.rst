@@ -250,4 +250,6 @@ AXI ready outputs      unchanged                                    low during r
 =====================  ===========================================  ============================================
 
 After either reset ends, an access in the first cycle that the slave accepts it
-completes as in normal operation.
+completes as in normal operation. A memory write that the core side had already
+taken when ``cfg_rst_n`` asserts can still reach its SRAM, although the slave
+sends no response for it.

@@ -71,3 +71,29 @@ Survivor 6 changes no output either. The E1 candidates are summed in 22 bits,
 but only bits 0 to 19 of the chosen y candidate are registered (bit 19 is its
 sign). A fault in bit 20 of a carry-save row reaches only bits 20 and 21 of the
 sum, which nothing reads.
+
+Third draw, after the top's timing rework
+-----------------------------------------
+
+The top RTL changed for placed timing, and the check passed again with five
+survivors (lines 99.6%, branches 98.7% before, coverage passed again). Three
+are the equivalent ones above (the E1 candidate bit, ``restart``, lane 3's
+valid pipeline). Two are new:
+
+* 17: ``rtl/memory_access.v:108``: ``u_memory_access.idle`` stuck at 1. The
+  core side clears every held access as soon as it loses the ``cfg_clk``
+  phase, on either reset, and regains it on exactly the edge on which the
+  slave's first request after the reset arrives. The mutant only lets the AXI
+  ready outputs rise about three ``cfg_clk`` cycles earlier after a cfg reset,
+  a time that the specification leaves open. New cases in ``core_reset`` and
+  ``cfg_reset`` offer a read, a write or a command 0 to 4 cycles after each
+  release and check its answer and effect; they pass with and without the
+  mutant.
+* 108: ``rtl/dpd_lane.v:66``: lane 6's second swap delay register not reset.
+  It follows a register that the reset clears on its first edge, so it differs
+  only in a reset's second cycle, when the active bank loads the identity set
+  anyway. The specified reset of 16 cycles or more hides it.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 621 s

@@ -896,6 +896,14 @@ module redwing_dpd_tb;
     axi_now = 1'b1;
   endtask
 
+  // The next access is offered a number of cfg_clk cycles after the release,
+  // so that over several resets it meets every cycle in which the slave can
+  // first accept it.
+  task automatic offer_after_release(input int delay);
+    repeat (delay) to_drive_point();
+    axi_now = 1'b1;
+  endtask
+
   // A port in reset accepts nothing. Ready is checked from the fourth cfg_clk
   // edge, once the synchronizer and its two flops have passed the reset on.
   always @(posedge cfg_clk) begin
@@ -1040,8 +1048,10 @@ module redwing_dpd_tb;
 
   task automatic test_core_reset();
     logic [31:0] data;
+    logic [31:0] expected;
     logic [1:0] resp;
     int config_a;
+    int word;
     int first;
     int release_edge;
     set_phases(0.05, 0.6, 0.05, 0.6);
@@ -1135,6 +1145,26 @@ module redwing_dpd_tb;
     start_epoch();
     wait_index(300);
     expect_reg(REG_STATUS, 32'h00FFFF08, 32'h00FFFF08);
+
+    // First memory read after the release
+    // A read that the slave still takes in reset answers SLVERR and zero.
+    // One taken later, including one taken in the last cycle in which the
+    // slave sees the reset, returns its word.
+    for (int delay = 0; delay <= 4; delay++) begin
+      word = 14 * num_taps * config_a + delay;
+      assert_core_reset();
+      drive_mode = DRIVE_IDLE;
+      wait_cycles(8 + LATENCY + 8);
+      release_core_reset();
+      offer_after_release(delay);
+      axi_read(coef_addr(delay, word, delay % 2 == 1), data, resp);
+      expected = (delay % 2 == 1) ? sram_image[delay * 256 + word][63:32] : sram_image[delay * 256 + word][31:0];
+      if (!(resp == RESP_OKAY && data == expected) && !(resp == RESP_SLVERR && data == 32'h0))
+        fail($sformatf("read of word %0d of antenna %0d offered %0d cycles after the core reset answers %0d with %h, expected %h",
+                       word, delay, delay, resp, data, expected));
+      if (delay == 4 && resp != RESP_OKAY) fail("read offered four cycles after the core reset still answers SLVERR");
+      expect_memory_word(delay, word, sram_image[delay * 256 + word]);
+    end
   endtask
 
   // CFG RESET ALONE
@@ -1143,6 +1173,8 @@ module redwing_dpd_tb;
     logic [1:0] resp;
     int config_a;
     int config_b;
+    int word;
+    int first;
     set_phases(0.3, 0.95, 0.5, 0.05);
     power_on();
     config_a = int'(info[44]);
@@ -1203,6 +1235,41 @@ module redwing_dpd_tb;
     settle_switch();
     expect_reg(REG_IRQ_STATUS, 32'hFFFFFFFF, 32'h0);
     expect_memory_word(3, 14 * num_taps * config_b, sram_image[3 * 256 + 14 * num_taps * config_b]);
+
+    // First memory access after the release
+    // The staging register restarts after the reset, so only the high half
+    // of the written word is compared.
+    for (int delay = 0; delay <= 4; delay++) begin
+      word = 14 * num_taps * config_a + delay;
+      assert_cfg_reset();
+      wait_cycles(8);
+      release_cfg_reset();
+      offer_after_release(delay);
+      axi_read(coef_addr(delay, word, 1'b1), data, resp);
+      if (resp != RESP_OKAY || data != sram_image[delay * 256 + word][63:32])
+        fail($sformatf("first read after the cfg reset (delay %0d) answers %0d with %h, expected %h",
+                       delay, resp, data, sram_image[delay * 256 + word][63:32]));
+
+      assert_cfg_reset();
+      wait_cycles(8);
+      release_cfg_reset();
+      offer_after_release(delay);
+      axi_write(coef_addr(delay, 250, 1'b1), 32'hA5A50000 | delay, 4'hF, resp);
+      if (resp != RESP_OKAY) fail($sformatf("first write after the cfg reset (delay %0d) answers %0d", delay, resp));
+      expect_reg(coef_addr(delay, 250, 1'b1), 32'hFFFFFFFF, 32'hA5A50000 | delay);
+    end
+
+    // First command after the release
+    // CAPTURE_SEL is back at antenna 0, and exactly one capture must run.
+    assert_cfg_reset();
+    wait_cycles(8);
+    release_cfg_reset();
+    first = out_index + LATENCY;
+    axi_write(REG_CMD, CMD_CAPTURE, 4'hF, resp);
+    if (resp != RESP_OKAY) fail($sformatf("first command after the cfg reset answers %0d", resp));
+    wait_status(STATUS_CAPTURE_BUSY, 32'h0, 400);
+    expect_reg(REG_IRQ_STATUS, 32'hFFFFFFFF, 32'h2);
+    check_capture(0, first, first + 40);
   endtask
 
   // POWER AVERAGE AND WEIGHTED UPDATES
