@@ -34,17 +34,25 @@ After these changes (run 07):
 
 .. code-block:: text
 
-   tns max -8833.20
-   wns max -40.30
-   u_sequencer.u_weighting.sum_q_2[13]$_DFF_P_/D                     833.65  858.28  -24.64 (VIOLATED)
-   u_register_file.trigger_ignored[0]$_SDFF_PN0_/D (cfg_clk)        1736.19 1749.21  -13.01 (VIOLATED)
+   tns max -9999.33
+   wns max -47.09
+   tx0_i[0] (output)                                                  30.00   77.09  -47.09 (VIOLATED)
+   u_sequencer.u_weighting.sum_i_2[12]$_DFF_P_/D                     832.74  843.50  -10.76 (VIOLATED)
+   u_axi_slave.s_axi_rdata[7]$_SDFFE_PN0P_/D (cfg_clk)              1749.24 1741.39    7.86 (MET)
 
-The worst path, -40.3 ps, is a transmit output against its forwarded clock with
-ideal clocks, which the clock tree balances. The top's placed cells number
-15,046 (2,580 um2), 3.9% of them SLVT. The die is 611.8 x 203.9 um (3.0:1),
+The register paths now miss by 10.8 ps at most. The worst path, -47.1 ps, is a
+transmit output against its forwarded clock: before the clock tree the
+generated clock on ``tx0_clk`` has zero latency, while the data carry the
+lane's clock-to-output of 77 ps. The window is balanced at clock tree
+synthesis (review finding R3), so this figure misses the 45 ps target by 2 ps
+for a reason that the placed run cannot settle. The top's placed cells number
+14,966 (2,573 um2), 1.1% of them SLVT. The die is 611.8 x 203.9 um (3.0:1),
 with the lanes at a pitch of 77.184 um, so the channels are 10.008 um.
 
-What is still wrong: ``scan_mode`` is held by case analysis in the functional
-SDC, so repair leaves its net alone, and it reaches the eight lanes with
-transitions of several nanoseconds. The electrical check will fail on it until
-the net is buffered by its own step. Hold is not judged before the clock tree.
+What is still wrong: the scan outputs are tied low in the RTL until the chains
+are stitched, and their tie cells drive the east-edge pins with transitions of
+up to 2.5 ns. The weighting unit's ``difference_1`` input still has a 580 ps
+transition. Global placement put most of the band's logic in a strip along the
+north edge, near the AXI pins, rather than near the SRAMs it serves; timing
+met there, but the clock tree and routing runs will show whether it must move.
+Hold is not judged before the clock tree.

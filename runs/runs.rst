@@ -15,9 +15,9 @@ run   level and change            stage        WNS (ps)    TNS (ps)     hold (ps
 02    lane, ``NUM_TAPS`` 2        placement    -299.6      -56,902      +14.0        --        --     --         03
 03    lane, pipeline reworked     placement    -29.96      -1,046       +13.9        --        --     --         03
 04    top, first                  global pl.   diverged    --           --           --        --     --         04
-05    lane, final settings        placement    -29.96      -1,025.6     +13.9        --        --     3,866      05
+05    lane, final settings        placement    -30.02      -1,002.8     +13.9        --        --     3,868      05
 06    top, lane pins unbuffered   placement    -366.1      -183,792     --           --        --     --         06
-07    top, RTL and SDC fixes      placement    -40.3       -8,833       --           --        --     2,580      06
+07    top, RTL and SDC fixes      placement    -47.09      -9,999       --           --        --     2,573      06
 ====  ==========================  ===========  ==========  ===========  ===========  ========  =====  =========  ==========
 
 Run 03 and 05 differ only in flow settings that do not touch the lane's timing

@@ -7,6 +7,9 @@ set die [$block getDieArea]
 puts $out "die [$die xMin] [$die yMin] [$die xMax] [$die yMax] [$block getDefUnits]"
 
 foreach term [$block getBTerms] {
+    if {[$term getSigType] in {POWER GROUND}} {
+        continue
+    }
     foreach pin [$term getBPins] {
         set box [$pin getBBox]
         puts $out "pin [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$term getName]"

@@ -1,0 +1,154 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+THREADS ?= 8
+OPENROAD := openroad -exit -no_init -threads $(THREADS)
+
+LANE := build/dpd_lane
+TOP := build/redwing_dpd
+LANE_VIEWS := $(LANE)/abstract/dpd_lane.lef $(foreach corner,SS TT FF,$(LANE)/abstract/dpd_lane_$(corner).lib)
+
+LANE_RTL := rtl/dpd_lane.v $(sort $(wildcard rtl/lane_*.v)) rtl/clock_gate.v rtl/clock_mux.v rtl/sync_2ff.v rtl/reset_sync.v
+TOP_RTL := $(sort $(wildcard rtl/*.v))
+
+# The platform's own list, and DFFHQx4, which has no scan twin.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+PYTHON_EXE ?= /opt/eda/bin/python3
+
+.PHONY: pictures all place lane-synth lane-floorplan lane-pdn lane-global-place lane-place lane-abstract \
+        top-synth top-floorplan top-pdn top-global-place top-place ci-lane check-floorplan early FORCE
+.SECONDARY:
+.DELETE_ON_ERROR:
+
+all: place
+
+place: lane-place top-place
+
+lane-synth: $(LANE)/synth/1_2_yosys.v
+lane-floorplan: $(LANE)/2_1_floorplan.odb
+lane-pdn: $(LANE)/2_2_pdn.odb
+lane-global-place: $(LANE)/3_1_global_place.odb
+lane-place: $(LANE)/3_2_place.odb $(LANE)/reports/3_2_place_timing.rpt
+lane-abstract: $(LANE_VIEWS)
+
+top-synth: $(TOP)/synth/1_2_yosys.v
+top-floorplan: $(TOP)/2_1_floorplan.odb
+top-pdn: $(TOP)/2_2_pdn.odb
+top-global-place: $(TOP)/3_1_global_place.odb
+top-place: $(TOP)/3_2_place.odb $(TOP)/reports/3_2_place_timing.rpt
+
+# CONTENT STAMPS
+# A stage runs again only when the content of its inputs changes. Each stamp
+# holds a hash of its inputs and is rewritten only when that hash differs, so
+# make sees a new date exactly then.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha1sum $(filter-out FORCE,$^); echo '$(1)'; } | sha1sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@ changed"; fi
+endef
+
+# SYNTHESIS
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+	WORK_HOME=$(CURDIR)/build/$(1)/orfs \
+	RESULTS_DIR=$(CURDIR)/build/$(1)/synth \
+	LOG_DIR=$(CURDIR)/build/$(1)/synth/logs \
+	REPORTS_DIR=$(CURDIR)/build/$(1)/synth/reports \
+	OBJECTS_DIR=$(CURDIR)/build/$(1)/orfs/objects \
+	NUM_CORES=$(THREADS) \
+	DONT_USE_CELLS='$(DONT_USE)'
+
+$(LANE)/synth.stamp: $(LANE_RTL) flow/dpd_lane/config.mk constraints/dpd_lane_func.sdc FORCE
+	$(call stamp,$(DONT_USE))
+
+$(TOP)/synth.stamp: $(TOP_RTL) flow/redwing_dpd/config.mk constraints/redwing_dpd_func.sdc FORCE
+	$(call stamp,$(DONT_USE))
+
+build/%/synth/1_2_yosys.v: build/%/synth.stamp
+	rm -rf build/$*/synth build/$*/orfs
+	$(call ORFS,$*) do-yosys-canonicalize do-yosys
+
+# PHYSICAL STAGES
+# Each stage is one OpenROAD session that reads the database of the stage
+# before and writes its own.
+STAGE = mkdir -p build/$(1)/logs build/$(1)/reports && \
+	LEVEL=$(1) PLATFORM_DIR=$(PLATFORM_DIR) INPUT_DB=$(2) OUTPUT_DB=$@ REPORTS_DIR=build/$(1)/reports \
+	$(OPENROAD) $(3) 2>&1 | tee build/$(1)/logs/$(notdir $(basename $@)).log
+
+COMMON_TCL := flow/libraries.tcl flow/wires.tcl flow/constraints.tcl flow/launch.tcl
+
+build/%/floorplan.stamp: build/%/synth/1_2_yosys.v flow/%/floorplan.tcl flow/%/settings.tcl flow/row.tcl flow/scan.tcl $(COMMON_TCL) FORCE
+	$(call stamp)
+
+build/%/2_1_floorplan.odb: build/%/floorplan.stamp
+	$(call STAGE,$*,,flow/$*/floorplan.tcl)
+
+build/%/pdn.stamp: build/%/2_1_floorplan.odb flow/%/pdn.tcl FORCE
+	$(call stamp)
+
+build/%/2_2_pdn.odb: build/%/pdn.stamp
+	$(call STAGE,$*,build/$*/2_1_floorplan.odb,flow/$*/pdn.tcl)
+
+build/%/global_place.stamp: build/%/2_2_pdn.odb flow/global_place.tcl flow/%/settings.tcl constraints/%_func.sdc $(COMMON_TCL) FORCE
+	$(call stamp)
+
+build/%/3_1_global_place.odb: build/%/global_place.stamp
+	$(call STAGE,$*,build/$*/2_2_pdn.odb,flow/global_place.tcl)
+
+build/%/place.stamp: build/%/3_1_global_place.odb flow/place.tcl flow/%/settings.tcl constraints/%_func.sdc $(COMMON_TCL) FORCE
+	$(call stamp)
+
+build/%/3_2_place.odb: build/%/place.stamp
+	$(call STAGE,$*,build/$*/3_1_global_place.odb,flow/place.tcl)
+
+# PLACEMENT REPORT
+build/%/reports/3_2_place_timing.rpt: build/%/3_2_place.odb flow/report_timing.tcl flow/%/settings.tcl
+	mkdir -p build/$*/reports
+	LEVEL=$* PLATFORM_DIR=$(PLATFORM_DIR) INPUT_DB=$< OUTPUT_REPORT=$@ $(OPENROAD) flow/report_timing.tcl 2>&1 | tee build/$*/logs/3_2_place_timing.log
+
+# LANE ABSTRACT
+# The top is placed against the lane's LEF and slow-corner Liberty, written
+# from the placed lane.
+$(LANE)/abstract.stamp: $(LANE)/3_2_place.odb flow/abstract.tcl constraints/dpd_lane_func.sdc $(COMMON_TCL) FORCE
+	$(call stamp)
+
+# One session for each corner: with several corners loaded, every view would
+# get the slow corner's clock to output.
+$(LANE_VIEWS) &: $(LANE)/abstract.stamp
+	mkdir -p $(LANE)/abstract $(LANE)/logs
+	for corner in SS TT FF; do \
+		CORNER=$$corner LEVEL=dpd_lane PLATFORM_DIR=$(PLATFORM_DIR) INPUT_DB=$(LANE)/3_2_place.odb \
+		$(OPENROAD) flow/abstract.tcl 2>&1 | tee $(LANE)/logs/4_abstract_$$corner.log || exit 1; \
+	done
+
+$(TOP)/floorplan.stamp: $(LANE_VIEWS)
+
+# CHECKS
+check-floorplan: $(LANE)/3_2_place.odb $(TOP)/3_2_place.odb
+	LEVEL=dpd_lane PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DB=$(LANE)/3_2_place.odb $(OPENROAD) scripts/check_floorplan.tcl
+	LEVEL=redwing_dpd PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DB=$(TOP)/3_2_place.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+# The lane through global placement, with its constraints, supplies and
+# floorplan held to their targets.
+ci-lane: $(LANE)/3_1_global_place.odb
+	LEVEL=dpd_lane PLATFORM_DIR=$(PLATFORM_DIR) INPUT_DB=$< $(OPENROAD) flow/ci_checks.tcl
+	LEVEL=dpd_lane PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DB=$< $(OPENROAD) scripts/check_floorplan.tcl
+
+early: $(LANE)/3_2_place.odb $(TOP)/3_2_place.odb
+	signoff run signoff/dpd_lane.toml --early $(LANE)/3_2_place.odb --out $(LANE)/early
+	signoff run signoff/redwing_dpd.toml --early $(TOP)/3_2_place.odb --out $(TOP)/early
+
+FORCE:
+
+# LAYOUT PICTURES
+# Small pictures of the placed levels for the run records and the README.
+runs/%_placed.png: build/%/3_2_place.odb scripts/layout_picture.tcl scripts/layout_picture.py
+	PICTURE_DB=$< PICTURE_BOXES=build/$*/picture.boxes openroad -no_init -exit scripts/layout_picture.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py build/$*/picture.boxes $@ $(if $(filter redwing_dpd,$*),900,260)
+
+pictures: runs/dpd_lane_placed.png runs/redwing_dpd_placed.png
+
+include ci.mk

@@ -1,0 +1,34 @@
+source flow/$::env(LEVEL)/settings.tcl
+source flow/libraries.tcl
+read_db $::env(INPUT_DB)
+source flow/wires.tcl
+
+# The timing model counts the driving cell of the clock port into every arc,
+# which makes the top's hold look better than it is. The views are written from
+# the SDC with set_driving_cell left out.
+rename set_driving_cell set_driving_cell_for_flow
+proc set_driving_cell {args} {}
+source flow/constraints.tcl
+rename set_driving_cell {}
+rename set_driving_cell_for_flow set_driving_cell
+
+# Without its generated clock, tx_clk is modelled as an output clocked from
+# core_clk, so the top's own generated clock on the pin finds its master.
+delete_generated_clock [get_clocks tx_clk]
+
+# TRIAL CLOCK TREES
+# Before clock tree synthesis the clock nets are one driver and thousands of
+# loads, and the model then gives rx_clk a clock tree path of 1.2 to 1.7 ns
+# through the clock mux, which the top counts against every receive input.
+# A trial tree in this session, not saved, gives the view a latency of the
+# kind that the real tree will have.
+set_dont_use $dont_use_cells
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -sink_clustering_enable -buf_list {BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_latency -include_internal_latency
+
+# VIEWS
+write_abstract_lef -bloat_occupied_layers build/dpd_lane/abstract/dpd_lane.lef
+write_timing_model -library_name dpd_lane_[string tolower $corner] build/dpd_lane/abstract/dpd_lane_$corner.lib

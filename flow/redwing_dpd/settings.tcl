@@ -1,0 +1,33 @@
+# SYNTHESIS
+set netlist build/redwing_dpd/synth/1_2_yosys.v
+set sdc constraints/redwing_dpd_func.sdc
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* ICG*}
+
+# FLOORPLAN
+source flow/row.tcl
+set macro_halo 2.0                   ;# keep-out for cells around every macro
+set pin_channel 8.0                  ;# free of macros on an SRAM's pin side
+set macro_lefs [list build/dpd_lane/abstract/dpd_lane.lef \
+    $::env(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+    $::env(PLATFORM_DIR)/lef/fakeram_256x128.lef]
+set macro_libs [list build/dpd_lane/abstract/dpd_lane_@CORNER@.lib \
+    $::env(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+    $::env(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib]
+
+# PLACEMENT
+set place_density 0.65
+set place_above_blocks 1             ;# fence the band during global placement
+set pinned_ports {}
+set launch_ports {}
+set direct_ports {rx*_clk rx*_i[*] rx*_q[*] rx*_valid tx*_clk tx*_i[*] tx*_q[*] tx*_valid}
+
+# ROUTING
+set min_routing_layer M2
+set min_clock_layer M4
+set max_routing_layer M7
+set pin_layer M5
+set side_pin_layer M4
+
+# PIPELINE STAGES
+# The top's registers are reported as a whole.
+set stage_registers {}

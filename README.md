@@ -13,8 +13,10 @@ sequencer, a capture unit and an AXI4-Lite register file.
 
 ![Placed top level](runs/redwing_dpd_placed.png)
 
-*Placed top (`redwing_dpd`), run 06 of `runs/runs.rst`: eight lanes in a row
-along the south edge, the band of SRAMs and control above them.*
+*Placed top (`redwing_dpd`, run 07 of `runs/runs.rst`): eight lanes (grey) in a
+row along the south edge, the coefficient SRAMs in four pairs (cyan) and the
+capture SRAMs (olive) in the band above, with the sequencer (pink) and AXI
+logic near the north pins.*
 
 **Status: not signed off.** Both levels are synthesized and placed. Clock trees,
 routing, GDS and the full sign-off are not done yet. The figures below come from
@@ -25,16 +27,16 @@ Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 904.22 ps (1105.92 MHz) | lane placed WNS LANE_WNS ps, top TOP_WNS ps (SS, ideal clocks) | 05, 07 |
+| core clock | 904.22 ps (1105.92 MHz), placed WNS within 45 ps | lane -30.0 ps, top -47.1 ps, both on the transmit outputs against the forwarded clock; register paths -7.4 ps (lane) and -10.8 ps (top) (SS, ideal clocks) | 05, 07 |
 | setup / hold uncertainty | 30 / 8 ps | in every SDC | - |
 | lane latency, buffer to pins | 16 cycles at most, equal on all lanes | 14 on every lane | bench |
 | throughput | 1 sample per cycle per lane | `tx_samples_per_cycle` 1.0 | bench `workload` |
 | lane size | about 28,000 cells, `NUM_TAPS` the only knob | 25,160 cells at `NUM_TAPS` 1 (26,882 at the first synthesis) | 01, 05 |
-| block size | about 240,000 placed cells | TOTAL_CELLS (eight lanes and top) | 05, 07 |
-| SLVT share | 35% of cells at most | lane 6.9%, top TOP_SLVT | 05, 07 |
+| block size | about 240,000 placed cells | 228,614 (8 x 26,706 + 14,966) | 05, 07 |
+| SLVT share | 35% of cells at most | lane 6.8%, top 1.1% | 05, 07 |
 | lane starting utilization | 58% | 57.9% | 05 |
-| outline | about 3:1 | DIE_OUTLINE | 07 |
-| channels between lanes | 12 um at most | 10 um | 07 |
+| outline | about 3:1 | die 611.8 x 203.9 um (3.0:1), lane 67.2 x 98.6 um | 07 |
+| channels between lanes | 12 um at most | 10.008 um | 07 |
 | routing layers | lanes to M6, top to M7 | set in the flow, not routed yet | - |
 | core_clk insertion | 600 ps at most | not built yet | - |
 | core_clk skew | 80 ps in a lane, 100 ps over the block | not built yet | - |
