@@ -51,7 +51,7 @@ define stamp
 endef
 
 # SYNTHESIS
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	WORK_HOME=$(CURDIR)/build/$(1)/orfs \
 	RESULTS_DIR=$(CURDIR)/build/$(1)/synth \
