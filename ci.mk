@@ -24,11 +24,14 @@ ci-model:
 	$(call ci_check,model,python3 -m unittest discover -s model -v)
 
 # Bench, mutants and coverage of the top, with every lane tested in place.
+TOP_BENCH_CHECKS := lock,design,bench,coverage,mutants
+LANE_BENCH_CHECKS := lock,design,bench
+
 ci-top-bench:
-	$(call ci_check,top-bench,signoff run signoff/redwing_dpd.toml --only lock,design,bench,coverage,mutants -j 5 --out $(CI_DIR)/top)
+	$(call ci_check,top-bench,signoff run signoff/redwing_dpd.toml --only $(TOP_BENCH_CHECKS) -j 5 --out $(CI_DIR)/top)
 
 ci-lane-bench:
-	$(call ci_check,lane-bench,signoff run signoff/dpd_lane.toml --only lock,design,bench -j 2 --out $(CI_DIR)/lane)
+	$(call ci_check,lane-bench,signoff run signoff/dpd_lane.toml --only $(LANE_BENCH_CHECKS) -j 2 --out $(CI_DIR)/lane)
 
 # The lane from synthesis through global placement, held to its constraints,
 # supplies and floorplan targets, then the early sign-off on that database.
