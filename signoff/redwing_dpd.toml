@@ -6,6 +6,44 @@ synth = "build/redwing_dpd/synth/1_2_yosys.v"
 odb = "build/redwing_dpd/final/6_final.odb"
 gds = "build/redwing_dpd/final/6_final.gds"
 
+[[mode]]
+name = "func"
+sdc = ["constraints/redwing_dpd_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/redwing_dpd_shift.sdc"]
+
+# PORTS BEYOND THE LOCKED LIMITS
+# The converter tile abuts the south edge, so the transmit ports drive 4 fF.
+[[timing.port]]
+name = ["tx*"]
+load_ff = 4
+
+[[timing.port]]
+name = ["irq"]
+modes = ["func"]
+output_ns = [0.0, 0.900]
+
+# Scan ports are static in functional mode; a fifth of the period is left
+# outside so that they still get a hold repair.
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_pct = [0.0, 20.0]
+output_pct = [0.0, 20.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/fakeram_256x64.v"]
@@ -13,3 +51,7 @@ model = ["tb/fakeram_256x64.v"]
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/fakeram_256x128.v"]
+
+# The lane is hardened once and placed eight times.
+[[macro]]
+name = "dpd_lane"
