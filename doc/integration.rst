@@ -20,6 +20,9 @@ Clocks and resets
   ``core_clk`` running. ``cfg_rst_n`` must be held low for at least two
   ``cfg_clk`` cycles with ``cfg_clk`` running.
 * ``scan_mode`` is static. It must be low in functional operation.
+* ``scan_en`` must be low in functional operation. In a scan test it is driven
+  on ``scan_clk`` and must be stable for at least one ``scan_clk`` period
+  (5 ns) before a capture edge.
 
 Receive lanes
 -------------

@@ -432,12 +432,18 @@ On the south edge the order from the west is rx0, tx0, rx1, tx1 and so on. Each
 lane's 33 bits run I[0] to I[15], then the forwarded clock, then Q[0] to Q[15]
 and valid. The lane has the same south pins without the index.
 
-The sizes are redone from each synthesis. The plan starts from 28,000 cells with
-about 4,000 scan flops in a lane, about 3,300 um2 of cells, so a lane core at 58%
-utilization is about 5,700 um2. The band is about 100 um tall for the 84 um
-capture SRAMs with their halos and pin channels. With a die width of 8 w + 80 um
-and a height of a third of that, w is about 63 um, the lane 63 x 90 um and the
-die about 586 x 195 um.
+The sizes are redone from each synthesis. The plan started from 28,000 cells
+with about 4,000 scan flops in a lane, about 3,300 um2 of cells, so a lane core
+at 58% utilization was about 5,700 um2, the lane 63 x 90 um and the die about
+586 x 195 um.
+
+From the synthesis at ``NUM_TAPS`` 1 (25,160 cells, 2,913 scan flops, 3,528 um2
+with the scan flops swapped in), a lane core at 58% is 63.9 x 95.3 um, and the
+lane with its margins 67.176 x 98.550 um. Eight lanes at a pitch of 77.184 um
+(a whole number of M5 tracks, so every lane's pins lie on the top's tracks)
+leave channels of 10.008 um. The die is 611.784 x 203.850 um, 3.0:1, with a
+band of about 101 um above the lanes for the 84 um capture SRAMs with their
+halos and pin channels.
 
 In the band the AXI slave and registers sit at the north centre under their
 pins, the sequencer below them, and the capture SRAMs at the centre above the
@@ -470,6 +476,37 @@ arrival, about 500 ps at SS. Band registers and SRAM clock pins are fed from the
 H-tree at lane-pin depth, through a delay that stands in for the lane's own
 tree, and the SRAM clock pins join the register tree after CTS. The ``cfg_clk``
 tree is built to the same register arrival, within 30 ps.
+
+Timing exceptions
+-----------------
+
+Every exception in the constraints is listed here with the argument that makes
+it true. Case analysis on ``scan_mode`` (0 in ``func``, 1 in ``shift``) and on
+``scan_en`` (1 in ``shift``) only selects the mode.
+
+* Transmit outputs, multicycle 0 for setup and -1 for hold against
+  ``tx_clk``. The launch flops and the clock gate that forwards ``tx_clk`` are
+  clocked by the same ``core_clk`` edge, and the tile samples with the
+  forwarded clock, which it centres itself. The only requirement is that every
+  data transition lies within 60 ps of the forwarded edge at the pins, so both
+  checks belong to the launching edge. This is the interface's definition, not
+  a relaxation.
+* ``scan_en``, multicycle 5 for setup and 4 for hold, counted in launch
+  cycles. ``scan_en`` is held low in functional operation and changes only in
+  a scan test, where it is driven on ``scan_clk`` (5 ns) and held for at least
+  one ``scan_clk`` period before the next capture edge, as the integration
+  notes require. Five ``core_clk`` cycles (4.5 ns) are within that period. The
+  bench holds ``scan_en`` low throughout, which no run changes.
+* ``rx_clk`` to and from ``core_clk``, a maximum delay of one period without
+  clock latency and no hold check. The clocks have an unknown phase. The
+  crossing paths are the elastic buffer's entries, read only after the Gray
+  write pointer that follows them has passed its two-flop synchronizer, the
+  pointer itself, whose bits must arrive within one sampling edge of each
+  other, and the write side's reset. A bound of one period keeps each pointer
+  bit and each entry within one ``core_clk`` edge.
+* ``core_rst_n`` and ``cfg_rst_n``, a maximum delay of one period and no hold
+  check. Both assert asynchronously at the reset synchronizers and are
+  released by them, so only the wire to the synchronizers is timed.
 
 Budgets
 -------
