@@ -18,9 +18,11 @@ row along the south edge, the coefficient SRAMs in four pairs (cyan) and the
 capture SRAMs (olive) in the band above, with the sequencer (pink) and AXI
 logic near the north pins.*
 
-**Status: not signed off.** Both levels are synthesized and placed. Clock trees,
-routing, GDS and the full sign-off are not done yet. The figures below come from
-commit `FIGURES_COMMIT` and name the run that made them.
+**Status: not signed off.** Both levels are synthesized and placed at the
+target clock, and the bench, coverage and mutants pass. Clock trees, scan
+stitching, routing, GDS and the full sign-off are not done yet, and the RTL is
+not frozen. The figures below come from the RTL and flow of commit `0c9864d`
+and name the run in `runs/runs.rst` that made them.
 
 Targets and results
 -------------------
@@ -31,6 +33,9 @@ Targets and results
 | setup / hold uncertainty | 30 / 8 ps | in every SDC | - |
 | lane latency, buffer to pins | 16 cycles at most, equal on all lanes | 14 on every lane | bench |
 | throughput | 1 sample per cycle per lane | `tx_samples_per_cycle` 1.0 | bench `workload` |
+| bench | self-checking against the bit-exact model, every sample of every lane | 11 runs pass at both levels (`signoff run --only lock,design,bench`) | bench |
+| coverage | 90% of lines and branches | 99.6% of lines, 98.7% of branches | 02 |
+| mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30 and 17 of 20; every survivor shown to change no specified output | 02 |
 | lane size | about 28,000 cells, `NUM_TAPS` the only knob | 25,160 cells at `NUM_TAPS` 1 (26,882 at the first synthesis) | 01, 05 |
 | block size | about 240,000 placed cells | 228,614 (8 x 26,706 + 14,966) | 05, 07 |
 | SLVT share | 35% of cells at most | lane 6.8%, top 1.1% | 05, 07 |
@@ -44,7 +49,15 @@ Targets and results
 | static IR drop | 3% per rail | not analysed yet | - |
 | transmit skew, receive margin | both windows met at SS and FF on all lanes | not measured yet | - |
 
-Open items are listed in `signoff/pending`.
+Open items are listed in `signoff/pending`, one row each: every sign-off check
+that needs the routed database, and the project's own checks that are not
+written yet (flat timing, clock-tree figures, the per-lane transmit and receive
+windows, scan shift, the four-state reset simulation, IR drop). Two rows say
+that the locked planned cell counts (56,000 for the lane, 32,000 for the top)
+are twice the specification's estimates of 28,000 and 16,000. The lane's
+replicated segment-select registers are merged by synthesis into one copy per
+tap, which `keep` does not stop; the select stage has 509 ps to spare at one
+tap.
 
 Using it
 --------
