@@ -127,7 +127,8 @@
   "model": "model/redwing_model.py",
   "macros": [
     "fakeram_256x64",
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "dpd_lane"
   ],
   "platform": "asap7",
   "flow": {
