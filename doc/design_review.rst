@@ -5,8 +5,10 @@ The plan was reviewed by reading, before any design work, by reviewers who had
 no part in it. Each worked concrete cases through the plan and reported only
 faults shown by a failing case. A second reading of the plan added R14 to R18.
 Every fix below is in the specification. The last column names the bench run
-(``tb/redwing_dpd_tb.sv``, by its ``+test`` name), model test or flow run that
-covers the case, and the status of each is in the README.
+(by its ``+test`` name), model test or flow run that covers the case. Bench
+runs and model tests pass. Cases that need the clock tree, routing or scan
+chains (R3, R4, R8 in part, R10) are not run yet and stand in the sign-off
+pending list.
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +27,7 @@ covers the case, and the status of each is in the README.
      - Sixteen entries. The start level (2) is derived from the start path so
        that the fill at the first read is eight. Errors allow for the
        synchronizer lag. Restarts are common to all lanes.
-     - bench ``align``: rx phases 0.05, 0.3, 0.5 and 0.95 of a period with 1.5
+     - bench ``drift``: rx phases 0.05, 0.3, 0.5 and 0.95 of a period with 1.5
        cycles of drift, no sticky error, first transmit sample from receive
        sample 0 on every lane
    * - R2
@@ -71,7 +73,7 @@ covers the case, and the status of each is in the README.
      - medium
      - Every tap is segmented in one stage from its own delayed envelope.
        Thresholds are copied one cycle before the coefficients.
-     - bench ``swap``: thresholds moved while the envelope sweeps across them,
+     - bench ``drift``: th[3] moved while the envelope sweeps across it,
        against the model; model tests at ``NUM_TAPS`` 1, 2 and 3
    * - R7
      - A one-cycle ``cfg_clk`` command is taken twice, and a core event on a
@@ -79,7 +81,7 @@ covers the case, and the status of each is in the README.
      - medium
      - A ``cfg_clk`` toggle sampled on ``core_clk`` gives the phase. Commands
        are taken once, and events are held until ``cfg_clk`` takes them.
-     - bench ``events``: back-to-back commands and updates of both parities,
+     - bench ``commands``: back-to-back commands and updates of both parities,
        one start per command and one interrupt per completion
    * - R8
      - No ASAP7 scan flop has an asynchronous reset, so asynchronous resets on
@@ -88,8 +90,8 @@ covers the case, and the status of each is in the README.
      - Synchronous resets from the synchronizers. Synchronizers stay out of
        the chains and are held released in ``scan_mode``. Clock gates are
        enabled in reset.
-     - flop-type check after the scan swap (synchronizers only are not scan),
-       scan shift simulation through all 18 chains and the four-state reset
+     - flop-type check of ``scripts/check_floorplan.tcl`` (synchronizers only
+       are not scan, run 07); scan shift simulation through all 18 chains and the four-state reset
        simulation (after stitching)
    * - R9
      - With the strobe both arming updates and releasing swaps, the strobe
@@ -97,7 +99,7 @@ covers the case, and the status of each is in the README.
        every second frame.
      - medium
      - A strobe that releases a waiting swap also starts the next update.
-     - bench ``events``: four strobes with ARM and SWAP_ON_STROBE, swaps on
+     - bench ``workload``: four strobes with ARM and SWAP_ON_STROBE, swaps on
        strobes 2, 3 and 4 and no ignored trigger
    * - R10
      - The top's IR share was too small for the SRAM cluster at 2.9 W/mm2.
@@ -110,21 +112,21 @@ covers the case, and the status of each is in the README.
      - The stage budget of 700 ps is 70 ps too kind.
      - medium
      - 630 ps, and the power average in carry-save form.
-     - placed timing at SS within 5% of the period, worst path of each stage
-       in the run record
+     - placed timing at SS, worst path of each stage in runs 03 and 05 (lane
+       -30.0 ps, register paths within 6 ps)
    * - R12
      - The kit's SRAM models OR a write into the old word, so rewrites read
        back wrong in simulation.
      - medium
      - The project's own overwriting models, named under ``[[macro]]``.
-     - bench ``memories``: one coefficient word written twice and read back,
+     - bench ``memory``: one coefficient word written twice and read back,
        and a second capture over a first
    * - R13
      - At I = Q = -32768 the magnitude is 1.414, which a 16-bit signed first
        CORDIC stage overflows.
      - medium
      - m is unsigned Q1.15 and the first stage is 17 bits.
-     - model test and bench ``corners`` with the full-scale corners
+     - model test and bench ``workload`` with the full-scale corners
    * - R14
      - A buffer restart in traffic re-arms each write side on its own
        ``rx_clk`` edge. With ``rx_valid`` toggling, lanes start on different
@@ -147,7 +149,7 @@ covers the case, and the status of each is in the README.
      - high
      - The update ends at its last shadow write. A command while a swap waits
        cancels it and reloads all lanes before any swap.
-     - bench ``events``: a command while a swap waits, then a strobe
+     - bench ``commands``: a command while a swap waits, then a strobe
    * - R17
      - The reset synchronizer output asserts asynchronously into synchronous
        resets, so one register of a transfer can reset an edge before another.
