@@ -53,6 +53,10 @@ What is still wrong: the scan outputs are tied low in the RTL until the chains
 are stitched, and their tie cells drive the east-edge pins with transitions of
 up to 2.5 ns. The weighting unit's ``difference_1`` input still has a 580 ps
 transition. Global placement put most of the band's logic in a strip along the
-north edge, near the AXI pins, rather than near the SRAMs it serves; timing
-met there, but the clock tree and routing runs will show whether it must move.
+north edge. The cause is the band fence of record 04: its bottom was taken
+from the highest block of any kind, and the SRAMs are blocks too, so the fence
+began above the coefficient SRAMs and left the cells a strip 5 um tall.
+``flow/global_place.tcl`` now counts only the blocks that stand on the core's
+south edge, the lanes; the placement with that fix was not finished in time for
+this record.
 Hold is not judged before the clock tree.
