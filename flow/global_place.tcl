@@ -39,22 +39,21 @@ foreach port [all_inputs -no_clocks] {
 repair_design -pre_placement
 
 # BAND FENCE
-# At the top the lanes, the blocks on the south edge of the core, cover its
-# lower half. Cells that the initial placement drops inside a lane sit in a
-# uniformly full region with no density gradient, and the placer diverged
-# (GPL-0305) with 65% of the cell area stuck there. A fence over the band above
-# the lanes holds every cell out of them during global placement, and is
-# removed afterwards so repair is free.
+# At the top the lanes cover the lower half of the core. Cells that the initial
+# placement drops inside a lane sit in a uniformly full region with no density
+# gradient, and the placer diverged (GPL-0305) with 65% of the cell area stuck
+# there. A fence over the band above the lanes holds every cell out of them
+# during global placement, and is removed afterwards so repair is free.
 set fence_group ""
 set block [ord::get_db_block]
 if {[info exists place_above_blocks] && $place_above_blocks} {
-    set core [$block getCoreArea]
     set blocks_top 0
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock] && [[$inst getBBox] yMin] == [$core yMin]} {
+        if {[[$inst getMaster] isBlock]} {
             set blocks_top [expr {max($blocks_top, [[$inst getBBox] yMax])}]
         }
     }
+    set core [$block getCoreArea]
     set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
     set fence_bottom [expr {(($blocks_top - [$core yMin]) / $row_height + 1) * $row_height + [$core yMin]}]
     set fence [odb::dbRegion_create $block band]

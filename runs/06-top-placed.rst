@@ -56,7 +56,8 @@ transition. Global placement put most of the band's logic in a strip along the
 north edge. The cause is the band fence of record 04: its bottom was taken
 from the highest block of any kind, and the SRAMs are blocks too, so the fence
 began above the coefficient SRAMs and left the cells a strip 5 um tall.
-``flow/global_place.tcl`` now counts only the blocks that stand on the core's
-south edge, the lanes; the placement with that fix was not finished in time for
-this record.
+A fence that counts only the blocks on the core's south edge (the lanes) was
+tried: it spread the logic over the band, and the placed WNS became -197.9 ps
+(TNS -11,858 ps), not yet read path by path. The flow keeps the first fence, which
+reproduces run 07, until the cause of the worse result is known.
 Hold is not judged before the clock tree.

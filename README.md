@@ -16,8 +16,7 @@ sequencer, a capture unit and an AXI4-Lite register file.
 *Placed top (`redwing_dpd`, run 07 of `runs/runs.rst`): eight lanes (grey) in a
 row along the south edge, the coefficient SRAMs in four pairs (cyan) and the
 capture SRAMs (olive) in the band above. The band's logic sits in a strip at
-the north edge because of a fault in the placement fence, fixed since (record
-06).*
+the north edge because the placement fence starts above the SRAMs (record 06).*
 
 **Status: not signed off.** Both levels are synthesized and placed at the
 target clock, and the bench, coverage and mutants pass. Clock trees, scan
