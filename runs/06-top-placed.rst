@@ -58,6 +58,9 @@ from the highest block of any kind, and the SRAMs are blocks too, so the fence
 began above the coefficient SRAMs and left the cells a strip 5 um tall.
 A fence that counts only the blocks on the core's south edge (the lanes) was
 tried: it spread the logic over the band, and the placed WNS became -197.9 ps
-(TNS -11,858 ps), not yet read path by path. The flow keeps the first fence, which
+(TNS -11,858 ps). Its worst path is a 1,030 ps chain from
+``u_sequencer.ignored_held`` to ``u_register_file.trigger_ignored`` (cfg_clk),
+and core_clk read -71.4 ps, so the spread placement exposes RTL paths that are
+too deep. The flow keeps the first fence, which
 reproduces run 07, until the cause of the worse result is known.
 Hold is not judged before the clock tree.
