@@ -210,7 +210,8 @@ $(LANE_FINAL_VIEWS) &: $(LANE)/final/6_final.odb flow/abstract.tcl
 		$(OPENROAD) flow/abstract.tcl 2>&1 | tee $(LANE)/logs/6_abstract_$$corner.log || exit 1; \
 	done
 
-$(TOP)/cts.stamp: $(LANE_FINAL_VIEWS)
+$(TOP)/cts.stamp: $(LANE_FINAL_VIEWS) flow/redwing_dpd/clock_trunk.tcl flow/redwing_dpd/clock_balance.tcl
+$(TOP)/shift.stamp: flow/redwing_dpd/clock_wires.tcl
 
 # CHECKS
 check-floorplan: $(LANE)/3_3_scan.odb $(TOP)/3_3_scan.odb
@@ -292,4 +293,4 @@ FLAT_CHECKS := flat-func-SS flat-func-FF flat-shift-SS flat-shift-FF
 $(FLAT_CHECKS): flat-%: $(LANE)/final/6_final.odb $(TOP)/final/6_final.odb
 	mkdir -p build/flat
 	$(FLAT_INPUTS) MODE=$(word 1,$(subst -, ,$*)) CORNER=$(word 2,$(subst -, ,$*)) \
-		sta -no_splash -exit scripts/flat_checks.tcl 2>&1 | tee build/flat/flat_$*.log
+		sta -no_splash -exit scripts/flat_checks.tcl < /dev/null 2>&1 | tee build/flat/flat_$*.log

@@ -43,13 +43,17 @@ repair_design -pre_placement
 # placement drops inside a lane sit in a uniformly full region with no density
 # gradient, and the placer diverged (GPL-0305) with 65% of the cell area stuck
 # there. A fence over the band above the lanes holds every cell out of them
-# during global placement, and is removed afterwards so repair is free.
+# during global placement, and is removed afterwards so repair is free. Its
+# floor is the top of the blocks in fence_masters (all blocks if unset); at
+# the top those are the lanes and the coefficient SRAMs, and the capture SRAMs
+# stand inside the fence.
 set fence_group ""
 set block [ord::get_db_block]
 if {[info exists place_above_blocks] && $place_above_blocks} {
     set blocks_top 0
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock]} {
+        set master [$inst getMaster]
+        if {[$master isBlock] && (![info exists fence_masters] || [$master getName] in $fence_masters)} {
             set blocks_top [expr {max($blocks_top, [[$inst getBBox] yMax])}]
         }
     }
@@ -106,6 +110,55 @@ foreach port [get_ports $pinned_ports] {
     }
 }
 puts "port cells moved to their pins: $moved"
+
+# CLOCK MUXES
+# The cells on the net of each port in pin_loads, the top's clock muxes, move
+# to the row beside their pin. Placed freely, the cfg_clk mux stood away from
+# its pin, and the pin drove 31 fF of wire to it.
+set moved 0
+foreach port [expr {[info exists pin_loads] ? $pin_loads : {}}] {
+    set bterm [$block findBTerm $port]
+    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+    set north [expr {[$pin_box yCenter] > ([$core yMin] + [$core yMax]) / 2}]
+    set rank 0
+    foreach iterm [[$bterm getNet] getITerms] {
+        set inst [$iterm getInst]
+        set x [expr {[$pin_box xCenter] - [[$inst getMaster] getWidth] / 2}]
+        if {$north} {
+            set y [expr {[$core yMax] - (1 + $rank) * $row_height}]
+        } else {
+            set y [expr {[$core yMin] + $rank * $row_height}]
+        }
+        $inst setLocation $x $y
+        incr rank
+        incr moved
+    }
+}
+puts "clock muxes moved to their pins: $moved"
+
+# PORT BUFFERS
+# At the top, the buffer of each port in edge_buffered_ports moves to the
+# core's edge beside its pin, so that the wire across the band becomes an
+# internal net that repair buffers. Placed freely, the port buffer of a
+# western lane's scan output drove 365 um of wire to the east edge, which
+# repair leaves alone on a port's net.
+set moved 0
+foreach port [get_ports -quiet [expr {[info exists edge_buffered_ports] ? $edge_buffered_ports : {}}]] {
+    set bterm [sta::sta_to_db_port $port]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    foreach iterm [[$bterm getNet] getITerms] {
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {![string match BUF* [$master getName]]} {
+            continue
+        }
+        set x [expr {min(max([$box xCenter] - [$master getWidth] / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+        set y [expr {min(max([$box yCenter] - $row_height / 2, [$core yMin]), [$core yMax] - $row_height)}]
+        $inst setLocation $x $y
+        incr moved
+    }
+}
+puts "port buffers moved to their pins: $moved"
 
 launch_flops_to_slvt $launch_ports
 

@@ -11,6 +11,10 @@ source flow/wires.tcl
 set ::clock_tree_built 1
 set sdc constraints/$::env(LEVEL)_shift.sdc
 source flow/constraints.tcl
+
+if {[file exists flow/$::env(LEVEL)/clock_wires.tcl]} {
+    source flow/$::env(LEVEL)/clock_wires.tcl
+}
 estimate_parasitics -placement
 report_worst_slack -min
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations

@@ -41,7 +41,8 @@ result unclocked_registers [llength $unclocked] max 0
 
 # CONSTRAINED ENDPOINTS
 # The top's own sign-off judges its constraints at the top. Here only what the
-# flat view adds is counted: lane endpoints with no check, and loops.
+# flat view adds is counted: lane endpoints with no check, and loops. The tx
+# clock gates' enables, which the session declares unknown, are left out.
 check_setup -verbose > ${prefix}_check_setup.rpt
 set stream [open ${prefix}_check_setup.rpt]
 set counts [dict create unconstrained 0 loops 0]
@@ -52,7 +53,8 @@ while {[gets $stream line] >= 0} {
         if {$section eq "loop"} {
             dict incr counts loops $count
         }
-    } elseif {$section eq "unconstrained" && [string match u_lane* [string trim $line]]} {
+    } elseif {$section eq "unconstrained" && [string match u_lane* [string trim $line]]
+              && [string trim $line] ni $forwarded_enables} {
         dict incr counts unconstrained
     }
 }

@@ -132,6 +132,34 @@ if {$mode eq "func"} {
     }
 }
 
+# FORWARDED CLOCKS
+# The tied-high enable of each tx clock gate is declared unknown. The kit's
+# gate carries the rising edge only in its unconditional arc, which the timer
+# drops while ENA is held at 1, and txN_clk would then get no latency at its
+# pin. check_setup then lists that ENA pin as unconstrained, so the pins are
+# kept in forwarded_enables for flat timing to leave out.
+set forwarded_enables {}
+if {$mode eq "func"} {
+    foreach lane $lanes {
+        set gates {}
+        foreach cell [get_fanin -to [get_ports tx${lane}_clk] -flat -only_cells -trace_arcs all] {
+            if {[get_property $cell is_clock_gate]} {
+                lappend gates $cell
+            }
+        }
+        if {[llength $gates] != 1} {
+            error "tx${lane}_clk passes [llength $gates] clock gates, not one"
+        }
+        set enable [get_pins -of_objects $gates -filter "lib_pin_name == ENA"]
+        set tie [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $enable] -filter "direction == output"]]
+        if {[llength $tie] != 1 || ![string match TIEHI* [get_property $tie ref_name]]} {
+            error "[get_full_name $enable] is not tied high"
+        }
+        set_logic_dc $enable
+        lappend forwarded_enables [get_full_name $enable]
+    }
+}
+
 # PARASITICS
 # Every loaded net must be annotated. A net left out would be timed as a bare
 # pin load and look faster than it is.

@@ -1,6 +1,9 @@
 include = ["signoff/redwing_dpd.limits.toml", "signoff/redwing_dpd.bumps.toml"]
 design = "designs/redwing_dpd.json"
 
+# Eight lane copies and ten SRAMs: each tool gets three times its usual time.
+patience = 3
+
 # cfg_clk is core_clk halved at its source and edge-aligned with it.
 related_clocks = [["core_clk", "cfg_clk"]]
 

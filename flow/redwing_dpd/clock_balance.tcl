@@ -48,36 +48,102 @@ delay_root core_registers_clock core_clk $target
 delay_root cfg_clock cfg_clk $target
 
 # SRAM CLOCK PINS
-# Each SRAM joins the register tree net whose driver, with an allowance for
-# the wire to the SRAM, comes closest to the registers' mean arrival.
+# Joined to register tree leaves by an estimate of their wire, the SRAM clock
+# pins came 30 to 140 ps after the registers, and hold repair put 1,400
+# buffers ahead of their inputs. Each SRAM now gets a branch of its own from
+# the nearest of a few nets of known arrival, the lane trunk's last level for
+# the coefficient SRAMs low in the band and the register tree's root for the
+# capture SRAMs. A clock buffer beside that net's driver drives the wire to
+# the SRAM, so every trunk net carries the same added load, and delay buffers
+# at the pin are added one at a time until the pin comes within half a step
+# of its aim, sram_clock_lead before the registers' aim. The lead takes part
+# of the SRAM inputs' 50 ps hold time off the hold buffers, and a little of
+# their ample setup slack.
 estimate_parasitics -placement
-set register_arrival [mean_register_arrival [get_clocks core_clk]]
+set sram_target [expr {$target - $sram_clock_lead}]
 set block [ord::get_db_block]
+set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
-foreach pin $sram_pins {
-    set location [$pin getAvgXY]
-    set best ""
-    set best_score 1e18
-    foreach net [$block getNets] {
-        if {![string match $sram_net_pattern [$net getName]]} {
-            continue
-        }
+
+set last_level 0
+foreach net [$block getNets] {
+    if {[regexp {^trunk_(\d+)_\d+_clock$} [$net getName] -> level]} {
+        set last_level [expr {max($last_level, $level)}]
+    }
+}
+set sources {}
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[string match $sram_net_pattern $name] || [string match trunk_${last_level}_*_clock $name]} {
         set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} {
+        set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+        lappend sources [list $net $driver [get_property $pin arrival_max_rise]]
+    }
+}
+
+proc branch_stage {master name input_net output_net location} {
+    set buffer [odb::dbInst_create $::block $master $name]
+    set held [$input_net isDoNotTouch]
+    $input_net setDoNotTouch 0
+    [$buffer findITerm A] connect $input_net
+    $input_net setDoNotTouch $held
+    [$buffer findITerm Y] connect $output_net
+    $buffer setLocation {*}$location
+    $buffer setPlacementStatus PLACED
+}
+
+foreach pin $sram_pins {
+    set memory [[$pin getInst] getName]
+    set pin_xy [lrange [$pin getAvgXY] 1 2]
+    set best ""
+    set best_distance 1e18
+    foreach source $sources {
+        lassign $source net driver arrival
+        if {$arrival + 2 * $delay_step > $sram_target} {
             continue
         }
-        set driver_location [$driver getAvgXY]
-        set distance [expr {(abs([lindex $location 1] - [lindex $driver_location 1]) + abs([lindex $location 2] - [lindex $driver_location 2])) / double($dbu)}]
-        set arrival [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
-        set score [expr {abs($arrival + $sram_wire_delay * $distance - $register_arrival) + $sram_distance_weight * $distance}]
-        if {$score < $best_score} {
-            set best $net
-            set best_score $score
+        set driver_xy [lrange [$driver getAvgXY] 1 2]
+        set distance [expr {abs([lindex $pin_xy 0] - [lindex $driver_xy 0]) + abs([lindex $pin_xy 1] - [lindex $driver_xy 1])}]
+        if {$distance < $best_distance} {
+            set best $source
+            set best_distance $distance
         }
     }
     if {$best eq ""} {
-        error "no register tree net for [[$pin getInst] getName]"
+        error "no clock net reaches $memory before [format %.1f $sram_target] ps"
     }
-    $pin connect $best
-    puts "[[$pin getInst] getName] on [$best getName]"
+    lassign $best source_net driver
+
+    # A long branch gets repeaters, since its wire delay would not scale with
+    # the corner like the registers' tree. At the fast corner a capture SRAM
+    # 130 um from its source was clocked 68 ps after the registers.
+    set stem [string map {. _} $memory]_clock
+    set driver_xy [lrange [$driver getAvgXY] 1 2]
+    set repeaters [expr {int($best_distance / $dbu / $sram_branch_span)}]
+    set input_net $source_net
+    for {set index 0} {$index <= $repeaters} {incr index} {
+        set share [expr {double($index) / ($repeaters + 1)}]
+        set location [list [expr {round([lindex $driver_xy 0] + $share * ([lindex $pin_xy 0] - [lindex $driver_xy 0]))}] \
+            [expr {round([lindex $driver_xy 1] + $share * ([lindex $pin_xy 1] - [lindex $driver_xy 1]))}]]
+        set pin_net [odb::dbNet_create $block ${stem}_drive_$index]
+        $pin_net setSigType CLOCK
+        branch_stage [$db findMaster $sram_branch_buffer] ${stem}_drive_$index $input_net $pin_net $location
+        set input_net $pin_net
+    }
+    $pin connect $pin_net
+    for {set stage 1} {$stage < 24} {incr stage} {
+        estimate_parasitics -placement
+        set arrival [get_property [get_pins $memory/clk] arrival_max_rise]
+        if {$arrival > $sram_target - $delay_step / 2} {
+            break
+        }
+        set input_net $pin_net
+        set pin_net [odb::dbNet_create $block ${stem}_$stage]
+        $pin_net setSigType CLOCK
+        $pin disconnect
+        branch_stage [$db findMaster $delay_buffer] ${stem}_delay_$stage $input_net $pin_net $pin_xy
+        $pin connect $pin_net
+    }
+    puts [format "%s from %s through %d repeaters and %d delay buffers, %.1f ps against %.1f ps" \
+        $memory [$source_net getName] $repeaters [expr {$stage - 1}] $arrival $sram_target]
 }

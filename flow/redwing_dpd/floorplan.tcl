@@ -59,9 +59,14 @@ foreach inst [$block getInsts] {
 # The pins of every SRAM are on one long edge. Each SRAM faces the middle of
 # the die with that edge, so the ones in the west half are mirrored, and a
 # channel of pin_channel is kept clear of other macros on that side for hold
-# buffers. The coefficient SRAMs stand in four pairs at the middle of each
-# quarter of the band, a pair above the two lanes it serves. The capture SRAMs
-# stand either side of the middle.
+# buffers. Every SRAM stands low in the band, sram_lift above the lanes so
+# that the lanes' north pins keep a routing channel. The coefficient SRAMs
+# stand in four pairs side by side at the middle of each quarter of the band,
+# a pair above the two lanes it serves, and leave the band's upper half to the
+# logic. The capture SRAMs, which fill the band's height, stand at its two
+# ends. At the middle they split the logic in two, and global routing took
+# nets across them under their south edge, at two and a half times their
+# length.
 proc place_sram {inst x_middle y_bottom} {
     set master [$inst getMaster]
     set width [$master getWidth]
@@ -83,25 +88,21 @@ set band_middle [expr {($band_bottom + $band_top) / 2}]
 set quarter [expr {$core_width / 4}]
 foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
-    set height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
     if {$name eq "fakeram_256x64" && [regexp {^u_coef_ram(\d+)\.} [$inst getName] -> antenna]} {
-        set x [expr {$top_margin + ($antenna / 2 + 0.5) * $quarter}]
-        set gap [expr {2 * $macro_halo}]
-        if {$antenna % 2} {
-            set y [expr {$band_middle - $gap / 2 - $height}]
-        } else {
-            set y [expr {$band_middle + $gap / 2}]
-        }
-        place_sram $inst $x $y
+        set pair_middle [expr {$top_margin + ($antenna / 2 + 0.5) * $quarter}]
+        set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
+        set offset [expr {($width + $pin_channel) / 2 + $macro_halo}]
+        set x [expr {$pair_middle + ($antenna % 2 ? $offset : -$offset)}]
+        place_sram $inst $x [expr {$band_bottom + $sram_lift}]
     } elseif {$name eq "fakeram_256x128"} {
         set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
-        set offset [expr {$pin_channel + $macro_halo + $width / 2}]
+        set offset [expr {$sram_edge_clearance + $width / 2}]
         if {[string match u_capture_in_ram* [$inst getName]]} {
-            set x [expr {$die_width / 2 - $offset}]
+            set x [expr {$top_margin + $offset}]
         } else {
-            set x [expr {$die_width / 2 + $offset}]
+            set x [expr {$die_width - $top_margin - $offset}]
         }
-        place_sram $inst $x [expr {$band_middle - $height / 2}]
+        place_sram $inst $x [expr {$band_bottom + $sram_lift}]
     }
 }
 

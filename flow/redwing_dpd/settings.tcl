@@ -7,6 +7,8 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* ICG*}
 source flow/row.tcl
 set macro_halo 2.0                   ;# keep-out for cells around every macro
 set pin_channel 8.0                  ;# free of macros on an SRAM's pin side
+set sram_lift 8.0                    ;# SRAMs above the lanes
+set sram_edge_clearance 10.0         ;# capture SRAMs from the core's ends
 set macro_lefs [list build/dpd_lane/abstract/dpd_lane.lef \
     $::env(PLATFORM_DIR)/lef/fakeram_256x64.lef \
     $::env(PLATFORM_DIR)/lef/fakeram_256x128.lef]
@@ -18,7 +20,10 @@ set macro_libs [list $lane_views/dpd_lane_@CORNER@.lib \
 # PLACEMENT
 set place_density 0.65
 set place_above_blocks 1             ;# fence the band during global placement
+set fence_masters {dpd_lane fakeram_256x64} ;# blocks under the fence
 set pinned_ports {}
+set pin_loads {core_clk cfg_clk}     ;# clock muxes beside their pins
+set edge_buffered_ports {s_axi_* irq frame_strobe core_rst_n cfg_rst_n scan_mode scan_en scan_in* scan_out*}
 set launch_ports {}
 set direct_ports {rx*_clk rx*_i[*] rx*_q[*] rx*_valid tx*_clk tx*_i[*] tx*_q[*] tx*_valid}
 
@@ -44,8 +49,9 @@ set clock_balance_script flow/redwing_dpd/clock_balance.tcl
 set delay_buffer BUFx2_ASAP7_75t_R
 set delay_step 25.0                  ;# ps, about one delay buffer at SS
 set cts_options {-clk_nets {core_registers_clock cfg_clock}}
-set sram_net_pattern clknet_*core_registers_clock*
-set sram_wire_delay 0.3              ;# ps per um of wire to an SRAM clock pin
-set sram_distance_weight 0.2         ;# ps per um, to keep the SRAM wire short
+set sram_net_pattern clknet_0_core_registers_clock
+set sram_branch_buffer BUFx8_ASAP7_75t_L
+set sram_branch_span 40.0            ;# um of SRAM clock branch a buffer drives
+set sram_clock_lead 60.0             ;# ps, SRAM clock pins ahead of the registers
 set forwarded_clock_gate ""
 set clock_root_ports {}
