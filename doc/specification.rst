@@ -446,10 +446,15 @@ band of about 101 um above the lanes for the 84 um capture SRAMs with their
 halos and pin channels.
 
 In the band the AXI slave and registers sit at the north centre under their
-pins, the sequencer below them, and the capture SRAMs at the centre above the
-capture mux. The eight coefficient SRAMs stand in four pairs at the quarter
-points of the band, which spreads their 24 mW over the bump grid, with their pin
-edges facing the centre, so the west pairs are mirrored. Each coefficient SRAM's
+pins, with the sequencer and control around them. The eight coefficient SRAMs
+stand in four pairs at the quarter points of the band, which spreads their
+24 mW over the bump grid, with their pin edges facing the centre, so the west
+pairs are mirrored. The two SRAMs of a pair stand side by side, 8 um above the
+lanes so that the lanes' north pins keep a routing channel, and the upper half
+of the band is left to the logic in one block. The capture SRAMs, 84 um tall,
+stand at the two ends of the band, 10 um in from the core's edges, with their
+pins facing the centre. At the centre they split the logic in two, and only M6
+could cross over them (record 14 of the runs). Each coefficient SRAM's
 read word is registered beside it (``u_coef_readN``, zero unless that SRAM was
 read), and the eight words are merged and registered once more at the
 sequencer. The AXI write bus is registered once on the way. Macros keep a channel of at least

@@ -27,6 +27,9 @@ run   level and change            stage        WNS (ps)    TNS (ps)     hold (ps
 12    lane, first routed pass     sign-off     -6.56       -52.6        -393.6       0         0      4,041      11
 13    lane, fixes and slew ECO    sign-off     +16.90      0            +6.66        0         0      4,058      12
 14    top, routed, run 12 views   det. route   -322.17     -24,278      -66.67       0         168    --         13
+15    top, SRAM pairs low         global rt.   -232.10     -2,823       +1.11        0         --     --         14
+16    top, capture SRAMs at ends  global rt.   0.00        0            +10.65       0         --     --         14
+17    top, port buffers at pins   global rt.   0.00        0            +9.63        0         --     --         14
 ====  ==========================  ===========  ==========  ===========  ===========  ========  =====  =========  ==========
 
 Run 03 and 05 differ only in flow settings that do not touch the lane's timing

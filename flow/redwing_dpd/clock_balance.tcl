@@ -53,17 +53,17 @@ delay_root cfg_clock cfg_clk $target
 # buffers ahead of their inputs. Each SRAM now gets a branch of its own from
 # the nearest of a few nets of known arrival, the lane trunk's last level for
 # the coefficient SRAMs low in the band and the register tree's root for the
-# capture SRAMs. A clock buffer beside that net's driver drives the wire to
-# the SRAM, so every trunk net carries the same added load, and delay buffers
-# at the pin are added one at a time until the pin comes within half a step
-# of its aim, sram_clock_lead before the registers' aim. The lead takes part
-# of the SRAM inputs' 50 ps hold time off the hold buffers, and a little of
-# their ample setup slack.
+# capture SRAMs. Its first clock buffer stands beside that net's driver, so
+# every trunk net carries the same added load, and delay buffers are added one
+# at a time until the pin comes within a step of its aim, sram_clock_lead
+# before the registers' aim. The lead takes part of the SRAM inputs' 50 ps
+# hold time off the hold buffers, and a little of their ample setup slack.
 estimate_parasitics -placement
 set sram_target [expr {$target - $sram_clock_lead}]
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
+set delay_master [$db findMaster $delay_buffer]
 
 set last_level 0
 foreach net [$block getNets] {
@@ -90,11 +90,23 @@ proc branch_stage {master name input_net output_net location} {
     [$buffer findITerm Y] connect $output_net
     $buffer setLocation {*}$location
     $buffer setPlacementStatus PLACED
+    return $buffer
 }
 
 foreach pin $sram_pins {
     set memory [[$pin getInst] getName]
     set pin_xy [lrange [$pin getAvgXY] 1 2]
+
+    # The branch ends just outside the SRAM's halo beside its clock pin. At
+    # the pin itself, legalization moved the last buffer away, and it drove
+    # 25 fF with 196 ps of slew.
+    set box [[$pin getInst] getBBox]
+    set clearance [expr {round(($macro_halo + 1.0) * $dbu)}]
+    if {[lindex $pin_xy 0] < ([$box xMin] + [$box xMax]) / 2} {
+        set pin_xy [list [expr {[$box xMin] - $clearance - [$delay_master getWidth]}] [lindex $pin_xy 1]]
+    } else {
+        set pin_xy [list [expr {[$box xMax] + $clearance}] [lindex $pin_xy 1]]
+    }
     set best ""
     set best_distance 1e18
     foreach source $sources {
@@ -114,36 +126,39 @@ foreach pin $sram_pins {
     }
     lassign $best source_net driver
 
-    # A long branch gets repeaters, since its wire delay would not scale with
-    # the corner like the registers' tree. At the fast corner a capture SRAM
-    # 130 um from its source was clocked 68 ps after the registers.
+    # A branch gets a clock buffer every sram_branch_span, the last beside
+    # the pin, since an SRAM clock pin loads 25 fF and the branch's wire would
+    # not speed up with the corner like the registers' tree. At the fast
+    # corner a capture SRAM at the end of one long wire was clocked 68 ps
+    # after the registers. Delay buffers go ahead of the last clock buffer.
     set stem [string map {. _} $memory]_clock
     set driver_xy [lrange [$driver getAvgXY] 1 2]
-    set repeaters [expr {int($best_distance / $dbu / $sram_branch_span)}]
+    set repeaters [expr {max(1, int($best_distance / $dbu / $sram_branch_span))}]
     set input_net $source_net
     for {set index 0} {$index <= $repeaters} {incr index} {
-        set share [expr {double($index) / ($repeaters + 1)}]
+        set share [expr {double($index) / $repeaters}]
         set location [list [expr {round([lindex $driver_xy 0] + $share * ([lindex $pin_xy 0] - [lindex $driver_xy 0]))}] \
             [expr {round([lindex $driver_xy 1] + $share * ([lindex $pin_xy 1] - [lindex $driver_xy 1]))}]]
-        set pin_net [odb::dbNet_create $block ${stem}_drive_$index]
-        $pin_net setSigType CLOCK
-        branch_stage [$db findMaster $sram_branch_buffer] ${stem}_drive_$index $input_net $pin_net $location
-        set input_net $pin_net
+        set output_net [odb::dbNet_create $block ${stem}_drive_$index]
+        $output_net setSigType CLOCK
+        set last [branch_stage [$db findMaster $sram_branch_buffer] ${stem}_drive_$index $input_net $output_net $location]
+        set last_input $input_net
+        set input_net $output_net
     }
-    $pin connect $pin_net
+    $pin connect $output_net
     for {set stage 1} {$stage < 24} {incr stage} {
         estimate_parasitics -placement
         set arrival [get_property [get_pins $memory/clk] arrival_max_rise]
-        if {$arrival > $sram_target - $delay_step / 2} {
+        if {$arrival > $sram_target - $delay_step} {
             break
         }
-        set input_net $pin_net
-        set pin_net [odb::dbNet_create $block ${stem}_$stage]
-        $pin_net setSigType CLOCK
-        $pin disconnect
-        branch_stage [$db findMaster $delay_buffer] ${stem}_delay_$stage $input_net $pin_net $pin_xy
-        $pin connect $pin_net
+        set delayed_net [odb::dbNet_create $block ${stem}_$stage]
+        $delayed_net setSigType CLOCK
+        [$last findITerm A] disconnect
+        branch_stage $delay_master ${stem}_delay_$stage $last_input $delayed_net $pin_xy
+        [$last findITerm A] connect $delayed_net
+        set last_input $delayed_net
     }
-    puts [format "%s from %s through %d repeaters and %d delay buffers, %.1f ps against %.1f ps" \
-        $memory [$source_net getName] $repeaters [expr {$stage - 1}] $arrival $sram_target]
+    puts [format "%s from %s through %d clock buffers and %d delay buffers, %.1f ps against %.1f ps" \
+        $memory [$source_net getName] [expr {$repeaters + 1}] [expr {$stage - 1}] $arrival $sram_target]
 }

@@ -76,7 +76,12 @@ proc place_sram {inst x_middle y_bottom} {
     } else {
         $inst setOrient R0
     }
-    $inst setLocation [expr {$x - $x % 4}] [expr {[um $y_bottom] - [um $y_bottom] % 4}]
+    # The SRAM's pins stand on a 48 nm grid from its origin, as do the M4
+    # tracks from the die's, so its origin sits on that grid. Off it by 36 nm,
+    # no M4 track crossed the pins, and detailed routing stopped on a net
+    # that could reach none (DRT-0255).
+    set y [um $y_bottom]
+    $inst setLocation [expr {$x - $x % 4}] [expr {$y - $y % $::sram_row_grid}]
     $inst setPlacementStatus FIRM
 
     # The halo box holds the keep-out width on each side.
@@ -84,6 +89,7 @@ proc place_sram {inst x_middle y_bottom} {
     odb::dbBox_create $inst $halo $halo $halo $halo
 }
 
+set sram_row_grid [um 0.048]
 set band_middle [expr {($band_bottom + $band_top) / 2}]
 set quarter [expr {$core_width / 4}]
 foreach inst [$block getInsts] {
