@@ -454,7 +454,9 @@ lanes so that the lanes' north pins keep a routing channel, and the upper half
 of the band is left to the logic in one block. The capture SRAMs, 84 um tall,
 stand at the two ends of the band, 10 um in from the core's edges, with their
 pins facing the centre. At the centre they split the logic in two, and only M6
-could cross over them (record 14 of the runs). Each coefficient SRAM's
+could cross over them (run record "Top: SRAMs low in the band"). Note that the
+capture unit's registers follow them to the ends, where the register tree
+reaches them late. Each coefficient SRAM's
 read word is registered beside it (``u_coef_readN``, zero unless that SRAM was
 read), and the eight words are merged and registered once more at the
 sequencer. The AXI write bus is registered once on the way. Macros keep a channel of at least
@@ -486,8 +488,13 @@ registers arrive at the trunk's arrival at a lane pin plus the lane's internal
 tree, which its slow-corner view gives (about 180 ps). The register tree is
 delayed at its root by a chain of buffers until the mean arrival at its
 registers reaches that figure, about 500 ps at SS. The SRAM clock pins are left
-off the net while the trees are built and then join the register tree net
-whose arrival comes closest to the registers' mean. The ``cfg_clk`` tree is
+off the net while the trees are built. Each then gets a branch of its own from
+the nearest of the trunk's last-level nets and the register tree's root, with
+a clock buffer every 40 um, the last beside the pin (an SRAM clock pin loads
+25 fF), and delay buffers ahead of that last buffer until the pin arrives
+about 60 ps before the registers. The lead takes part of the SRAM inputs'
+50 ps hold time off the hold buffers. Note that it counts against the block's
+skew limit of 100 ps. The ``cfg_clk`` tree is
 built by the tree builder and delayed at its root to the same mean arrival,
 within 30 ps.
 

@@ -24,6 +24,7 @@ run    floorplan and clocks                                  WNS (ps)    TNS (ps
 15     pairs side by side and low, capture at the middle     -232.10     -2,823      +1.11      1,410 + 217 + --
 16     capture SRAMs at the band's ends, SRAM branches       0.00        0           +10.65     1,746 + 1,669 + 15
 17     port buffers at their pins, repeaters, shift wires    0.00        0           +9.63      1,197 + 54 + 120
+18     SRAM origins on the M4 grid, branches end strong      0.00        0           +9.84      927 + 60 + 282
 =====  ====================================================  ==========  ==========  =========  ===============
 
 Figures are at global route after repair, at SS for setup and at the worst of
@@ -59,13 +60,32 @@ The shift-mode stage had estimated clock wires at the platform's 51 ohm/um,
 not the clock stage's M5 figure, and put 1,669 hold buffers on shift paths
 that its own trees did not need; with the same estimate it put 54.
 
-Open after run 17:
+Run 17's detailed routing stopped after its first tenth with DRT-0255 (no
+path for a net beside ``u_coef_ram2``). An SRAM's pins stand on a 48 nm grid
+from its origin, as the M4 tracks do from the die's, and the origins were 36 nm
+off that grid, so no M4 track crossed any pin (DRT-0419 on every pin). The
+stalled routing of run 14 had its markers at the same pins. The SRAM origins
+now snap to the grid.
 
-- The SRAM branches come out 13 to 43 ps after their aim (a lead of 60 ps on
-  the registers' 518.1 ps). The single delay buffer added at the pin steps the
-  coefficient SRAMs by about 45 ps, more than the estimate of one step.
-- The capture registers now stand near the band's ends, and the register
-  tree reaches them late. Top registers span 427 to 589 ps at SS at the clock
-  stage, and ``cfg_clk`` registers 436 to 517 ps.
-- The SRAM inputs' 50 ps hold time still costs most of the 1,197 hold buffers
+Run 18. An SRAM clock pin loads 25 fF. In run 17 the delay buffer that drove
+it was legalized away from the pin and gave 196 ps of slew, which also made
+each delay step about 60 ps instead of 25. Each branch now has a clock buffer
+every 40 um, the last beside the pin, with the delay buffers ahead of it. The
+coefficient SRAMs arrive at 445 to 456 ps against their aim of 458 ps, the
+capture SRAMs, at the end of four clock buffers and no delay, at 477 to 480 ps.
+Six pins of one net end global routing at 370 ps of slew against 320 ps.
+
+Open after run 18, some of it raised by a review of this change:
+
+- The top's own registers span 427 to 589 ps at SS at the clock stage
+  (162 ps), against the specification's 100 ps over every ``core_clk`` sink.
+  The capture unit's registers followed the capture SRAMs to the band's ends,
+  and the register tree reaches them last. A branch of their own from the lane
+  trunk, as the SRAMs have, is the fix proposed. It will take time from the
+  lane-to-capture paths, which the late clock now helps.
+- A 60 ps SRAM lead leaves 28 ps of the 100 ps for the top's registers, which
+  the budget table does not provide for.
+- ``cfg_clk`` registers span 437 to 518 ps (81 ps), so the AXI output registers
+  are not all within sign-off's 30 ps of the clock's mean.
+- The SRAM inputs' 50 ps hold time still costs most of the 927 hold buffers
   of the clock stage.

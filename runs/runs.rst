@@ -30,6 +30,7 @@ run   level and change            stage        WNS (ps)    TNS (ps)     hold (ps
 15    top, SRAM pairs low         global rt.   -232.10     -2,823       +1.11        0         --     --         14
 16    top, capture SRAMs at ends  global rt.   0.00        0            +10.65       0         --     --         14
 17    top, port buffers at pins   global rt.   0.00        0            +9.63        0         --     --         14
+18    top, SRAMs on M4 grid       global rt.   0.00        0            +9.84        0         --     --         14
 ====  ==========================  ===========  ==========  ===========  ===========  ========  =====  =========  ==========
 
 Run 03 and 05 differ only in flow settings that do not touch the lane's timing

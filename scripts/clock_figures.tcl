@@ -86,8 +86,8 @@ proc clocked_by {clock} {
 }
 
 # CORE_CLK OVER BOTH LEVELS
-# SRAM clock pins join the register tree, so they count in the block's skew
-# and insertion, and are also listed one by one.
+# SRAM clock pins hang on branches of the same tree, so they count in the
+# block's skew and insertion, and are also listed one by one.
 set registers [arrivals [clocked_by core_clk] core_clk]
 set memory_pins {}
 foreach memory [get_cells -hierarchical -filter "is_memory == 1" *] {
