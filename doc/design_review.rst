@@ -3,18 +3,19 @@ Design review
 
 The plan was reviewed by reading, before any design work, by reviewers who had
 no part in it. Each worked concrete cases through the plan and reported only
-faults shown by a failing case. A second reading of the plan added R14 to R18.
-Every fix below is in the specification. The last column names the bench run
-(by its ``+test`` name), model test or flow run that covers the case. Bench
-runs and model tests pass. Of the cases that need the clock tree, routing or
-scan chains, R8 is covered: the chains leave out only synchronizers (18 flops
-in a lane, 8 at the top, run 09), and the shift simulation passes through all
-18 chains on the stitched netlists and through the lane's on its final netlist
-(run 13). For R3 the lane's sign-off times the transmit window at its pins at
-SS, TT and FF and passes (run 13), while the flat per-lane table is open. R4
-is built into the top's clock trunk (record 10) but not yet measured flat, and
-R10 waits for the top's routed database. These stand in the sign-off pending
-list.
+faults shown by a failing case. A second reading of the plan added R14 to R18,
+and a review of the change to the top floorplan (the SRAMs low in the band)
+added R19 to R21. Every fix below is in the specification except that of R19,
+which is proposed. The last column names the bench run (by its ``+test`` name),
+model test or flow run that covers the case. Bench runs and model tests pass.
+Of the cases that need the clock tree, routing or scan chains, R8 is covered:
+the chains leave out only synchronizers (18 flops in a lane, 8 at the top, run
+09), and the shift simulation passes through all 18 chains on the stitched
+netlists and through the lane's on its final netlist (run 13). For R3 the
+lane's sign-off times the transmit window at its pins at SS, TT and FF and
+passes (run 13), while the flat per-lane table is open. R4 is built into the
+top's clock trunk (record 10) but not yet measured flat, and R10 waits for the
+top's routed database. These stand in the sign-off pending list.
 
 .. list-table::
    :header-rows: 1
@@ -173,3 +174,26 @@ list.
        no access.
      - bench ``cfg_reset``: a capture memory read waiting when ``cfg_rst_n``
        pulses, then a new read that must return its own word
+   * - R19
+     - With the capture SRAMs moved to the band's ends, the capture unit's
+       registers followed them, and the register tree reached them last. The
+       top's registers spanned 427 to 589 ps at SS at the clock stage, against
+       100 ps over every ``core_clk`` sink.
+     - high
+     - Proposed, not made: a branch of their own from the lane trunk, as the
+       SRAMs have, then the lane-to-capture paths timed again.
+     - project's ``clock_figures``, ``core_clk_skew_ps`` at SS and FF (open)
+   * - R20
+     - The SRAM clock lead of 60 ps leaves 28 ps of the 100 ps skew limit for
+       the top's registers, and the budget table did not say so.
+     - medium
+     - The lead is written in the specification's clock trees section with its
+       reason and its cost against the limit.
+     - project's ``clock_figures``, the per-SRAM arrivals and block skew
+   * - R21
+     - The SRAM clock branches missed their aim by 24 to 43 ps without failing,
+       as one delay step driving the 25 fF pin was about 60 ps.
+     - medium
+     - Each branch ends in a clock buffer beside the pin, with the delay
+       buffers ahead of it. The coefficient SRAMs then came within 13 ps.
+     - run 18 (clock stage log); ``clock_figures`` per SRAM
