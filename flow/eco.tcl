@@ -22,7 +22,7 @@ for {set round 0} {$round < 2} {incr round} {
     sta::redirect_string_begin
     report_check_types -max_slew -violators
     set violators [sta::redirect_string_end]
-    set drivers {}
+    set drivers [dict create]
     foreach line [split $violators "\n"] {
         if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> pin_name]} {
             continue
@@ -32,13 +32,16 @@ for {set round 0} {$round < 2} {incr round} {
             continue
         }
         set net [get_nets -of_objects $pin]
+        # Cells are taken as objects, since a name with escaped brackets
+        # does not find its instance in the database.
         foreach driver [get_pins -of_objects $net -filter "direction == output"] {
-            lappend drivers [get_full_name [get_cells -of_objects $driver]]
+            set cell [get_cells -of_objects $driver]
+            dict set drivers [get_full_name $cell] [sta::sta_to_db_inst $cell]
         }
     }
     set swapped 0
-    foreach name [lsort -unique $drivers] {
-        set inst [$block findInst $name]
+    foreach name [lsort [dict keys $drivers]] {
+        set inst [dict get $drivers $name]
         set master [[$inst getMaster] getName]
         foreach {from to} {_R _L _L _SL} {
             if {[regsub "${from}\$" $master $to faster] && [$db findMaster $faster] ne "NULL"} {
@@ -49,7 +52,7 @@ for {set round 0} {$round < 2} {incr round} {
             }
         }
     }
-    puts "slew round $round: [llength [lsort -unique $drivers]] drivers near the limit, $swapped swapped"
+    puts "slew round $round: [dict size $drivers] drivers near the limit, $swapped swapped"
     if {!$swapped} {
         break
     }
