@@ -212,6 +212,7 @@ $(LANE_FINAL_VIEWS) &: $(LANE)/final/6_final.odb flow/abstract.tcl
 
 $(TOP)/cts.stamp: $(LANE_FINAL_VIEWS) flow/redwing_dpd/clock_trunk.tcl flow/redwing_dpd/clock_balance.tcl
 $(TOP)/shift.stamp: flow/redwing_dpd/clock_wires.tcl
+$(TOP)/eco.stamp: flow/redwing_dpd/eco.tcl
 
 # CHECKS
 check-floorplan: $(LANE)/3_3_scan.odb $(TOP)/3_3_scan.odb

@@ -60,4 +60,8 @@ for {set round 0} {$round < 2} {incr round} {
 set_max_transition 320 [current_design]
 report_check_types -max_slew -violators
 
+if {[file exists flow/$::env(LEVEL)/eco.tcl]} {
+    source flow/$::env(LEVEL)/eco.tcl
+}
+
 write_db $::env(OUTPUT_DB)
