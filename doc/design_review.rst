@@ -10,12 +10,13 @@ which is proposed. The last column names the bench run (by its ``+test`` name),
 model test or flow run that covers the case. Bench runs and model tests pass.
 Of the cases that need the clock tree, routing or scan chains, R8 is covered:
 the chains leave out only synchronizers (18 flops in a lane, 8 at the top, run
-09), and the shift simulation passes through all 18 chains on the stitched
-netlists and through the lane's on its final netlist (run 13). For R3 the
-lane's sign-off times the transmit window at its pins at SS, TT and FF and
-passes (run 13), while the flat per-lane table is open. R4 is built into the
-top's clock trunk (record 10) but not yet measured flat, and R10 waits for the
-top's routed database. These stand in the sign-off pending list.
+09), and the shift simulation passes through all 18 chains on the final
+netlists (run 18). For R3 the lane's sign-off times the transmit window at its
+pins at SS, TT and FF and passes (run 13), and the flat per-lane table meets
+both windows on every lane at SS and FF (run 18). R4 is built into the top's
+clock trunk and branches and measured flat: insertion passes at 591.4 ps, while
+the block's skew misses at 161.9 ps (run 18, and R19). R10 waits for the rerun
+of the top's IR analysis. These stand in the sign-off pending list.
 
 .. list-table::
    :header-rows: 1

@@ -31,6 +31,7 @@ run   level and change            stage        WNS (ps)    TNS (ps)     hold (ps
 16    top, capture SRAMs at ends  global rt.   0.00        0            +10.65       0         --     --         14
 17    top, port buffers at pins   global rt.   0.00        0            +9.63        0         --     --         14
 18    top, SRAMs on M4 grid       global rt.   0.00        0            +9.84        0         --     --         14
+18    top, first sign-off run     sign-off     -74.73      -163.7       -31.27       0         0      --         15
 ====  ==========================  ===========  ==========  ===========  ===========  ========  =====  =========  ==========
 
 Run 03 and 05 differ only in flow settings that do not touch the lane's timing

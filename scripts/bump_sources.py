@@ -8,20 +8,26 @@ parser = argparse.ArgumentParser()
 parser.add_argument("die_width", type=float)
 parser.add_argument("die_height", type=float)
 parser.add_argument("--pdn", default="flow/redwing_dpd/pdn.tcl")
+parser.add_argument("--row", default="flow/row.tcl")
 parser.add_argument("--bump_pitch", type=float, default=50.0)
 parser.add_argument("--pad", type=float, default=16.0)
 parser.add_argument("--step", type=float, default=2.0)
 arguments = parser.parse_args()
 
 # M9 STRAPS
-# pdngen puts VDD at the offset and VSS one strap width and spacing beyond it,
-# repeating at the pitch.
+# pdngen centres the first strap, of VSS, at the offset from the core's edge,
+# and VDD one strap width and spacing beyond it, repeating at the pitch. The
+# routed top has them so (VSS at 7.16 um, VDD at 10.36 um).
 text = open(arguments.pdn).read()
 match = re.search(r"add_pdn_stripe -grid top -layer M9 -width ([\d.]+) -spacing ([\d.]+) -pitch ([\d.]+) -offset ([\d.]+)", text)
 if not match:
     raise SystemExit(f"no M9 straps in {arguments.pdn}")
 width, spacing, pitch, offset = (float(value) for value in match.groups())
-straps = {"VDD": offset + width / 2, "VSS": offset + width + spacing + width / 2}
+margin = re.search(r"set top_margin ([\d.]+)", open(arguments.row).read())
+if not margin:
+    raise SystemExit(f"no top_margin in {arguments.row}")
+core = float(margin.group(1))
+straps = {"VDD": core + offset + width + spacing, "VSS": core + offset}
 
 # BUMPS
 # Each rail has a bump every bump pitch in both directions, the two rails

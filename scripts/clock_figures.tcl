@@ -59,7 +59,7 @@ proc mean {found} {
 # Register clock pins by the clock that reaches each in this mode, with clock
 # gates left out. all_registers follows both inputs of a clock mux, so the
 # clock at each pin is taken from the timer instead.
-foreach cell [all_registers -fall_clock [all_clocks] -cells] {
+foreach cell [all_registers -fall_clock [all_clocks] -edge_triggered -cells] {
     if {![get_property $cell is_clock_gate]} {
         error "[get_full_name $cell] is clocked on a falling edge, which these figures do not cover"
     }

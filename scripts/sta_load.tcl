@@ -130,6 +130,15 @@ if {$mode eq "func"} {
         set_false_path -hold -from $receive -to [get_clocks core_clk]
         set_false_path -hold -from [get_clocks core_clk] -to $receive
     }
+
+    # The lanes' chains start on rx_clk flops, so the scan enable and chain
+    # inputs reach them too. They are static in functional mode, and the
+    # lane's own constraints give those paths five periods, as the top's give
+    # their paths to core_clk flops.
+    foreach lane $lanes {
+        set_max_delay -ignore_clock_latency [expr {5 * 904.22}] -from [get_ports {scan_en scan_in[*]}] \
+            -to [get_clocks rx${lane}_clk]
+    }
 }
 
 # FORWARDED CLOCKS

@@ -77,6 +77,17 @@ what = "latch"
 names = ["scan_chain*_lockup*"]
 reason = "lockup latch where the top's scan chain 0 passes from the cfg_clk flops to the core_clk flops"
 
+# AXI4-LITE
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers OKAY (0) or SLVERR (2) only, so the low bit of each response is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "every register and memory word is 32 bits wide and written whole, so the byte offset within a word is not decoded"
+
 # CROSSINGS
 [[crossing]]
 scheme = "reset"

@@ -1,0 +1,109 @@
+Top: first routed pass and sign-off
+===================================
+
+Run 18 (record 14) took the top from global route through detailed routing,
+the slew ECO, fill and GDS, against the lane's final views, and through its
+first full ``signoff run``. The lane's own run is run 13, unchanged.
+
+Detailed routing
+----------------
+
+Detailed routing ended with no marker after six passes (4,428, 508, 296, 4
+and 0), with 478,838 um of wire against 633,923 um in run 14, and no antenna
+violation. It took about 45 minutes at 14 threads. The slew ECO first stopped
+on a driver whose name holds escaped brackets, which finds no instance by
+name. It now takes the drivers as objects, and the lane's ECO gives the same
+database as before.
+
+The SRAM clock branches had named each net after the buffer driving it. An
+SPEF node ``NET:N`` then reads as pin ``N`` of that instance, so the timer
+dropped the parasitics of 24 clock nets and the flat session refused the SPEF.
+The top's ECO stage renames such nets. With every net annotated, the final
+report reads -74.7 ps at SS, against -45.2 ps with the 24 nets bare.
+
+Sign-off
+--------
+
+=============================  ============================================
+check                          result
+=============================  ============================================
+lock, size, design, bench      pass
+coverage, mutants, gatesim     pass
+equiv, rtl, crossings          pass
+structure                      pass once the AXI response bit 0 and address
+                               bits 1:0 are listed under [[allow]]
+placement, grid, power, lvs    pass
+parasitics, corners, clocks    pass
+sdc, constrained, exceptions   pass
+macros                         open, the placed LEF's implant obstructions
+                               are 11 nm off the final LEF's
+electrical                     open, two slews (358 and 323 ps), and 536
+                               receive and transmit ports with no buffer
+slack                          open, see below
+ir                             open, the bumps were off the M9 straps
+=============================  ============================================
+
+The ``slack`` misses:
+
+.. code-block:: text
+
+   setup/func/SS  -0.074732 ns  u_capture_in_ram.u_macro/rd_out[17] to u_capture.in_word[17]; 8 of 8482 endpoints
+   output_setup/func/SS  -0.34021 ns  u_lane2/tx_q[11] to tx2_q[11]; 264 of 322 endpoints
+   hold/func/FF  -0.031274 ns  u_capture.out_data[9] to u_capture_out_ram.u_macro/wd_in[9]; 201 of 8482 endpoints
+
+- The setup misses are the capture unit's read words, between a capture SRAM
+  at the band's west end and registers that placement put further east.
+- The hold misses are the inputs of ``u_capture_out_ram``, whose branch has
+  four clock buffers and no delay. At FF it arrives later against the
+  capture registers than at SS, where the flow repaired it.
+- The transmit ports miss because the lane's timing view models ``tx_clk`` as
+  a clock-to-output arc (``timing_type : rising_edge``) from ``core_clk``. The
+  top's generated clock on each ``txN_clk`` port cannot pass such an arc, so it
+  has no latency, and the data are compared with an edge at time zero. The
+  lane's own sign-off times these ports from the netlist and passes (run 13),
+  and so does the flat table below. A view written with the gate's enable
+  declared unknown still gives an edge arc, so the fix is a view in which the
+  arc is combinational, which has not been made.
+
+The ``ir`` sources were made by ``scripts/bump_sources.py``, which had put VDD
+on the first M9 strap. The routed top has VSS there, centred 5 um from the
+core's edge, and VDD 3.2 um beyond it, so no source lay on a strap of its
+rail. The script now reads the core margin and the order.
+
+Own checks
+----------
+
+Flat timing read both netlists and eight copies of the lane's SPEF in sta.
+The session now gives each forwarded clock its latency by declaring the tied
+enable of its clock gate unknown (``set_logic_dc``). With the session as it
+was, every ``txN_clk`` had zero latency and the window table printed a FAULT
+line for each lane. The enable pins, which that leaves unconstrained, are left
+out of the lane endpoint count.
+
+=====================================  ===========  ===========  ========
+figure                                 SS           FF           limit
+=====================================  ===========  ===========  ========
+setup WNS, func (ps)                   -72.15       -47.45       0
+hold WNS, func (ps)                    +6.39        -29.96       0
+``core_clk`` insertion (ps)            591.4        379.4        600
+``core_clk`` skew, block (ps)          161.9        146.7        100
+``core_clk`` skew, each lane (ps)      31.1         18.3         80
+``cfg_clk`` mean against ``core_clk``  -57.4        -96.6        +-30
+``rx_clk`` skew at capture flops       2.47         2.40         25
+transmit data minus clock (ps)         -45.6, +1.4  -23.0, +5.9  -52, +30
+receive setup, hold margin (ps)        125.9, 160.4 157.3, 163.6 0
+=====================================  ===========  ===========  ========
+
+Every lane has the same figures within 0.1 ps. Flat timing in shift mode
+misses for another reason: OpenSTA passes no rising edge through a clock gate
+whose SE is held at 1, so 280 gates stop the clock and 8,704 lane registers are
+unclocked in that session. What is clocked passes (setup +1,710 ps, hold
++9.3 ps at SS). The sign-off run times shift mode itself, where only the
+same SRAM inputs miss hold at FF.
+
+- Scan shift simulation on the final netlists: all 18 chains pass, 25,619
+  scan flops in 1,496 shift cycles (811 s).
+- Four-state reset on the final netlists: 0 of 41 top outputs unknown.
+- SLVT share: top 0.6% of cells, lane 9.1%.
+- The floorplan and scan check on the final top database was started and had
+  not finished when this record was written.
