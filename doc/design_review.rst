@@ -15,8 +15,9 @@ netlists (run 18). For R3 the lane's sign-off times the transmit window at its
 pins at SS, TT and FF and passes (run 13), and the flat per-lane table meets
 both windows on every lane at SS and FF (run 18). R4 is built into the top's
 clock trunk and branches and measured flat: insertion passes at 591.4 ps, while
-the block's skew misses at 161.9 ps (run 18, and R19). R10 waits for the rerun
-of the top's IR analysis. These stand in the sign-off pending list.
+the block's skew misses at 161.9 ps (run 18, and R19). For R10 the top's IR
+analysis with its lanes reads 2.33% on VDD and 3.35% on VSS at the west end of
+lane 0, against 2.5% (run 18). These stand in the sign-off pending list.
 
 .. list-table::
    :header-rows: 1

@@ -40,7 +40,8 @@ macros                         open, the placed LEF's implant obstructions
 electrical                     open, two slews (358 and 323 ps), and 536
                                receive and transmit ports with no buffer
 slack                          open, see below
-ir                             open, the bumps were off the M9 straps
+ir                             open, VSS 3.35% against 2.5% (after the
+                               bumps were put on their straps)
 =============================  ============================================
 
 The ``slack`` misses:
@@ -68,7 +69,17 @@ The ``slack`` misses:
 The ``ir`` sources were made by ``scripts/bump_sources.py``, which had put VDD
 on the first M9 strap. The routed top has VSS there, centred 5 um from the
 core's edge, and VDD 3.2 um beyond it, so no source lay on a strap of its
-rail. The script now reads the core margin and the order.
+rail. The script now reads the core margin and the order. With the sources on
+their straps, ``ir`` alone (a run of its own, on the same database) gives:
+
+.. code-block:: text
+
+   drop/VDD  pass  2.328 % (at most 2.5), 16.3 mV at u_lane6 (498.852, 50.577)
+   drop/VSS  fail  3.3463 % (at most 2.5), 23.4 mV at u_lane0 (35.748, 50.193)
+
+The worst VSS point is in the west half of lane 0. The VSS bumps stand half a
+pitch from the VDD bumps, at x = 57 um and every 50 um on, so the die's west
+50 um have none. Both figures include each lane's own drop.
 
 Own checks
 ----------

@@ -57,7 +57,7 @@ Targets and results
 | core_clk insertion | 600 ps at most | 591.4 ps at SS, 379.4 ps at FF over every sink of both levels (flat) | 18 |
 | core_clk skew | 80 ps in a lane, 100 ps over the block | each lane 31.1 ps at SS; block 161.9 ps at SS and 146.7 ps at FF, as the capture registers at the band's ends are clocked last | 18 |
 | rx_clk skew | 25 ps at the capture flops | 2.47 ps at SS, 2.40 ps at FF on every lane (flat) | 18 |
-| static IR drop | 0.5% in a lane, 2.5% at the top | lane 0.43%; top in its rerun of `ir` (record 15) | 13, 18 |
+| static IR drop | 0.5% in a lane, 2.5% at the top | lane 0.43%; top with its lanes VDD 2.33%, VSS 3.35% (west end of lane 0) | 13, 18 |
 | transmit skew, receive margin | both windows met at SS and FF on all lanes | data minus clock -45.6 to +1.4 ps at SS and -23.0 to +5.9 ps at FF against -52 to +30 ps; receive margins 125.9 and 160.4 ps at SS (flat table, every lane) | 18 |
 | scan | 18 chains, synchronizers only out of them | 18 chains, lane 1,457/1,456 flops, top 1,158/1,157; 18 non-scan flops per lane and 8 at the top, all synchronizers; shift simulation passes through all 18 chains of the final netlists | 13, 18 |
 | reset | no control output unknown after reset | 0 of 14 lane outputs and 0 of 41 top outputs unknown on the final netlists | 13, 18 |
