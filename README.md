@@ -21,18 +21,19 @@ its ends, cells coloured by unit. The routed lane is in
 **Status: not signed off.** Both levels are routed to GDS and have had a full
 `signoff run`. The lane's run gives SIGNOFF PASS (run 13). The top, rebuilt
 with the SRAMs low in the band and the capture SRAMs at its ends (record 14),
-routed with no marker, and its first full run passes every check but five
-(run 18, record 15): `slack`, `electrical`, `macros`, `ir` and the checks that
-the run had not finished when these figures were taken (`routing`, `drc`,
-`levels`, `record`), each in `signoff/pending` with its figure. The top misses
-setup by 74.7 ps at SS on 8 capture paths and hold by 31.3 ps at FF on 201
-capture SRAM inputs, and its transmit ports read -340 ps because the lane's
-timing view gives the forwarded clock no path; flat timing of both netlists
-meets both transmit and receive windows on every lane at SS and FF. The RTL is
-frozen at commit `2f1148c`. The lane's figures come from the flow of commit
-`b37ea61` and the top's from the flow of commit `9f2bca1` (the files changed
-after it are the records, documents and own scripts, and the supply bump
-generator); every figure below names its run in `runs/runs.rst`.
+routed with no marker. Its first full run (run 18, record 15) ended SIGNOFF
+FAIL only on stale rows of the pending list, and the checks concerned pass when
+run again; what stays open is `slack`, `electrical`, `macros`, `ir` and
+`record`, each in `signoff/pending` with its figure. The top misses setup by
+74.7 ps at SS on 8 capture paths and hold by 31.3 ps at FF on 201 capture SRAM
+inputs, its transmit ports read -340 ps because the lane's timing view gives
+the forwarded clock no path, and VSS drops 3.35% against 2.5%. Flat timing of
+both netlists meets both transmit and receive windows on every lane at SS and
+FF. The RTL is frozen at commit `2f1148c`. The lane's figures come from the
+flow of commit `b37ea61` and the top's from the flow of commit `9f2bca1` (later
+commits change the records, documents, own scripts, the supply bump generator
+and the sign-off configuration); every figure below names its run in
+`runs/runs.rst`.
 
 Targets and results
 -------------------
