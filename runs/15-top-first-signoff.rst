@@ -131,3 +131,24 @@ same SRAM inputs miss hold at FF.
   hour without finishing when this record was written (it had printed the
   utilization, scan flop and outline figures), and is not counted as run. On
   the stitched placement of the same run it passes.
+
+Run again with the pending list corrected
+-----------------------------------------
+
+With the stale rows removed and ``--record`` given, the full run on the same
+database (run 18, -j 8, 95 minutes) ended::
+
+   OPEN  macros       14 of 15 items passed
+   OPEN  electrical   6 of 13 items passed
+   OPEN  slack        31 of 39 items passed
+   OPEN  ir           1 of 2 items passed
+   PASS  drc          3 of 3 items passed, 5709 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN redwing_dpd (not signed off): 25 passed; open: macros, ir, slack, electrical
+
+Every failure stands under its row of ``signoff/pending``: setup -74.7 ps at
+SS (8 capture endpoints), transmit output setup -340 ps at SS and -373 ps at
+FF (the forwarded clock's arc in the lane's view), hold -31.3 ps at FF (201
+capture SRAM inputs), slews of 358 and 323 ps, 536 receive and transmit ports
+with no top buffer, VSS drop 3.35%, and the implant obstructions of the placed
+LEF. The top's row of ``runs/signoff.csv`` comes from this run.

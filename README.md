@@ -21,10 +21,10 @@ its ends, cells coloured by unit. The routed lane is in
 **Status: not signed off.** Both levels are routed to GDS and have had a full
 `signoff run`. The lane's run gives SIGNOFF PASS (run 13). The top, rebuilt
 with the SRAMs low in the band and the capture SRAMs at its ends (record 14),
-routed with no marker. Its first full run (run 18, record 15) ended SIGNOFF
-FAIL only on stale rows of the pending list, and the checks concerned pass when
-run again; what stays open is `slack`, `electrical`, `macros`, `ir` and
-`record`, each in `signoff/pending` with its figure. The top misses setup by
+routed with no marker. Its full run (run 18, record 15), made again with
+the pending list corrected and `--record`, ended SIGNOFF OPEN: what stays open
+is `slack`, `electrical`, `macros` and `ir`, each in `signoff/pending` with its
+figure. The top misses setup by
 74.7 ps at SS on 8 capture paths and hold by 31.3 ps at FF on 201 capture SRAM
 inputs, its transmit ports read -340 ps because the lane's timing view gives
 the forwarded clock no path, and VSS drops 3.35% against 2.5%. Flat timing of
