@@ -8,6 +8,8 @@ OPENROAD := openroad -exit -no_init -threads $(THREADS)
 
 LANE := build/dpd_lane
 TOP := build/redwing_dpd
+# The lane's forwarded clock output, given one combinational arc in its views.
+FORWARDED_CLOCK := tx_clk
 LANE_VIEWS := $(LANE)/abstract/dpd_lane.lef $(foreach corner,SS TT FF,$(LANE)/abstract/dpd_lane_$(corner).lib)
 
 LANE_RTL := rtl/dpd_lane.v $(sort $(wildcard rtl/lane_*.v)) rtl/clock_gate.v rtl/clock_mux.v rtl/sync_2ff.v rtl/reset_sync.v
@@ -183,9 +185,10 @@ build/%/reports/3_2_place_timing.rpt: build/%/3_2_place.odb flow/report_timing.t
 	LEVEL=$* PLATFORM_DIR=$(PLATFORM_DIR) INPUT_DB=$< OUTPUT_REPORT=$@ $(OPENROAD) flow/report_timing.tcl 2>&1 | tee build/$*/logs/3_2_place_timing.log
 
 # LANE ABSTRACT
-# The top is placed against the lane's LEF and slow-corner Liberty, written
-# from the placed lane.
-$(LANE)/abstract.stamp: $(LANE)/3_2_place.odb flow/abstract.tcl constraints/dpd_lane_func.sdc $(COMMON_TCL) FORCE
+# Views of the placed lane, with a trial clock tree, for starting the top's
+# floorplan before the lane is routed (LANE_VIEWS=build/dpd_lane/abstract).
+# The top's own flow reads the routed lane's views below.
+$(LANE)/abstract.stamp: $(LANE)/3_2_place.odb flow/abstract.tcl scripts/forwarded_clock_arc.py constraints/dpd_lane_func.sdc $(COMMON_TCL) FORCE
 	$(call stamp)
 
 # One session for each corner: with several corners loaded, every view would
@@ -195,20 +198,24 @@ $(LANE_VIEWS) &: $(LANE)/abstract.stamp
 	for corner in SS TT FF; do \
 		CORNER=$$corner LEVEL=dpd_lane PLATFORM_DIR=$(PLATFORM_DIR) INPUT_DB=$(LANE)/3_2_place.odb VIEWS_DIR=$(LANE)/abstract \
 		$(OPENROAD) flow/abstract.tcl 2>&1 | tee $(LANE)/logs/4_abstract_$$corner.log || exit 1; \
+		python3 scripts/forwarded_clock_arc.py $(LANE)/abstract/dpd_lane_$$corner.lib $(FORWARDED_CLOCK) || exit 1; \
 	done
-
-$(TOP)/floorplan.stamp: $(LANE_VIEWS)
 
 # The routed lane's views, from its extracted parasitics, time the top from
 # its clock tree on.
 LANE_FINAL_VIEWS := $(LANE)/final/dpd_lane.lef $(foreach corner,SS TT FF,$(LANE)/final/dpd_lane_$(corner).lib)
 
-$(LANE_FINAL_VIEWS) &: $(LANE)/final/6_final.odb flow/abstract.tcl
+$(LANE_FINAL_VIEWS) &: $(LANE)/final/6_final.odb flow/abstract.tcl scripts/forwarded_clock_arc.py
 	for corner in SS TT FF; do \
 		CORNER=$$corner LEVEL=dpd_lane PLATFORM_DIR=$(PLATFORM_DIR) INPUT_DB=$(LANE)/final/6_final.odb \
 		SPEF=$(LANE)/final/6_final.spef VIEWS_DIR=$(LANE)/final \
 		$(OPENROAD) flow/abstract.tcl 2>&1 | tee $(LANE)/logs/6_abstract_$$corner.log || exit 1; \
+		python3 scripts/forwarded_clock_arc.py $(LANE)/final/dpd_lane_$$corner.lib $(FORWARDED_CLOCK) || exit 1; \
 	done
+
+# The top is floorplanned and placed with the routed lane's LEF, the one that
+# its GDS is streamed with and sign-off reads.
+$(TOP)/floorplan.stamp: $(LANE_FINAL_VIEWS)
 
 $(TOP)/cts.stamp: $(LANE_FINAL_VIEWS) flow/redwing_dpd/clock_trunk.tcl flow/redwing_dpd/clock_balance.tcl
 $(TOP)/shift.stamp: flow/redwing_dpd/clock_wires.tcl

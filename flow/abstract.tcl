@@ -34,6 +34,17 @@ if {[info exists ::env(SPEF)]} {
 set_propagated_clock [all_clocks]
 report_clock_latency -include_internal_latency
 
+# FORWARDED CLOCK
+# The clock gate of tx_clk has its enable tied high, and OpenSTA passes no
+# rising edge through a gate whose enable it holds at a constant, so the view
+# had only a falling_edge arc to tx_clk and the top's generated clock on it got
+# no rise latency. With the enable left free in this session the view has an
+# arc for each edge, which scripts/forwarded_clock_arc.py then joins into one
+# combinational arc.
+if {[info exists forwarded_clock_gate] && $forwarded_clock_gate ne ""} {
+    set_logic_dc [get_pins $forwarded_clock_gate/ENA]
+}
+
 # VIEWS
 set views $::env(VIEWS_DIR)
 write_abstract_lef -bloat_occupied_layers $views/dpd_lane.lef

@@ -9,10 +9,12 @@ set macro_halo 2.0                   ;# keep-out for cells around every macro
 set pin_channel 8.0                  ;# free of macros on an SRAM's pin side
 set sram_lift 8.0                    ;# SRAMs above the lanes
 set sram_edge_clearance 10.0         ;# capture SRAMs from the core's ends
-set macro_lefs [list build/dpd_lane/abstract/dpd_lane.lef \
+# The routed lane's views, at every stage: its LEF is the one the GDS is
+# streamed with, so the placed obstructions and pins are those of sign-off.
+set lane_views [expr {[info exists ::env(LANE_VIEWS)] ? $::env(LANE_VIEWS) : "build/dpd_lane/final"}]
+set macro_lefs [list $lane_views/dpd_lane.lef \
     $::env(PLATFORM_DIR)/lef/fakeram_256x64.lef \
     $::env(PLATFORM_DIR)/lef/fakeram_256x128.lef]
-set lane_views [expr {[info exists ::env(LANE_VIEWS)] ? $::env(LANE_VIEWS) : "build/dpd_lane/abstract"}]
 set macro_libs [list $lane_views/dpd_lane_@CORNER@.lib \
     $::env(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
     $::env(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib]
