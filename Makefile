@@ -140,13 +140,18 @@ build/%/drt.stamp: build/%/5_1_grt.odb flow/detail_route.tcl flow/%/settings.tcl
 build/%/5_2_route.odb: build/%/drt.stamp
 	$(call STAGE,$*,build/$*/5_1_grt.odb,flow/detail_route.tcl,SS FF,LANE_VIEWS=$(LANE)/final)
 
+# The lane's ECO only swaps drivers of slow nets, at the slow corner. The
+# top's also repairs setup and hold, so it loads both corners.
+ECO_CORNERS_dpd_lane := SS
+ECO_CORNERS_redwing_dpd := SS FF
+
 build/%/eco.stamp: build/%/5_2_route.odb flow/eco.tcl flow/extract.tcl flow/%/settings.tcl FORCE
 	$(call stamp)
 
 build/%/5_3_eco.odb: build/%/eco.stamp
 	INPUT_DB=build/$*/5_2_route.odb SPEF=build/$*/5_2_route.spef PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=$* \
 		$(OPENROAD) flow/extract.tcl 2>&1 | tee build/$*/logs/5_3_extract.log
-	$(call STAGE,$*,build/$*/5_2_route.odb,flow/eco.tcl,SS,SPEF=build/$*/5_2_route.spef LANE_VIEWS=$(LANE)/final)
+	$(call STAGE,$*,build/$*/5_2_route.odb,flow/eco.tcl,$(ECO_CORNERS_$*),SPEF=build/$*/5_2_route.spef LANE_VIEWS=$(LANE)/final)
 
 build/%/final.stamp: build/%/5_3_eco.odb flow/final.tcl flow/%/settings.tcl FORCE
 	$(call stamp)
