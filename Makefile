@@ -22,7 +22,7 @@ PYTHON_EXE ?= /opt/eda/bin/python3
 
 .PHONY: pictures all place lane-synth lane-floorplan lane-pdn lane-global-place lane-place lane-abstract \
         top-synth top-floorplan top-pdn top-global-place top-place lane-cts lane-grt lane-route lane-final \
-        top-cts top-grt top-route top-final ci-lane check-floorplan early FORCE
+        top-cts top-grt top-route top-final ci-lane check-floorplan early port-buffers port-buffers-case FORCE
 .SECONDARY:
 .DELETE_ON_ERROR:
 
@@ -263,7 +263,7 @@ include ci.mk
 # scripts. A failing step does not stop the others, and any failure fails
 # the target.
 SIGNOFF_CHECKS := signoff-lane signoff-top check-final slvt-share lane-utilization \
-	reset-four-state scan-shift flat-func-SS flat-func-FF flat-shift-SS flat-shift-FF
+	reset-four-state scan-shift port-buffers flat-func-SS flat-func-FF flat-shift-SS flat-shift-FF
 
 .PHONY: signoff $(SIGNOFF_CHECKS)
 signoff:
@@ -296,6 +296,19 @@ scan-shift: $(LANE)/final/6_final.odb $(TOP)/final/6_final.odb
 	python3 scripts/scan_shift.py --top dpd_lane --work build/scan_shift/dpd_lane $(LANE)/final/6_final.v
 	python3 scripts/scan_shift.py --top redwing_dpd --work build/scan_shift/redwing_dpd $(TOP)/final/6_final.v $(LANE)/final/6_final.v \
 		--model tb/fakeram_256x64.v --model tb/fakeram_256x128.v
+
+# Sign-off reads each lane as a hardened block, so the receive and transmit
+# ports meet no cell there; this check follows them into the lane's netlist.
+port-buffers: $(LANE)/final/6_final.odb $(TOP)/final/6_final.odb
+	NETLISTS="$(LANE)/final/6_final.v $(TOP)/final/6_final.v" TOP=redwing_dpd SDC=constraints/redwing_dpd_func.sdc \
+		PLATFORM_DIR=$(PLATFORM_DIR) sta -no_splash -exit scripts/port_buffers.tcl < /dev/null 2>&1 | tee build/port_buffers.log
+
+# The same check on its bad input must fail on exactly the three bad ports.
+port-buffers-case:
+	! NETLISTS=tests/cases/port_buffers_bad.v TOP=port_buffers_bad SDC=tests/cases/port_buffers_bad.sdc \
+		PLATFORM_DIR=$(PLATFORM_DIR) sta -no_splash -exit scripts/port_buffers.tcl < /dev/null > build/port_buffers_case.log 2>&1
+	grep -q '^RESULT port_buffers 5 3 FAIL$$' build/port_buffers_case.log
+	test "$$(grep -c '^FAIL ' build/port_buffers_case.log)" -eq 3
 
 FLAT_INPUTS = TOP_NETLIST=$(TOP)/final/6_final.v LANE_NETLIST=$(LANE)/final/6_final.v \
 	TOP_SPEF=$(TOP)/final/6_final.spef LANE_SPEF=$(LANE)/final/6_final.spef \

@@ -3,7 +3,7 @@
 # check writes its verdict to build/ci/NAME.result, and a check with no verdict
 # counts as failed.
 CI_DIR := build/ci
-CI_CHECKS := model top-bench lane-bench lane-flow top-early
+CI_CHECKS := model top-bench lane-bench lane-flow top-early port-case
 
 .PHONY: ci $(addprefix ci-,$(CI_CHECKS))
 
@@ -19,6 +19,10 @@ define ci_check
 	@if ( $(2) ) > $(CI_DIR)/$(1).log 2>&1; then echo PASS > $(CI_DIR)/$(1).result; else echo FAIL > $(CI_DIR)/$(1).result; fi
 	@echo "ci: $(1) $$(cat $(CI_DIR)/$(1).result)"
 endef
+
+# The port buffer check on its bad input, which it must fail.
+ci-port-case:
+	$(call ci_check,port-case,$(MAKE) --no-print-directory port-buffers-case)
 
 ci-model:
 	$(call ci_check,model,python3 -m unittest discover -s model -v)
