@@ -148,6 +148,10 @@ if {$mode eq "func"} {
 # pin. check_setup then lists that ENA pin as unconstrained, so the pins are
 # kept in forwarded_enables for flat timing to leave out.
 set forwarded_enables {}
+proc tied_high {pin} {
+    set tie [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+    return [expr {[llength $tie] == 1 && [string match TIEHI* [get_property $tie ref_name]]}]
+}
 if {$mode eq "func"} {
     foreach lane $lanes {
         set gates {}
@@ -160,12 +164,28 @@ if {$mode eq "func"} {
             error "tx${lane}_clk passes [llength $gates] clock gates, not one"
         }
         set enable [get_pins -of_objects $gates -filter "lib_pin_name == ENA"]
-        set tie [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $enable] -filter "direction == output"]]
-        if {[llength $tie] != 1 || ![string match TIEHI* [get_property $tie ref_name]]} {
+        if {![tied_high $enable]} {
             error "[get_full_name $enable] is not tied high"
         }
         set_logic_dc $enable
         lappend forwarded_enables [get_full_name $enable]
+    }
+} else {
+    # In shift mode the scan enable holds every gate's SE at 1, which stops
+    # the rising edge in the same way, and 8,704 lane registers were left
+    # unclocked (run 18). Each gate's SE, and an enable tied high, is
+    # declared unknown too; both are static in shift mode.
+    foreach gate [get_cells -hierarchical -filter "is_clock_gate == 1" *] {
+        foreach pin [get_pins -of_objects $gate] {
+            set lib_pin [get_property $pin lib_pin_name]
+            if {$lib_pin eq "SE" || ($lib_pin eq "ENA" && [tied_high $pin])} {
+                set_logic_dc $pin
+                lappend forwarded_enables [get_full_name $pin]
+            }
+        }
+    }
+    if {![llength $forwarded_enables]} {
+        error "no clock gate's test input found for shift mode"
     }
 }
 
