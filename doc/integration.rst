@@ -70,5 +70,7 @@ Physical
   clock, Q[0] to Q[15] and valid.
 * The AXI4-Lite, clock and reset pins are on the north edge, ``frame_strobe``
   on the west edge and the scan pins on the east edge.
-* The supply is taken from bumps at a 50 um pitch in each direction on M9.
+* The supply is taken from bumps at a 50 um pitch in each direction on M9,
+  in rows 50 um apart, with VDD and VSS alternating every 25 um along a row
+  and from row to row (``signoff/redwing_dpd.bumps.toml``).
   Signals route to M7. M8 and M9 carry power only.

@@ -469,7 +469,13 @@ The top routes signals to M7 and the lanes to M6. The lane grid runs M1 and M2
 rails with M5 and M6 straps, and its supply pins are its M6 straps. The top adds
 M7 straps over the lanes and an M8 and M9 mesh over the whole die. The supply
 enters from the SoC's bumps, one per rail every 50 um in each direction, each
-bump a 16 um pad given as points on the M9 straps under it. The static drop
+bump a 16 um pad given as points on the M9 straps under it. The bump rows are
+50 um apart, and along each row the bumps stand 25 um apart on the M9 strap
+pairs with the rails alternating, VDD and VSS changing places from one row to
+the next. Each rail so has one bump every 50 um along a row and in every row,
+and both rails have bumps near each of the die's edges; with both rails in the
+same columns of every row, the west 50 um of the die had no VSS bump. The
+static drop
 limit of 3% is shared as 0.5% in a lane and 2.5% at the top, because the drops
 add.
 
