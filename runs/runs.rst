@@ -32,6 +32,8 @@ run   level and change            stage        WNS (ps)    TNS (ps)     hold (ps
 17    top, port buffers at pins   global rt.   0.00        0            +9.63        0         --     --         14
 18    top, SRAMs on M4 grid       global rt.   0.00        0            +9.84        0         --     --         14
 18    top, first sign-off run     sign-off     -74.73      -163.7       -31.27       0         0      --         15
+19    top, routed lane views      global rt.   0.00        0            +9.54        0         --     --         16
+19    top, timing ECO, sign-off   sign-off     -2.78       -2.8         -9.06        0         0      2,669      16
 ====  ==========================  ===========  ==========  ===========  ===========  ========  =====  =========  ==========
 
 Run 03 and 05 differ only in flow settings that do not touch the lane's timing

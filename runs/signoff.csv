@@ -24,7 +24,7 @@ redwing_dpd,hold_slack_ns,-0.009057
 redwing_dpd,max_delays_ns,0.90422
 redwing_dpd,multicycles,8
 redwing_dpd,period_ns,0.90422
-redwing_dpd,power_mw,73.3627
+redwing_dpd,power_mw,207.009
 redwing_dpd,setup_slack_ns,-0.002783
 redwing_dpd,synth_cells,12431
 redwing_dpd,timed_endpoints,15014
