@@ -20,3 +20,7 @@ name = "*"
 modes = ["func"]
 period_ns = 0.90422
 uncertainty_ns = [0.008, 0.030]
+
+[[goal]]
+figure = "die_area_um2"
+max = 6660

@@ -57,3 +57,7 @@ input_ns = [0.0, 0.410]
 [[goal]]
 figure = "bench_tx_samples_per_cycle"
 min = 1.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 125400
