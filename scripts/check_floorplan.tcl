@@ -18,6 +18,32 @@ proc microns {value} {
     return [format %.3f [expr {$value / double($::dbu)}]]
 }
 
+# INSTANCES
+# The routed top holds over a million fill cells, so the block's instances
+# are read once, here. Fill, taps and endcaps are known by their master's type
+# and take no part in the checks below, but taps and endcaps count in the
+# utilization.
+set physical_masters [dict create]
+foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+        set type [$master getType]
+        if {[$master isFiller] || $type eq "CORE_WELLTAP" || [string match ENDCAP* $type]} {
+            dict set physical_masters $master {}
+        }
+    }
+}
+
+set master_counts [dict create]
+set cells {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    dict incr master_counts $master
+    if {![dict exists $physical_masters $master]} {
+        lappend cells $inst
+    }
+}
+set macros [lmap inst $cells {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
+
 # TARGETS
 # From the specification: the lane starts at 58% and routes to M6, the top
 # routes to M7 with its supply up to M9, the die is about 3:1, lanes stand
@@ -47,19 +73,19 @@ foreach bterm [$block getBTerms] {
 }
 
 # UTILIZATION
-# Cells over the core less the macros, fill left out. The lane also holds its setting to the
+# Cells over the core less the macros. Fill is left out, while taps and
+# endcaps count as placed cells. The lane also holds its setting to the
 # starting utilization.
-set cell_area 0.0
-set macro_area 0.0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set area [expr {double([$master getWidth]) * [$master getHeight]}]
+set cell_area 0
+set macro_area 0
+dict for {master count} $master_counts {
+    set area [expr {$count * [$master getWidth] * [$master getHeight]}]
     if {[$master isBlock]} {
-        set macro_area [expr {$macro_area + $area}]
-    } elseif {[$master isFiller] || [string match FILLER* [$master getName]]} {
+        incr macro_area $area
+    } elseif {[$master isFiller]} {
         continue
     } else {
-        set cell_area [expr {$cell_area + $area}]
+        incr cell_area $area
     }
 }
 set free_area [expr {double([$core dx]) * [$core dy] - $macro_area}]
@@ -76,7 +102,7 @@ if {[dict get $target utilization] ne ""} {
 # Lockup latches of stitched chains are not flops.
 set scan_count 0
 set synchronizer_count 0
-foreach inst [$block getInsts] {
+foreach inst $cells {
     set name [[$inst getMaster] getName]
     if {![[$inst getMaster] isSequential] || [regexp {^(ICG|DHL|DLL)} $name] || [[$inst getMaster] isBlock]} {
         continue
@@ -185,7 +211,7 @@ if {$::env(LEVEL) eq "dpd_lane"} {
     # One row on the south edge of the core, u_lane0 at the west end, with
     # channels of 10 to 12 um.
     set lanes {}
-    foreach inst [$block getInsts] {
+    foreach inst $macros {
         if {[[$inst getMaster] getName] eq "dpd_lane" && [regexp {^u_lane(\d+)$} [$inst getName] -> index]} {
             lappend lanes [list $index $inst]
         }
@@ -247,7 +273,6 @@ if {$::env(LEVEL) eq "dpd_lane"} {
     # SRAMS
     # Each SRAM has a halo, faces the middle of the die with its pin edge, and
     # keeps pin_channel clear of other macros on that side.
-    set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
     foreach inst $macros {
         if {![string match fakeram* [[$inst getMaster] getName]]} {
             continue
@@ -321,7 +346,7 @@ if {$tied == 2} {
                 break
             }
             set driver [$net getFirstOutput]
-            if {$driver eq "NULL" || [incr steps] > [llength [$block getInsts]]} {
+            if {$driver eq "NULL" || [incr steps] > [llength $cells]} {
                 set problem "[$net getName] has no driver on the way to scan_in\[$chain\] (ports: $ports)"
                 break
             }
@@ -355,7 +380,7 @@ if {$tied == 2} {
         lappend lengths $length
     }
     set missing {}
-    foreach inst [$block getInsts] {
+    foreach inst $cells {
         if {[string match SDF* [[$inst getMaster] getName]] && ![dict exists $on_chain $inst]} {
             lappend missing [$inst getName]
         }
