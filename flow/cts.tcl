@@ -57,18 +57,59 @@ if {$forwarded_clock_gate ne ""} {
     [$gate_clock findITerm CLK] disconnect
     [$gate_clock findITerm CLK] connect [[ord::get_db_block] findNet $leaf]
     puts "$forwarded_clock_gate joins $leaf with [dict get $leaves $leaf] of [tcl::mathop::+ {*}[dict values $leaves]] launch flops"
-
-    # On the same leaf the data trailed the forwarded clock by about 15 ps at
-    # SS, as the SLVT flop's clock to QN exceeds the gate's own delay. A buffer
-    # after the gate brings that to about -10 ps, the middle of the window.
-    set gated_net [[$gate_clock findITerm GCLK] getNet]
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [$gated_net getName]] \
-        -buffer_name forwarded_clock_delay -net_name forwarded_clock_delayed
 }
 
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 source flow/constraints.tcl
+
+# FORWARDED CLOCK DELAY
+# The top times the transmit pins on the lane's view, whose arcs hold the
+# lane's own tree with no common path left to credit, so its 5% derates widen
+# the data-to-clock spread on both sides about equally. The data are centred
+# on the window: the forwarded clock leaves through the same buffer type as
+# its data, and of the delay cells after the gate, or none, the one that puts
+# the middle of the data's spread nearest the aim is kept. The ECO stage
+# chooses the flavour again on the extracted parasitics.
+if {$forwarded_clock_gate ne ""} {
+    set block [ord::get_db_block]
+    set data_drivers [dict create]
+    foreach port [get_ports $launch_ports] {
+        set driver [[[$block findBTerm [get_full_name $port]] getNet] getFirstOutput]
+        dict incr data_drivers [[[$driver getInst] getMaster] getName]
+    }
+    set data_master [lindex [lsort -stride 2 -index 1 -integer -decreasing $data_drivers] 0]
+    set clock_buffer [[[[$block findBTerm $forwarded_clock] getNet] getFirstOutput] getInst]
+    $clock_buffer swapMaster [[ord::get_db] findMaster $data_master]
+    set clock_input [$clock_buffer findITerm A]
+    launch_flops_to_slvt $launch_ports
+
+    set_logic_dc [get_pins $forwarded_clock_gate/ENA]
+    unset_timing_derate
+    set pins [transmit_pins $launch_ports $forwarded_clock]
+    estimate_parasitics -placement
+    set unbuffered [transmit_centre $pins]
+    puts [format "forwarded clock delay none: data minus clock centred at %.1f ps, aim %.1f ps" $unbuffered $forwarded_clock_aim]
+    set gated_net [[$gate_clock findITerm GCLK] getNet]
+    insert_buffer -buffer_cell [lindex $forwarded_delay_cells 0] -net [get_nets [$gated_net getName]] \
+        -buffer_name forwarded_clock_delay -net_name forwarded_clock_delayed
+    set delay_cell [[[$clock_input getNet] getFirstOutput] getInst]
+    estimate_parasitics -placement
+    set choices [centre_forwarded_clock $delay_cell $forwarded_delay_cells $pins $forwarded_clock_aim]
+    set buffered [tcl::mathfunc::min {*}[lmap {master centre} $choices {expr {abs($centre - $forwarded_clock_aim)}}]]
+    if {abs($unbuffered - $forwarded_clock_aim) < $buffered} {
+        set delayed_net [$clock_input getNet]
+        $clock_input disconnect
+        odb::dbInst_destroy $delay_cell
+        odb::dbNet_destroy $delayed_net
+        $clock_input connect $gated_net
+        puts "forwarded clock leaves through $data_master with no delay cell"
+    } else {
+        puts "forwarded clock leaves through $data_master after [[$delay_cell getMaster] getName]"
+    }
+    source flow/constraints.tcl
+}
+
 exclude_forwarded_outputs $forwarded_outputs
 estimate_parasitics -placement
 if {$clock_balance_script ne ""} {

@@ -55,4 +55,7 @@ set clock_trunk_script ""
 set clock_balance_script ""
 set cts_options {-repair_clock_nets}
 set forwarded_clock_gate tx_clock_gate.icg
+set forwarded_clock tx_clk
+set forwarded_delay_cells {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL}
+set forwarded_clock_aim -11.0         ;# ps, data minus clock at the pins, SS
 set clock_root_ports {core_clk}
