@@ -10,7 +10,10 @@ LANE := build/dpd_lane
 TOP := build/redwing_dpd
 # The lane's forwarded clock output, given one combinational arc in its views.
 FORWARDED_CLOCK := tx_clk
-LANE_VIEWS := $(LANE)/abstract/dpd_lane.lef $(foreach corner,SS TT FF,$(LANE)/abstract/dpd_lane_$(corner).lib)
+# The slew in ps of core_clk at the lane's pin at SS, for the lane's clock
+# latency that the top's tree is balanced to.
+LANE_CLOCK_SLEW := 70
+LANE_VIEWS := $(LANE)/abstract/dpd_lane.lef $(foreach corner,SS TT FF,$(LANE)/abstract/dpd_lane_$(corner).lib) $(LANE)/abstract/dpd_lane.clock
 
 LANE_RTL := rtl/dpd_lane.v $(sort $(wildcard rtl/lane_*.v)) rtl/clock_gate.v rtl/clock_mux.v rtl/sync_2ff.v rtl/reset_sync.v
 TOP_RTL := $(sort $(wildcard rtl/*.v))
@@ -140,18 +143,17 @@ build/%/drt.stamp: build/%/5_1_grt.odb flow/detail_route.tcl flow/%/settings.tcl
 build/%/5_2_route.odb: build/%/drt.stamp
 	$(call STAGE,$*,build/$*/5_1_grt.odb,flow/detail_route.tcl,SS FF,LANE_VIEWS=$(LANE)/final)
 
-# The lane's ECO only swaps drivers of slow nets, at the slow corner. The
-# top's also repairs setup and hold, so it loads both corners.
-ECO_CORNERS_dpd_lane := SS
-ECO_CORNERS_redwing_dpd := SS FF
+# Repair rounds on the routed database, each checked on its extraction at
+# both corners in both modes.
+ECO_ROUNDS := 3
 
-build/%/eco.stamp: build/%/5_2_route.odb flow/eco.tcl flow/extract.tcl flow/%/settings.tcl FORCE
-	$(call stamp)
+build/%/eco.stamp: build/%/5_2_route.odb flow/eco_rounds.sh flow/eco.tcl flow/eco_check.tcl flow/extract.tcl \
+		flow/%/settings.tcl constraints/%_func.sdc constraints/%_shift.sdc $(COMMON_TCL) FORCE
+	$(call stamp,$(ECO_ROUNDS))
 
 build/%/5_3_eco.odb: build/%/eco.stamp
-	INPUT_DB=build/$*/5_2_route.odb SPEF=build/$*/5_2_route.spef PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=$* \
-		$(OPENROAD) flow/extract.tcl 2>&1 | tee build/$*/logs/5_3_extract.log
-	$(call STAGE,$*,build/$*/5_2_route.odb,flow/eco.tcl,$(ECO_CORNERS_$*),SPEF=build/$*/5_2_route.spef LANE_VIEWS=$(LANE)/final)
+	PLATFORM_DIR=$(PLATFORM_DIR) OPENROAD='$(OPENROAD)' CORNERS='SS FF' LANE_VIEWS=$(LANE)/final \
+		flow/eco_rounds.sh $* $(ECO_ROUNDS) 2>&1 | tee build/$*/logs/5_3_eco.log
 
 build/%/final.stamp: build/%/5_3_eco.odb flow/final.tcl flow/%/settings.tcl FORCE
 	$(call stamp)
@@ -202,18 +204,20 @@ $(LANE_VIEWS) &: $(LANE)/abstract.stamp
 	mkdir -p $(LANE)/abstract $(LANE)/logs
 	for corner in SS TT FF; do \
 		CORNER=$$corner LEVEL=dpd_lane PLATFORM_DIR=$(PLATFORM_DIR) INPUT_DB=$(LANE)/3_2_place.odb VIEWS_DIR=$(LANE)/abstract \
+		LANE_CLOCK_SLEW=$(LANE_CLOCK_SLEW) \
 		$(OPENROAD) flow/abstract.tcl 2>&1 | tee $(LANE)/logs/4_abstract_$$corner.log || exit 1; \
 		python3 scripts/forwarded_clock_arc.py $(LANE)/abstract/dpd_lane_$$corner.lib $(FORWARDED_CLOCK) || exit 1; \
 	done
 
 # The routed lane's views, from its extracted parasitics, time the top from
-# its clock tree on.
-LANE_FINAL_VIEWS := $(LANE)/final/dpd_lane.lef $(foreach corner,SS TT FF,$(LANE)/final/dpd_lane_$(corner).lib)
+# its clock tree on, and the mean clock latency of the lane's registers its
+# tree is balanced to.
+LANE_FINAL_VIEWS := $(LANE)/final/dpd_lane.lef $(foreach corner,SS TT FF,$(LANE)/final/dpd_lane_$(corner).lib) $(LANE)/final/dpd_lane.clock
 
 $(LANE_FINAL_VIEWS) &: $(LANE)/final/6_final.odb flow/abstract.tcl scripts/forwarded_clock_arc.py
 	for corner in SS TT FF; do \
 		CORNER=$$corner LEVEL=dpd_lane PLATFORM_DIR=$(PLATFORM_DIR) INPUT_DB=$(LANE)/final/6_final.odb \
-		SPEF=$(LANE)/final/6_final.spef VIEWS_DIR=$(LANE)/final \
+		SPEF=$(LANE)/final/6_final.spef VIEWS_DIR=$(LANE)/final LANE_CLOCK_SLEW=$(LANE_CLOCK_SLEW) \
 		$(OPENROAD) flow/abstract.tcl 2>&1 | tee $(LANE)/logs/6_abstract_$$corner.log || exit 1; \
 		python3 scripts/forwarded_clock_arc.py $(LANE)/final/dpd_lane_$$corner.lib $(FORWARDED_CLOCK) || exit 1; \
 	done
@@ -222,9 +226,8 @@ $(LANE_FINAL_VIEWS) &: $(LANE)/final/6_final.odb flow/abstract.tcl scripts/forwa
 # its GDS is streamed with and sign-off reads.
 $(TOP)/floorplan.stamp: $(LANE_FINAL_VIEWS)
 
-$(TOP)/cts.stamp: $(LANE_FINAL_VIEWS) flow/redwing_dpd/clock_trunk.tcl flow/redwing_dpd/clock_balance.tcl
-$(TOP)/shift.stamp: flow/redwing_dpd/clock_wires.tcl
-$(TOP)/eco.stamp: flow/redwing_dpd/eco.tcl
+$(TOP)/cts.stamp: $(LANE_FINAL_VIEWS) flow/redwing_dpd/clock_trunk.tcl flow/redwing_dpd/clock_balance.tcl flow/redwing_dpd/clock_aim.tcl
+$(TOP)/grt.stamp: flow/redwing_dpd/clock_trim.tcl flow/redwing_dpd/clock_aim.tcl
 
 # CHECKS
 check-floorplan: $(LANE)/3_3_scan.odb $(TOP)/3_3_scan.odb

@@ -285,13 +285,32 @@ Forwarded clock
 ~~~~~~~~~~~~~~~
 
 ``tx_clk`` is driven by a clock-gate wrapper, enabled in every mode, from the
-same leaf clock net as the ``tx_*`` launch flops. Both then pass the same output
-buffer type. The launch flops are SLVT with the data stored inverted, so QN
-drives the pin without an inverter. An RVT scan flop's CK to QN (about 85 ps at
-SS) and the ICG's CLK to GCLK (about 28 ps) would differ by 57 ps, nearly the
-whole window, so the arcs are matched this way. Data minus clock at the pin must
-lie between -52 and +30 ps at SS and at FF, and we aim at -10 ps. The launch
-flops sit within 5 um of their pins.
+same leaf clock net as most of the ``tx_*`` launch flops, and leaves through
+the same output buffer type as the data (BUFx6f). The launch flops are SLVT
+with the data stored inverted, so QN drives the pin without an inverter. An
+RVT scan flop's CK to QN (about 85 ps at SS) and the ICG's CLK to GCLK (about
+28 ps) would differ by 57 ps, nearly the whole window, so the arcs are matched
+this way. Data minus clock at the pin must lie between -52 and +30 ps at SS
+and at FF. The launch flops sit within 5 um of their pins.
+
+The top judges these pins on the lane's timing view, where each data arc and
+the forwarded clock's arc hold the lane's own tree, so no common path is
+credited and the top's 5% derates act on both whole arcs. At SS the data arcs
+are about 250 ps and the clock arc about 285 ps, so the view takes about
+27 ps off each side of the window:
+
+* hold side, data early and clock late, 0.05 x (250 + 285) = 27 ps,
+* setup side, data late and clock early, the same 27 ps,
+* one lane's own spread of data minus clock without derates, about 11 ps
+  (run 19, from the view's arcs),
+* in all 27 + 27 + 11 = 65 ps of the 82 ps window, which leaves 17 ps.
+
+The data are centred where both sides keep half of that, at
+(-52 + 27 + 30 - 27) / 2 = -11 ps without derates at SS. The lane's clock
+stage picks the delay cell after the gate (none, or BUFx2 in RVT, LVT or
+SLVT) whose spread of data minus clock is centred nearest -11 ps on its
+estimate, and its ECO stage picks the flavour again on the extracted
+parasitics that the views are written from.
 
 Lane resets
 ~~~~~~~~~~~
@@ -487,27 +506,66 @@ clock mux drives two branches. The first is a binary trunk to the eight lane
 pins at the middle of each lane's north edge, with its buffers at the
 midpoints of the pins they drive, so that every lane sees the same cells and
 the same wire. The second is a root buffer for the top's own registers, below
-which the tree builder makes the register tree.
+which the tree builder makes the register tree. The trunk's buffers are SLVT
+(BUFx12), because its long wires already set most of its delay.
 
-Every ``core_clk`` sink of both levels aims at one arrival. The lanes' own
-registers arrive at the trunk's arrival at a lane pin plus the lane's internal
-tree, which its slow-corner view gives (about 180 ps). The register tree is
-delayed at its root by a chain of buffers until the mean arrival at its
-registers reaches that figure, about 500 ps at SS. The SRAM clock pins are left
+Every ``core_clk`` register of both levels aims at one arrival, the mean
+arrival of the lanes' own registers. That is the trunk's arrival at a lane pin
+plus the mean latency of the lane's registers, which the lane's flow writes
+beside its views (read at SS with 70 ps of slew at the pin). The register tree
+and the ``cfg_clk`` tree are delayed at their roots by chains of buffers until
+the mean arrival at their registers reaches it. The SRAM clock pins are left
 off the net while the trees are built. Each then gets a branch of its own from
 the nearest of the trunk's last-level nets and the register tree's root, with
 a clock buffer every 40 um, the last beside the pin (an SRAM clock pin loads
 25 fF), and delay buffers ahead of that last buffer until the pin arrives
-about 60 ps before the registers. The lead takes part of the SRAM inputs'
-50 ps hold time off the hold buffers. Note that it counts against the block's
-skew limit of 100 ps. The ``cfg_clk`` tree is
-built by the tree builder and delayed at its root to the same mean arrival,
-within 30 ps.
+60 ps before the registers' aim. The lead takes part of the SRAM inputs' 50 ps
+hold time off the hold buffers, and a little of their ample setup slack. The
+chains and branches are built in SLVT, whose delay scales from SS to FF about
+as the trunk and the lanes' trees do (0.60 to 0.63 of SS at FF, against 0.50
+for the RVT buffers of the earlier chains).
+
+The clock stage balances on estimated wires. On the global routes the trunk
+and the register tree come out later than estimated (12 and 27 ps at SS in
+the trial of run 20), so the global route stage trims each chain again:
+delay cells and SRAM branch buffers are swapped between the RVT, LVT and
+SLVT flavours of their footprint, which keeps the routes, until each chain's
+sinks are within 4 ps of their aim.
 
 In each lane the tree builder makes one tree for ``core_clk`` and one for
 ``rx_clk`` after its clock mux. The clock gate that forwards ``tx_clk`` is moved
 after the tree is built to the leaf net that clocks most of the transmit launch
-flops, so that data and forwarded clock leave the same leaf.
+flops.
+
+Clock budget
+~~~~~~~~~~~~
+
+The budget runs from the ``core_clk`` pin at SS, with the 5% late derate, and
+the limits are the requirements' 600 ps of insertion and 100 ps of skew over
+the block, 80 ps in a lane. We aim at 570 and 70 ps to leave room for the
+difference between the balance's estimate and the routed, extracted trees.
+
+============================================  ==================  ==============
+item                                          aim at SS           held to
+============================================  ==================  ==============
+pin to lane pins (mux, root, three trunk      300 ps
+levels)
+lane pin to the lane's registers, mean        210 ps
+lane pin to the lane's latest register        240 ps
+insertion, latest register of both levels     560 ps              600 ps
+spread of the lanes' pins                     15 ps
+spread in one lane                            35 ps               80 ps
+top registers' mean against the lanes'        0 ps
+skew over every register of both levels       70 ps               100 ps
+SRAM clock pins against their aim, 60 ps      0 ps                30 ps
+before the registers' mean
+``cfg_clk`` mean against ``core_clk``'s       0 ps                30 ps
+============================================  ==================  ==============
+
+The SRAM pins are measured against their aim and not counted in the block's
+skew, since their lead is designed. A pin that is late against its aim takes
+hold time from the SRAM inputs, and one that is early takes setup time from
+its read paths.
 
 Timing exceptions
 -----------------
@@ -558,14 +616,14 @@ item                                          budget                            
 logic in one stage at SS                      630 ps (904 less clock-to-Q 97,      period
                                               setup 39, uncertainty 30, skew 60,
                                               derates 46)
-``core_clk`` insertion                        300 ps to lane pins, 200 ps in the   600 ps
-                                              lane, band sinks matched to 500 ps
-``core_clk`` skew                             60 ps in a lane, 90 ps over every    80, 100 ps
-                                              sink of both levels
+``core_clk`` insertion                        300 ps to lane pins, 240 ps in the   600 ps
+                                              lane (clock budget above)
+``core_clk`` skew                             35 ps in a lane, 70 ps over every    80, 100 ps
+                                              register of both levels
 ``rx_clk`` skew at capture flops              20 ps                                25 ps
 receive window                                200 ps each side at the pins, less   positive
                                               setup, hold and uncertainty          margin
-transmit skew, data minus clock               -52 to +30 ps, aim -10 ps            60 ps
+transmit skew, data minus clock               -52 to +30 ps, aim -11 ps            60 ps
 lane ports                                    half the period outside the lane,
                                               each way
 static IR drop                                0.5% in a lane, 2.5% at the top      3%
@@ -578,3 +636,17 @@ registered in the lane, so an input has 452 ps outside the lane (input delay
 452.11 ps) and an output leaves 452 ps for the top (output delay 452.11 ps).
 Inputs are specified as driven by a BUFx4 of the primary Vt, and outputs drive
 4 fF on the south edge, where the tile abuts, and 10 fF elsewhere.
+
+Sign-off
+--------
+
+The sign-off configuration holds synthesis to a size ceiling of 56,000 cells
+for the lane and 32,000 for the top's own logic. We estimate 28,000 and 16,000
+cells, and set each ceiling at twice the estimate, because synthesis settings
+alone move a cell count by half (the lane's first synthesis at ``NUM_TAPS`` 1
+gave 25,160 cells, the top 15,467). The ceiling is a guard against a runaway
+synthesis, not a planned size.
+
+The die area goals of the sign-off limits come from the measured outline at
+58% lane utilization and 3:1, 6,620 um2 for the lane and 124,712 um2 for the
+top, and are set at 6,660 and 125,400 um2.

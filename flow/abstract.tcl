@@ -49,3 +49,21 @@ if {[info exists forwarded_clock_gate] && $forwarded_clock_gate ne ""} {
 set views $::env(VIEWS_DIR)
 write_abstract_lef -bloat_occupied_layers $views/dpd_lane.lef
 write_timing_model -library_name dpd_lane_[string tolower $corner] $views/dpd_lane_$corner.lib
+
+# LANE CLOCK LATENCY
+# The top aims its own registers at the mean core_clk arrival of the lane's
+# registers, which the view's clock tree paths give only as a range. It is
+# read late at SS, with the slew that the top's trunk brings to the pin.
+if {$corner eq "SS"} {
+    set_input_transition $::env(LANE_CLOCK_SLEW) [get_ports core_clk]
+    set latencies {}
+    foreach cell [all_registers -clock [get_clocks core_clk] -edge_triggered -cells] {
+        if {![get_property $cell is_clock_gate]} {
+            lappend latencies [get_property [get_pins -of_objects $cell -filter "is_register_clock == 1"] arrival_max_rise]
+        }
+    }
+    set latency_file [open $views/dpd_lane.clock w]
+    puts $latency_file [format "core_clk %.2f %.2f %.2f" [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}] \
+        [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies]]
+    close $latency_file
+}

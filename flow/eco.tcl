@@ -4,64 +4,115 @@ read_db $::env(INPUT_DB)
 source flow/wires.tcl
 set ::clock_tree_built 1
 source flow/constraints.tcl
+source flow/launch.tcl
+exclude_forwarded_outputs $forwarded_outputs
+set block [ord::get_db_block]
 
 # PARASITICS
 # The routed database is extracted in a session of its own, since
 # extract_parasitics drops the router's patches from the database.
-read_spef $::env(SPEF)
+if {[llength $corners] > 1} {
+    foreach eco_corner $corners {
+        read_spef -corner $eco_corner $::env(SPEF)
+    }
+} else {
+    read_spef $::env(SPEF)
+}
 
-# SLEW ECO
-# Repair at global route meets the 320 ps transition limit on its estimate,
-# and detailed routing and extraction added up to 13 ps on the lane's first
-# routed pass. Every driver whose net comes within a tenth of the limit moves
-# to a faster flavour of the same footprint, which needs no new wire.
-set_max_transition [expr {0.9 * 320}] [current_design]
-set block [ord::get_db_block]
-set db [ord::get_db]
-for {set round 0} {$round < 2} {incr round} {
-    sta::redirect_string_begin
-    report_check_types -max_slew -violators
-    set violators [sta::redirect_string_end]
-    set drivers [dict create]
-    foreach line [split $violators "\n"] {
-        if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> pin_name]} {
-            continue
-        }
-        set pin [get_pins -quiet $pin_name]
-        if {![llength $pin]} {
-            continue
-        }
-        set net [get_nets -of_objects $pin]
-        # Cells are taken as objects, since a name with escaped brackets
-        # does not find its instance in the database.
-        foreach driver [get_pins -of_objects $net -filter "direction == output"] {
-            set cell [get_cells -of_objects $driver]
-            dict set drivers [get_full_name $cell] [sta::sta_to_db_inst $cell]
-        }
-    }
-    set swapped 0
-    foreach name [lsort [dict keys $drivers]] {
-        set inst [dict get $drivers $name]
-        set master [[$inst getMaster] getName]
-        foreach {from to} {_R _L _L _SL} {
-            if {[regsub "${from}\$" $master $to faster] && [$db findMaster $faster] ne "NULL"} {
-                $inst swapMaster [$db findMaster $faster]
-                puts "$name: $master to $faster"
-                incr swapped
-                break
-            }
-        }
-    }
-    puts "slew round $round: [dict size $drivers] drivers near the limit, $swapped swapped"
-    if {!$swapped} {
-        break
+# FORWARDED CLOCK DELAY
+# The delay cell after the forwarded clock's gate takes the flavour that
+# centres the transmit data on the extracted parasitics, which the lane's
+# views are written from. Flavours share a footprint, so no wire changes.
+if {$forwarded_clock_gate ne ""} {
+    set clock_buffer [[[[$block findBTerm $forwarded_clock] getNet] getFirstOutput] getInst]
+    set delay_cell [[[[$clock_buffer findITerm A] getNet] getFirstOutput] getInst]
+    if {[[$delay_cell getMaster] getName] in $forwarded_delay_cells} {
+        set_logic_dc [get_pins $forwarded_clock_gate/ENA]
+        unset_timing_derate
+        centre_forwarded_clock $delay_cell $forwarded_delay_cells \
+            [transmit_pins $launch_ports $forwarded_clock] $forwarded_clock_aim
+        source flow/constraints.tcl
+        exclude_forwarded_outputs $forwarded_outputs
     }
 }
-set_max_transition 320 [current_design]
-report_check_types -max_slew -violators
 
-if {[file exists flow/$::env(LEVEL)/eco.tcl]} {
-    source flow/$::env(LEVEL)/eco.tcl
+# TIMING ECO
+# Repair on the extracted parasitics at every corner loaded, with margins
+# that the next extraction takes up: slew to 90% of its limit, a few ps of
+# setup and hold. New and resized cells are legalised with every other cell
+# locked, the nets whose pins changed lose their wires, and global and
+# detailed routing run again on those nets alone.
+puts "timing before the ECO:"
+report_wns
+report_tns
+report_worst_slack -max
+report_worst_slack -min
+
+# The pins of each net, with their cells' masters and places, before the edits.
+proc eco_net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend pins "[$inst getName]/[[$iterm getMTerm] getName]/[[$inst getMaster] getName]/[$inst getLocation]"
+    }
+    return [lsort $pins]
 }
+set eco_before [dict create]
+foreach net [$block getNets] {
+    dict set eco_before [$net getName] [eco_net_pins $net]
+}
+
+set eco_masters [dict create]
+foreach inst [$block getInsts] {
+    dict set eco_masters [$inst getName] [[$inst getMaster] getName]
+}
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 5 -allow_setup_violations
+
+# Every placed cell that kept its master is locked, so that legalisation
+# moves only new and resized cells.
+set eco_locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $eco_masters $name]
+            && [dict get $eco_masters $name] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend eco_locked $inst
+    }
+}
+puts "ECO: [llength $eco_locked] cells locked, [expr {[llength [$block getInsts]] - [dict size $eco_masters]}] cells more than before"
+detailed_placement
+foreach inst $eco_locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+launch_flops_to_slvt $launch_ports
+
+# Nets whose pins changed, moved or were resized are routed again.
+set eco_rerouted 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[dict exists $eco_before $name] && [dict get $eco_before $name] eq [eco_net_pins $net]} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    incr eco_rerouted
+}
+puts "ECO nets routed again: $eco_rerouted"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+global_connect
+detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    repair_antennas
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_3_eco_antennas.rpt
 
 write_db $::env(OUTPUT_DB)

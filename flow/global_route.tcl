@@ -27,6 +27,9 @@ global_route -congestion_iterations 50 -congestion_report_file $::env(REPORTS_DI
 # Setup is repaired with 10 ps in hand, which detailed routing and extraction
 # took back on the lane's first pass (-6.6 ps after routing).
 estimate_parasitics -global_routing
+if {[info exists clock_trim_script]} {
+    source $clock_trim_script
+}
 report_wns
 report_tns
 report_worst_slack -min

@@ -12,9 +12,12 @@ set ::clock_tree_built 1
 set sdc constraints/$::env(LEVEL)_shift.sdc
 source flow/constraints.tcl
 
-if {[file exists flow/$::env(LEVEL)/clock_wires.tcl]} {
-    source flow/$::env(LEVEL)/clock_wires.tcl
-}
+# CLOCK WIRES
+# Estimated as the clock stage does. With the platform's 51 ohm/um the top's
+# trunk and SRAM branches looked slow, and repair put 1,558 hold buffers on
+# shift paths.
+set_wire_rc -clock -layer M5
+
 estimate_parasitics -placement
 report_worst_slack -min
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations

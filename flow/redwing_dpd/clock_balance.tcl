@@ -1,49 +1,29 @@
 # CLOCK ARRIVALS
-# Every register of both levels is aimed at the arrival of the lanes' own
-# registers, which is the trunk's arrival at a lane pin plus the lane's
-# internal tree, as its slow view gives it. The top's register tree and the
-# cfg_clk tree are delayed at their roots by a chain of buffers until their
-# mean register arrival reaches it.
-proc mean_register_arrival {clock} {
-    set sum 0.0
-    set count 0
-    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
-        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-        incr count
-    }
-    return [expr {$sum / $count}]
-}
-
-proc lane_internal_latency {} {
-    set text [read [open $::lane_views/dpd_lane_SS.lib]]
-    regexp {pin\("core_clk"\).*?min_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([\d.]+)"\).*?max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([\d.]+)"\)} $text -> low high
-    return [expr {($low + $high) / 2}]
-}
+# Every register of both levels is aimed at the mean arrival of the lanes'
+# own registers, the trunk's arrival at a lane pin plus the mean latency that
+# the lane's views give at SS. The top's register tree and the cfg_clk tree
+# are delayed at their roots by a chain of buffers until their mean register
+# arrival reaches it.
+source flow/redwing_dpd/clock_aim.tcl
 
 proc delay_root {net_name clock target} {
     if {[[ord::get_db_block] findNet $net_name] eq "NULL"} {
         error "no clock root net $net_name"
     }
-    for {set stage 0} {$stage < 24} {incr stage} {
+    for {set stage 0} {$stage < 40} {incr stage} {
         estimate_parasitics -placement
         set arrival [mean_register_arrival [get_clocks $clock]]
         puts [format "%s: mean register arrival %.1f ps, aim %.1f ps" $net_name $arrival $target]
         if {$arrival > $target - $::delay_step / 2} {
-            break
+            return
         }
         insert_buffer -buffer_cell $::delay_buffer -net [get_nets $net_name] \
             -buffer_name ${net_name}_delay_$stage -net_name ${net_name}_delayed_$stage
     }
+    error "$net_name does not reach its aim in $stage delay buffers"
 }
 
-set lane_arrival 0.0
-set lane_pins [get_pins u_lane*/core_clk]
-foreach pin $lane_pins {
-    set lane_arrival [expr {$lane_arrival + [get_property $pin arrival_max_rise]}]
-}
-set lane_arrival [expr {$lane_arrival / [llength $lane_pins]}]
-set target [expr {$lane_arrival + [lane_internal_latency]}]
-puts [format "lane pins %.1f ps, lane registers %.1f ps" $lane_arrival $target]
+set target [register_aim]
 delay_root core_registers_clock core_clk $target
 delay_root cfg_clock cfg_clk $target
 
@@ -131,6 +111,8 @@ foreach pin $sram_pins {
     # not speed up with the corner like the registers' tree. At the fast
     # corner a capture SRAM at the end of one long wire was clocked 68 ps
     # after the registers. Delay buffers go ahead of the last clock buffer.
+    # A net named after its driving buffer loses its parasitics in the timer,
+    # which reads an SPEF node NET:N as pin N of that instance.
     set stem [string map {. _} $memory]_clock
     set driver_xy [lrange [$driver getAvgXY] 1 2]
     set repeaters [expr {max(1, int($best_distance / $dbu / $sram_branch_span))}]
@@ -139,17 +121,17 @@ foreach pin $sram_pins {
         set share [expr {double($index) / $repeaters}]
         set location [list [expr {round([lindex $driver_xy 0] + $share * ([lindex $pin_xy 0] - [lindex $driver_xy 0]))}] \
             [expr {round([lindex $driver_xy 1] + $share * ([lindex $pin_xy 1] - [lindex $driver_xy 1]))}]]
-        set output_net [odb::dbNet_create $block ${stem}_drive_$index]
+        set output_net [odb::dbNet_create $block ${stem}_net_$index]
         $output_net setSigType CLOCK
         set last [branch_stage [$db findMaster $sram_branch_buffer] ${stem}_drive_$index $input_net $output_net $location]
         set last_input $input_net
         set input_net $output_net
     }
     $pin connect $output_net
-    for {set stage 1} {$stage < 24} {incr stage} {
+    for {set stage 1} {$stage < 40} {incr stage} {
         estimate_parasitics -placement
         set arrival [get_property [get_pins $memory/clk] arrival_max_rise]
-        if {$arrival > $sram_target - $delay_step} {
+        if {$arrival > $sram_target - $delay_step / 2} {
             break
         }
         set delayed_net [odb::dbNet_create $block ${stem}_$stage]
@@ -158,6 +140,9 @@ foreach pin $sram_pins {
         branch_stage $delay_master ${stem}_delay_$stage $last_input $delayed_net $pin_xy
         [$last findITerm A] connect $delayed_net
         set last_input $delayed_net
+    }
+    if {$stage == 40} {
+        error "$memory does not reach its aim in 39 delay buffers"
     }
     puts [format "%s from %s through %d clock buffers and %d delay buffers, %.1f ps against %.1f ps" \
         $memory [$source_net getName] [expr {$repeaters + 1}] [expr {$stage - 1}] $arrival $sram_target]

@@ -46,13 +46,15 @@ set hold_margin 10.0                 ;# ps, taken back by flat timing
 set sram_masters {fakeram_256x64 fakeram_256x128}
 set forwarded_outputs {tx*_i[*] tx*_q[*] tx*_valid}
 set clock_trunk_script flow/redwing_dpd/clock_trunk.tcl
-set trunk_buffer BUFx12_ASAP7_75t_L
+set trunk_buffer BUFx12_ASAP7_75t_SL
 set clock_balance_script flow/redwing_dpd/clock_balance.tcl
-set delay_buffer BUFx2_ASAP7_75t_R
+set delay_buffer BUFx4_ASAP7_75t_L
 set delay_step 25.0                  ;# ps, about one delay buffer at SS
+set clock_trim_script flow/redwing_dpd/clock_trim.tcl
+set delay_trim_step 8.0              ;# ps, about one flavour swap at SS
 set cts_options {-clk_nets {core_registers_clock cfg_clock}}
 set sram_net_pattern clknet_0_core_registers_clock
-set sram_branch_buffer BUFx8_ASAP7_75t_L
+set sram_branch_buffer BUFx8_ASAP7_75t_SL
 set sram_branch_span 40.0            ;# um of SRAM clock branch a buffer drives
 set sram_clock_lead 60.0             ;# ps, SRAM clock pins ahead of the registers
 set forwarded_clock_gate ""
