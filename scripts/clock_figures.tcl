@@ -13,13 +13,17 @@ set report_dir [required_env REPORT_DIR]
 file mkdir $report_dir
 
 # TARGETS
-# The specification's limits in ps. The last one holds the mean cfg_clk
-# arrival to that of core_clk.
+# The specification's limits in ps. The cfg_clk offset is of its mean
+# arrival against that of the core_clk registers. The SRAM clock pins are
+# aimed at sram_clock_lead before that mean and are held to it within
+# sram_offset_limit, in place of counting in the block's skew.
 set insertion_limit 600
 set block_skew_limit 100
 set lane_skew_limit 80
 set receive_skew_limit 25
 set cfg_offset_limit 30
+set sram_clock_lead 60
+set sram_offset_limit 30
 
 # Clock arrival at each pin, late, with the derate of the corner. Every sink is
 # clocked on the rising edge, which is checked below.
@@ -86,8 +90,8 @@ proc clocked_by {clock} {
 }
 
 # CORE_CLK OVER BOTH LEVELS
-# SRAM clock pins hang on branches of the same tree, so they count in the
-# block's skew and insertion, and are also listed one by one.
+# The SRAM clock pins hang on branches of the same tree with a designed lead,
+# so they count in the insertion but are measured against their aim.
 set registers [arrivals [clocked_by core_clk] core_clk]
 set memory_pins {}
 foreach memory [get_cells -hierarchical -filter "is_memory == 1" *] {
@@ -104,12 +108,17 @@ set memories [arrivals $memory_pins core_clk]
 set sinks [dict merge $registers $memories]
 
 result core_clk_insertion_ps [latest $sinks] max $insertion_limit
-result core_clk_skew_ps [expr {[latest $sinks] - [earliest $sinks]}] max $block_skew_limit
+result core_clk_skew_ps [expr {[latest $registers] - [earliest $registers]}] max $block_skew_limit
 result core_clk_register_sinks [dict size $registers]
 result core_clk_register_earliest_ps [earliest $registers]
 result core_clk_register_latest_ps [latest $registers]
+result core_clk_register_mean_ps [mean $registers]
+set sram_aim [expr {[mean $registers] - $sram_clock_lead}]
 dict for {pin arrival} $memories {
-    result core_clk_at_[file dirname $pin]_ps $arrival
+    set memory [file dirname $pin]
+    result core_clk_at_${memory}_ps $arrival
+    result core_clk_at_${memory}_offset_ps [expr {$arrival - $sram_aim}] max $sram_offset_limit
+    result core_clk_at_${memory}_offset_ps [expr {$arrival - $sram_aim}] min -$sram_offset_limit
 }
 
 # CORE_CLK IN EACH LANE
@@ -127,7 +136,7 @@ result top_core_clk_skew_ps [expr {[latest $top_registers] - [earliest $top_regi
 
 # CFG_CLK AGAINST CORE_CLK
 set configuration [arrivals [clocked_by cfg_clk] cfg_clk]
-set offset [expr {[mean $configuration] - [mean $sinks]}]
+set offset [expr {[mean $configuration] - [mean $registers]}]
 result cfg_clk_offset_ps $offset max $cfg_offset_limit
 result cfg_clk_offset_ps $offset min -$cfg_offset_limit
 result cfg_clk_skew_ps [expr {[latest $configuration] - [earliest $configuration]}]
