@@ -259,6 +259,7 @@ runs/%_routed.png: build/%/final/6_final.odb scripts/layout_picture.tcl scripts/
 pictures: runs/dpd_lane_placed.png runs/redwing_dpd_placed.png runs/dpd_lane_routed.png runs/redwing_dpd_routed.png
 
 include ci.mk
+include handoff.mk
 
 # SIGN-OFF
 # Every level is rebuilt to GDS, signed off by the signoff command, and held

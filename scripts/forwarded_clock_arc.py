@@ -11,7 +11,7 @@ of the falling_edge arc become one positive unate combinational arc. Each
 other table of the two arcs (a rise after the falling edge, a fall after the
 rising edge) is the clock period away from any real edge and is dropped.
 
-Usage: forwarded_clock_arc.py LIB PIN
+Usage: forwarded_clock_arc.py LIB PIN...
 """
 import re
 import sys
@@ -44,11 +44,8 @@ def tables(arc_text):
     return found
 
 
-def main():
-    if len(sys.argv) != 3:
-        fail("usage: forwarded_clock_arc.py LIB PIN")
-    path, pin = sys.argv[1], sys.argv[2]
-    text = open(path).read()
+def rewrite(text, path, pin):
+    """The library text with the pin's two edge arcs joined into one."""
     match = re.search(r'pin\("%s"\)\s*\{' % re.escape(pin), text)
     if not match:
         fail(f"no pin {pin} in {path}")
@@ -85,11 +82,21 @@ def main():
            f"{body}\n{indent}}}")
     first, last = sorted((rising[:2], falling[:2]))
     new_pin = pin_text[:first[0]] + arc + pin_text[first[1]:last[0]].rstrip() + pin_text[last[1]:]
-    text = text[:pin_start] + new_pin + text[pin_end:]
+    return text[:pin_start] + new_pin + text[pin_end:]
+
+
+def main():
+    if len(sys.argv) < 3:
+        fail("usage: forwarded_clock_arc.py LIB PIN...")
+    path, pins = sys.argv[1], sys.argv[2:]
+    text = open(path).read()
+    for pin in pins:
+        text = rewrite(text, path, pin)
     comment = re.compile(r'comment\s*:\s*"";')
     if not comment.search(text):
         fail(f"{path} has no empty comment attribute")
-    text = comment.sub(f'comment : "{pin} rewritten as one combinational arc by scripts/forwarded_clock_arc.py";', text, count=1)
+    each = " each" if len(pins) > 1 else ""
+    text = comment.sub(f'comment : "{" ".join(pins)} rewritten as one combinational arc{each} by scripts/forwarded_clock_arc.py";', text, count=1)
     open(path, "w").write(text)
 
 

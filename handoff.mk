@@ -1,0 +1,90 @@
+# HAND-OFF VIEWS
+# The views that chip integration takes of each level, built from the final
+# folder that the flow leaves, with a manifest in each level's folder.
+HANDOFF_DIR ?= build/handoff
+RUN ?= unrecorded
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODES := func shift
+
+# The final folders may be pointed at a copy. They are named by absolute
+# path, which no rule of the flow matches, so that make takes the final
+# databases as they are and never runs a stage of the flow for them.
+FINAL_dpd_lane ?= $(LANE)/final
+FINAL_redwing_dpd ?= $(TOP)/final
+handoff_final = $(abspath $(FINAL_$(1)))
+
+# Forwarded clock outputs, given one combinational arc from core_clk each.
+FORWARDED_CLOCK_ARC ?= scripts/forwarded_clock_arc.py
+FORWARDED_CLOCKS_dpd_lane := $(FORWARDED_CLOCK)
+FORWARDED_CLOCKS_redwing_dpd := $(foreach lane,0 1 2 3 4 5 6 7,tx$(lane)_clk)
+
+# The top's sessions read the lane's hand-off views as the lane's library.
+HANDOFF_BLOCK_redwing_dpd := dpd_lane
+
+HANDOFF_TCL := flow/libraries.tcl flow/wires.tcl flow/constraints.tcl
+
+handoff_views = $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.odb .gds .lef .v \
+	$(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
+
+# Every file is checked once it is written, and a missing or empty one fails.
+handoff_check = for file in $(1); do test -s $$file || { echo "handoff: $$file is missing or empty"; exit 1; }; done
+
+handoff_session = mkdir -p $(HANDOFF_DIR)/$(1) $(HANDOFF_DIR)/logs && \
+	LEVEL=$(1) PLATFORM_DIR=$(PLATFORM_DIR) INPUT_DB=$(call handoff_final,$(1))/6_final.odb SPEF=$(call handoff_final,$(1))/6_final.spef \
+	VIEWS_DIR=$(HANDOFF_DIR)/$(1) $(if $(HANDOFF_BLOCK_$(1)),LANE_VIEWS=$(HANDOFF_DIR)/$(HANDOFF_BLOCK_$(1))) $(2) \
+	$(OPENROAD) $(3) 2>&1 | tee $(HANDOFF_DIR)/logs/$(notdir $(basename $@)).log
+
+.PHONY: handoff
+handoff: $(HANDOFF_DIR)/dpd_lane/manifest.txt $(HANDOFF_DIR)/redwing_dpd/manifest.txt
+
+define handoff_level
+# FINAL DATABASES
+$(addprefix $(call handoff_final,$(1))/6_final.,odb gds v spef):
+	@echo "handoff: $$@ is missing, so the flow has not finished $(1)"
+	@exit 1
+
+# COPIES
+$(addprefix $(HANDOFF_DIR)/$(1)/$(1).,odb gds v): $(HANDOFF_DIR)/$(1)/$(1).%: $(call handoff_final,$(1))/6_final.%
+	mkdir -p $$(@D)
+	cp $$< $$@
+	$$(call handoff_check,$$@)
+
+# The kit's extraction rules hold one RC corner, so its SPEF is given each
+# corner's name. The rule stops if the rules file ever holds more than one.
+$(HANDOFF_DIR)/$(1)/$(1)_%.spef: $(call handoff_final,$(1))/6_final.spef
+	test "$$$$(grep -c '^DensityModel' $(PLATFORM_DIR)/rcx_patterns.rules)" -eq 1
+	mkdir -p $$(@D)
+	cp $$< $$@
+	$$(call handoff_check,$$@)
+
+# TIMING VIEWS
+# One session for each corner, as with several corners loaded every view
+# gets the slow corner's clock to output. The SS session writes the LEF too.
+$(HANDOFF_DIR)/$(1)/$(1)_%.lib: $(call handoff_final,$(1))/6_final.odb $(call handoff_final,$(1))/6_final.spef flow/handoff_views.tcl \
+		flow/$(1)/settings.tcl constraints/$(1)_func.sdc $(FORWARDED_CLOCK_ARC) $(HANDOFF_TCL) \
+		$(if $(HANDOFF_BLOCK_$(1)),$(HANDOFF_DIR)/$(HANDOFF_BLOCK_$(1))/$(HANDOFF_BLOCK_$(1))_%.lib)
+	$$(call handoff_session,$(1),CORNER=$$* FORWARDED_CLOCKS='$(FORWARDED_CLOCKS_$(1))',flow/handoff_views.tcl)
+	python3 $(FORWARDED_CLOCK_ARC) $$@ $(FORWARDED_CLOCKS_$(1))
+	$$(call handoff_check,$$@ $$(if $$(filter SS,$$*),$(HANDOFF_DIR)/$(1)/$(1).lef))
+
+$(HANDOFF_DIR)/$(1)/$(1).lef: $(HANDOFF_DIR)/$(1)/$(1)_SS.lib
+	$$(call handoff_check,$$@)
+
+# CONSTRAINTS
+$(HANDOFF_DIR)/$(1)/$(1)_%.sdc: $(call handoff_final,$(1))/6_final.odb $(call handoff_final,$(1))/6_final.spef flow/handoff_sdc.tcl \
+		flow/$(1)/settings.tcl constraints/$(1)_%.sdc $(HANDOFF_TCL) \
+		$(if $(HANDOFF_BLOCK_$(1)),$(HANDOFF_DIR)/$(HANDOFF_BLOCK_$(1))/$(HANDOFF_BLOCK_$(1))_SS.lib)
+	$$(call handoff_session,$(1),MODE=$$*,flow/handoff_sdc.tcl)
+	$$(call handoff_check,$$@)
+
+# MANIFEST
+# It is written on every build, as the commit and the run are not files that
+# make can follow.
+$(HANDOFF_DIR)/$(1)/manifest.txt: $(call handoff_views,$(1)) scripts/handoff_manifest.py FORCE
+	$$(call handoff_check,$$(call handoff_views,$(1)))
+	python3 scripts/handoff_manifest.py $(HANDOFF_DIR)/$(1) $(1) --run '$(RUN)' \
+		--forwarded-clocks '$(FORWARDED_CLOCKS_$(1))' $(if $(HANDOFF_BLOCK_$(1)),--block $(HANDOFF_BLOCK_$(1)))
+	$$(call handoff_check,$$@)
+endef
+
+$(foreach level,dpd_lane redwing_dpd,$(eval $(call handoff_level,$(level))))
