@@ -56,45 +56,49 @@ falls within 60 ps of the rising edge of ``txN_clk`` at the pins.
 990 ps after ``cfg_clk`` at most, and outputs must be captured 900 ps before
 the next edge.
 
+The scan chains are stitched after placement. Until then ``scan_out`` is tied
+to zero and ``scan_in`` is unused, at the top and in every lane, so an RTL
+simulation sees zero on every chain output.
+
 Lane ports
 ----------
 
-Every lane port is registered inside the lane. The north ports are on
-``core_clk``.
+Every functional input of the lane is registered inside it, and every output
+but ``tx_clk`` comes from a flop. ``scan_mode`` and ``scan_en`` go straight to
+the clock mux, the clock gates and the reset synchronizer.
 
-=====================  =====  =====  ==============================================
-port                   dir    width  meaning
-=====================  =====  =====  ==============================================
-``core_clk``           in     1      core clock, ``scan_clk`` in shift
-``core_rst_n``         in     1      synchronous core reset, active low
-``coef_we``            in     1      shadow bank write
-``coef_addr``          in     6      shadow bank address
-``coef_data``          in     32     shadow bank data
-``swap``               in     1      copy shadow to active bank
-``buf_start``          in     1      pulse: start the read side
-``buf_restart``        in     1      pulse: reset both sides of the buffer
-``power_shift``        in     4      k of the power average, 4 to 15
-``power_avg``          out    16     power average, Q1.15
-``cap_rx_i``,          out    16     sample n on edge e(n) + 1
-``cap_rx_q``
-``cap_tx_i``,          out    16     output n on edge e(n) + 14
-``cap_tx_q``
-``buf_armed``          out    1      write side out of reset (armed or started)
-``buf_started``        out    1      write side started
-``buf_ready``          out    1      started and synchronized fill at least 2
-``buf_underflow``      out    1      synchronized fill below 1 while reading
-``buf_overflow``       out    1      synchronized fill above 13 while reading
-``scan_mode``          in     1      test mode
-``scan_en``            in     1      shift enable
-``scan_in``            in     2      chain inputs
-``scan_out``           out    2      chain outputs
-``rx_clk``             in     1      forwarded receive clock
-``rx_i``, ``rx_q``     in     16     receive sample, on ``rx_clk``
-``rx_valid``           in     1      on ``rx_clk``
-``tx_clk``             out    1      forwarded transmit clock
-``tx_i``, ``tx_q``     out    16     predistorted sample
-``tx_valid``           out    1
-=====================  =====  =====  ==============================================
+==========================  =====  =====  ========  ==============================================
+port                        dir    width  clock     meaning
+==========================  =====  =====  ========  ==============================================
+``core_clk``                in     1                core clock, ``scan_clk`` in shift
+``core_rst_n``              in     1      core_clk  synchronous core reset, active low
+``coef_we``                 in     1      core_clk  shadow bank write
+``coef_addr``               in     6      core_clk  shadow bank address
+``coef_data``               in     32     core_clk  shadow bank data
+``swap``                    in     1      core_clk  pulse: copy shadow to active bank
+``buf_start``               in     1      core_clk  pulse: start the read side
+``buf_restart``             in     1      core_clk  pulse: reset both sides of the buffer
+``power_shift``             in     4      core_clk  k of the power average, 4 to 15
+``power_avg``               out    16     core_clk  power average, Q1.15
+``cap_rx_i``, ``cap_rx_q``  out    16     core_clk  sample n on edge e(n) + 1
+``cap_tx_i``, ``cap_tx_q``  out    16     core_clk  output n on edge e(n) + 14
+``buf_armed``               out    1      core_clk  write side out of reset (armed or started)
+``buf_started``             out    1      core_clk  write side started
+``buf_ready``               out    1      core_clk  started and synchronized fill at least 2
+``buf_underflow``           out    1      core_clk  synchronized fill below 1 while reading
+``buf_overflow``            out    1      core_clk  synchronized fill above 13 while reading
+``scan_mode``               in     1      static    test mode
+``scan_en``                 in     1      core_clk  shift enable
+``scan_in``                 in     2      core_clk  chain inputs
+``scan_out``                out    2      core_clk  chain outputs
+``rx_clk``                  in     1                forwarded receive clock
+``rx_i``, ``rx_q``          in     16     rx_clk    receive sample
+``rx_valid``                in     1      rx_clk    sample is valid
+``tx_clk``                  out    1                forwarded transmit clock, ``core_clk`` through
+                                                    a clock gate that is always enabled
+``tx_i``, ``tx_q``          out    16     tx_clk    predistorted sample
+``tx_valid``                out    1      tx_clk    ``rx_valid`` of the same sample
+==========================  =====  =====  ========  ==============================================
 
 Before a read side has started, R holds zero with valid low, so the lane sends
 the datapath's result of zeros with ``tx_valid`` low. In an invalid slot the
@@ -121,36 +125,45 @@ The two low address bits are ignored.
 Registers
 ---------
 
-=======  ================  ====  ========  =================================================
-offset   name              type  reset     fields
-=======  ================  ====  ========  =================================================
-0x000    ID                RO    52445044  constant
-0x004    BUILD             RO    see text  [1:0] NUM_TAPS, [7:4] lanes (8)
-0x008    CTRL              RW    0x00A00   [0] ARM, [1] SWAP_ON_STROBE, [6:4] CFG_SEL,
-                                           [11:8] POWER_SHIFT
-0x00C    CMD               WO    0         [0] UPDATE, [1] BUF_RESTART, [2] CAPTURE
-0x010    STATUS            RO    see text  [0] UPDATE_BUSY, [1] SWAP_PENDING,
-                                           [2] CAPTURE_BUSY, [3] BUF_RUNNING,
-                                           [4] BUF_ARMED, [5] CORE_IN_RESET,
-                                           [15:8] LANE_STARTED, [23:16] LANE_READY
-0x014    BUF_ERROR         W1C   0         [7:0] UNDERFLOW per lane, [15:8] OVERFLOW per lane
-0x018    IRQ_STATUS        W1C   0         [0] UPDATE_DONE, [1] CAPTURE_DONE, [2] BUF_ERROR
-0x01C    IRQ_ENABLE        RW    0         same bits as IRQ_STATUS
-0x020    TRIG_IGNORED      RW    0         [15:0] count, saturates at 65535, any write clears
-0x024    CAPTURE_SEL       RW    0         [2:0] antenna
-0x030    P_REF0 .. P_REF5  RW    0         [15:0] reference power of configuration c,
-                                           at 0x030 + 4c
-0x060    POWER_AVG0 .. 7   RO    0         [15:0] live ``power_avg`` of lane a, at 0x060 + 4a
-0x080    P_LATCHED0 .. 7   RO    0         [15:0] lane a's power latched by the last
-                                           update, at 0x080 + 4a
-=======  ================  ====  ========  =================================================
+=======  ================  ====  ==========  =====  =================================================
+offset   name              type  reset       clock  fields
+=======  ================  ====  ==========  =====  =================================================
+0x000    ID                RO    0x52445044         constant
+0x004    BUILD             RO    0x81               [1:0] NUM_TAPS, [7:4] lanes (8)
+0x008    CTRL              RW    0xA00       cfg    [0] ARM, [1] SWAP_ON_STROBE, [6:4] CFG_SEL,
+                                                    [11:8] POWER_SHIFT
+0x00C    CMD               WO    0           cfg    [0] UPDATE, [1] BUF_RESTART, [2] CAPTURE
+0x010    STATUS            RO    see text    core   [0] UPDATE_BUSY, [1] SWAP_PENDING,
+                                                    [2] CAPTURE_BUSY, [3] BUF_RUNNING,
+                                                    [4] BUF_ARMED, [5] CORE_IN_RESET,
+                                                    [15:8] LANE_STARTED, [23:16] LANE_READY
+0x014    BUF_ERROR         W1C   0           core   [7:0] UNDERFLOW per lane, [15:8] OVERFLOW per lane
+0x018    IRQ_STATUS        W1C   0           cfg    [0] UPDATE_DONE, [1] CAPTURE_DONE, [2] BUF_ERROR
+0x01C    IRQ_ENABLE        RW    0           cfg    same bits as IRQ_STATUS
+0x020    TRIG_IGNORED      RW    0           cfg    [15:0] count, saturates at 65535, any write clears
+0x024    CAPTURE_SEL       RW    0           cfg    [2:0] antenna
+0x030    P_REF0 .. P_REF5  RW    0           cfg    [15:0] reference power of configuration c,
+                                                    at 0x030 + 4c
+0x060    POWER_AVG0 .. 7   RO    0           core   [15:0] live ``power_avg`` of lane a, at 0x060 + 4a
+0x080    P_LATCHED0 .. 7   RO    0           core   [15:0] lane a's power latched by the last
+                                                    update, at 0x080 + 4a
+=======  ================  ====  ==========  =====  =================================================
+
+Every register is read and written on ``cfg_clk``. The clock column names the
+domain whose flops hold the value. A core value is read straight across the
+synchronous 2:1 boundary, and a CMD or BUF_ERROR write reaches the core side as
+a pulse of one ``cfg_clk`` cycle, which it takes in the ``core_clk`` cycle that
+starts on that ``cfg_clk`` edge. STATUS reads 0x20 while the slave sees the core
+domain in reset, and 0x10 once both resets have ended and every write side is
+armed.
 
 Unlisted bits read as zero and ignore writes.
 
 * CTRL.CFG_SEL selects the configuration of the next update. A write of 6 or 7
   leaves the field unchanged.
-* CTRL.POWER_SHIFT is k. A write below 4 stores 4. The lanes use a new value from
-  the next sample on.
+* CTRL.POWER_SHIFT is k. A write below 4 stores 4. A new value reaches the
+  lanes' power averages on the third ``core_clk`` edge after the register
+  changes.
 * CMD bits start commands when written as one. CMD reads as zero.
 * STATUS.BUF_ARMED is set when every lane's write side is out of reset.
   STATUS.BUF_RUNNING is set while the read sides run. STATUS.CORE_IN_RESET is set
@@ -167,54 +180,227 @@ Every access completes with OKAY, except:
 * a write to CMD, or any memory access, while the core domain is in reset:
   SLVERR, no effect, reads return zero. An access that the core side holds when
   the core reset asserts completes the same way, with one exception: a memory
-  write that the core side has already issued to its SRAM (four to five
-  ``core_clk`` cycles before the reset) has taken effect, although it is
-  answered SLVERR.
+  write that has reached its SRAM on the first to third ``core_clk`` edge after
+  ``core_rst_n`` falls has taken effect, although it may be answered SLVERR.
 
 The slave sees the core reset through a register of its own, so
 STATUS.CORE_IN_RESET follows the core reset one ``cfg_clk`` cycle late. A CMD
-write is answered one ``cfg_clk`` cycle after the command is taken, so that
-the response can say whether the core side took it. An access that the slave
+write is answered one ``cfg_clk`` cycle after the command is taken. The
+response is decided from the slave's own copy of the core reset, so a command
+that meets the core reset's assertion on the same ``cfg_clk`` edge is dropped
+by the core side although it is answered OKAY. Software that resets the core
+must read STATUS.CORE_IN_RESET, or issue the command again, after the reset
+ends. An access that the slave
 accepts in the last cycle in which it still sees the core reset waits for the
 core side and then completes normally.
 
 Requests that meet
 ------------------
 
-=============================================  ==================================================
-case                                           outcome
-=============================================  ==================================================
-AXI access to a coefficient memory while an    waits until the update ends (its last shadow
-update runs                                    write), then completes
-AXI access to a capture memory while a         waits until the capture ends, then completes
-capture runs
-AXI access to a coefficient memory while a     completes at once, the swap keeps waiting
-swap waits
-read and write offered on one cycle            the write is taken first
-trigger while an update runs                   ignored, TRIG_IGNORED counts it
-``CMD.UPDATE`` while a swap waits              the waiting swap is cancelled and a new update
-                                               starts, not counted
-strobe while a swap waits                      the swap is sent, and with CTRL.ARM set the next
-                                               update starts on the same strobe
-``CMD.UPDATE`` and an armed strobe on one      one update starts, TRIG_IGNORED counts one
-cycle with the sequencer idle
-``CMD.UPDATE`` and a strobe on one cycle       the swap is sent and one update starts; with
-while a swap waits                             CTRL.ARM set, TRIG_IGNORED counts one
-TRIG_IGNORED written on the cycle of an        the count restarts from the triggers of that
-ignored trigger                                cycle
-swap and a shadow write of one lane            never on one cycle, by the sequencer's order
-CTRL.CFG_SEL or P_REF written while an         the running update keeps the values latched at
-update runs                                    its trigger, the write serves the next update
-CTRL.POWER_SHIFT written in traffic            the lanes use it from the next sample on
-CAPTURE_SEL written while a capture runs       the capture keeps the antenna latched at its start
-``CMD.CAPTURE`` while a capture runs           ignored
-``CMD.BUF_RESTART`` while an update or a       both go on, the capture records what the lanes
-capture runs                                   then send
-high-half write after a low-half write to      {high, staged low} is written to the addressed
-another word                                   word
-low-half write while an update runs            completes at once, since it only loads the
-                                               staging register
-=============================================  ==================================================
+The table gives the outcome wherever two requests can meet on one address or
+resource, or states that their order is free. The last column names the bench
+runs (by their ``+test`` name) that create the case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 44 20
+
+   * - case
+     - outcome
+     - bench runs
+   * - AXI access to a coefficient memory while an update runs
+     - waits until the update ends (its last shadow write), then completes
+     - ``commands``
+   * - AXI access to a coefficient memory that the core side issues in the
+       cycle in which an update is triggered
+     - the access reaches the SRAM first, so the update reads a word that the
+       access writes
+     - none
+   * - AXI access to a coefficient memory while a swap waits
+     - completes at once, the swap keeps waiting
+     - ``commands``
+   * - low-half write while an update runs
+     - completes at once, since it only loads the staging register
+     - ``commands``
+   * - high-half write after a low-half write to another word
+     - {high, staged low} is written to the addressed word
+     - ``memory``
+   * - swap and a shadow write of one lane
+     - never on one cycle, by the sequencer's order
+     - ``workload``
+   * - AXI access to a capture memory while a capture runs
+     - waits until the capture ends, then completes
+     - ``memory``
+   * - AXI read of a capture memory that the core side issues in the cycle in
+       which a capture starts
+     - the read reaches the SRAM first and returns the word from before the
+       capture
+     - none
+   * - read and write offered on one cycle
+     - the write is taken first. A write counts as offered only with
+       ``s_axi_awvalid`` and ``s_axi_wvalid`` both high, so an address without
+       its data lets the read go first.
+     - ``memory``
+   * - access offered while a memory access waits for an update or a capture
+     - not accepted until the waiting access has completed, because the slave
+       serves one access at a time, so register accesses wait as well
+     - none
+   * - ``CMD.UPDATE`` while an update runs
+     - ignored, TRIG_IGNORED counts it
+     - ``commands``
+   * - armed strobe while an update runs
+     - ignored, TRIG_IGNORED counts it. With SWAP_ON_STROBE set, the update's
+       swap waits for a later strobe.
+     - none
+   * - ``CMD.UPDATE`` while a swap waits
+     - the waiting swap is cancelled and a new update starts, not counted
+     - ``commands``
+   * - strobe while a swap waits
+     - the swap is sent, and with CTRL.ARM set the next update starts on the
+       same strobe
+     - ``workload`` (ARM set), ``commands``, ``drift``, ``power``, ``restart``,
+       ``weighting`` (ARM clear)
+   * - ``CMD.UPDATE`` and an armed strobe on one cycle with the sequencer idle
+     - one update starts, TRIG_IGNORED counts one
+     - ``commands``
+   * - ``CMD.UPDATE`` and a strobe on one cycle while a swap waits
+     - the swap is sent and one update starts; with CTRL.ARM set, TRIG_IGNORED
+       counts one
+     - none
+   * - TRIG_IGNORED written on the cycle of an ignored trigger
+     - the count restarts from the triggers of that cycle
+     - none
+   * - CTRL.SWAP_ON_STROBE cleared while a swap waits
+     - the swap is sent at once
+     - ``commands``
+   * - CTRL.SWAP_ON_STROBE written while an update runs
+     - the value held in the cycle of the last shadow write decides whether the
+       swap is sent at once or waits for a strobe
+     - none
+   * - CTRL.CFG_SEL or P_REF written while an update runs
+     - the running update keeps the values latched at its trigger, the write
+       serves the next update
+     - ``commands``, ``power``
+   * - CTRL or P_REF written as an armed strobe arrives
+     - the strobe and its update use the values held in the strobe's
+       ``core_clk`` cycle, which include a write that lands on the edge
+       starting that cycle
+     - none
+   * - CTRL.POWER_SHIFT written in traffic
+     - the lanes use it from the third ``core_clk`` edge after the change
+     - ``power``
+   * - CAPTURE_SEL written while a capture runs
+     - the capture keeps the antenna latched at its start
+     - ``memory``
+   * - ``CMD.CAPTURE`` while a capture runs
+     - ignored
+     - ``memory``
+   * - ``CMD.CAPTURE`` while the read sides are stopped (STATUS.BUF_RUNNING
+       clear)
+     - ignored, and no CAPTURE_DONE follows
+     - none
+   * - ``CMD.CAPTURE`` while an update runs
+     - both run in either order, since they share no memory
+     - ``restart``
+   * - ``CMD.UPDATE`` while a capture runs
+     - both run in either order, since they share no memory
+     - none
+   * - ``CMD.BUF_RESTART`` while an update or a capture runs
+     - both go on, the capture records what the lanes then send
+     - ``restart``
+   * - ``CMD.BUF_RESTART`` while the read sides wait to start
+     - the restart begins again, and the read sides start once every lane is
+       ready after it
+     - none
+   * - CMD written with several bits set
+     - each command acts as if written alone in that cycle. With BUF_RESTART
+       and CAPTURE together, the capture starts if the read sides were running,
+       and it records the restart.
+     - none
+   * - IRQ_STATUS bit cleared in the cycle in which its event arrives
+     - the bit stays set
+     - none
+   * - BUF_ERROR bit cleared while its lane still reports the error
+     - the bit stays set, and no new BUF_ERROR event is raised
+     - none
+   * - ``core_rst_n`` in traffic
+     - as in the Resets table
+     - ``core_reset``
+   * - CMD write or memory access while the core domain is in reset
+     - SLVERR, no effect, reads return zero
+     - ``core_reset``
+   * - ``core_rst_n`` while an AXI memory access waits for the core side
+     - SLVERR, with zero read data
+     - ``core_reset``
+   * - ``core_rst_n`` as the core side takes a CMD write or a coefficient write
+     - as described under Registers
+     - none
+   * - ``core_rst_n`` while an update runs or a swap waits
+     - the update stops, no swap and no UPDATE_DONE follow, and the lanes
+       return to the identity set
+     - none
+   * - ``core_rst_n`` while a capture runs
+     - the capture stops, the words written before the reset are kept, and
+       no CAPTURE_DONE follows
+     - ``core_reset``
+   * - ``rxN_valid`` high through the release of ``core_rst_n``
+     - no lane starts, and STATUS.LANE_STARTED stays zero until ``rxN_valid``
+       has been low
+     - ``core_reset``
+   * - ``frame_strobe`` high through the release of ``core_rst_n``
+     - no trigger until the strobe has been low
+     - none
+   * - access offered in the first cycles after ``core_rst_n`` releases
+     - as described under Registers and after the Resets table
+     - ``core_reset``
+   * - ``cfg_rst_n`` in traffic
+     - as in the Resets table
+     - ``cfg_reset``
+   * - ``cfg_rst_n`` while a swap waits
+     - the swap is sent at once
+     - ``cfg_reset``
+   * - ``cfg_rst_n`` while an update runs
+     - the update goes on, and its UPDATE_DONE is dropped
+     - ``cfg_reset``
+   * - ``cfg_rst_n`` while a capture runs
+     - the capture goes on, and its CAPTURE_DONE is dropped
+     - ``cfg_reset``
+   * - ``cfg_rst_n`` while an AXI read waits for the core side
+     - dropped, no response
+     - ``cfg_reset``
+   * - ``cfg_rst_n`` while the core side holds an AXI write
+     - the write can still reach its SRAM, and no response is sent
+     - none
+   * - access offered in the first cycles after ``cfg_rst_n`` releases
+     - ready stays low until the core side is idle, then the access completes
+       normally
+     - ``cfg_reset``
+   * - ``CMD.BUF_RESTART`` while the read sides run
+     - every lane's buffer restarts as after a core reset, and the read sides
+       start together. The banks, the power averages and the sequencer go on.
+     - ``restart``, ``errors``
+
+No bench run creates the following cases, so the bench checks none of these
+outcomes:
+
+* a coefficient access or a capture read issued in the cycle in which an
+  update or a capture starts,
+* an access offered behind a waiting memory access,
+* an armed strobe while an update runs,
+* ``CMD.UPDATE`` and a strobe on one cycle while a swap waits,
+* TRIG_IGNORED written in the cycle of an ignored trigger,
+* CTRL.SWAP_ON_STROBE written while an update runs,
+* CTRL or P_REF written as an armed strobe arrives,
+* ``CMD.CAPTURE`` with the read sides stopped, and ``CMD.UPDATE`` while a
+  capture runs,
+* ``CMD.BUF_RESTART`` while the read sides wait to start,
+* a CMD write with several bits set,
+* an IRQ_STATUS clear that meets its event, and a BUF_ERROR clear while the
+  lane still reports the error,
+* ``core_rst_n`` as the core side takes a CMD or coefficient write, and
+  ``core_rst_n`` while an update runs or a swap waits,
+* ``frame_strobe`` high through the release of ``core_rst_n``,
+* ``cfg_rst_n`` while the core side holds an AXI write.
 
 Resets
 ------
@@ -248,6 +434,10 @@ AXI ready outputs      unchanged                                    low during r
                                                                     reports that it holds no access
 ``irq``                follows IRQ_STATUS, which is kept            low (IRQ_ENABLE is zero)
 =====================  ===========================================  ============================================
+
+A lane has no reset of its own. Its ``core_rst_n`` is the top's core reset
+through one flop, and ``buf_restart`` resets only its buffer. ``CMD.BUF_RESTART``
+restarts the buffers of all eight lanes together, never one lane alone.
 
 After either reset ends, an access in the first cycle that the slave accepts it
 completes as in normal operation. A memory write that the core side had already
