@@ -145,7 +145,7 @@ build/%/5_2_route.odb: build/%/drt.stamp
 
 # Repair rounds on the routed database, each checked on its extraction at
 # both corners in both modes.
-ECO_ROUNDS := 3
+ECO_ROUNDS := 2
 
 build/%/eco.stamp: build/%/5_2_route.odb flow/eco_rounds.sh flow/eco.tcl flow/eco_check.tcl flow/extract.tcl \
 		flow/%/settings.tcl constraints/%_func.sdc constraints/%_shift.sdc $(COMMON_TCL) FORCE
