@@ -71,6 +71,14 @@ foreach {check side} {setup max hold min} {
         -fields {slew cap fanout} -digits 2 > ${prefix}_${check}_paths.rpt
 }
 
+# OUTPUT PATHS
+# The output budgets are where flat timing and the top's own sign-off must
+# agree, so the worst paths to the outputs are kept apart from the rest.
+foreach {check side} {setup max hold min} {
+    report_checks -path_delay $side -to [all_outputs] -group_path_count 5 -format full_clock_expanded \
+        -digits 2 > ${prefix}_${check}_outputs.rpt
+}
+
 # SUMMARY
 set summary [open $prefix.results w]
 puts $summary [join $results \n]

@@ -242,9 +242,90 @@ if {$ideal_clocks} {
     set parasitics "[file tail $top_spef] and [file tail $lane_spef] in [llength $lanes] lanes"
 }
 
+# PORT REFERENCES
+# The top's constraints count each port budget from the register nearest the
+# mean clock arrival at the top's own registers, as its sign-off sees them with
+# the lanes and SRAMs as macros. Read flat, that mean takes in every lane
+# register too, which sit later on the tree, and it was taken before the
+# parasitics were read. Each referenced port delay is moved to the top
+# register that the same rule picks here, with its clock and value kept.
+set references {}
+set moved_delays 0
+if {!$ideal_clocks} {
+    if {[info commands ::clock_arrival::latencies] eq "" || [info commands ::clock_arrival::at_vertex] eq ""} {
+        error "$sdc did not load the mean arrival commands"
+    }
+    set memories [lsort -unique [lmap memory [get_cells -hierarchical -filter "is_memory == 1" *] {get_property $memory ref_name}]]
+    set top_latencies {}
+    dict for {clock pins} [::clock_arrival::latencies $memories] {
+        dict for {pin corners} $pins {
+            if {![string match {u_lane[0-9]/*} [sta::get_full_name $pin]]} {
+                dict set top_latencies $clock $pin $corners
+            }
+        }
+    }
+
+    dict for {clock pins} $top_latencies {
+        set times {}
+        dict for {pin corners} $pins {
+            dict for {analysis time} $corners {
+                dict lappend times $analysis $time
+            }
+        }
+        set means [dict map {analysis values} $times {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
+
+        set ranked {}
+        dict for {pin corners} $pins {
+            set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+            if {![dict exists $rising $clock]} {
+                continue
+            }
+            set off 0
+            dict for {analysis time} [dict get $rising $clock] {
+                set off [expr {max($off, abs($time - [dict get $means $analysis]))}]
+            }
+            lappend ranked [list $off [sta::get_full_name $pin]]
+        }
+        if {[llength $ranked]} {
+            set mean_ps [format %.1f [sta::time_sta_ui [expr {[tcl::mathop::+ {*}[dict values $means]] / [dict size $means]}]]]
+            dict set references $clock [list [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 1] $mean_ps [dict size $pins]]
+        }
+    }
+
+    # The constraints as read, with their reference pins
+    set written [file tempfile written_name .sdc]
+    close $written
+    write_sdc -digits 6 $written_name
+    set stream [open $written_name]
+    set lines [split [read $stream] \n]
+    close $stream
+    file delete $written_name
+
+    set replaced {}
+    foreach line $lines {
+        if {![string match {set_*put_delay *-reference_pin *} $line]} {
+            continue
+        }
+        if {![regexp {^set_(?:input|output)_delay .*-clock \[get_clocks \{([^\}]+)\}\].* -reference_pin \[get_pins \{([^\}]+)\}\]} $line -> clock pin]} {
+            error "cannot read the port delay $line"
+        }
+        if {![dict exists $references $clock]} {
+            error "no register of the top's own is clocked by $clock: $line"
+        }
+        set reference [lindex [dict get $references $clock] 0]
+        eval [string map [list "{$pin}" "{$reference}"] $line]
+        dict set replaced $clock $pin 1
+        incr moved_delays
+    }
+    dict for {clock pins} $replaced {
+        lassign [dict get $references $clock] reference mean_ps count
+        puts "$clock port delays against $reference, nearest the mean of $mean_ps ps over $count top registers, in place of [join [dict keys $pins] {, }]"
+    }
+}
+
 # The timer's pin properties are read only after a full update. Asked for an
 # arrival before one, OpenSTA crashes.
 sta::worst_slack_cmd max
 
 set flat_session [list $corner $mode]
-puts "flat session: corner $corner, mode $mode, [expr {$ideal_clocks ? "ideal" : "propagated"}] clocks, parasitics $parasitics, [lindex $lane_sizes 0] cells in each lane"
+puts "flat session: corner $corner, mode $mode, [expr {$ideal_clocks ? "ideal" : "propagated"}] clocks, parasitics $parasitics, [lindex $lane_sizes 0] cells in each lane, $moved_delays port delays moved to the top's own reference"
