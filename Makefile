@@ -267,7 +267,8 @@ include handoff.mk
 # scripts. A failing step does not stop the others, and any failure fails
 # the target.
 SIGNOFF_CHECKS := signoff-lane signoff-top check-final slvt-share lane-utilization \
-	reset-four-state scan-shift port-buffers flat-func-SS flat-func-FF flat-shift-SS flat-shift-FF
+	reset-four-state scan-shift port-buffers flat-func-SS flat-func-FF flat-shift-SS flat-shift-FF \
+	view-windows-SS view-windows-FF
 
 .PHONY: signoff $(SIGNOFF_CHECKS)
 signoff:
@@ -324,3 +325,13 @@ $(FLAT_CHECKS): flat-%: $(LANE)/final/6_final.odb $(TOP)/final/6_final.odb
 	mkdir -p build/flat
 	$(FLAT_INPUTS) MODE=$(word 1,$(subst -, ,$*)) CORNER=$(word 2,$(subst -, ,$*)) \
 		sta -no_splash -exit scripts/flat_checks.tcl < /dev/null 2>&1 | tee build/flat/flat_$*.log
+
+# The transmit and receive windows of every lane on the lane's timing view,
+# as the top's sign-off sees them.
+VIEW_WINDOWS := view-windows-SS view-windows-FF
+
+$(VIEW_WINDOWS): view-windows-%: $(TOP)/final/6_final.odb $(LANE_FINAL_VIEWS)
+	mkdir -p build/view_windows
+	CORNER=$* LEVEL=redwing_dpd PLATFORM_DIR=$(PLATFORM_DIR) LANE_VIEWS=$(LANE)/final TOP_DB=$(TOP)/final/6_final.odb \
+		TOP_SPEF=$(TOP)/final/6_final.spef REPORT_DIR=build/view_windows \
+		$(OPENROAD) scripts/view_windows.tcl 2>&1 | tee build/view_windows/view_windows_$*.log
