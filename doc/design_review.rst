@@ -4,8 +4,10 @@ Design review
 The plan was reviewed by reading, before any design work, by reviewers who had
 no part in it. Each worked concrete cases through the plan and reported only
 faults shown by a failing case. A second reading of the plan added R14 to R18,
-and a review of the change to the top floorplan (the SRAMs low in the band)
-added R19 to R21. Every fix below is in the specification except that of R19,
+a review of the change to the top floorplan (the SRAMs low in the band)
+added R19 to R21, and a review of the changed clocking (the lane's forwarded
+clock centred on its window, the top's trunk, balance and trim, and the clock
+budget) added R22 to R29. Every fix below is in the specification except that of R19,
 which is proposed. The last column names the bench run (by its ``+test`` name),
 model test or flow run that covers the case. Bench runs and model tests pass.
 Of the cases that need the clock tree, routing or scan chains, R8 is covered:
@@ -199,3 +201,62 @@ lane 0, against 2.5% (run 18). These stand in the sign-off pending list.
      - Each branch ends in a clock buffer beside the pin, with the delay
        buffers ahead of it. The coefficient SRAMs then came within 13 ps.
      - run 18 (clock stage log); ``clock_figures`` per SRAM
+   * - R22
+     - The transmit launch flops hang on several leaves of the lane's tree and
+       only the forwarded clock's gate is moved. Bits on a leaf 20 ps later
+       than the gate's would reach +41.5 ps on the view against +30 ps.
+     - high
+     - Not made in the flow: the spread is measured after every run on every
+       lane, flat and on the view, and a dedicated leaf for the launch flops
+       and the gate is the fix if it grows. The specification says so.
+     - the integration notes' window table (flat) and the top's sign-off on
+       the view, run 22
+   * - R23
+     - The forwarded clock arithmetic quoted a 285 ps clock arc, which with
+       250 ps data gives -35 ps, not the -11 ps aim.
+     - medium
+     - The arithmetic now uses the centred arcs (about 261 ps) and states the
+       run 19 figures separately.
+     - specification, forwarded clock
+   * - R24
+     - Taking the SRAM clock pins out of the block's skew would let a pin
+       30 ps early against its aim stand 127 ps before the latest register.
+     - medium
+     - Not taken: the lead is designed and every SRAM path is timed with its
+       real arrival at sign-off, so the pins are held to their own aim within
+       30 ps instead. The specification gives the reason.
+     - project's ``clock_figures``, ``core_clk_at_*_offset_ps``
+   * - R25
+     - A chain built in SLVT can only be slowed by the trim, so registers that
+       come out late against their aim cannot be brought back.
+     - medium
+     - The delay chains are built in LVT, which moves either way. The SLVT
+       trunk and SRAM branch buffers can still only be slowed, and nothing
+       trims after detailed routing.
+     - run 22 (global route log, trim lines)
+   * - R26
+     - The balance is made at SS only. At FF the wire-bound trunk scales less
+       than the cells, so the lanes can end later than the top's registers.
+     - medium
+     - The FF figures are measured flat after every run against the same
+       limits; no separate FF balance is made.
+     - project's ``clock_figures`` at FF, run 22
+   * - R27
+     - The SRAM lead text had the read paths backwards: an early SRAM clock
+       gives its read paths setup time and takes their hold time.
+     - low
+     - Corrected in the clock budget section.
+     - specification, clock budget
+   * - R28
+     - The clock budget's parts, the insertion aim and the table disagreed
+       (555, 560 and 570 ps), and did not say whether they were derated.
+     - low
+     - The table states late arrivals with the 5% derate, and the parts add
+       up to the insertion aim.
+     - specification, clock budget
+   * - R29
+     - The top's register tree spans the whole band and its spread had no
+       budget, although the block's skew depends on it.
+     - low
+     - A line of 50 ps for it in the clock budget, measured flat.
+     - project's ``clock_figures``, ``top_core_clk_skew_ps``

@@ -3,46 +3,152 @@ Integration notes
 
 Redwing-DPD sits between the transmit front end, which sends crest-reduced
 samples on eight forwarded clocks, and the converter tile, which abuts its whole
-south edge. These notes give what the SoC and its software must do for the
-block to work as specified.
+south edge. AXI4-Lite and the clocks enter on the north edge and the frame
+strobe on the west edge. Figures below name their run in the run table. The
+current top is run 19, built around the lane of run 13.
 
-Clocks and resets
------------------
+Clocks
+------
 
-* ``core_clk`` (1105.92 MHz) and ``cfg_clk`` (552.96 MHz) must come from the
-  same generator, with ``cfg_clk`` rising on every other ``core_clk`` rising
-  edge. The block times every path between them as synchronous.
-* ``rxN_clk`` must be frequency-locked to ``core_clk`` by the radio's
-  reference. Its phase is free and may drift slowly. A drift of more than five
-  samples in either direction from the start fills or empties the elastic
-  buffer and raises ``BUF_ERROR``.
-* ``core_rst_n`` must be held low for at least 16 ``core_clk`` cycles with
-  ``core_clk`` running. ``cfg_rst_n`` must be held low for at least two
-  ``cfg_clk`` cycles with ``cfg_clk`` running.
-* ``scan_mode`` is static. It must be low in functional operation.
-* ``scan_en`` must be low in functional operation. In a scan test it is driven
-  on ``scan_clk`` and must be stable for at least one ``scan_clk`` period
-  (5 ns) before a capture edge.
+==============  ===========  ==============================  ==============================================
+clock           frequency    source                          relation
+==============  ===========  ==============================  ==============================================
+``core_clk``    1105.92 MHz  SoC clock generator             the block's main clock
+``cfg_clk``     552.96 MHz   the same generator              synchronous to ``core_clk``, 2:1, edge-aligned
+``rxN_clk``     1105.92 MHz  transmit front end, one a lane  frequency-locked to ``core_clk``, phase
+                                                             unknown, asynchronous
+``txN_clk``     1105.92 MHz  ``core_clk`` through a clock    synchronous to ``core_clk``, forwarded with
+                             gate in lane N                  lane N's data
+``scan_clk``    200 MHz      tester                          scan shift only, in place of the others
+                                                             while ``scan_mode`` is high
+==============  ===========  ==============================  ==============================================
 
-Receive lanes
--------------
+The constraints use periods of 904.22 ps, 1808.44 ps and 5 ns, with 30 ps setup
+and 8 ps hold uncertainty on every clock. The SoC must guarantee the following.
 
-* The front end must hold ``rx_valid`` low on all eight lanes from the start of
-  a core reset or a buffer restart until ``STATUS.BUF_ARMED`` reads one. The
-  lanes then start on the first sample with ``rx_valid`` high, which must come
-  on the same ``rx_clk`` cycle on every lane. If ``rx_valid`` stays high through
-  the release, the lanes do not start, and ``STATUS.LANE_STARTED`` stays zero.
-* Data and valid must be stable from 200 ps before to 200 ps after each rising
-  edge of ``rxN_clk`` at the pins.
+* ``core_clk`` and ``cfg_clk`` come from one generator, with ``cfg_clk`` rising
+  on every other ``core_clk`` rising edge. The block times every path between
+  them as synchronous at the ``core_clk`` period, with the two edges aligned at
+  the pins. Skew and jitter between the two pins must fit in the uncertainty
+  above.
+* ``rxN_clk`` is frequency-locked to ``core_clk`` by the radio's reference. Its
+  phase is free, differs from lane to lane and may drift slowly. A drift of
+  more than five samples in either direction from the start fills or empties
+  the elastic buffer and raises ``BUF_ERROR``.
+* ``core_clk`` runs while ``core_rst_n`` is low and ``cfg_clk`` while
+  ``cfg_rst_n`` is low. Each ``rxN_clk`` must run for its lane's write side to
+  leave reset, so ``STATUS.BUF_ARMED`` stays clear while any receive clock is
+  stopped.
+* ``scan_clk`` is used only in a scan test (see Scan).
 
-Transmit lanes
---------------
+The other ports are timed against these clocks as follows.
+
+====================  ==============  ===================================================
+ports                 clock           at the pins
+====================  ==============  ===================================================
+AXI4-Lite inputs      ``cfg_clk``     arrive at most 990 ps after the edge
+AXI4-Lite outputs,    ``cfg_clk``     leave 900 ps for the SoC before the next edge
+``irq``
+``frame_strobe``      ``core_clk``    arrives at most 410 ps after the edge
+``rxN_*``             ``rxN_clk``     stable 200 ps before and after each rising edge
+``txN_*``             ``txN_clk``     every transition within 60 ps of each rising edge
+scan ports in shift   ``scan_clk``    2.5 ns each way
+====================  ==============  ===================================================
+
+The AXI4-Lite, frame strobe and scan delays are counted from the clock at the
+block's own registers (the register nearest their mean arrival), so the SoC's
+registers on these interfaces should be clocked at that arrival. In run 19 the
+sign-off mean over the port registers is 473.5 ps for ``core_clk`` and 459.7 ps
+for ``cfg_clk`` at SS, 281.4 and 239.7 ps at FF. The receive and transmit
+windows are taken at the pins, against the forwarded clocks.
+
+Forwarded clocks
+----------------
+
+Each lane forwards ``txN_clk`` from ``core_clk`` through a clock gate that is
+always enabled. The gate is moved to the clock leaf that drives most of the
+lane's SLVT launch flops, and the launch flops sit within 5 um of their pins.
 
 * Every transition of ``txN_i``, ``txN_q`` and ``txN_valid`` falls within 60 ps
-  of the rising edge of ``txN_clk`` at the pins. The converter tile centres its
-  own sampling clock.
-* The latency from a lane's buffer output to its pins is 14 ``core_clk``
-  cycles on every lane. The lanes stay aligned sample for sample.
+  of the rising edge of ``txN_clk`` at the pins. We hold data minus clock
+  between -52 and +30 ps, which is the 60 ps less 8 ps of hold and 30 ps of
+  setup uncertainty.
+* The data are therefore stable for at least 784 ps of each 904.22 ps period,
+  from 60 ps after one rising edge to 60 ps before the next. The converter tile
+  centres its own sampling in that interval, with a delay of its own. Only the
+  rising edge of ``txN_clk`` is timed. Its duty cycle follows ``core_clk``
+  through the gate and the output buffer and is not checked.
+* Each lane must be sampled with its own ``txN_clk``. The forwarded clocks
+  leave the pins 562.5 to 591.0 ps after ``core_clk`` at SS and 355.4 to
+  378.7 ps at FF (run 19), so they are not aligned with each other to better
+  than about 29 ps. The samples themselves are aligned, because the latency
+  from a lane's buffer output to its pins is 14 ``core_clk`` cycles on every
+  lane.
+* On the receive side data and valid must be stable from 200 ps before to
+  200 ps after each rising edge of ``rxN_clk`` at the pins. The capture flops
+  use less. In run 19 the margins are 125.9 ps of setup and 160.4 ps of hold
+  at SS, so the flops need the data from 74.1 ps before to 39.6 ps after the
+  edge.
+
+The per-lane figures at both corners are in Transmit and receive windows.
+
+Resets
+------
+
+``core_rst_n`` and ``cfg_rst_n`` assert asynchronously and are released
+through a reset synchronizer in their own domain, followed by two plain flops.
+The SoC need not synchronize them. The domain's reset line falls on the second
+edge after the pin falls and rises on the fourth edge after the pin rises. The
+lanes take the core reset through one more flop.
+
+* ``core_rst_n`` must be held low for at least 16 ``core_clk`` cycles with
+  ``core_clk`` running.
+* ``cfg_rst_n`` must be held low for at least two ``cfg_clk`` cycles with
+  ``cfg_clk`` running.
+* No order is required. Either reset may be asserted alone in traffic, and
+  both may be released together at power-on, as the bench does (runs
+  ``core_reset`` and ``cfg_reset`` for each alone).
+
+The table gives what each reset alone does to traffic. The interface
+specification (Resets) has the full list.
+
+=========================  ==========================================  =====================================
+output or state            ``core_rst_n`` alone                        ``cfg_rst_n`` alone
+=========================  ==========================================  =====================================
+``txN_i``, ``txN_q``       zero within 20 edges after the pin falls    unchanged
+``txN_valid``              low within 6 edges, low until samples flow  unchanged
+``txN_clk``                keeps running                               keeps running
+lane buffers               both sides reset, started again once every  unchanged
+                           lane is ready
+active banks, power        identity set, zero                          unchanged
+averages
+sequencer                  idle, a waiting swap is dropped             an update goes on without its
+                                                                       UPDATE_DONE, a waiting swap is sent
+capture                    stopped, written words kept                 goes on without its CAPTURE_DONE
+SRAM contents              kept                                        kept
+registers                  kept, BUF_ERROR clears                      reset values, lanes take
+                                                                       POWER_SHIFT 10
+pending AXI access         completes with SLVERR                       dropped, no response
+AXI ready outputs          unchanged                                   low in reset and until the core
+                                                                       side holds no access
+=========================  ==========================================  =====================================
+
+After a reset the front end must follow one rule, since each lane's write side
+leaves reset on its own ``rxN_clk`` edge.
+
+* The front end holds ``rx_valid`` low on all eight lanes from the start of a
+  core reset or a buffer restart until ``STATUS.BUF_ARMED`` reads one. The
+  lanes then start on the first sample with ``rx_valid`` high, which must come
+  on the same ``rx_clk`` cycle on every lane.
+* If ``rx_valid`` stays high through the release, the lanes do not start, and
+  ``STATUS.LANE_STARTED`` stays zero until ``rx_valid`` has been low.
+* A ``frame_strobe`` that is high through the release of ``core_rst_n`` gives
+  no trigger until it has been low.
+
+STATUS reads 0x20 while the slave sees the core domain in reset and 0x10 once
+both resets have ended and every write side is armed. The slave sees the core
+reset one ``cfg_clk`` cycle late. An access that it accepts in the first cycle
+after either reset ends completes as in normal operation.
 
 Software
 --------
@@ -57,20 +163,306 @@ A typical start:
 3. Write ``CMD.UPDATE`` for a first update, or wait for the next strobe.
    ``IRQ_STATUS.UPDATE_DONE`` follows every swap.
 
+Every write must have all four byte strobes set. A partial write is answered
+SLVERR and has no effect. The slave serves one access at a time, and an access
+to a memory waits while an update or a capture uses it.
+
 Software must not rely on the order of two triggers that meet while an update
 runs. The second is counted in ``TRIG_IGNORED`` and dropped. A buffer error is
 cleared with ``CMD.BUF_RESTART``, after which the front end must hold
 ``rx_valid`` low again until ``STATUS.BUF_ARMED``.
 
+Software that resets the core domain must read ``STATUS.CORE_IN_RESET``, or
+write its command again, after the reset ends. A CMD write that meets the
+assertion of the core reset on the same ``cfg_clk`` edge is dropped by the
+core side, although it is answered OKAY.
+
 Physical
 --------
 
+The die is 611.784 x 203.850 um. The table gives the pin sides of run 19.
+
+==========  =====  =====  ==============================================================
+edge        pins   layer  ports
+==========  =====  =====  ==============================================================
+south       544    M5     ``rxN_*``, ``rxN_clk``, ``txN_*``, ``txN_clk`` of all lanes
+north       120    M5     AXI4-Lite, ``irq``, ``core_clk``, ``cfg_clk``, ``scan_clk``,
+                          ``core_rst_n``, ``cfg_rst_n``
+west        1      M4     ``frame_strobe``
+east        38     M4     ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+==========  =====  =====  ==============================================================
+
 * The south edge pin order is fixed by the converter tile: rx0, tx0, rx1, tx1
-  and so on from the west, each lane's 33 bits as I[0] to I[15], the forwarded
-  clock, Q[0] to Q[15] and valid.
-* The AXI4-Lite, clock and reset pins are on the north edge, ``frame_strobe``
-  on the west edge and the scan pins on the east edge.
-* The supply is taken from bumps at a 50 um pitch in each direction on M9,
-  in rows 50 um apart, with VDD and VSS alternating every 25 um along a row
-  and from row to row (``signoff/redwing_dpd.bumps.toml``).
-  Signals route to M7. M8 and M9 carry power only.
+  and so on from the west, each lane's 34 pins as I[0] to I[15], the forwarded
+  clock, Q[0] to Q[15] and valid. The pins stand 1.008 um apart, and the lanes
+  repeat every 77.184 um. In run 19 ``rx0_i[0]`` is at x = 2.652 um and
+  ``tx7_valid`` at x = 609.132 um.
+* Signals route to M7 at the top and to M6 in the lanes. M8 and M9 carry power
+  only.
+* The supply is taken from bumps at a 50 um pitch in each direction on M9, in
+  rows 50 um apart, with VDD and VSS alternating every 25 um along a row and
+  from row to row (``signoff/redwing_dpd.bumps.toml``). The die holds four
+  rows, with 48 VDD and 46 VSS bumps. Each bump is a 16 um pad over an M9
+  strap of its rail.
+
+The static IR drop limit of 3% per rail is shared between the levels, because
+their drops add.
+
+=====================  ======  ======================================  =====  ========
+level                  share   measured                                run    note
+=====================  ======  ======================================  =====  ========
+lane alone             0.5%    VDD 0.38%, VSS 0.43%                    13
+top with its lanes     2.5%    VDD 2.44% (17.1 mV, east end of lane    19     estimate
+                               7), VSS 2.18% (15.3 mV, in lane 4)
+=====================  ======  ======================================  =====  ========
+
+The top's figure is solved over the whole die with the lanes' currents in it,
+so it already holds each lane's own drop. It takes the bumps as ideal
+supplies, so the SoC's bumps and package come on top of it. It is an estimate
+because the SRAMs' power is only what their typical-only model and the
+specification's 3 mW per 256x64 and 5 mW per 256x128 macro give.
+
+Power
+-----
+
+Sign-off reads power at TT on the bench's ``workload`` run (4,043.6 ns,
+837.1 nJ), with activity from a simulation without cell delays, so glitch
+power is left out.
+
+===========================================  =============  =====  =========
+part                                         power at TT    run    note
+===========================================  =============  =====  =========
+block on the workload                        207.0 mW       19     estimate
+eight lanes, each by its own run             133.7 mW       13     8 x 16.71
+ten SRAMs                                    about 65 mW    19     estimate
+top's own cells (clock, sequential,          8.3 mW         19
+combinational)
+===========================================  =============  =====  =========
+
+The SRAM figure is what sign-off counts in hard macros (198.7 mW) less the
+lanes. It rests on the SRAMs' typical-only model, so the total is an estimate.
+
+Scan
+----
+
+The block has two modes, functional and scan shift. ``scan_mode`` is static.
+It is low in functional operation and high through a whole scan test, where it
+selects ``scan_clk`` at every clock root (``core_clk``, ``cfg_clk`` and each
+lane's ``rx_clk``) and holds the reset synchronizers released. ``scan_en`` is
+high to shift.
+
+==================  =====  =====  ===========  ==========================================
+port                dir    width  clock        use
+==================  =====  =====  ===========  ==========================================
+``scan_clk``        in     1                   200 MHz, north edge
+``scan_mode``       in     1      static       test mode, clock muxes and reset
+                                               synchronizers
+``scan_en``         in     1      scan_clk     shift enable
+``scan_in``         in     18     scan_clk     chains 0 and 1 top, 2N+2 and 2N+3 lane N
+``scan_out``        out    18     scan_clk     chain outputs
+==================  =====  =====  ===========  ==========================================
+
+The chains below were stitched in run 09, and the final netlists keep them.
+
+==========  ============  =====================  ======  =============
+level       chain         domains                flops   lockup latch
+==========  ============  =====================  ======  =============
+lane N      2N+2          ``rx_clk``,            1,457   one
+                          ``core_clk``
+lane N      2N+3          ``core_clk``           1,456   none
+top         0             ``cfg_clk``,           1,158   one
+                          ``core_clk``
+top         1             ``core_clk``           1,157   none
+==========  ============  =====================  ======  =============
+
+* The smaller domain comes first in each chain (``rx_clk`` in the lane,
+  ``cfg_clk`` at the top). A lockup latch on the launching flop's clock sits
+  where the chain changes domain (DLLx1 in the lane, DLLx3 at the top in
+  run 19).
+* The final netlists hold 2,913 scan flops a lane (run 13) and 2,315 at the
+  top (run 19), 25,619 in all. The flops left out are the synchronizers only,
+  18 a lane and 8 at the top.
+* A full load takes 1,457 ``scan_clk`` cycles, the longest chain. Our shift
+  simulation passed a marker and an alternating pattern through all 18 chains
+  of the final netlists in 1,496 cycles (run 19).
+* In shift, the scan ports are timed at ``scan_clk`` with 2.5 ns outside the
+  block each way. Run 19 signs off shift mode with +1,697.4 ps of setup at SS
+  and +2.5 ps of hold at FF.
+* ``scan_en`` is driven on ``scan_clk`` and must be stable for at least one
+  ``scan_clk`` period (5 ns) before a capture edge. It must be low in
+  functional operation.
+* The clock muxes are plain multiplexers, so ``scan_mode`` may change only
+  while the clocks they select between are stopped. Both resets must be applied
+  after a scan test, since the chains leave every register with test data.
+* ``scan_out`` follows the last flop of each chain in functional operation, and
+  the SoC does not read it outside a scan test. In an RTL simulation the
+  chains are not yet stitched, and every ``scan_out`` bit is zero.
+
+Timing views
+------------
+
+The top is timed with the lane's timing views, one Liberty file each for SS,
+TT and FF, written from the routed lane with its extracted parasitics. A view
+holds the lane's own ``core_clk`` tree inside each arc, so each data arc and
+the forwarded clock's arc start at the lane's ``core_clk`` pin. The top's
+5% derates then act on both whole arcs, and no common path is credited (the
+specification, Forwarded clock). With centred data the data arcs are about
+250 ps at SS and the clock arc about 261 ps, which takes about 26 ps off each
+side of the 82 ps window.
+
+* In run 19 the clock arc was about 285 ps, and data minus clock on the view
+  was -34.5 to -23.6 ps before derates. The top's sign-off reads output hold
+  -9.1 ps at SS on 232 of 322 transmit ports. Flat timing, which sees the
+  common path, meets the window at both corners on every lane.
+* OpenSTA passes no rising edge through a clock gate whose enable is tied
+  high. The view is written with that enable declared unknown, and the two edge
+  arcs that result are joined into one positive unate combinational arc from
+  ``core_clk`` to ``tx_clk`` (run 19).
+* The view gives the lane's pins no transition limit, so the top's constraints
+  apply the library's 320 ps to every pin.
+* The view does not show the lane's ``rx_clk`` multiplexer. The top's shift
+  constraints therefore hold the receive clocks still.
+* The mean clock latency of the lane's registers is written beside the views,
+  read at SS with 70 ps of slew at the pin, and the top's tree is balanced to
+  it.
+* The kit's extraction rules hold one RC corner, so the parasitics are the
+  same at every corner (79.11 pF of wire at SS and FF in run 19).
+* Sign-off sees each lane as a hardened block. Its timing reads the views as
+  given, its port buffer check sees no cell behind the 536 receive and
+  transmit ports, and LVS traces the top's wires to the lanes' pins without
+  looking inside. The lane's own sign-off covers its inside (run 13).
+
+Flat timing of both final netlists, with each lane's parasitics loaded eight
+times, stands beside the views and gives the window table below. It declares
+the forwarded clock gates' enables unknown in functional mode, and each clock
+gate's SE in shift mode, so that every clock reaches its registers.
+
+Transmit and receive windows
+----------------------------
+
+Flat timing of both final netlists in run 19, with the lane of run 13, at SS
+and FF in functional mode. All figures are in ps. ``tx min`` and ``tx max``
+are data minus clock at the pins against -52 to +30 ps. ``rx setup`` and
+``rx hold`` are the capture flops' margins against the 200 ps window either
+side of the ``rxN_clk`` edge. ``txN_clk`` is the forwarded clock's latency
+from the ``core_clk`` pin.
+
+====  ======  ========  ========  ===========  ===========  ===========  ======
+lane  corner  tx min    tx max    ``txN_clk``  rx setup     rx hold      result
+====  ======  ========  ========  ===========  ===========  ===========  ======
+0     SS      -45.61    +1.41     566.12       125.91       160.36       pass
+1     SS      -45.61    +1.41     572.64       125.91       160.36       pass
+2     SS      -45.61    +1.41     562.47       125.91       160.36       pass
+3     SS      -45.61    +1.41     567.84       125.91       160.36       pass
+4     SS      -45.61    +1.41     586.24       125.91       160.36       pass
+5     SS      -45.61    +1.41     586.00       125.91       160.36       pass
+6     SS      -45.61    +1.41     591.00       125.91       160.35       pass
+7     SS      -45.61    +1.41     590.51       125.91       160.36       pass
+0     FF      -23.01    +5.91     357.60       157.30       163.57       pass
+1     FF      -23.01    +5.91     363.88       157.30       163.57       pass
+2     FF      -23.01    +5.91     355.42       157.30       163.57       pass
+3     FF      -23.01    +5.91     360.73       157.30       163.57       pass
+4     FF      -23.01    +5.91     375.26       157.30       163.57       pass
+5     FF      -23.01    +5.91     375.08       157.30       163.57       pass
+6     FF      -23.01    +5.91     378.73       157.31       163.57       pass
+7     FF      -23.01    +5.91     378.34       157.30       163.57       pass
+====  ======  ========  ========  ===========  ===========  ===========  ======
+
+The window figures are the same on every lane, because each is measured from
+the lane's own ``core_clk`` pin inside one hardened block. Only the forwarded
+clock's latency differs, by the top's trunk.
+
+``make signoff`` runs these flat checks at SS and FF, and they fail when any
+lane misses either window, or when a forwarded clock has no latency at its pin.
+In run 19 they fail on other figures (Known limits), not on the windows. It
+also writes the same table with each lane as its timing view, timed as the
+top's sign-off times it, which fails on the same misses. On run 19 that table
+reads -61.06 to +3.61 ps at SS on every lane and fails, as the sign-off's
+-9.1 ps of output hold does (Timing views).
+
+Known limits
+------------
+
+The block is not signed off. The lane's sign-off passes (run 13). The top's
+sign-off ends open (run 19) on these misses, each listed among the pending
+sign-off items:
+
+* setup -2.8 ps at SS on one endpoint, from lane 7's capture tap to
+  ``u_capture.in_data[106]`` across the band,
+* transmit output hold -9.1 ps at SS on 232 of 322 ports on the lane's view,
+  which flat timing meets (Timing views),
+* one slew of 322.5 ps against 320 ps at SS, in both modes,
+* the port buffer item, which cannot see into the lanes. The project's own
+  check through both netlists finds one buffer at each of the 686 switching
+  ports (run 19).
+
+Our own checks miss as well, in run 19:
+
+* flat setup -16.0 ps at SS on the same capture path as above, where lane 7's
+  flop is clocked 160 ps after the capture register,
+* flat hold in shift mode, -32.1 ps at FF on the AXI outputs in the reports
+  of run 19, whose output delay the flat session then took from a lane
+  register about 96 ps after the AXI registers' clock. The session now takes
+  it from a top register, as the top's sign-off does, and reads +27.27 ps.
+  The pending list still holds the old figure,
+* the window table on the lane's view, -61.06 ps at SS against -52 ps on
+  every lane, for the reason under Timing views,
+* ``core_clk`` insertion of 610.4 ps at SS against 600 ps, since the trunk's
+  first buffer drives 7 fF more wire than in run 18,
+* block skew of 179.9 ps at SS and 158.3 ps at FF against 100 ps, as the
+  top's registers are clocked up to 160 ps before the lanes' flops,
+* ``cfg_clk`` registers 74.0 ps (SS) and 106.9 ps (FF) ahead of ``core_clk``'s
+  mean, against 30 ps. Skew inside each lane passes at 31.1 ps at SS.
+
+The capture SRAMs stand at the band's ends and took the capture registers with
+them, which costs the block's skew and the capture paths' timing. A clock
+branch of their own is the fix proposed (design review, R19), not made.
+
+Known weaknesses that no check catches yet:
+
+* The flow leaves the transmit ports out of repair after the clock tree,
+  since OpenSTA passes no rising edge through the forwarded clock's gate. The
+  windows are judged by sign-off on the view and by flat timing only.
+* The transmit launch flops hang on several leaves of the lane's tree, and
+  only the gate is moved next to them. The spread of data minus clock is
+  measured after every run, not held by the flow (design review, R22).
+* In run 13 the forwarded clock leaves the lane through a BUFx2 and the data
+  through BUFx6f, so the output buffers are not the same type as the
+  specification plans.
+* The ECO stage times the nets it creates on the wire load model, since only
+  extracted nets have parasitics in its session (run 19).
+* The top's clock stage names each SRAM clock branch net after its buffer, and
+  the shift stage renames them before routing.
+* The lane's shift-mode hold stage, signed off in run 13, still used the
+  platform's clock wire figure.
+* Synthesis merges the lane's replicated segment-select registers into one
+  copy a tap, which ``keep`` does not stop. The select stage has 509 ps to
+  spare.
+* The SRAMs have a typical-only timing and power model. Their cell delays get
+  twice the derate, every path through them is an estimate, and so are the
+  block's power and IR drop.
+* The kit's SRAM simulation model ORs a write into the old word. A SoC
+  simulation must use overwriting models, as the bench does.
+* Scan capture is not timed as a mode of its own, and equivalence is proved
+  only with ``scan_en`` low.
+* DRC ran on 261 of the die's 1,302 windows, and 110,477 markers lie in 19
+  rules that stock blocks break too (run 19). ASAP7 has no LVS deck, so LVS
+  traces metal to the cells' pins and extracts no device.
+* The floorplan and scan check has not been run on the final top database
+  (runs 18 and 19).
+
+Behaviour at the ports that software must allow for, from the interface
+specification (Registers and Requests that meet):
+
+* A CMD write that meets the core reset's assertion on one ``cfg_clk`` edge is
+  dropped although it is answered OKAY (see Software).
+* A memory write that reaches its SRAM on the first to third ``core_clk`` edge
+  after ``core_rst_n`` falls has taken effect, although it may be answered
+  SLVERR.
+* A memory write that the core side holds when ``cfg_rst_n`` asserts can still
+  reach its SRAM, and no response is sent.
+* A coefficient access issued in the cycle in which an update is triggered
+  reaches the SRAM first, so the update reads a word that the access writes. A
+  capture read issued as a capture starts returns the word from before it.
+* The cases that no bench run creates, listed at the end of the interface
+  specification's Requests that meet, are not checked by the bench.

@@ -295,22 +295,28 @@ and at FF. The launch flops sit within 5 um of their pins.
 
 The top judges these pins on the lane's timing view, where each data arc and
 the forwarded clock's arc hold the lane's own tree, so no common path is
-credited and the top's 5% derates act on both whole arcs. At SS the data arcs
-are about 250 ps and the clock arc about 285 ps, so the view takes about
-27 ps off each side of the window:
+credited and the top's 5% derates act on both whole arcs. With the data
+centred, the data arcs are about 250 ps at SS and the clock arc about
+261 ps, so the view takes about 26 ps off each side of the window:
 
-* hold side, data early and clock late, 0.05 x (250 + 285) = 27 ps,
-* setup side, data late and clock early, the same 27 ps,
+* hold side, data early and clock late, 0.05 x (250 + 261) = 26 ps,
+* setup side, data late and clock early, the same 26 ps,
 * one lane's own spread of data minus clock without derates, about 11 ps
   (run 19, from the view's arcs),
-* in all 27 + 27 + 11 = 65 ps of the 82 ps window, which leaves 17 ps.
+* in all 26 + 26 + 11 = 63 ps of the 82 ps window, which leaves 19 ps.
 
 The data are centred where both sides keep half of that, at
-(-52 + 27 + 30 - 27) / 2 = -11 ps without derates at SS. The lane's clock
-stage picks the delay cell after the gate (none, or BUFx2 in RVT, LVT or
-SLVT) whose spread of data minus clock is centred nearest -11 ps on its
-estimate, and its ECO stage picks the flavour again on the extracted
-parasitics that the views are written from.
+(-52 + 26 + 30 - 26) / 2 = -11 ps without derates at SS. In run 19 the clock
+left through a BUFx2 (LVT) after a fixed BUFx2 (RVT), its arc was about
+285 ps, and data minus clock was -34.5 to -23.6 ps, so hold on the view
+missed by 9 ps. The lane's clock stage now picks the delay cell after the
+gate (none, or BUFx2 in RVT, LVT or SLVT, about 4 to 7 ps apart at SS and
+20 ps from none to RVT) whose spread of data minus clock is centred nearest
+-11 ps on its estimate, and its ECO stage picks the flavour again on the
+extracted parasitics that the views are written from. The launch flops hang
+on the leaves that the tree builder gives them, and only the gate is moved,
+so the 11 ps spread is measured after every run (the window table of the
+integration notes) and not held by the flow.
 
 Lane resets
 ~~~~~~~~~~~
@@ -520,17 +526,26 @@ the nearest of the trunk's last-level nets and the register tree's root, with
 a clock buffer every 40 um, the last beside the pin (an SRAM clock pin loads
 25 fF), and delay buffers ahead of that last buffer until the pin arrives
 60 ps before the registers' aim. The lead takes part of the SRAM inputs' 50 ps
-hold time off the hold buffers, and a little of their ample setup slack. The
-chains and branches are built in SLVT, whose delay scales from SS to FF about
-as the trunk and the lanes' trees do (0.60 to 0.63 of SS at FF, against 0.50
-for the RVT buffers of the earlier chains).
+hold time off the hold buffers.
+
+The delay chains are built of LVT buffers (BUFx4), and the trunk and the SRAM
+branch buffers are SLVT. The lanes' trees are LVT. An LVT buffer's delay at
+FF is 0.57 to 0.59 of its delay at SS and an SLVT buffer's 0.60 to 0.63,
+against 0.50 for the RVT buffers of the earlier chains, so the chains track
+the lanes' trees across corners more closely. The balance is made at SS, and
+the FF figures are measured by flat timing.
 
 The clock stage balances on estimated wires. On the global routes the trunk
 and the register tree come out later than estimated (12 and 27 ps at SS in
-the trial of run 20), so the global route stage trims each chain again:
-delay cells and SRAM branch buffers are swapped between the RVT, LVT and
-SLVT flavours of their footprint, which keeps the routes, until each chain's
-sinks are within 4 ps of their aim.
+a trial of run 21), and the trunk's east half reached its lane pins 20 ps
+after the west half. The global route stage therefore trims the trees again
+by swapping cells between the RVT, LVT and SLVT flavours of their footprint,
+which keeps the routes. The trunk's branches move towards the latest branch
+of their level, the root's halves first and then the pairs of lanes, and
+then each delay chain and SRAM branch until its sinks are within 4 ps of
+their aim. An LVT chain can move either way, while the SLVT trunk and SRAM
+branch buffers can only be slowed. Nothing trims again after detailed
+routing.
 
 In each lane the tree builder makes one tree for ``core_clk`` and one for
 ``rx_clk`` after its clock mux. The clock gate that forwards ``tx_clk`` is moved
@@ -548,7 +563,7 @@ difference between the balance's estimate and the routed, extracted trees.
 ============================================  ==================  ==============
 item                                          aim at SS           held to
 ============================================  ==================  ==============
-pin to lane pins (mux, root, three trunk      300 ps
+pin to lane pins (mux, root, three trunk      320 ps
 levels)
 lane pin to the lane's registers, mean        210 ps
 lane pin to the lane's latest register        240 ps
@@ -556,6 +571,7 @@ insertion, latest register of both levels     560 ps              600 ps
 spread of the lanes' pins                     15 ps
 spread in one lane                            35 ps               80 ps
 top registers' mean against the lanes'        0 ps
+spread of the top's own registers             50 ps
 skew over every register of both levels       70 ps               100 ps
 SRAM clock pins against their aim, 60 ps      0 ps                30 ps
 before the registers' mean
@@ -563,9 +579,13 @@ before the registers' mean
 ============================================  ==================  ==============
 
 The SRAM pins are measured against their aim and not counted in the block's
-skew, since their lead is designed. A pin that is late against its aim takes
-hold time from the SRAM inputs, and one that is early takes setup time from
-its read paths.
+skew, since their lead is designed and every SRAM path is timed with the
+pin's real arrival. A pin that is late against its aim gives back hold time
+on the SRAM's inputs and setup time on its read paths. One that is early
+takes setup time from its inputs and hold time from its read paths.
+
+Every figure of the table is a late arrival with the 5% derate, as the flat
+timing session reads it.
 
 Timing exceptions
 -----------------
