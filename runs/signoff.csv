@@ -1,19 +1,19 @@
 name,figure,value
 dpd_lane,bench_tx_samples_per_cycle,1
-dpd_lane,cell_area_um2,4057.93
+dpd_lane,cell_area_um2,4051.72
 dpd_lane,core_area_um2,6093.74
 dpd_lane,die_area_um2,6620.19
 dpd_lane,excepted_endpoints,7829
 dpd_lane,exceptions,12
-dpd_lane,hold_slack_ns,0.006659
+dpd_lane,hold_slack_ns,0.008116
 dpd_lane,max_delays_ns,5.42532
 dpd_lane,multicycles,8
 dpd_lane,period_ns,0.90422
-dpd_lane,power_mw,16.7058
-dpd_lane,setup_slack_ns,0.016895
+dpd_lane,power_mw,16.6958
+dpd_lane,setup_slack_ns,0.016723
 dpd_lane,synth_cells,25160
 dpd_lane,timed_endpoints,14978
-dpd_lane,wire_length_um,124449
+dpd_lane,wire_length_um,124239
 redwing_dpd,bench_tx_samples_per_cycle,1
 redwing_dpd,cell_area_um2,2669.26
 redwing_dpd,core_area_um2,121204
