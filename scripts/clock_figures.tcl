@@ -61,8 +61,8 @@ proc mean {found} {
 
 # SINKS
 # Register clock pins by the clock that reaches each in this mode, with clock
-# gates left out. all_registers follows both inputs of a clock mux, so the
-# clock at each pin is taken from the timer instead.
+# gates and SRAMs left out. all_registers follows both inputs of a clock mux,
+# so the clock at each pin is taken from the timer instead.
 foreach cell [all_registers -fall_clock [all_clocks] -edge_triggered -cells] {
     if {![get_property $cell is_clock_gate]} {
         error "[get_full_name $cell] is clocked on a falling edge, which these figures do not cover"
@@ -70,7 +70,7 @@ foreach cell [all_registers -fall_clock [all_clocks] -edge_triggered -cells] {
 }
 set register_pins [dict create]
 foreach cell [all_registers -cells] {
-    if {[get_property $cell is_clock_gate]} {
+    if {[get_property $cell is_clock_gate] || [get_property $cell is_memory]} {
         continue
     }
     foreach pin [get_pins -of_objects $cell -filter "is_register_clock == 1"] {
