@@ -7,19 +7,21 @@ faults shown by a failing case. A second reading of the plan added R14 to R18,
 a review of the change to the top floorplan (the SRAMs low in the band)
 added R19 to R21, and a review of the changed clocking (the lane's forwarded
 clock centred on its window, the top's trunk, balance and trim, and the clock
-budget) added R22 to R29. Every fix below is in the specification except that of R19,
-which is proposed. The last column names the bench run (by its ``+test`` name),
+budget) added R22 to R29. Every fix below is in the specification except
+those of R19, which is proposed, and R22 and R24, which were not taken, each
+with its reason. The last column names the bench run (by its ``+test`` name),
 model test or flow run that covers the case. Bench runs and model tests pass.
 Of the cases that need the clock tree, routing or scan chains, R8 is covered:
 the chains leave out only synchronizers (18 flops in a lane, 8 at the top, run
 09), and the shift simulation passes through all 18 chains on the final
-netlists (run 18). For R3 the lane's sign-off times the transmit window at its
-pins at SS, TT and FF and passes (run 13), and the flat per-lane table meets
-both windows on every lane at SS and FF (run 18). R4 is built into the top's
-clock trunk and branches and measured flat: insertion passes at 591.4 ps, while
-the block's skew misses at 161.9 ps (run 18, and R19). For R10 the top's IR
-analysis with its lanes reads 2.33% on VDD and 3.35% on VSS at the west end of
-lane 0, against 2.5% (run 18). These stand in the sign-off pending list.
+netlists (run 22). For R3 the lane's sign-off times the transmit window at its
+pins at SS, TT and FF and passes (run 20), and the per-lane tables meet both
+windows on every lane at SS and FF, flat and on the lane's view (run 22). R4
+is built into the top's clock trunk and branches and measured flat: insertion
+passes at 564.2 ps, while the block's skew misses at 121.5 ps at SS (run 22,
+R19 and record 18). For R10 the top's IR analysis with its lanes passes
+(run 19, and the sign-off of run 22). These stand in the sign-off pending
+list where they miss.
 
 .. list-table::
    :header-rows: 1

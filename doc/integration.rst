@@ -5,7 +5,7 @@ Redwing-DPD sits between the transmit front end, which sends crest-reduced
 samples on eight forwarded clocks, and the converter tile, which abuts its whole
 south edge. AXI4-Lite and the clocks enter on the north edge and the frame
 strobe on the west edge. Figures below name their run in the run table. The
-current top is run 19, built around the lane of run 13.
+current top is run 22, built around the lane of run 20.
 
 Clocks
 ------
@@ -57,9 +57,9 @@ scan ports in shift   ``scan_clk``    2.5 ns each way
 
 The AXI4-Lite, frame strobe and scan delays are counted from the clock at the
 block's own registers (the register nearest their mean arrival), so the SoC's
-registers on these interfaces should be clocked at that arrival. In run 19 the
-sign-off mean over the port registers is 473.5 ps for ``core_clk`` and 459.7 ps
-for ``cfg_clk`` at SS, 281.4 and 239.7 ps at FF. The receive and transmit
+registers on these interfaces should be clocked at that arrival. In run 22 the
+sign-off mean over the top's registers is 434.9 ps for ``core_clk`` and
+457.6 ps for ``cfg_clk`` at SS, 268.2 and 262.3 ps at FF. The receive and transmit
 windows are taken at the pins, against the forwarded clocks.
 
 Forwarded clocks
@@ -79,15 +79,15 @@ lane's SLVT launch flops, and the launch flops sit within 5 um of their pins.
   rising edge of ``txN_clk`` is timed. Its duty cycle follows ``core_clk``
   through the gate and the output buffer and is not checked.
 * Each lane must be sampled with its own ``txN_clk``. The forwarded clocks
-  leave the pins 562.5 to 591.0 ps after ``core_clk`` at SS and 355.4 to
-  378.7 ps at FF (run 19), so they are not aligned with each other to better
-  than about 29 ps. The samples themselves are aligned, because the latency
+  leave the pins 523.5 to 543.2 ps after ``core_clk`` at SS and 341.3 to
+  354.7 ps at FF (run 22), so they are not aligned with each other to better
+  than about 20 ps. The samples themselves are aligned, because the latency
   from a lane's buffer output to its pins is 14 ``core_clk`` cycles on every
   lane.
 * On the receive side data and valid must be stable from 200 ps before to
   200 ps after each rising edge of ``rxN_clk`` at the pins. The capture flops
-  use less. In run 19 the margins are 125.9 ps of setup and 160.4 ps of hold
-  at SS, so the flops need the data from 74.1 ps before to 39.6 ps after the
+  use less. In run 22 the margins are 158.4 ps of setup and 134.3 ps of hold
+  at SS, so the flops need the data from 41.6 ps before to 65.7 ps after the
   edge.
 
 The per-lane figures at both corners are in Transmit and receive windows.
@@ -226,16 +226,16 @@ Power
 -----
 
 Sign-off reads power at TT on the bench's ``workload`` run (4,043.6 ns,
-837.1 nJ), with activity from a simulation without cell delays, so glitch
+837.0 nJ, run 22), with activity from a simulation without cell delays, so glitch
 power is left out.
 
 ===========================================  =============  =====  =========
 part                                         power at TT    run    note
 ===========================================  =============  =====  =========
-block on the workload                        207.0 mW       19     estimate
-eight lanes, each by its own run             133.7 mW       13     8 x 16.71
-ten SRAMs                                    about 65 mW    19     estimate
-top's own cells (clock, sequential,          8.3 mW         19
+block on the workload                        207.0 mW       22     estimate
+eight lanes, each by its own run             133.6 mW       20     8 x 16.70
+ten SRAMs                                    about 65 mW    22     estimate
+top's own cells (clock, sequential,          8.3 mW         22
 combinational)
 ===========================================  =============  =====  =========
 
@@ -284,10 +284,11 @@ top         1             ``core_clk``           1,157   none
   18 a lane and 8 at the top.
 * A full load takes 1,457 ``scan_clk`` cycles, the longest chain. Our shift
   simulation passed a marker and an alternating pattern through all 18 chains
-  of the final netlists in 1,496 cycles (run 19).
+  of the final netlists in 1,496 cycles (run 22).
 * In shift, the scan ports are timed at ``scan_clk`` with 2.5 ns outside the
-  block each way. Run 19 signs off shift mode with +1,697.4 ps of setup at SS
-  and +2.5 ps of hold at FF.
+  block each way. In run 22 shift mode has +1,706.1 ps of setup at SS, and
+  hold of +2.8 ps at FF but -2.9 ps at SS and -1.1 ps at TT on one AXI input
+  (Known limits).
 * ``scan_en`` is driven on ``scan_clk`` and must be stable for at least one
   ``scan_clk`` period (5 ns) before a capture edge. It must be low in
   functional operation.
@@ -311,13 +312,14 @@ specification, Forwarded clock). With centred data the data arcs are about
 side of the 82 ps window.
 
 * In run 19 the clock arc was about 285 ps, and data minus clock on the view
-  was -34.5 to -23.6 ps before derates. The top's sign-off reads output hold
-  -9.1 ps at SS on 232 of 322 transmit ports. Flat timing, which sees the
-  common path, meets the window at both corners on every lane.
+  was -34.5 to -23.6 ps before derates, so the top's sign-off read output
+  hold -9.1 ps at SS. Run 20's lane centres the data, and in run 22 the view
+  leaves 6.6 ps of hold and 12.0 ps of setup at SS on every lane, and flat
+  timing, which sees the common path, 13.8 and 21.2 ps.
 * OpenSTA passes no rising edge through a clock gate whose enable is tied
   high. The view is written with that enable declared unknown, and the two edge
   arcs that result are joined into one positive unate combinational arc from
-  ``core_clk`` to ``tx_clk`` (run 19).
+  ``core_clk`` to ``tx_clk`` (record 16).
 * The view gives the lane's pins no transition limit, so the top's constraints
   apply the library's 320 ps to every pin.
 * The view does not show the lane's ``rx_clk`` multiplexer. The top's shift
@@ -326,11 +328,11 @@ side of the 82 ps window.
   read at SS with 70 ps of slew at the pin, and the top's tree is balanced to
   it.
 * The kit's extraction rules hold one RC corner, so the parasitics are the
-  same at every corner (79.11 pF of wire at SS and FF in run 19).
+  same at every corner (79.16 pF of wire at SS and FF in run 22).
 * Sign-off sees each lane as a hardened block. Its timing reads the views as
   given, its port buffer check sees no cell behind the 536 receive and
   transmit ports, and LVS traces the top's wires to the lanes' pins without
-  looking inside. The lane's own sign-off covers its inside (run 13).
+  looking inside. The lane's own sign-off covers its inside (run 20).
 
 Flat timing of both final netlists, with each lane's parasitics loaded eight
 times, stands beside the views and gives the window table below. It declares
@@ -340,7 +342,7 @@ gate's SE in shift mode, so that every clock reaches its registers.
 Transmit and receive windows
 ----------------------------
 
-Flat timing of both final netlists in run 19, with the lane of run 13, at SS
+Flat timing of both final netlists in run 22, with the lane of run 20, at SS
 and FF in functional mode. All figures are in ps. ``tx min`` and ``tx max``
 are data minus clock at the pins against -52 to +30 ps. ``rx setup`` and
 ``rx hold`` are the capture flops' margins against the 200 ps window either
@@ -350,73 +352,95 @@ from the ``core_clk`` pin.
 ====  ======  ========  ========  ===========  ===========  ===========  ======
 lane  corner  tx min    tx max    ``txN_clk``  rx setup     rx hold      result
 ====  ======  ========  ========  ===========  ===========  ===========  ======
-0     SS      -45.61    +1.41     566.12       125.91       160.36       pass
-1     SS      -45.61    +1.41     572.64       125.91       160.36       pass
-2     SS      -45.61    +1.41     562.47       125.91       160.36       pass
-3     SS      -45.61    +1.41     567.84       125.91       160.36       pass
-4     SS      -45.61    +1.41     586.24       125.91       160.36       pass
-5     SS      -45.61    +1.41     586.00       125.91       160.36       pass
-6     SS      -45.61    +1.41     591.00       125.91       160.35       pass
-7     SS      -45.61    +1.41     590.51       125.91       160.36       pass
-0     FF      -23.01    +5.91     357.60       157.30       163.57       pass
-1     FF      -23.01    +5.91     363.88       157.30       163.57       pass
-2     FF      -23.01    +5.91     355.42       157.30       163.57       pass
-3     FF      -23.01    +5.91     360.73       157.30       163.57       pass
-4     FF      -23.01    +5.91     375.26       157.30       163.57       pass
-5     FF      -23.01    +5.91     375.08       157.30       163.57       pass
-6     FF      -23.01    +5.91     378.73       157.31       163.57       pass
-7     FF      -23.01    +5.91     378.34       157.30       163.57       pass
+0     SS        -38.25     +8.79  533.59       158.43       134.31       pass
+1     SS        -38.25     +8.79  543.24       158.43       134.31       pass
+2     SS        -38.25     +8.79  533.55       158.43       134.31       pass
+3     SS        -38.25     +8.79  535.33       158.43       134.31       pass
+4     SS        -38.25     +8.79  533.50       158.43       134.31       pass
+5     SS        -38.25     +8.79  534.19       158.43       134.31       pass
+6     SS        -38.25     +8.79  524.45       158.43       134.31       pass
+7     SS        -38.25     +8.79  523.53       158.43       134.31       pass
+0     FF        -20.34     +8.56  341.72       171.82       151.55       pass
+1     FF        -20.34     +8.56  350.59       171.82       151.55       pass
+2     FF        -20.34     +8.56  341.28       171.82       151.55       pass
+3     FF        -20.34     +8.56  343.02       171.82       151.55       pass
+4     FF        -20.34     +8.56  354.04       171.82       151.55       pass
+5     FF        -20.34     +8.56  354.69       171.82       151.55       pass
+6     FF        -20.34     +8.56  346.76       171.82       151.55       pass
+7     FF        -20.34     +8.56  345.99       171.82       151.55       pass
 ====  ======  ========  ========  ===========  ===========  ===========  ======
 
 The window figures are the same on every lane, because each is measured from
 the lane's own ``core_clk`` pin inside one hardened block. Only the forwarded
 clock's latency differs, by the top's trunk.
 
-``make signoff`` runs these flat checks at SS and FF, and they fail when any
-lane misses either window, or when a forwarded clock has no latency at its pin.
-In run 19 they fail on other figures (Known limits), not on the windows. It
-also writes the same table with each lane as its timing view, timed as the
-top's sign-off times it, which fails on the same misses. On run 19 that table
-reads -61.06 to +3.61 ps at SS on every lane and fails, as the sign-off's
--9.1 ps of output hold does (Timing views).
+The same table with each lane as its timing view, timed as the top's sign-off
+times it (run 22), is narrower on the transmit side by the view's pessimism:
+
+====  ======  ========  ========  ===========  ===========  ===========  ======
+lane  corner  tx min    tx max    ``txN_clk``  rx setup     rx hold      result
+====  ======  ========  ========  ===========  ===========  ===========  ======
+0     SS        -45.36    +18.02  533.79       169.79       147.06       pass
+1     SS        -45.36    +18.02  541.52       169.79       147.06       pass
+2     SS        -45.36    +18.02  532.82       169.79       147.06       pass
+3     SS        -45.36    +18.02  534.33       169.79       147.06       pass
+4     SS        -45.36    +18.02  533.52       169.79       147.06       pass
+5     SS        -45.36    +18.02  534.06       169.79       147.06       pass
+6     SS        -45.36    +18.02  526.76       169.80       147.06       pass
+7     SS        -45.36    +18.02  526.14       169.79       147.06       pass
+0     FF        -24.98    +16.08  342.47       177.74       158.02       pass
+1     FF        -24.98    +16.08  350.09       177.74       158.02       pass
+2     FF        -24.98    +16.08  341.43       177.74       158.02       pass
+3     FF        -24.98    +16.08  342.97       177.74       158.02       pass
+4     FF        -24.98    +16.08  354.50       177.74       158.02       pass
+5     FF        -24.98    +16.08  355.00       177.74       158.02       pass
+6     FF        -24.98    +16.08  348.58       177.74       158.02       pass
+7     FF        -24.98    +16.08  347.97       177.74       158.02       pass
+====  ======  ========  ========  ===========  ===========  ===========  ======
+
+``make signoff`` runs both tables at SS and FF, and they fail when any lane
+misses either window, or when a forwarded clock has no latency at its pin.
+In run 19 the view's table read -61.06 to +3.61 ps at SS and failed, as the
+sign-off's -9.1 ps of output hold did; run 20's lane centres its data on the
+window (Timing views).
 
 Known limits
 ------------
 
-The block is not signed off. The lane's sign-off passes (run 13). The top's
-sign-off ends open (run 19) on these misses, each listed among the pending
-sign-off items:
+The block is not signed off. The lane's sign-off passes (run 20). The top's
+sign-off (run 22) misses on one item, and the port buffer item cannot see
+into the lanes, each listed among the pending sign-off items:
 
-* setup -2.8 ps at SS on one endpoint, from lane 7's capture tap to
-  ``u_capture.in_data[106]`` across the band,
-* transmit output hold -9.1 ps at SS on 232 of 322 ports on the lane's view,
-  which flat timing meets (Timing views),
-* one slew of 322.5 ps against 320 ps at SS, in both modes,
-* the port buffer item, which cannot see into the lanes. The project's own
-  check through both netlists finds one buffer at each of the 686 switching
-  ports (run 19).
+* hold -2.9 ps at SS and -1.1 ps at TT in shift mode on one AXI input
+  (``s_axi_wdata[7]`` to its register), which the flow's own checks read as
+  +8.0 ps, because they read the constraints before the parasitics and so
+  take another reference register for the port budget,
+* the port buffer item. The project's own check through both netlists finds
+  one buffer at each of the 686 switching ports (run 22).
 
-Our own checks miss as well, in run 19:
+Our own checks miss as well, in run 22:
 
-* flat setup -16.0 ps at SS on the same capture path as above, where lane 7's
-  flop is clocked 160 ps after the capture register,
-* flat hold in shift mode, -32.1 ps at FF on the AXI outputs in the reports
-  of run 19, whose output delay the flat session then took from a lane
-  register about 96 ps after the AXI registers' clock. The session now takes
-  it from a top register, as the top's sign-off does, and reads +27.27 ps.
-  The pending list still holds the old figure,
-* the window table on the lane's view, -61.06 ps at SS against -52 ps on
-  every lane, for the reason under Timing views,
-* ``core_clk`` insertion of 610.4 ps at SS against 600 ps, since the trunk's
-  first buffer drives 7 fF more wire than in run 18,
-* block skew of 179.9 ps at SS and 158.3 ps at FF against 100 ps, as the
-  top's registers are clocked up to 160 ps before the lanes' flops,
-* ``cfg_clk`` registers 74.0 ps (SS) and 106.9 ps (FF) ahead of ``core_clk``'s
-  mean, against 30 ps. Skew inside each lane passes at 31.1 ps at SS.
+* flat setup -7.3 ps at SS on the capture path from lane 7's capture tap to
+  ``u_capture.in_data[107]``, where the capture register is clocked 135 ps
+  before the lane's flop,
+* flat hold in shift mode on the receive pins into the lanes' capture flops
+  (-61.5 ps at SS, -70.4 ps at FF). In shift those flops take SI, so the D
+  inputs carry nothing, but neither level's constraints say so,
+* the block's skew over every register, 121.5 ps at SS against 100 ps
+  (99.0 ps at FF),
+* ``cfg_clk`` registers 37.1 ps (SS) and 64.3 ps (FF) ahead of ``core_clk``'s
+  mean, against 30 ps,
+* two SRAM clock pins (``u_coef_ram3``, ``u_coef_ram4``) about 51 ps (SS) and
+  39 ps (FF) ahead of their aim, against 30 ps.
+
+The last four have one cause: the top's register tree and the ``cfg_clk``
+tree came out about 45 ps faster once extracted than on the global routes'
+estimate, which the clock trim used. ``core_clk`` insertion passes at
+564.2 ps at SS, and skew inside each lane at 31.4 ps.
 
 The capture SRAMs stand at the band's ends and took the capture registers with
-them, which costs the block's skew and the capture paths' timing. A clock
-branch of their own is the fix proposed (design review, R19), not made.
+them, which costs the capture paths' timing. A clock branch of their own is the
+fix proposed (design review, R19), not made.
 
 Known weaknesses that no check catches yet:
 
@@ -426,15 +450,8 @@ Known weaknesses that no check catches yet:
 * The transmit launch flops hang on several leaves of the lane's tree, and
   only the gate is moved next to them. The spread of data minus clock is
   measured after every run, not held by the flow (design review, R22).
-* In run 13 the forwarded clock leaves the lane through a BUFx2 and the data
-  through BUFx6f, so the output buffers are not the same type as the
-  specification plans.
-* The ECO stage times the nets it creates on the wire load model, since only
-  extracted nets have parasitics in its session (run 19).
-* The top's clock stage names each SRAM clock branch net after its buffer, and
-  the shift stage renames them before routing.
-* The lane's shift-mode hold stage, signed off in run 13, still used the
-  platform's clock wire figure.
+* The ECO rounds time the nets they create on the wire load model within a
+  round, and the extraction after each round judges them.
 * Synthesis merges the lane's replicated segment-select registers into one
   copy a tap, which ``keep`` does not stop. The select stage has 509 ps to
   spare.

@@ -34,6 +34,11 @@ run   level and change            stage        WNS (ps)    TNS (ps)     hold (ps
 18    top, first sign-off run     sign-off     -74.73      -163.7       -31.27       0         0      --         15
 19    top, routed lane views      global rt.   0.00        0            +9.54        0         --     --         16
 19    top, timing ECO, sign-off   sign-off     -2.78       -2.8         -9.06        0         0      2,669      16
+20    lane, transmit centred      ECO rnd. 1   +16.72      0            +8.12        0         0      --         17
+20    lane, sign-off              sign-off     +16.72      0            +8.12        0         0      4,052      17
+21    top, trial clock trees      global rt.   0.00        0            +8.48        0         --     --         18
+22    top, trim, ECO rounds       global rt.   0.00        0            +9.77        0         --     --         18
+22    top, sign-off               sign-off     +4.60       0            -2.87        0         0      2,655      18
 ====  ==========================  ===========  ==========  ===========  ===========  ========  =====  =========  ==========
 
 Run 03 and 05 differ only in flow settings that do not touch the lane's timing
