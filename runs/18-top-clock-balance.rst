@@ -222,3 +222,14 @@ sign-off does, reads -2.87 ps; one that reads the constraints first reads
 the constraints are read, without wires in the first case, and puts the input
 delay at 472.2 ps instead of 461.4 ps. The ECO stage and its checks must read
 the parasitics first.
+
+With the pending list corrected (the three rows removed, the shift hold at SS
+and TT added), ``signoff run signoff/redwing_dpd.toml --only slack,electrical
+--out build/signoff/redwing_dpd_pending_check`` on the same database ends::
+
+    OPEN  electrical   12 of 13 items passed
+    OPEN  slack        37 of 39 items passed
+    SIGNOFF PARTIAL redwing_dpd (not signed off): 0 passed; open: slack, electrical; ...
+
+so every failure of the full run now stands under a row of the pending list.
+CI (``make ci``, 6 checks) passes on commit ``7d6112d``.

@@ -23,7 +23,9 @@ its ends, cells coloured by unit. The routed lane is in
 transmit data now centred on the window. The top was rebuilt with run 20's
 lane views, a faster and trimmed clock trunk, and ECO rounds that end with
 extraction and checks (run 22, record 18). Its full run with `--record` ends
-SIGNOFF FAIL, 27 passed; with the pending list corrected it is OPEN on the items below (record 18). Setup, transmit output hold and slew, the misses of run 19, now
+SIGNOFF FAIL, 27 passed, since three rows of the pending list had nothing
+left under them; with the list corrected, slack and electrical are OPEN
+(record 18). Setup, transmit output hold and slew, the misses of run 19, now
 pass; one AXI input misses hold in shift mode by 2.9 ps at SS (and 1.1 ps at
 TT), because the flow's ECO checks read the constraints before the parasitics
 and so time the port from another reference register than sign-off does. The
