@@ -2,22 +2,29 @@ source flow/$::env(LEVEL)/settings.tcl
 source flow/libraries.tcl
 read_db $::env(INPUT_DB)
 source flow/wires.tcl
-set ::clock_tree_built 1
-source flow/constraints.tcl
-source flow/launch.tcl
-exclude_forwarded_outputs $forwarded_outputs
 set block [ord::get_db_block]
 
 # PARASITICS
 # The routed database is extracted in a session of its own, since
-# extract_parasitics drops the router's patches from the database.
-if {[llength $corners] > 1} {
-    foreach eco_corner $corners {
-        read_spef -corner $eco_corner $::env(SPEF)
+# extract_parasitics drops the router's patches from the database. The
+# parasitics are read before the constraints, as sign-off reads them: the
+# port budgets count from the register nearest the mean clock arrival, and
+# read the other way round that register is picked on bare pins (run 22: an
+# input delay of 472.2 ps against sign-off's 461.4 ps).
+proc read_eco_parasitics {} {
+    if {[llength $::corners] > 1} {
+        foreach eco_corner $::corners {
+            read_spef -corner $eco_corner $::env(SPEF)
+        }
+    } else {
+        read_spef $::env(SPEF)
     }
-} else {
-    read_spef $::env(SPEF)
 }
+read_eco_parasitics
+set ::clock_tree_built 1
+source flow/constraints.tcl
+source flow/launch.tcl
+exclude_forwarded_outputs $forwarded_outputs
 
 # FORWARDED CLOCK DELAY
 # The delay cell after the forwarded clock's gate takes the flavour that
@@ -34,6 +41,14 @@ if {$forwarded_clock_gate ne ""} {
         source flow/constraints.tcl
         exclude_forwarded_outputs $forwarded_outputs
     }
+}
+
+# CLOCK TRIM
+# A level whose clock branches are balanced by hand trims them here on the
+# extracted parasitics, in flow/LEVEL/eco_clock_trim.tcl.
+set eco_clock_trim_script flow/$::env(LEVEL)/eco_clock_trim.tcl
+if {[file exists $eco_clock_trim_script]} {
+    source $eco_clock_trim_script
 }
 
 # TIMING ECO

@@ -2,6 +2,10 @@ source flow/$::env(LEVEL)/settings.tcl
 source flow/libraries.tcl
 read_db $::env(INPUT_DB)
 source flow/wires.tcl
+
+# The parasitics come before the constraints, as in sign-off, so that the
+# port budgets count from the same register.
+read_spef $::env(SPEF)
 set ::clock_tree_built 1
 if {$::env(MODE) eq "shift"} {
     set sdc constraints/$::env(LEVEL)_shift.sdc
@@ -9,7 +13,6 @@ if {$::env(MODE) eq "shift"} {
 source flow/constraints.tcl
 source flow/launch.tcl
 exclude_forwarded_outputs $forwarded_outputs
-read_spef $::env(SPEF)
 
 # FIGURES
 # Worst setup and hold slack in ps, and the number of slew and capacitance
@@ -29,8 +32,16 @@ set text [sta::redirect_string_end]
 if {![regexp {worst slack max (\S+)} $text -> setup] || ![regexp {worst slack min (\S+)} $text -> hold]} {
     error "no worst slack at $corner: $text"
 }
-set line [format "ECO %s %s setup %.2f hold %.2f slew %d capacitance %d" $::env(MODE) $corner \
-    $setup $hold [violations -max_slew] [violations -max_capacitance]]
+# A level whose clock branches are balanced by hand adds, in functional mode
+# at SS, by how many ps in all they miss their aims beyond their tolerance,
+# from flow/LEVEL/eco_clock_check.tcl.
+set clock_miss 0.0
+set eco_clock_check_script flow/$::env(LEVEL)/eco_clock_check.tcl
+if {[file exists $eco_clock_check_script] && $::env(MODE) eq "func" && $corner eq "SS"} {
+    source $eco_clock_check_script
+}
+set line [format "ECO %s %s setup %.2f hold %.2f slew %d capacitance %d clock %.2f" $::env(MODE) $corner \
+    $setup $hold [violations -max_slew] [violations -max_capacitance] $clock_miss]
 puts $line
 set results [open $::env(CHECK_FILE) w]
 puts $results $line

@@ -28,9 +28,11 @@ extract() {
 }
 
 # MISS
-# Negative slack in ps plus one ps for each slew or capacitance violation.
+# Negative slack in ps, one ps for each slew or capacitance violation, and
+# the ps by which clock branches miss their aims.
 miss() {
-    awk '{ m += ($5 < 0 ? -$5 : 0) + ($7 < 0 ? -$7 : 0) + $9 + $11 } END { printf "%.2f\n", m }' $work/round_$1.check
+    awk 'NF != 13 { print "unreadable check line: " $0 > "/dev/stderr"; exit 1 }
+        { m += ($5 < 0 ? -$5 : 0) + ($7 < 0 ? -$7 : 0) + $9 + $11 + $13 } END { printf "%.2f\n", m }' $work/round_$1.check
 }
 
 # ROUNDS
