@@ -25,7 +25,7 @@ PYTHON_EXE ?= /opt/eda/bin/python3
 
 .PHONY: pictures all place lane-synth lane-floorplan lane-pdn lane-global-place lane-place lane-abstract \
         top-synth top-floorplan top-pdn top-global-place top-place lane-cts lane-grt lane-route lane-final \
-        top-cts top-grt top-route top-final ci-lane check-floorplan early port-buffers port-buffers-case FORCE
+        top-cts top-grt top-route top-final ci-lane check-floorplan early port-buffers port-buffers-case held-data-case FORCE
 .SECONDARY:
 .DELETE_ON_ERROR:
 
@@ -200,7 +200,7 @@ $(LANE)/abstract.stamp: $(LANE)/3_2_place.odb flow/abstract.tcl scripts/forwarde
 
 # One session for each corner: with several corners loaded, every view would
 # get the slow corner's clock to output.
-$(LANE_VIEWS) &: $(LANE)/abstract.stamp
+$(LANE_VIEWS) $(LANE)/abstract/dpd_lane.clock_slew &: $(LANE)/abstract.stamp
 	mkdir -p $(LANE)/abstract $(LANE)/logs
 	for corner in SS TT FF; do \
 		CORNER=$$corner LEVEL=dpd_lane PLATFORM_DIR=$(PLATFORM_DIR) INPUT_DB=$(LANE)/3_2_place.odb VIEWS_DIR=$(LANE)/abstract \
@@ -214,7 +214,11 @@ $(LANE_VIEWS) &: $(LANE)/abstract.stamp
 # tree is balanced to.
 LANE_FINAL_VIEWS := $(LANE)/final/dpd_lane.lef $(foreach corner,SS TT FF,$(LANE)/final/dpd_lane_$(corner).lib) $(LANE)/final/dpd_lane.clock
 
-$(LANE_FINAL_VIEWS) &: $(LANE)/final/6_final.odb flow/abstract.tcl scripts/forwarded_clock_arc.py
+# The lane's latency at a range of pin slews, which the top's ECO reads, is
+# written with them.
+LANE_CLOCK_SLEWS := $(LANE)/final/dpd_lane.clock_slew
+
+$(LANE_FINAL_VIEWS) $(LANE_CLOCK_SLEWS) &: $(LANE)/final/6_final.odb flow/abstract.tcl scripts/forwarded_clock_arc.py
 	for corner in SS TT FF; do \
 		CORNER=$$corner LEVEL=dpd_lane PLATFORM_DIR=$(PLATFORM_DIR) INPUT_DB=$(LANE)/final/6_final.odb \
 		SPEF=$(LANE)/final/6_final.spef VIEWS_DIR=$(LANE)/final LANE_CLOCK_SLEW=$(LANE_CLOCK_SLEW) \
@@ -228,6 +232,8 @@ $(TOP)/floorplan.stamp: $(LANE_FINAL_VIEWS)
 
 $(TOP)/cts.stamp: $(LANE_FINAL_VIEWS) flow/redwing_dpd/clock_trunk.tcl flow/redwing_dpd/clock_balance.tcl flow/redwing_dpd/clock_aim.tcl
 $(TOP)/grt.stamp: flow/redwing_dpd/clock_trim.tcl flow/redwing_dpd/clock_aim.tcl
+$(TOP)/eco.stamp: $(LANE_FINAL_VIEWS) $(LANE_CLOCK_SLEWS) flow/redwing_dpd/eco_clock.tcl flow/redwing_dpd/eco_clock_trim.tcl \
+	flow/redwing_dpd/eco_clock_check.tcl flow/redwing_dpd/clock_aim.tcl
 
 # CHECKS
 check-floorplan: $(LANE)/3_3_scan.odb $(TOP)/3_3_scan.odb
@@ -314,6 +320,13 @@ port-buffers-case:
 		PLATFORM_DIR=$(PLATFORM_DIR) sta -no_splash -exit scripts/port_buffers.tcl < /dev/null > build/port_buffers_case.log 2>&1
 	grep -q '^RESULT port_buffers 5 3 FAIL$$' build/port_buffers_case.log
 	test "$$(grep -c '^FAIL ' build/port_buffers_case.log)" -eq 3
+
+# The proof behind the flat session's shift-mode false paths on the receive
+# inputs, on its bad input, must list exactly the three bad ports.
+held-data-case:
+	mkdir -p build
+	PLATFORM_DIR=$(PLATFORM_DIR) sta -no_splash -exit scripts/held_data_case.tcl < /dev/null 2>&1 | tee build/held_data_case.log
+	grep -q '^RESULT unheld_data_ends listed {d_out d_plain d_unheld}$$' build/held_data_case.log
 
 FLAT_INPUTS = TOP_NETLIST=$(TOP)/final/6_final.v LANE_NETLIST=$(LANE)/final/6_final.v \
 	TOP_SPEF=$(TOP)/final/6_final.spef LANE_SPEF=$(LANE)/final/6_final.spef \

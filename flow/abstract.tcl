@@ -54,16 +54,43 @@ write_timing_model -library_name dpd_lane_[string tolower $corner] $views/dpd_la
 # The top aims its own registers at the mean core_clk arrival of the lane's
 # registers, which the view's clock tree paths give only as a range. It is
 # read late at SS, with the slew that the top's trunk brings to the pin.
-if {$corner eq "SS"} {
-    set_input_transition $::env(LANE_CLOCK_SLEW) [get_ports core_clk]
+# With core_clk_only set, registers that another clock reaches too, the
+# receive flops behind the rx_clk mux, are left out.
+proc register_latencies {{core_clk_only 0}} {
     set latencies {}
     foreach cell [all_registers -clock [get_clocks core_clk] -edge_triggered -cells] {
         if {![get_property $cell is_clock_gate]} {
-            lappend latencies [get_property [get_pins -of_objects $cell -filter "is_register_clock == 1"] arrival_max_rise]
+            set pin [get_pins -of_objects $cell -filter "is_register_clock == 1"]
+            if {$core_clk_only && [lmap clock [get_property $pin clocks] {get_name $clock}] ne "core_clk"} {
+                continue
+            }
+            lappend latencies [get_property $pin arrival_max_rise]
         }
     }
+    return $latencies
+}
+
+if {$corner eq "SS"} {
+    set_input_transition $::env(LANE_CLOCK_SLEW) [get_ports core_clk]
+    set latencies [register_latencies]
     set latency_file [open $views/dpd_lane.clock w]
     puts $latency_file [format "core_clk %.2f %.2f %.2f" [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}] \
         [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies]]
     close $latency_file
+
+    # Flat, the lanes' core_clk registers were clocked 16 ps later on
+    # average than the figure above gives (run 22). That figure counts the
+    # receive flops too, which the rx_clk mux clocks from rx_clk, about
+    # 150 ps after its port, and the trunk brought 80 to 125 ps of slew to
+    # the lanes' first clock cells, not LANE_CLOCK_SLEW. For the top's ECO,
+    # the mean latency of the core_clk registers alone is written for a range
+    # of slews at the pin, one line each, to be read at each lane pin's own
+    # slew. The figure above stays as the clock stages balanced run 22 to it.
+    set slew_file [open $views/dpd_lane.clock_slew w]
+    foreach slew {40 60 80 100 120 140 160 200} {
+        set_input_transition $slew [get_ports core_clk]
+        set latencies [register_latencies 1]
+        puts $slew_file [format "core_clk %d %.2f" $slew [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]]
+    }
+    close $slew_file
 }
