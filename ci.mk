@@ -3,7 +3,7 @@
 # check writes its verdict to build/ci/NAME.result, and a check with no verdict
 # counts as failed.
 CI_DIR := build/ci
-CI_CHECKS := model top-bench lane-bench lane-flow top-early port-case
+CI_CHECKS := model top-bench lane-bench lane-flow top-early port-case held-case
 
 .PHONY: ci $(addprefix ci-,$(CI_CHECKS))
 
@@ -23,6 +23,10 @@ endef
 # The port buffer check on its bad input, which it must fail.
 ci-port-case:
 	$(call ci_check,port-case,$(MAKE) --no-print-directory port-buffers-case)
+
+# The proof of the flat shift-mode false paths on its bad input.
+ci-held-case:
+	$(call ci_check,held-case,$(MAKE) --no-print-directory held-data-case)
 
 ci-model:
 	$(call ci_check,model,python3 -m unittest discover -s model -v)

@@ -42,7 +42,8 @@ result unclocked_registers [llength $unclocked] max 0
 # CONSTRAINED ENDPOINTS
 # The top's own sign-off judges its constraints at the top. Here only what the
 # flat view adds is counted: lane endpoints with no check, and loops. The tx
-# clock gates' enables, which the session declares unknown, are left out.
+# clock gates' enables, which the session declares unknown, and in shift mode
+# the receive flops' D inputs, whose paths it proves false, are left out.
 check_setup -verbose > ${prefix}_check_setup.rpt
 set stream [open ${prefix}_check_setup.rpt]
 set counts [dict create unconstrained 0 loops 0]
@@ -54,7 +55,7 @@ while {[gets $stream line] >= 0} {
             dict incr counts loops $count
         }
     } elseif {$section eq "unconstrained" && [string match u_lane* [string trim $line]]
-              && [string trim $line] ni $forwarded_enables} {
+              && [string trim $line] ni $forwarded_enables && [string trim $line] ni $held_receive_ends} {
         dict incr counts unconstrained
     }
 }

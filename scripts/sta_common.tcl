@@ -56,3 +56,36 @@ proc ps {seconds} {
     }
     return [expr {$seconds * 1e12}]
 }
+
+# SCAN FLOPS' DATA INPUTS IN SHIFT
+# The kit's mux-D scan flop SDFH stores on QN the function
+# (!D*!SE)+(!D*!SI)+(SE*!SI), which is !SI with SE at 1, so its D input then
+# carries nothing into the flop. Of the endpoints that each given port
+# reaches, this lists every one that is not such a D input with its flop's SE
+# held at 1 by the session's case analysis, and every port that reaches no
+# endpoint.
+proc unheld_data_ends {ports} {
+    set unheld {}
+    foreach port $ports {
+        set port_name [get_full_name $port]
+        set ends [get_fanout -from $port -endpoints_only -flat]
+        if {![llength $ends]} {
+            lappend unheld "$port_name reaches no endpoint"
+            continue
+        }
+        foreach end $ends {
+            set name [get_full_name $end]
+            if {[llength [get_ports -quiet $name]] || [catch {get_cells -of_objects $end} cell]} {
+                lappend unheld "$port_name reaches the port $name"
+                continue
+            }
+            set enable [get_pins -quiet -of_objects $cell -filter "lib_pin_name == SE"]
+            if {![string match SDFH* [get_property $cell ref_name]] || [get_property $end lib_pin_name] ne "D"} {
+                lappend unheld "$port_name reaches $name, not the D input of an SDFH scan flop"
+            } elseif {[sta::pin_sim_logic_value $enable] ne "1"} {
+                lappend unheld "$port_name reaches $name, whose flop's SE is not held at 1"
+            }
+        }
+    }
+    return $unheld
+}

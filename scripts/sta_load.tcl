@@ -132,6 +132,29 @@ if {$mode eq "func"} {
     }
 }
 
+# RECEIVE INPUTS IN SHIFT
+# The lanes' own shift constraints time each receive input against the
+# lane's registers. Flat, the top's constraints put it at the top's mean
+# arrival, about 140 ps before the lanes' receive flops take the shifted
+# clock, and their D inputs then missed hold by 61.5 ps at SS (run 22). In
+# shift those D inputs carry nothing. unheld_data_ends proves, on this
+# session's netlists and case analysis, that every receive input ends only
+# on D inputs of scan flops whose SE the mode holds at 1, and the paths from
+# them are then false. Any other ending stops the session.
+# The D inputs are then left without a check, and flat timing leaves them
+# out of its count of unconstrained lane endpoints (held_receive_ends).
+set held_receive_ends {}
+if {$mode eq "shift"} {
+    set receive_inputs [get_ports {rx*_i[*] rx*_q[*] rx*_valid}]
+    set unheld [unheld_data_ends $receive_inputs]
+    if {[llength $unheld]} {
+        error "receive inputs in shift mode: [join $unheld {; }]"
+    }
+    set held_receive_ends [lmap pin [get_fanout -from $receive_inputs -endpoints_only -flat] {get_full_name $pin}]
+    set_false_path -from $receive_inputs
+    puts "shift mode: [llength $receive_inputs] receive inputs end only on held scan flops' D inputs, and their paths are false"
+}
+
 # PARASITICS
 # Every loaded net must be annotated. A net left out would be timed as a bare
 # pin load and look faster than it is.
