@@ -544,8 +544,24 @@ which keeps the routes. The trunk's branches move towards the latest branch
 of their level, the root's halves first and then the pairs of lanes, and
 then each delay chain and SRAM branch until its sinks are within 4 ps of
 their aim. An LVT chain can move either way, while the SLVT trunk and SRAM
-branch buffers can only be slowed. Nothing trims again after detailed
-routing.
+branch buffers can only be slowed.
+
+Once routed and extracted, the register tree and the ``cfg_clk`` tree came out
+about 45 ps earlier than on the global routes' estimate (run 22), and the
+lanes' registers 16 ps later than the lane's latency figure gives. That figure
+counts the lane's receive flops as well, which the ``rx_clk`` mux clocks from
+``rx_clk``, and is read with 70 ps of slew at the pin, where the trunk brings
+67 to 96 ps. Each ECO round of the top therefore trims the branches again on
+the extraction. The aim is each lane pin's extracted arrival plus the mean
+latency of the lane's ``core_clk`` registers alone at that pin's slew, which
+the lane's flow writes for slews of 40 to 200 ps beside its views. The error
+of every branch is read on the extraction at SS. The correction is made on
+placement estimates, since an edited net loses its extracted parasitics:
+whole LVT delay buffers ahead of the chain cell nearest the sinks, then
+flavour swaps along the chain, until the estimate has moved by the error.
+The round's detailed routing then routes the new and changed nets, and the
+next round's extraction judges the result. A branch more than half a delay
+buffer (12.5 ps) from its aim counts in the round's miss.
 
 In each lane the tree builder makes one tree for ``core_clk`` and one for
 ``rx_clk`` after its clock mux. The clock gate that forwards ``tx_clk`` is moved
@@ -623,6 +639,17 @@ it true. Case analysis on ``scan_mode`` (0 in ``func``, 1 in ``shift``) and on
   pointer itself, whose bits must arrive within one sampling edge of each
   other, and the write side's reset. A bound of one period keeps each pointer
   bit and each entry within one ``core_clk`` edge.
+* Flat timing only, in shift mode: the receive inputs ``rxN_i``, ``rxN_q`` and
+  ``rxN_valid``, false paths. Each reaches only the D input of a lane's first
+  receive flop, an SDFH scan flop whose SE ``scan_en`` holds at 1 in shift.
+  The library's function of that flop, (!D*!SE)+(!D*!SI)+(SE*!SI) for QN, is
+  !SI with SE at 1, so D carries nothing into the flop. The flat session
+  proves that structure on the final netlists and the mode's case analysis
+  before it declares the paths false, and stops if any receive input reaches
+  anything else. The lane's own shift constraints still time these inputs
+  against the lane's registers, and the top's sign-off sees no such path,
+  since the lane's view holds the receive inputs' checks against ``rx_clk``,
+  which shift holds still.
 * ``core_rst_n`` and ``cfg_rst_n``, a maximum delay of one period and no hold
   check. Both assert asynchronously at the reset synchronizers and are
   released by them, so only the wire to the synchronizers is timed.
