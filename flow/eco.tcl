@@ -43,14 +43,6 @@ if {$forwarded_clock_gate ne ""} {
     }
 }
 
-# CLOCK TRIM
-# A level whose clock branches are balanced by hand trims them here on the
-# extracted parasitics, in flow/LEVEL/eco_clock_trim.tcl.
-set eco_clock_trim_script flow/$::env(LEVEL)/eco_clock_trim.tcl
-if {[file exists $eco_clock_trim_script]} {
-    source $eco_clock_trim_script
-}
-
 # TIMING ECO
 # Repair on the extracted parasitics at every corner loaded, with margins
 # that the next extraction takes up: slew to 90% of its limit, a few ps of
@@ -84,6 +76,18 @@ foreach inst [$block getInsts] {
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 global_route -start_incremental
+
+# CLOCK TRIM
+# A level whose clock branches are balanced by hand trims them here on the
+# extracted parasitics, in flow/LEVEL/eco_clock_trim.tcl. Its cells and nets
+# are legalised and routed with the repair's, so it comes after the record of
+# masters and pins above (in run 23 its delay buffers, inserted before that
+# record, were locked off their sites).
+set eco_clock_trim_script flow/$::env(LEVEL)/eco_clock_trim.tcl
+if {[file exists $eco_clock_trim_script]} {
+    source $eco_clock_trim_script
+}
+
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 5 -allow_setup_violations
