@@ -6,10 +6,10 @@
 # its extracted parasitics: every branch's target is its estimated arrival
 # before any edit plus that error, and it is brought there by whole delay
 # buffers ahead of its nearest chain cell and then by flavour swaps along its
-# chain, which keep the footprints. Some SRAM branches start below the
-# register tree's chain, so their targets are set before that chain moves. The
-# extraction is read again for the timing repair that follows, and the next
-# round's extraction judges the result.
+# chain. Some SRAM branches start below the register tree's chain, so their
+# targets are set before that chain moves. The extraction is read again for
+# the timing repair that follows, and the next round's extraction judges the
+# result.
 source flow/redwing_dpd/eco_clock.tcl
 set db [ord::get_db]
 set trim_tolerance [expr {$delay_step / 2}]
@@ -40,7 +40,6 @@ proc eco_trim {name net arrival_script error target} {
     set start [uplevel #0 $arrival_script]
     set arrival $start
     set added 0
-    set removed 0
     set swaps 0
 
     # Whole delay buffers, ahead of the chain cell nearest the sinks.
@@ -55,19 +54,12 @@ proc eco_trim {name net arrival_script error target} {
         set arrival [eco_arrival $arrival_script]
         incr added
     }
-    while {$arrival > $target + $::trim_tolerance} {
-        set delays [lmap inst [eco_chain $net] {
-            expr {[[$inst getMaster] getName] in [eco_flavours $::delay_buffer] ? [$inst getName] : [continue]}
-        }]
-        if {![llength $delays]} {
-            break
-        }
-        remove_buffers [lindex $delays 0]
-        set arrival [eco_arrival $arrival_script]
-        incr removed
-    }
 
-    # Flavour swaps, nearest first, while each brings the arrival nearer.
+    # Flavour swaps, nearest first, while each brings the arrival nearer. A
+    # branch that is late only moves to faster flavours: removing a delay
+    # buffer stopped the incremental global route with GRT-0703 (run 23).
+    # The SRAM branches below the register tree's chain are the ones that can
+    # come out late, since the chain's delay buffers move them too.
     foreach inst [eco_chain $net] {
         set family [eco_flavours [[$inst getMaster] getName]]
         while {abs($target - $arrival) >= $::swap_tolerance} {
@@ -87,8 +79,8 @@ proc eco_trim {name net arrival_script error target} {
             incr swaps
         }
     }
-    puts [format "ECO clock trim %s: %+.1f ps on the extraction; %d delay buffers added, %d removed, %d swaps; estimate %.1f ps to %.1f ps against %.1f ps" \
-        $name $error $added $removed $swaps $start $arrival $target]
+    puts [format "ECO clock trim %s: %+.1f ps on the extraction; %d delay buffers added, %d swaps; estimate %.1f ps to %.1f ps against %.1f ps" \
+        $name $error $added $swaps $start $arrival $target]
 }
 
 foreach branch $branches {
