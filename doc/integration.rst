@@ -325,8 +325,12 @@ side of the 82 ps window.
 * The view does not show the lane's ``rx_clk`` multiplexer. The top's shift
   constraints therefore hold the receive clocks still.
 * The mean clock latency of the lane's registers is written beside the views,
-  read at SS with 70 ps of slew at the pin, and the top's tree is balanced to
-  it.
+  read at SS with 70 ps of slew at the pin, and the top's clock stages are
+  balanced to it. It counts the receive flops too, which take ``rx_clk``, so
+  it is about 16 ps short of the lanes' ``core_clk`` registers in flat timing
+  (run 22). A second file gives the mean latency of the ``core_clk`` registers
+  alone at pin slews of 40 to 200 ps, and the top's ECO rounds trim its clock
+  branches to each lane pin's arrival plus that latency at the pin's slew.
 * The kit's extraction rules hold one RC corner, so the parasitics are the
   same at every corner (79.16 pF of wire at SS and FF in run 22).
 * Sign-off sees each lane as a hardened block. Its timing reads the views as
@@ -465,8 +469,6 @@ Known weaknesses that no check catches yet:
 * DRC ran on 261 of the die's 1,302 windows, and 110,477 markers lie in 19
   rules that stock blocks break too (run 19). ASAP7 has no LVS deck, so LVS
   traces metal to the cells' pins and extracts no device.
-* The floorplan and scan check has not been run on the final top database
-  (runs 18 and 19).
 
 Behaviour at the ports that software must allow for, from the interface
 specification (Registers and Requests that meet):

@@ -473,7 +473,7 @@ halos and pin channels.
 In the band the AXI slave and registers sit at the north centre under their
 pins, with the sequencer and control around them. The eight coefficient SRAMs
 stand in four pairs at the quarter points of the band, which spreads their
-24 mW over the bump grid, with their pin edges facing the centre, so the west
+24 mW (an estimate, from the SRAMs' typical-only model) over the bump grid, with their pin edges facing the centre, so the west
 pairs are mirrored. The two SRAMs of a pair stand side by side, 8 um above the
 lanes so that the lanes' north pins keep a routing channel, and the upper half
 of the band is left to the logic in one block. The capture SRAMs, 84 um tall,
@@ -555,13 +555,18 @@ counts the lane's receive flops as well, which the ``rx_clk`` mux clocks from
 the extraction. The aim is each lane pin's extracted arrival plus the mean
 latency of the lane's ``core_clk`` registers alone at that pin's slew, which
 the lane's flow writes for slews of 40 to 200 ps beside its views. The error
-of every branch is read on the extraction at SS. The correction is made on
-placement estimates, since an edited net loses its extracted parasitics:
-whole LVT delay buffers ahead of the chain cell nearest the sinks, then
-flavour swaps along the chain, until the estimate has moved by the error.
-The round's detailed routing then routes the new and changed nets, and the
-next round's extraction judges the result. A branch more than half a delay
-buffer (12.5 ps) from its aim counts in the round's miss.
+of every branch is read on the extraction at SS and corrected on it: whole
+LVT delay buffers ahead of the chain cell nearest the sinks, each worth the
+branch's own delay buffers' mean delay on the extraction, then flavour swaps
+of the branch's existing delay buffers, each measured on the extraction
+(about 4 ps a swap at SS). The delay added to the register tree's chain
+counts first for the SRAM branches that start below it. The round's
+detailed routing then routes the new and changed nets, and the next round's
+extraction judges the result. A branch more than half a delay buffer
+(12.5 ps) from its aim counts in the round's miss. The trim gives the timer
+no estimated parasitics: with estimates from placement, the repair that
+follows re-estimated every net it resized the same way, and a long SRAM
+read wire that missed setup looked mended by four threshold swaps.
 
 In each lane the tree builder makes one tree for ``core_clk`` and one for
 ``rx_clk`` after its clock mux. The clock gate that forwards ``tx_clk`` is moved

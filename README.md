@@ -67,7 +67,7 @@ Targets and results
 | core_clk insertion | 600 ps at most | 564.2 ps at SS, 367.0 ps at FF over every register of both levels (flat; 610.4 ps at SS in run 19) | 22 |
 | core_clk skew | 80 ps in a lane, 100 ps over the block | each lane 31.4 ps at SS and 18.1 ps at FF; over every register of both levels 121.5 ps at SS (misses) and 99.0 ps at FF, as the top's register tree came out about 50 ps early; SRAM pins within 23 ps of their aim except two at -51 ps (flat) | 22 |
 | rx_clk skew | 25 ps at the capture flops | 2.97 ps at SS, 2.69 ps at FF on every lane (flat) | 22 |
-| static IR drop | 0.5% in a lane, 2.5% at the top | lane 0.40%; top with its lanes VDD 2.44%, VSS 2.18% (sign-off) | 20, 22 |
+| static IR drop | 0.5% in a lane, 2.5% at the top | lane 0.40%; top with its lanes VDD 2.44%, VSS 2.18% (sign-off; an estimate, since the SRAMs' currents rest on their typical-only model) | 20, 22 |
 | transmit skew, receive margin | both windows met at SS and FF on all lanes | data minus clock -38.3 to +8.8 ps at SS and -20.3 to +8.6 ps at FF flat, -45.4 to +18.0 ps and -25.0 to +16.1 ps on the lane's view, against -52 to +30 ps; receive margins 158.4 and 134.3 ps at SS (every lane, `doc/integration.rst`) | 22 |
 | scan | 18 chains, synchronizers only out of them | 18 chains, lane 1,457/1,456 flops, top 1,158/1,157; 18 non-scan flops per lane and 8 at the top, all synchronizers; shift simulation passes through all 18 chains of the final netlists | 20, 22 |
 | reset | no control output unknown after reset | 0 of 14 lane outputs and 0 of 41 top outputs unknown on the final netlists | 20, 22 |
