@@ -272,6 +272,10 @@ include handoff.mk
 # to the targets that the command does not measure by the project's own
 # scripts. A failing step does not stop the others, and any failure fails
 # the target.
+# The lane is signed off while the top's flow runs beside it, so it takes
+# fewer cores. SIGNOFF_FLAGS passes --record or --release.
+SIGNOFF_LANE_JOBS ?= 4
+SIGNOFF_FLAGS ?=
 SIGNOFF_CHECKS := signoff-lane signoff-top check-final slvt-share lane-utilization \
 	reset-four-state scan-shift port-buffers flat-func-SS flat-func-FF flat-shift-SS flat-shift-FF \
 	view-windows-SS view-windows-FF
@@ -281,10 +285,10 @@ signoff:
 	$(MAKE) -k $(SIGNOFF_CHECKS)
 
 signoff-lane: $(LANE)/final/6_final.gds
-	signoff run signoff/dpd_lane.toml
+	signoff run signoff/dpd_lane.toml -j $(SIGNOFF_LANE_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-top: $(TOP)/final/6_final.gds $(LANE_FINAL_VIEWS) signoff-lane
-	signoff run signoff/redwing_dpd.toml
+	signoff run signoff/redwing_dpd.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 check-final: $(LANE)/final/6_final.odb $(TOP)/final/6_final.odb
 	LEVEL=dpd_lane PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DB=$(LANE)/final/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl
