@@ -21,6 +21,7 @@ module redwing_dpd_tb;
   localparam int SET_V2 = 7;
   localparam int SET_R = 8;
 
+  localparam int FAMILY_HELD = -2;
   localparam int FAMILY_GAP = -1;
   localparam int FAMILY_DENSE = 0;
   localparam int FAMILY_GAPS = 1;
@@ -331,10 +332,50 @@ module redwing_dpd_tb;
     end
   endfunction
 
+  // HELD SAMPLES
+  // In each {I, Q} sample here the low six bits of the x sum of iteration 5
+  // carry into bit 6, which iteration 6 shifts down into y, and that carry
+  // decides the last bit of m.
+  // Every lane holds one sample for HELD_SLOTS slots and then a second one.
+  localparam int HELD_SLOTS = 512;
+  localparam logic [31:0] HELD_SAMPLES [2][LANES] = '{
+    '{32'h020A04FE, 32'hDE070BBD, 32'h2B15E824, 32'hED29C240,
+      32'h029D4C08, 32'hB2541AE2, 32'h5868F564, 32'hF007A0BB},
+    '{32'hCBBC58C5, 32'h6D54FBEC, 32'hA409B7D2, 32'h199477C2,
+      32'hE2857DF9, 32'h52DA9597, 32'hB12E81B1, 32'h7F60787D}
+  };
+
+  function automatic logic [35:0] held_sample(input int lane, input int offset);
+    return {4'h1, HELD_SAMPLES[(offset / HELD_SLOTS) % 2][lane]};
+  endfunction
+
+  // Envelope m by the twelve-iteration integer CORDIC
+  function automatic int envelope_of(input logic [31:0] sample);
+    longint x = longint'($signed(sample[31:16]));
+    longint y = longint'($signed(sample[15:0]));
+    longint next_x;
+    if (x < 0) x = -x;
+    if (y < 0) y = -y;
+    x = x << 4;
+    y = y << 4;
+    for (int step = 0; step < 12; step++) begin
+      if (y >= 0) begin
+        next_x = x + (y >>> step);
+        y = y - (x >>> step);
+      end else begin
+        next_x = x - (y >>> step);
+        y = y + (x >>> step);
+      end
+      x = next_x;
+    end
+    return int'((x * 39797 + (longint'(1) << 19)) >>> 20);
+  endfunction
+
   function automatic logic [35:0] input_at(input int lane, input int slot);
     int family;
     int offset;
     locate(slot, family, offset);
+    if (family == FAMILY_HELD) return held_sample(lane, offset);
     if (family == FAMILY_GAP) return {4'h0, 16'($urandom), 16'($urandom)};
     return rx_vectors[(family_base[family] + offset % family_length[family]) * LANES + lane];
   endfunction
@@ -352,6 +393,11 @@ module redwing_dpd_tb;
     if (family == FAMILY_GAP) begin
       value = 36'h0;
       data_free = (offset < 3);
+      return;
+    end
+    if (family == FAMILY_HELD) begin
+      if (set != SET_IDENTITY) fail($sformatf("held samples are checked with the identity set only, not set %0d", set));
+      value = held_sample(lane, offset);
       return;
     end
     base = stream_base(family, set);
@@ -815,6 +861,7 @@ module redwing_dpd_tb;
     int family;
     int offset;
     locate(slot, family, offset);
+    if (family == FAMILY_HELD) return held_sample(lane, offset);
     if (family == FAMILY_GAP) return 36'h0;
     return rx_vectors[(family_base[family] + offset % family_length[family]) * LANES + lane];
   endfunction
@@ -1276,6 +1323,7 @@ module redwing_dpd_tb;
   task automatic test_power();
     logic [31:0] value;
     int config_w;
+    int flat_first;
     int gap_first;
     int flat_again;
     int long_first;
@@ -1285,16 +1333,27 @@ module redwing_dpd_tb;
     config_w = int'(info[46]);
     reg_write(REG_CTRL, ctrl_value(1'b0, 1'b0, config_w, 3));
     expect_reg(REG_CTRL, 32'hFFFFFFFF, ctrl_value(1'b0, 1'b0, config_w, 4));
-    gap_first = 20 * family_length[FAMILY_FLAT];
+    flat_first = 2 * HELD_SLOTS;
+    gap_first = flat_first + 20 * family_length[FAMILY_FLAT];
     flat_again = gap_first + 600;
     long_first = flat_again + 8 * family_length[FAMILY_FLAT];
-    start_traffic(FAMILY_FLAT);
+    start_traffic(FAMILY_HELD);
+    add_segment(flat_first, FAMILY_FLAT);
     add_segment(gap_first, FAMILY_GAP);
     add_segment(flat_again, FAMILY_FLAT);
     add_segment(long_first, FAMILY_FLAT8192);
 
-    // k = 4 from zero, lane 0 at 8192
-    wait_index(12 * 16 + 8);
+    // k = 4 from zero, each lane on its held samples
+    // A constant m settles the average within 2^14 of m << 15 after about
+    // 190 samples at k = 4, so POWER_AVG then reads m exactly.
+    for (int level = 0; level < 2; level++) begin
+      wait_index(level * HELD_SLOTS + 320);
+      for (int lane = 0; lane < LANES; lane++)
+        expect_reg(16'(REG_POWER_AVG + 4 * lane), 32'hFFFFFFFF, envelope_of(HELD_SAMPLES[level][lane]));
+    end
+
+    // k = 4 from the last held sample, lane 0 at 8192
+    wait_index(flat_first + 12 * 16 + 8);
     reg_read(REG_POWER_AVG, value);
     if (value > 8192 + 2 || value + 2 < 8192) fail($sformatf("POWER_AVG0 is %0d after 12 x 16 samples at k = 4", value));
     reg_write(REG_P_REF + 4 * config_w, info[41]);
@@ -1778,6 +1837,61 @@ module redwing_dpd_tb;
     wait_index(64);
   endtask
 
+  // FILL BOUNDARIES
+  // Every lane runs fast until BUF_ERROR shows its overflow, where its
+  // synchronized fill has just reached 14. Slowing its receive clock by 12.5
+  // samples of phase then holds the fill at 1 on every core edge, and one
+  // sample more holds it at 0, so each flag is judged on a steady fill about
+  // half a sample from either boundary.
+  task automatic shift_receive_phases(input real samples);
+    for (int lane = 0; lane < LANES; lane++) begin
+      rx_drift_step[lane] = 0.004;
+      rx_drift[lane] = $rtoi(samples * 2.0 * half / 0.004 + 0.5);
+    end
+    for (int lane = 0; lane < LANES; lane++) while (rx_drift[lane] != 0) wait_cycles(16);
+    wait_cycles(16);
+  endtask
+
+  task automatic walk_fill();
+    logic [31:0] value;
+    logic [7:0] stopped = 8'h00;
+    check_state = CHECK_OFF;
+    for (int lane = 0; lane < LANES; lane++) begin
+      rx_drift_step[lane] = 0.012;
+      rx_drift[lane] = -1000;
+    end
+    while (stopped != 8'hFF) begin
+      reg_read(REG_BUF_ERROR, value);
+      if (value[7:0] != 8'h00) fail($sformatf("BUF_ERROR %h shows underflow while the receive clocks run fast", value));
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (!stopped[lane] && (value[8 + lane] || rx_drift[lane] == 0)) begin
+          if (!value[8 + lane]) fail($sformatf("no overflow on lane %0d after 12 ns of receive drift", lane));
+          rx_drift[lane] = 0;
+          stopped[lane] = 1'b1;
+        end
+      end
+    end
+
+    // Fill of 1, neither flag
+    shift_receive_phases(12.5);
+    reg_write(REG_BUF_ERROR, 32'h0000FFFF);
+    reg_write(REG_IRQ_STATUS, 32'h4);
+    wait_cycles(64);
+    expect_reg(REG_BUF_ERROR, 32'hFFFFFFFF, 32'h0);
+    expect_reg(REG_IRQ_STATUS, 32'hFFFFFFFF, 32'h0);
+
+    // Fill of 0, underflow alone
+    shift_receive_phases(1.0);
+    wait_cycles(64);
+    expect_reg(REG_BUF_ERROR, 32'hFFFFFFFF, 32'h000000FF);
+    expect_reg(REG_IRQ_STATUS, 32'hFFFFFFFF, 32'h4);
+    restart_buffers();
+    reg_write(REG_BUF_ERROR, 32'h000000FF);
+    reg_write(REG_IRQ_STATUS, 32'h4);
+    expect_reg(REG_BUF_ERROR, 32'hFFFFFFFF, 32'h0);
+    wait_index(64);
+  endtask
+
   task automatic test_errors();
     set_phases(0.3, 0.05, 0.95, 0.5);
     power_on();
@@ -1788,6 +1902,7 @@ module redwing_dpd_tb;
       force_buffer_error(lane, 1'b0);
       force_buffer_error(lane, 1'b1);
     end
+    walk_fill();
   endtask
 
   // RUN CONTROL
