@@ -5,7 +5,8 @@ Redwing-DPD sits between the transmit front end, which sends crest-reduced
 samples on eight forwarded clocks, and the converter tile, which abuts its whole
 south edge. AXI4-Lite and the clocks enter on the north edge and the frame
 strobe on the west edge. Figures below name their run in the run table. The
-current top is run 22, built around the lane of run 20.
+current top and lane are run 24, release 1.0, whose lane is the same as run
+20's.
 
 Clocks
 ------
@@ -57,10 +58,11 @@ scan ports in shift   ``scan_clk``    2.5 ns each way
 
 The AXI4-Lite, frame strobe and scan delays are counted from the clock at the
 block's own registers (the register nearest their mean arrival), so the SoC's
-registers on these interfaces should be clocked at that arrival. In run 22 the
-sign-off mean over the top's registers is 434.9 ps for ``core_clk`` and
-457.6 ps for ``cfg_clk`` at SS, 268.2 and 262.3 ps at FF. The receive and transmit
-windows are taken at the pins, against the forwarded clocks.
+registers on these interfaces should be clocked at that arrival. In run 24 the
+mean over the top's registers, as the flat session takes it for the port
+budgets, is 499.8 ps for ``core_clk`` and 497.8 ps for ``cfg_clk`` at SS, 308.6
+and 287.7 ps at FF. The receive and transmit windows are taken at the pins,
+against the forwarded clocks.
 
 Forwarded clocks
 ----------------
@@ -79,14 +81,14 @@ lane's SLVT launch flops, and the launch flops sit within 5 um of their pins.
   rising edge of ``txN_clk`` is timed. Its duty cycle follows ``core_clk``
   through the gate and the output buffer and is not checked.
 * Each lane must be sampled with its own ``txN_clk``. The forwarded clocks
-  leave the pins 523.5 to 543.2 ps after ``core_clk`` at SS and 341.3 to
-  354.7 ps at FF (run 22), so they are not aligned with each other to better
+  leave the pins 523.8 to 543.5 ps after ``core_clk`` at SS and 341.5 to
+  354.9 ps at FF (run 24), so they are not aligned with each other to better
   than about 20 ps. The samples themselves are aligned, because the latency
   from a lane's buffer output to its pins is 14 ``core_clk`` cycles on every
   lane.
 * On the receive side data and valid must be stable from 200 ps before to
   200 ps after each rising edge of ``rxN_clk`` at the pins. The capture flops
-  use less. In run 22 the margins are 158.4 ps of setup and 134.3 ps of hold
+  use less. In run 24 the margins are 158.4 ps of setup and 134.3 ps of hold
   at SS, so the flops need the data from 41.6 ps before to 65.7 ps after the
   edge.
 
@@ -211,8 +213,8 @@ their drops add.
 =====================  ======  ======================================  =====  ========
 level                  share   measured                                run    note
 =====================  ======  ======================================  =====  ========
-lane alone             0.5%    VDD 0.38%, VSS 0.43%                    13
-top with its lanes     2.5%    VDD 2.44% (17.1 mV, east end of lane    19     estimate
+lane alone             0.5%    VDD 0.38%, VSS 0.40%                    24
+top with its lanes     2.5%    VDD 2.44% (17.1 mV, east end of lane    24     estimate
                                7), VSS 2.18% (15.3 mV, in lane 4)
 =====================  ======  ======================================  =====  ========
 
@@ -226,20 +228,20 @@ Power
 -----
 
 Sign-off reads power at TT on the bench's ``workload`` run (4,043.6 ns,
-837.0 nJ, run 22), with activity from a simulation without cell delays, so glitch
+837.1 nJ, run 24), with activity from a simulation without cell delays, so glitch
 power is left out.
 
 ===========================================  =============  =====  =========
 part                                         power at TT    run    note
 ===========================================  =============  =====  =========
-block on the workload                        207.0 mW       22     estimate
-eight lanes, each by its own run             133.6 mW       20     8 x 16.70
-ten SRAMs                                    about 65 mW    22     estimate
-top's own cells (clock, sequential,          8.3 mW         22
+block on the workload                        207.0 mW       24     estimate
+eight lanes, each by its own run             133.6 mW       24     8 x 16.70
+ten SRAMs                                    about 65 mW    24     estimate
+top's own cells (clock, sequential,          8.4 mW         24
 combinational)
 ===========================================  =============  =====  =========
 
-The SRAM figure is what sign-off counts in hard macros (198.7 mW) less the
+The SRAM figure is what sign-off counts in hard macros (198.6 mW) less the
 lanes. It rests on the SRAMs' typical-only model, so the total is an estimate.
 
 Scan
@@ -279,16 +281,15 @@ top         1             ``core_clk``           1,157   none
   ``cfg_clk`` at the top). A lockup latch on the launching flop's clock sits
   where the chain changes domain (DLLx1 in the lane, DLLx3 at the top in
   run 19).
-* The final netlists hold 2,913 scan flops a lane (run 13) and 2,315 at the
-  top (run 19), 25,619 in all. The flops left out are the synchronizers only,
+* The final netlists hold 2,913 scan flops a lane and 2,315 at the top
+  (run 24), 25,619 in all. The flops left out are the synchronizers only,
   18 a lane and 8 at the top.
 * A full load takes 1,457 ``scan_clk`` cycles, the longest chain. Our shift
   simulation passed a marker and an alternating pattern through all 18 chains
-  of the final netlists in 1,496 cycles (run 22).
+  of the final netlists in 1,496 cycles (run 24).
 * In shift, the scan ports are timed at ``scan_clk`` with 2.5 ns outside the
-  block each way. In run 22 shift mode has +1,706.1 ps of setup at SS, and
-  hold of +2.8 ps at FF but -2.9 ps at SS and -1.1 ps at TT on one AXI input
-  (Known limits).
+  block each way. In run 24 shift mode has +1,766.8 ps of setup at SS and
+  +0.5 ps of hold at FF in sign-off.
 * ``scan_en`` is driven on ``scan_clk`` and must be stable for at least one
   ``scan_clk`` period (5 ns) before a capture edge. It must be low in
   functional operation.
@@ -313,7 +314,7 @@ side of the 82 ps window.
 
 * In run 19 the clock arc was about 285 ps, and data minus clock on the view
   was -34.5 to -23.6 ps before derates, so the top's sign-off read output
-  hold -9.1 ps at SS. Run 20's lane centres the data, and in run 22 the view
+  hold -9.1 ps at SS. Run 20's lane centres the data, and in run 24 the view
   leaves 6.6 ps of hold and 12.0 ps of setup at SS on every lane, and flat
   timing, which sees the common path, 13.8 and 21.2 ps.
 * OpenSTA passes no rising edge through a clock gate whose enable is tied
@@ -332,11 +333,12 @@ side of the 82 ps window.
   alone at pin slews of 40 to 200 ps, and the top's ECO rounds trim its clock
   branches to each lane pin's arrival plus that latency at the pin's slew.
 * The kit's extraction rules hold one RC corner, so the parasitics are the
-  same at every corner (79.16 pF of wire at SS and FF in run 22).
+  same at every corner (78.57 pF of wire at SS, TT and FF in run 24).
 * Sign-off sees each lane as a hardened block. Its timing reads the views as
   given, its port buffer check sees no cell behind the 536 receive and
   transmit ports, and LVS traces the top's wires to the lanes' pins without
-  looking inside. The lane's own sign-off covers its inside (run 20).
+  looking inside. The lane's own sign-off covers its inside (runs 20 and
+  24).
 
 Flat timing of both final netlists, with each lane's parasitics loaded eight
 times, stands beside the views and gives the window table below. It declares
@@ -346,7 +348,7 @@ gate's SE in shift mode, so that every clock reaches its registers.
 Transmit and receive windows
 ----------------------------
 
-Flat timing of both final netlists in run 22, with the lane of run 20, at SS
+Flat timing of both final netlists in run 24, at SS
 and FF in functional mode. All figures are in ps. ``tx min`` and ``tx max``
 are data minus clock at the pins against -52 to +30 ps. ``rx setup`` and
 ``rx hold`` are the capture flops' margins against the 200 ps window either
@@ -356,22 +358,22 @@ from the ``core_clk`` pin.
 ====  ======  ========  ========  ===========  ===========  ===========  ======
 lane  corner  tx min    tx max    ``txN_clk``  rx setup     rx hold      result
 ====  ======  ========  ========  ===========  ===========  ===========  ======
-0     SS        -38.25     +8.79  533.59       158.43       134.31       pass
-1     SS        -38.25     +8.79  543.24       158.43       134.31       pass
-2     SS        -38.25     +8.79  533.55       158.43       134.31       pass
-3     SS        -38.25     +8.79  535.33       158.43       134.31       pass
-4     SS        -38.25     +8.79  533.50       158.43       134.31       pass
-5     SS        -38.25     +8.79  534.19       158.43       134.31       pass
-6     SS        -38.25     +8.79  524.45       158.43       134.31       pass
-7     SS        -38.25     +8.79  523.53       158.43       134.31       pass
-0     FF        -20.34     +8.56  341.72       171.82       151.55       pass
-1     FF        -20.34     +8.56  350.59       171.82       151.55       pass
-2     FF        -20.34     +8.56  341.28       171.82       151.55       pass
-3     FF        -20.34     +8.56  343.02       171.82       151.55       pass
-4     FF        -20.34     +8.56  354.04       171.82       151.55       pass
-5     FF        -20.34     +8.56  354.69       171.82       151.55       pass
-6     FF        -20.34     +8.56  346.76       171.82       151.55       pass
-7     FF        -20.34     +8.56  345.99       171.82       151.55       pass
+0     SS        -38.25     +8.79  533.84       158.43       134.31       pass
+1     SS        -38.25     +8.79  543.49       158.43       134.31       pass
+2     SS        -38.25     +8.79  533.80       158.43       134.31       pass
+3     SS        -38.25     +8.79  535.57       158.43       134.31       pass
+4     SS        -38.25     +8.79  533.73       158.43       134.31       pass
+5     SS        -38.25     +8.79  534.43       158.43       134.31       pass
+6     SS        -38.25     +8.79  524.69       158.43       134.31       pass
+7     SS        -38.25     +8.79  523.77       158.43       134.31       pass
+0     FF        -20.34     +8.56  341.95       171.82       151.55       pass
+1     FF        -20.34     +8.56  350.83       171.82       151.55       pass
+2     FF        -20.34     +8.56  341.51       171.82       151.55       pass
+3     FF        -20.34     +8.56  343.26       171.82       151.55       pass
+4     FF        -20.34     +8.56  354.27       171.82       151.55       pass
+5     FF        -20.34     +8.56  354.92       171.82       151.55       pass
+6     FF        -20.34     +8.56  346.99       171.82       151.55       pass
+7     FF        -20.34     +8.56  346.23       171.82       151.55       pass
 ====  ======  ========  ========  ===========  ===========  ===========  ======
 
 The window figures are the same on every lane, because each is measured from
@@ -379,27 +381,27 @@ the lane's own ``core_clk`` pin inside one hardened block. Only the forwarded
 clock's latency differs, by the top's trunk.
 
 The same table with each lane as its timing view, timed as the top's sign-off
-times it (run 22), is narrower on the transmit side by the view's pessimism:
+times it (run 24), is narrower on the transmit side by the view's pessimism:
 
 ====  ======  ========  ========  ===========  ===========  ===========  ======
 lane  corner  tx min    tx max    ``txN_clk``  rx setup     rx hold      result
 ====  ======  ========  ========  ===========  ===========  ===========  ======
-0     SS        -45.36    +18.02  533.79       169.79       147.06       pass
-1     SS        -45.36    +18.02  541.52       169.79       147.06       pass
-2     SS        -45.36    +18.02  532.82       169.79       147.06       pass
-3     SS        -45.36    +18.02  534.33       169.79       147.06       pass
-4     SS        -45.36    +18.02  533.52       169.79       147.06       pass
-5     SS        -45.36    +18.02  534.06       169.79       147.06       pass
-6     SS        -45.36    +18.02  526.76       169.80       147.06       pass
-7     SS        -45.36    +18.02  526.14       169.79       147.06       pass
-0     FF        -24.98    +16.08  342.47       177.74       158.02       pass
-1     FF        -24.98    +16.08  350.09       177.74       158.02       pass
-2     FF        -24.98    +16.08  341.43       177.74       158.02       pass
-3     FF        -24.98    +16.08  342.97       177.74       158.02       pass
-4     FF        -24.98    +16.08  354.50       177.74       158.02       pass
-5     FF        -24.98    +16.08  355.00       177.74       158.02       pass
-6     FF        -24.98    +16.08  348.58       177.74       158.02       pass
-7     FF        -24.98    +16.08  347.97       177.74       158.02       pass
+0     SS        -45.36    +18.02  534.03       169.79       147.06       pass
+1     SS        -45.36    +18.02  541.77       169.79       147.06       pass
+2     SS        -45.36    +18.02  533.06       169.79       147.06       pass
+3     SS        -45.36    +18.02  534.57       169.79       147.06       pass
+4     SS        -45.36    +18.02  533.76       169.79       147.06       pass
+5     SS        -45.36    +18.02  534.29       169.79       147.06       pass
+6     SS        -45.36    +18.02  527.00       169.80       147.06       pass
+7     SS        -45.36    +18.02  526.38       169.79       147.06       pass
+0     FF        -24.98    +16.08  342.71       177.74       158.02       pass
+1     FF        -24.98    +16.08  350.33       177.74       158.02       pass
+2     FF        -24.98    +16.08  341.66       177.74       158.02       pass
+3     FF        -24.98    +16.08  343.21       177.74       158.02       pass
+4     FF        -24.98    +16.08  354.73       177.74       158.02       pass
+5     FF        -24.98    +16.08  355.23       177.74       158.02       pass
+6     FF        -24.98    +16.08  348.81       177.74       158.02       pass
+7     FF        -24.98    +16.08  348.21       177.74       158.02       pass
 ====  ======  ========  ========  ===========  ===========  ===========  ======
 
 ``make signoff`` runs both tables at SS and FF, and they fail when any lane
@@ -411,36 +413,26 @@ window (Timing views).
 Known limits
 ------------
 
-The block is not signed off. The lane's sign-off passes (run 20). The top's
-sign-off (run 22) misses on one item, and the port buffer item cannot see
-into the lanes, each listed among the pending sign-off items:
+The block is not signed off. The lane's sign-off passes (runs 20 and 24).
+The top's sign-off (run 24) passes every check but the port buffer item,
+which cannot see into the lanes and stands among the pending sign-off items
+as a fault of the tool. The project's own check through both netlists finds
+one buffer at each of the 686 switching ports (run 24).
 
-* hold -2.9 ps at SS and -1.1 ps at TT in shift mode on one AXI input
-  (``s_axi_wdata[7]`` to its register), which the flow's own checks read as
-  +8.0 ps, because they read the constraints before the parasitics and so
-  take another reference register for the port budget,
-* the port buffer item. The project's own check through both netlists finds
-  one buffer at each of the 686 switching ports (run 22).
+Our own checks miss at FF, in run 24:
 
-Our own checks miss as well, in run 22:
+* ``cfg_clk`` registers 41.9 ps ahead of ``core_clk``'s mean, against 30 ps
+  (-1.6 ps at SS),
+* ``u_capture_out_ram``'s clock pin 33.4 ps after its aim, against 30 ps
+  (+6.2 ps at SS). The other nine SRAM pins lie within 30 ps of their aim.
 
-* flat setup -7.3 ps at SS on the capture path from lane 7's capture tap to
-  ``u_capture.in_data[107]``, where the capture register is clocked 135 ps
-  before the lane's flop,
-* flat hold in shift mode on the receive pins into the lanes' capture flops
-  (-61.5 ps at SS, -70.4 ps at FF). In shift those flops take SI, so the D
-  inputs carry nothing, but neither level's constraints say so,
-* the block's skew over every register, 121.5 ps at SS against 100 ps
-  (99.0 ps at FF),
-* ``cfg_clk`` registers 37.1 ps (SS) and 64.3 ps (FF) ahead of ``core_clk``'s
-  mean, against 30 ps,
-* two SRAM clock pins (``u_coef_ram3``, ``u_coef_ram4``) about 51 ps (SS) and
-  39 ps (FF) ahead of their aim, against 30 ps.
-
-The last four have one cause: the top's register tree and the ``cfg_clk``
-tree came out about 45 ps faster once extracted than on the global routes'
-estimate, which the clock trim used. ``core_clk`` insertion passes at
-564.2 ps at SS, and skew inside each lane at 31.4 ps.
+Both come from balancing the trees at SS alone. The ``cfg_clk`` path is
+mostly delay buffers, whose delay at FF is 0.57 of that at SS, while the
+registers' mean, carried mostly by the trunk's wires and the lanes' trees,
+keeps 0.65 of it. The SRAM lead is built of the same buffers and shrinks at
+FF with them. Every path between the two clocks and through the SRAMs is
+timed with the real arrivals, and sign-off passes at FF (hold +3.3 ps in
+functional mode, +0.5 ps in shift mode).
 
 The capture SRAMs stand at the band's ends and took the capture registers with
 them, which costs the capture paths' timing. A clock branch of their own is the
@@ -456,6 +448,10 @@ Known weaknesses that no check catches yet:
   measured after every run, not held by the flow (design review, R22).
 * The ECO rounds time the nets they create on the wire load model within a
   round, and the extraction after each round judges them.
+* The clock tree and global route stages balance the top to the lane's
+  latency over all its registers, receive flops included, which is about
+  16 ps short of its ``core_clk`` registers. The ECO trim makes up the
+  difference on the extraction.
 * Synthesis merges the lane's replicated segment-select registers into one
   copy a tap, which ``keep`` does not stop. The select stage has 509 ps to
   spare.
@@ -466,8 +462,8 @@ Known weaknesses that no check catches yet:
   simulation must use overwriting models, as the bench does.
 * Scan capture is not timed as a mode of its own, and equivalence is proved
   only with ``scan_en`` low.
-* DRC ran on 261 of the die's 1,302 windows, and 110,477 markers lie in 19
-  rules that stock blocks break too (run 19). ASAP7 has no LVS deck, so LVS
+* DRC ran on 261 of the die's 1,302 windows, and 109,708 markers lie in 19
+  rules that stock blocks break too (run 24). ASAP7 has no LVS deck, so LVS
   traces metal to the cells' pins and extracts no device.
 
 Behaviour at the ports that software must allow for, from the interface

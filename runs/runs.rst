@@ -39,6 +39,11 @@ run   level and change            stage        WNS (ps)    TNS (ps)     hold (ps
 21    top, trial clock trees      global rt.   0.00        0            +8.48        0         --     --         18
 22    top, trim, ECO rounds       global rt.   0.00        0            +9.77        0         --     --         18
 22    top, sign-off               sign-off     +4.60       0            -2.87        0         0      2,655      18
+23    top, ECO trim, third try    ECO rnd. 1   -79.90      --           +0.39        --        --     --         19
+24    lane, clean rebuild         sign-off     +16.72      0            +8.12        0         0      4,052      19
+24    top, trim on extraction     ECO rnd. 1   +22.17      0            +0.53        0         0      --         19
+24    top, sign-off               sign-off     +11.98      0            +0.53        0         0      2,607      19
+25    both, bench for survivors   mutants      --          --           --           --        --     --         19
 ====  ==========================  ===========  ==========  ===========  ===========  ========  =====  =========  ==========
 
 Run 03 and 05 differ only in flow settings that do not touch the lane's timing

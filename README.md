@@ -13,35 +13,40 @@ sequencer, a capture unit and an AXI4-Lite register file.
 
 ![Routed top](runs/redwing_dpd_routed.png)
 
-*Routed top (`redwing_dpd`, run 22 of `runs/runs.rst`): eight lanes along the
+*Routed top (`redwing_dpd`, run 24 of `runs/runs.rst`): eight lanes along the
 south edge, the coefficient SRAM pairs low in the band and the capture SRAMs at
 its ends, cells coloured by unit. The routed lane is in
 `runs/dpd_lane_routed.png`.*
 
-**Status: not signed off.** Both levels are routed to GDS and have had a full
-`signoff run`. The lane gives SIGNOFF PASS (run 20, record 17), with its
-transmit data now centred on the window. The top was rebuilt with run 20's
-lane views, a faster and trimmed clock trunk, and ECO rounds that end with
-extraction and checks (run 22, record 18). Its full run with `--record` ends
-SIGNOFF FAIL, 27 passed, since three rows of the pending list had nothing
-left under them; with the list corrected, slack and electrical are OPEN
-(record 18). Setup, transmit output hold and slew, the misses of run 19, now
-pass; one AXI input misses hold in shift mode by 2.9 ps at SS (and 1.1 ps at
-TT), because the flow's ECO checks read the constraints before the parasitics
-and so time the port from another reference register than sign-off does. The
-check of a buffer at every port cannot see into the lanes, whose pins meet
-536 of the top's ports; that row starts with 'tool:', and `make
-port-buffers`, which links both netlists, stands in and passes. Of the
-project's own checks, insertion, lane skew, receive skew, both windows on
-every lane (flat and on the view), scan shift, four-state reset, port buffers,
-SLVT share, utilization and the floorplan and scan check on the final
-databases pass. The block's skew (121.5 ps at SS), `cfg_clk`'s offset
-(-37.1 ps at SS, -64.3 ps at FF), two SRAM clock pins and flat timing (setup
--7.3 ps at SS, and shift hold on the receive pins) miss, each in
-`signoff/pending` with its cause. The RTL is frozen at commit `2f1148c`. Both
-levels' figures come from the flow of commit `1bd6824` (runs 20 and 22);
-later commits change the records, documents, own checks and the pending list
-only. Every figure below names its run in
+**Status: release 1.0, the lane signed off, the top not.** Release 1.0 (tag
+`v1.0`) is run 24: one `make -j2 signoff THREADS=12` and one `make handoff` in a fresh
+clone of commit `3b65367` with an empty build folder (2 h 26 min for both
+levels to GDS, both sign-off runs and every own check; record 19). Its
+figures below come from that run. The clone took the pending list of commit
+`973aeb4` before the top's sign-off started, since run 24's ECO had repaired
+the shift-mode hold that two rows of `3b65367`'s list held, and sign-off
+fails a row with nothing under it. Later commits change the pending list,
+the records, the documents and the bench only.
+
+- The lane gives SIGNOFF PASS, as in run 20.
+- The top gives SIGNOFF OPEN: 28 checks pass, and the one item open is the
+  check of a buffer at every port, which cannot see into the lanes, whose
+  pins meet 536 of the top's ports. Its row in `signoff/pending` starts with
+  'tool:', and `make port-buffers`, which links both netlists and finds one
+  buffer at each of the 686 switching ports, stands in and passes. Setup
+  (+12.0 ps, a transmit output), hold (+0.5 ps in shift mode at FF), slew,
+  DRC, LVS, IR drop and power pass at every mode and corner.
+- Of the project's own checks, flat timing in both modes at SS and FF,
+  insertion, block skew, lane skew, receive skew, both windows on every lane
+  (flat and on the view), scan shift, four-state reset, port buffers, SLVT
+  share, utilization and the floorplan and scan check on the final databases
+  pass. Two clock figures miss at FF only: `cfg_clk` is 41.9 ps early
+  against 30, and one SRAM clock pin 33.4 ps late against its aim, because
+  the trees are balanced at SS and their delay buffers scale less with the
+  corner than the trunk's wires do. They stand in `signoff/pending`. So
+  `make signoff` ends with an error.
+
+The RTL is frozen at commit `2f1148c`. Every figure below names its run in
 `runs/runs.rst`.
 
 Targets and results
@@ -49,44 +54,41 @@ Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 904.22 ps (1105.92 MHz) | lane: setup and hold met at SS, TT and FF in both modes (sign-off, +16.7 ps setup, +8.1 ps hold); top: setup and transmit output checks met at every corner, hold -2.9 ps at SS and -1.1 ps at TT in shift mode on one AXI input | 20, 22 |
+| core clock | 904.22 ps (1105.92 MHz) | setup and hold met at SS, TT and FF in both modes at both levels in sign-off: lane +16.7 ps setup and +8.1 ps hold, top +12.0 ps setup (a transmit output on the lane's view) and +0.5 ps hold (shift mode, FF) | 24 |
 | placed timing | WNS within 45 ps at SS | lane -30.0 ps, top -41.8 ps (transmit outputs against an ideal forwarded clock) | 05, 08 |
 | setup / hold uncertainty | 30 / 8 ps | in every SDC | - |
 | lane latency, buffer to pins | 16 cycles at most, equal on all lanes | 14 on every lane | bench |
 | throughput | 1 sample per cycle per lane | `tx_samples_per_cycle` 1.0 | bench `workload` |
-| bench | self-checking against the bit-exact model | 11 runs pass at both levels and on the lane's final netlist (gatesim) | 20 |
-| coverage | 90% of lines and branches | lane 100% / 98.4%, top bench 99.6% / 98.7% | 20, 22 |
-| mutants | 26 of 30, and 14 of 20 in control logic | lane 93.3% and 100% in control logic; top 93.3% and 85.0% | 20, 22 |
-| lane size | about 28,000 cells, `NUM_TAPS` the only knob | 25,160 synthesized at `NUM_TAPS` 1, 28,152 placed after routing | 01, 20 |
+| bench | self-checking against the bit-exact model | 11 runs pass at both levels and on both synthesized netlists (gatesim) | 24 |
+| coverage | 90% of lines and branches | lane 100% / 98.4%, top bench 99.6% / 98.7% | 24 |
+| mutants | 26 of 30, and 14 of 20 in control logic | lane 93.3% and 100% in control logic, top 93.3% and 85.0% (run 24); with the bench of run 25 the lane catches 30 of 30, and the five survivors at the top change no port (record 19) | 24, 25 |
+| lane size | about 28,000 cells, `NUM_TAPS` the only knob | 25,160 synthesized at `NUM_TAPS` 1, 28,152 placed after routing | 01, 24 |
 | block size | about 240,000 placed cells | 228,614 at placement (8 x 26,706 + 14,966) | 05, 08 |
-| SLVT share | 35% of cells at most | lane 9.1%, top 0.7% (routed) | 20, 22 |
-| lane starting utilization | 58% | 57.9% | 20 |
+| SLVT share | 35% of cells at most | lane 9.1%, top 0.8% (routed) | 24 |
+| lane starting utilization | 58% | 57.9% | 24 |
 | outline | about 3:1 | die 611.784 x 203.850 um (3.0:1), lane 67.176 x 98.550 um | 08 |
 | channels between lanes | 12 um at most | 10.008 um | 08 |
-| routing layers | lanes to M6, top to M7 | lane M2 to M6, top M2 to M7, both routed with no marker | 20, 22 |
-| core_clk insertion | 600 ps at most | 564.2 ps at SS, 367.0 ps at FF over every register of both levels (flat; 610.4 ps at SS in run 19) | 22 |
-| core_clk skew | 80 ps in a lane, 100 ps over the block | each lane 31.4 ps at SS and 18.1 ps at FF; over every register of both levels 121.5 ps at SS (misses) and 99.0 ps at FF, as the top's register tree came out about 50 ps early; SRAM pins within 23 ps of their aim except two at -51 ps (flat) | 22 |
-| rx_clk skew | 25 ps at the capture flops | 2.97 ps at SS, 2.69 ps at FF on every lane (flat) | 22 |
-| static IR drop | 0.5% in a lane, 2.5% at the top | lane 0.40%; top with its lanes VDD 2.44%, VSS 2.18% (sign-off; an estimate, since the SRAMs' currents rest on their typical-only model) | 20, 22 |
-| transmit skew, receive margin | both windows met at SS and FF on all lanes | data minus clock -38.3 to +8.8 ps at SS and -20.3 to +8.6 ps at FF flat, -45.4 to +18.0 ps and -25.0 to +16.1 ps on the lane's view, against -52 to +30 ps; receive margins 158.4 and 134.3 ps at SS (every lane, `doc/integration.rst`) | 22 |
-| scan | 18 chains, synchronizers only out of them | 18 chains, lane 1,457/1,456 flops, top 1,158/1,157; 18 non-scan flops per lane and 8 at the top, all synchronizers; shift simulation passes through all 18 chains of the final netlists | 20, 22 |
-| reset | no control output unknown after reset | 0 of 14 lane outputs and 0 of 41 top outputs unknown on the final netlists | 20, 22 |
+| routing layers | lanes to M6, top to M7 | lane M2 to M6, top M2 to M7, both routed with no marker | 24 |
+| core_clk insertion | 600 ps at most | 566.2 ps at SS, 367.3 ps at FF over every register of both levels (flat; 610.4 ps at SS in run 19) | 24 |
+| core_clk skew | 80 ps in a lane, 100 ps over the block | each lane 31.4 ps at SS and 18.1 ps at FF; over every register of both levels 55.0 ps at SS and 56.7 ps at FF (121.5 ps at SS in run 22); SRAM pins within 10.6 ps of their aim at SS, and at FF within 30 ps but one at +33.4 ps (misses); `cfg_clk` mean -1.6 ps at SS and -41.9 ps at FF against 30 ps (misses at FF) (flat) | 24 |
+| rx_clk skew | 25 ps at the capture flops | 2.97 ps at SS, 2.69 ps at FF on every lane (flat) | 24 |
+| static IR drop | 0.5% in a lane, 2.5% at the top | lane VDD 0.38%, VSS 0.40%; top with its lanes VDD 2.44%, VSS 2.18% (sign-off; an estimate, since the SRAMs' currents rest on their typical-only model) | 24 |
+| transmit skew, receive margin | both windows met at SS and FF on all lanes | data minus clock -38.3 to +8.8 ps at SS and -20.3 to +8.6 ps at FF flat, -45.4 to +18.0 ps and -25.0 to +16.1 ps on the lane's view, against -52 to +30 ps; receive margins 158.4 and 134.3 ps at SS (every lane, `doc/integration.rst`) | 24 |
+| scan | 18 chains, synchronizers only out of them | 18 chains, lane 1,457/1,456 flops, top 1,158/1,157; 18 non-scan flops per lane and 8 at the top, all synchronizers; shift simulation passes through all 18 chains of the final netlists | 24 |
+| reset | no control output unknown after reset | 0 of 14 lane outputs and 0 of 41 top outputs unknown on the final netlists | 24 |
 
-Open items are listed in `signoff/pending`, one row each: the top's sign-off
-misses (the shift-mode hold of one AXI input, and the port buffer row marked
-'tool:'), and the project's own checks that miss (flat timing and the
-`core_clk` tree). Known weaknesses, and what no check catches yet:
+Open items are listed in `signoff/pending`, one row each: the port buffer
+row of the top's sign-off, marked 'tool:', and the `core_clk` tree figures
+that miss at FF. The FF misses have had two attempts aimed at them (LVT
+delay chains in place of RVT in record 18, the trim on the extraction in
+record 19); the next would balance each branch between its SS and FF errors,
+with SLVT delay buffers in the `cfg_clk` chain and RVT in the SRAM branches
+(record 19). Known weaknesses, and what no check catches yet:
 
-- The clock trim on the global routes trusted their estimate, which made the
-  top's register tree about 45 ps slower than it came out once extracted, so
-  the top's registers, `cfg_clk` and two SRAM pins are early against the
-  lanes (record 18). The trim is not repeated on the extracted parasitics.
-- The flow's ECO checks read the constraints before the parasitics, so the
-  SDC's mean-arrival reference for the port budgets is taken without wires,
-  unlike sign-off. That is the whole of the 2.9 ps hold miss above.
-- In shift mode the receive pins reach only D inputs of the lanes' capture
-  flops, which take SI then, but neither level's constraints say so, and flat
-  timing reads hold misses of about 60 to 70 ps on them.
+- The clock tree and global route stages balance the top to the lane's
+  latency over all its registers, receive flops included, which is about
+  16 ps short of its `core_clk` registers; the ECO trim makes up the
+  difference on the extraction (record 19).
 - The flow gives OpenSTA's clock gate, which passes no rising edge while its
   enable is tied high, no special case, so the flow leaves the transmit ports
   out of repair after the clock tree. The lane's view gives the forwarded
@@ -96,7 +98,7 @@ misses (the shift-mode hold of one AXI input, and the port buffer row marked
 - The lane's view holds the lane's own clock tree in every transmit arc, so
   the top's derates take about 26 ps off each side of the transmit window.
   The centred data leave 6.6 ps of hold and 12.0 ps of setup on the view at
-  SS (run 22).
+  SS (run 24).
 - The transmit launch flops hang on several leaves of the lane's tree, and
   only the forwarded clock's gate is moved to them; their spread is measured
   after every run, not held (design review, R22).
@@ -121,7 +123,7 @@ project's sign-off.
 | `make ci` | the test command: model tests, bench with coverage and mutants at both levels, the lane through global placement with its floorplan and constraint checks, the early sign-off of both levels, and the port buffer check and the shift-mode receive proof on their bad inputs |
 | `make place` | both levels through synthesis, floorplan, power grid and placement |
 | `make lane-final`, `make top-final` | one level to GDS: scan stitching, clock tree, shift-mode hold, global routing with the top's clock trim, detailed routing, the ECO rounds (at the top a clock trim on the extraction, then repair, extraction and checks at SS and FF in both modes, at most two rounds), fill and GDS |
-| `make signoff` | every level to GDS, `signoff run` at both levels, and the project's own checks (floorplan and scan targets on the final databases, SLVT share, lane utilization, four-state reset, scan shift, port buffers across the hierarchy, flat timing with the clock figures and the window table at SS and FF in both modes, the window table on the lane's timing view) |
+| `make signoff` | every level to GDS, `signoff run` at both levels, and the project's own checks (floorplan and scan targets on the final databases, SLVT share, lane utilization, four-state reset, scan shift, port buffers across the hierarchy, flat timing with the clock figures and the window table at SS and FF in both modes, the window table on the lane's timing view); `SIGNOFF_FLAGS=--record` writes the sign-off figures to `runs/signoff.csv`, and the lane's sign-off takes `SIGNOFF_LANE_JOBS` cores (4) beside the top's flow |
 | `make handoff` | the hand-off views of both levels in `build/handoff/LEVEL/` from the final databases: database, GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, func and shift SDC and a manifest (`RUN=NN` names the run in it) |
 | `make pictures` | the layout pictures in `runs/` |
 | `python3 model/make_cases.py` | regenerates the bench vectors in `tests/cases/` |
