@@ -214,9 +214,9 @@ $(LANE_VIEWS) $(LANE)/abstract/dpd_lane.clock_slew &: $(LANE)/abstract.stamp
 # tree is balanced to.
 LANE_FINAL_VIEWS := $(LANE)/final/dpd_lane.lef $(foreach corner,SS TT FF,$(LANE)/final/dpd_lane_$(corner).lib) $(LANE)/final/dpd_lane.clock
 
-# The lane's latency at a range of pin slews, which the top's ECO reads, is
-# written with them.
-LANE_CLOCK_SLEWS := $(LANE)/final/dpd_lane.clock_slew
+# The lane's latency at a range of pin slews at SS and FF, which the top's
+# ECO reads, is written with them.
+LANE_CLOCK_SLEWS := $(LANE)/final/dpd_lane.clock_slew $(LANE)/final/dpd_lane_FF.clock_slew
 
 $(LANE_FINAL_VIEWS) $(LANE_CLOCK_SLEWS) &: $(LANE)/final/6_final.odb flow/abstract.tcl scripts/forwarded_clock_arc.py
 	for corner in SS TT FF; do \

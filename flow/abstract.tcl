@@ -86,7 +86,13 @@ if {$corner eq "SS"} {
     # the mean latency of the core_clk registers alone is written for a range
     # of slews at the pin, one line each, to be read at each lane pin's own
     # slew. The figure above stays as the clock stages balanced run 22 to it.
-    set slew_file [open $views/dpd_lane.clock_slew w]
+}
+
+# The top's ECO balances its branches at FF as well (run 24 had cfg_clk
+# 41.9 ps early there), so the FF session writes the same table.
+set slew_files {SS dpd_lane.clock_slew FF dpd_lane_FF.clock_slew}
+if {[dict exists $slew_files $corner]} {
+    set slew_file [open $views/[dict get $slew_files $corner] w]
     foreach slew {40 60 80 100 120 140 160 200} {
         set_input_transition $slew [get_ports core_clk]
         set latencies [register_latencies 1]

@@ -32,12 +32,12 @@ set text [sta::redirect_string_end]
 if {![regexp {worst slack max (\S+)} $text -> setup] || ![regexp {worst slack min (\S+)} $text -> hold]} {
     error "no worst slack at $corner: $text"
 }
-# A level whose clock branches are balanced by hand adds, in functional mode
-# at SS, by how many ps in all they miss their aims beyond their tolerance,
-# from flow/LEVEL/eco_clock_check.tcl.
+# A level whose clock branches are balanced by hand adds, in functional mode,
+# by how many ps in all they miss their aims beyond their tolerance, from
+# flow/LEVEL/eco_clock_check.tcl.
 set clock_miss 0.0
 set eco_clock_check_script flow/$::env(LEVEL)/eco_clock_check.tcl
-if {[file exists $eco_clock_check_script] && $::env(MODE) eq "func" && $corner eq "SS"} {
+if {[file exists $eco_clock_check_script] && $::env(MODE) eq "func"} {
     source $eco_clock_check_script
 }
 set line [format "ECO %s %s setup %.2f hold %.2f slew %d capacitance %d clock %.2f" $::env(MODE) $corner \

@@ -63,7 +63,7 @@ while :; do
     next=$((round + 1))
     LEVEL=$level PLATFORM_DIR=$PLATFORM_DIR INPUT_DB=$work/round_$round.odb OUTPUT_DB=$work/round_$next.odb \
         SPEF=$work/round_$round.spef REPORTS_DIR=$build/reports CORNERS="$CORNERS" LANE_VIEWS=$LANE_VIEWS \
-        $OPENROAD flow/eco.tcl > $build/logs/5_3_eco_$next.log 2>&1
+        FAST_CLOCK_FILE=$work/round_${round}_func_FF.check.clock $OPENROAD flow/eco.tcl > $build/logs/5_3_eco_$next.log 2>&1
     round=$next
     extract $round
 done

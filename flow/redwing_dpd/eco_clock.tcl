@@ -5,10 +5,19 @@
 # below its chain of delay and branch buffers, and how its arrival is read.
 source flow/redwing_dpd/clock_aim.tcl
 
+# A branch counts in a round's miss beyond the specification's 30 ps less
+# 5 ps, for the difference between this session's aim and the flat figure.
+set branch_tolerance 25.0
+
+# A BUFx4's delay in ps at SS with 10 ps of slew and 5.76 fF, and its delay
+# at FF over that at SS, by flavour, from the kit's Liberty.
+set flavour_delays {R 41.2 L 32.4 SL 27.4}
+set flavour_ratios {R 0.54 L 0.585 SL 0.62}
+
 # The lane's mean register latency against the slew at its clock pin, from
-# its views, as {slew latency} pairs in ps by rising slew.
-proc lane_latency_table {} {
-    set path $::lane_views/dpd_lane.clock_slew
+# its views at SS or FF, as {slew latency} pairs in ps by rising slew.
+proc lane_latency_table {corner} {
+    set path $::lane_views/[dict get {SS dpd_lane.clock_slew FF dpd_lane_FF.clock_slew} $corner]
     set stream [open $path]
     set table {}
     while {[gets $stream line] >= 0} {
@@ -39,9 +48,9 @@ proc latency_at {table slew} {
 }
 
 # The lanes' mean register arrival, each lane pin's arrival plus the lane's
-# latency at that pin's slew.
-proc eco_register_aim {} {
-    set table [lane_latency_table]
+# latency at that pin's slew. With SS and FF loaded, arrivals are SS's.
+proc eco_register_aim {corner} {
+    set table [lane_latency_table $corner]
     set sum 0.0
     set pins [get_pins u_lane*/core_clk]
     foreach pin $pins {
@@ -55,9 +64,9 @@ proc eco_register_aim {} {
     return $aim
 }
 
-proc eco_clock_branches {} {
+proc eco_clock_branches {{corner SS}} {
     set block [ord::get_db_block]
-    set aim [eco_register_aim]
+    set aim [eco_register_aim $corner]
     set branches {}
     foreach {net_name clock} {core_registers_clock core_clk cfg_clock cfg_clk} {
         set net [$block findNet $net_name]
@@ -90,4 +99,22 @@ proc eco_chain {net} {
         set net [[[$driver getInst] findITerm A] getNet]
     }
     return $cells
+}
+
+# The mean delay of a delay buffer in the branch's chain, input to output,
+# late, or delay_step where the chain has none.
+proc buffer_delay {net} {
+    set flavours [eco_flavours $::delay_buffer]
+    set delays {}
+    foreach inst [eco_chain $net] {
+        if {[[$inst getMaster] getName] in $flavours} {
+            set name [$inst getName]
+            lappend delays [expr {[get_property [get_pins $name/Y] arrival_max_rise]
+                - [get_property [get_pins $name/A] arrival_max_rise]}]
+        }
+    }
+    if {![llength $delays]} {
+        return $::delay_step
+    }
+    return [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]
 }
