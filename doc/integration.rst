@@ -413,26 +413,22 @@ window (Timing views).
 Known limits
 ------------
 
-The block is not signed off. The lane's sign-off passes (runs 20 and 24).
-The top's sign-off (run 24) passes every check but the port buffer item,
-which cannot see into the lanes and stands among the pending sign-off items
+The block is not signed off. The lane's sign-off passes (runs 20, 24 and
+26). The top's sign-off (runs 24 and 26) passes every check but the port
+buffer item, which cannot see into the lanes and stands among the pending sign-off items
 as a fault of the tool. The project's own check through both netlists finds
 one buffer at each of the 686 switching ports (run 24).
 
-Our own checks miss at FF, in run 24:
-
-* ``cfg_clk`` registers 41.9 ps ahead of ``core_clk``'s mean, against 30 ps
-  (-1.6 ps at SS),
-* ``u_capture_out_ram``'s clock pin 33.4 ps after its aim, against 30 ps
-  (+6.2 ps at SS). The other nine SRAM pins lie within 30 ps of their aim.
-
-Both come from balancing the trees at SS alone. The ``cfg_clk`` path is
-mostly delay buffers, whose delay at FF is 0.57 of that at SS, while the
-registers' mean, carried mostly by the trunk's wires and the lanes' trees,
-keeps 0.65 of it. The SRAM lead is built of the same buffers and shrinks at
-FF with them. Every path between the two clocks and through the SRAMs is
-timed with the real arrivals, and sign-off passes at FF (hold +3.3 ps in
-functional mode, +0.5 ps in shift mode).
+In run 24, release 1.0, two of our own clock figures missed at FF:
+``cfg_clk`` was 41.9 ps ahead of ``core_clk``'s mean against 30 ps, and
+``u_capture_out_ram``'s clock pin 33.4 ps after its aim. The trees were
+balanced at SS alone, and the delay buffers that make up the ``cfg_clk``
+path and the SRAM lead keep less of their delay at FF than the trunk's wires
+and the lanes' trees do. Since run 26 the top's ECO balances each branch
+between the corners: ``cfg_clk`` is +17.8 ps at SS and -10.6 ps at FF, and
+the SRAM pins lie within 21.1 ps of their aim at both, so their lead is up
+to 81 ps at SS. Every path between the two clocks and through the SRAMs is
+timed with the real arrivals.
 
 The capture SRAMs stand at the band's ends and took the capture registers with
 them, which costs the capture paths' timing. A clock branch of their own is the

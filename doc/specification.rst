@@ -532,8 +532,8 @@ The delay chains are built of LVT buffers (BUFx4), and the trunk and the SRAM
 branch buffers are SLVT. The lanes' trees are LVT. An LVT buffer's delay at
 FF is 0.57 to 0.59 of its delay at SS and an SLVT buffer's 0.60 to 0.63,
 against 0.50 for the RVT buffers of the earlier chains, so the chains track
-the lanes' trees across corners more closely. The balance is made at SS, and
-the FF figures are measured by flat timing.
+the lanes' trees across corners more closely. The clock stages balance at
+SS, and the ECO rounds balance between SS and FF (below).
 
 The clock stage balances on estimated wires. On the global routes the trunk
 and the register tree come out later than estimated (12 and 27 ps at SS in
@@ -554,16 +554,34 @@ counts the lane's receive flops as well, which the ``rx_clk`` mux clocks from
 67 to 96 ps. Each ECO round of the top therefore trims the branches again on
 the extraction. The aim is each lane pin's extracted arrival plus the mean
 latency of the lane's ``core_clk`` registers alone at that pin's slew, which
-the lane's flow writes for slews of 40 to 200 ps beside its views. The error
-of every branch is read on the extraction at SS and corrected on it: whole
-LVT delay buffers ahead of the chain cell nearest the sinks, each worth the
-branch's own delay buffers' mean delay on the extraction, then flavour swaps
-of the branch's existing delay buffers, each measured on the extraction
+the lane's flow writes for slews of 40 to 200 ps beside its views, at SS
+and at FF. Each round's FF check writes every branch's offset at FF for the
+next round's trim, which reads the SS offsets on the extraction itself.
+
+Balanced at SS alone (run 24), ``cfg_clk`` came out 41.9 ps early at FF and
+one SRAM pin 33.4 ps late. The ``cfg_clk`` path is mostly delay buffers,
+whose delay at FF is 0.585 of that at SS (LVT BUFx4 in the kit's Liberty),
+while the registers' mean, carried mostly by the trunk's wires and the
+lanes' trees, keeps about 0.65 of it, and the SRAM lead shrinks at FF with
+the buffers that make it. No buffer keeps as much as the wires (SLVT 0.62,
+RVT 0.54), so a branch is aimed between the corners. With errors ``s`` at SS
+and ``f`` at FF and a ratio ``r`` of its delay buffers' FF delay to their SS
+delay, the trim corrects SS by the ``x`` that makes the larger of
+``|s - x|`` and ``|f - r x|`` least. Where that leaves the two corners on
+opposite sides of their aims, ``x = (s + f) / (1 + r)``. Where FF needs more delay than SS's correction
+brings (``f - r s`` above half a swap), the branch's delay buffers are first
+made SLVT one at a time, and its new buffers are SLVT. The correction is
+then made of whole delay buffers ahead of the chain cell nearest the sinks,
+each worth the branch's own delay buffers' mean delay on the extraction
+(rounded down for SLVT, which can only be slowed afterwards), and of flavour
+swaps of every delay buffer in the chain, each measured on the extraction
 (about 4 ps a swap at SS). The delay added to the register tree's chain
 counts first for the SRAM branches that start below it. The round's
 detailed routing then routes the new and changed nets, and the next round's
-extraction judges the result. A branch more than half a delay buffer
-(12.5 ps) from its aim counts in the round's miss. The trim gives the timer
+extraction judges the result. A branch more than 25 ps from its aim at
+either corner (the 30 ps of the table below less 5 ps for the difference
+between the top's own session and flat timing, 2.5 ps at FF in run 24)
+counts in the round's miss. The trim gives the timer
 no estimated parasitics: with estimates from placement, the repair that
 follows re-estimated every net it resized the same way, and a long SRAM
 read wire that missed setup looked mended by four threshold swaps.

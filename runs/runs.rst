@@ -44,6 +44,8 @@ run   level and change            stage        WNS (ps)    TNS (ps)     hold (ps
 24    top, trim on extraction     ECO rnd. 1   +22.17      0            +0.53        0         0      --         19
 24    top, sign-off               sign-off     +11.98      0            +0.53        0         0      2,607      19
 25    both, bench for survivors   mutants      --          --           --           --        --     --         19
+26    top, ECO trim at SS and FF  ECO rnd. 1   +22.14      0            +3.40        0         0      --         20
+26    top, sign-off               sign-off     +11.98      0            +3.40        0         0      2,603      20
 ====  ==========================  ===========  ==========  ===========  ===========  ========  =====  =========  ==========
 
 Run 03 and 05 differ only in flow settings that do not touch the lane's timing

@@ -18,15 +18,15 @@ south edge, the coefficient SRAM pairs low in the band and the capture SRAMs at
 its ends, cells coloured by unit. The routed lane is in
 `runs/dpd_lane_routed.png`.*
 
-**Status: release 1.0, the lane signed off, the top not.** Release 1.0 (tag
+**Status: the lane signed off, the top open on one 'tool:' row.** Release 1.0 (tag
 `v1.0`) is run 24: one `make -j2 signoff THREADS=12` and one `make handoff` in a fresh
 clone of commit `3b65367` with an empty build folder (2 h 26 min for both
 levels to GDS, both sign-off runs and every own check; record 19). Its
 figures below come from that run. The clone took the pending list of commit
 `973aeb4` before the top's sign-off started, since run 24's ECO had repaired
 the shift-mode hold that two rows of `3b65367`'s list held, and sign-off
-fails a row with nothing under it. Later commits change the pending list,
-the records, the documents and the bench only.
+fails a row with nothing under it. The commits up to the tag change the
+pending list, the records, the documents and the bench only.
 
 - The lane gives SIGNOFF PASS, as in run 20.
 - The top gives SIGNOFF OPEN: 28 checks pass, and the one item open is the
@@ -43,8 +43,22 @@ the records, the documents and the bench only.
   pass. Two clock figures miss at FF only: `cfg_clk` is 41.9 ps early
   against 30, and one SRAM clock pin 33.4 ps late against its aim, because
   the trees are balanced at SS and their delay buffers scale less with the
-  corner than the trunk's wires do. They stand in `signoff/pending`. So
-  `make signoff` ends with an error.
+  corner than the trunk's wires do. So `make signoff` ends with an error.
+
+**Since the release** the top's ECO trim balances each clock branch between
+SS and FF (commit `df86ff6`, run 26, record 20). Run 26 is `make -j3
+signoff THREADS=12` with run 24's build folder in place: the stamps of every
+stage before the ECO matched, so it reran both ECOs, both final stages, both
+sign-off runs and every own check. Every own check now passes, `cfg_clk` at
++17.8 ps (SS) and -10.6 ps (FF) and the SRAM pins within 21.1 ps of their
+aim at both corners. The top's sign-off gives SIGNOFF OPEN with 29 checks
+passing and the 'tool:' row as the one item open (setup +12.0 ps, hold
++3.4 ps), the lane's SIGNOFF PASS, and `make signoff` ends without error
+(86 minutes). A `make signoff` from a clean checkout of this commit has not
+been run. Its stages up to routing have the same inputs as run 24's (their
+stamps did not change), and run 24 rebuilt run 22's stages to the same
+figures. The table below names run 26 where its figure differs from run
+24's.
 
 The RTL is frozen at commit `2f1148c`. Every figure below names its run in
 `runs/runs.rst`.
@@ -54,7 +68,7 @@ Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 904.22 ps (1105.92 MHz) | setup and hold met at SS, TT and FF in both modes at both levels in sign-off: lane +16.7 ps setup and +8.1 ps hold, top +12.0 ps setup (a transmit output on the lane's view) and +0.5 ps hold (shift mode, FF) | 24 |
+| core clock | 904.22 ps (1105.92 MHz) | setup and hold met at SS, TT and FF in both modes at both levels in sign-off: lane +16.7 ps setup and +8.1 ps hold, top +12.0 ps setup (a transmit output on the lane's view) and +0.5 ps hold (shift mode, FF) in run 24, +12.0 ps and +3.4 ps in run 26 | 24, 26 |
 | placed timing | WNS within 45 ps at SS | lane -30.0 ps, top -41.8 ps (transmit outputs against an ideal forwarded clock) | 05, 08 |
 | setup / hold uncertainty | 30 / 8 ps | in every SDC | - |
 | lane latency, buffer to pins | 16 cycles at most, equal on all lanes | 14 on every lane | bench |
@@ -69,22 +83,23 @@ Targets and results
 | outline | about 3:1 | die 611.784 x 203.850 um (3.0:1), lane 67.176 x 98.550 um | 08 |
 | channels between lanes | 12 um at most | 10.008 um | 08 |
 | routing layers | lanes to M6, top to M7 | lane M2 to M6, top M2 to M7, both routed with no marker | 24 |
-| core_clk insertion | 600 ps at most | 566.2 ps at SS, 367.3 ps at FF over every register of both levels (flat; 610.4 ps at SS in run 19) | 24 |
-| core_clk skew | 80 ps in a lane, 100 ps over the block | each lane 31.4 ps at SS and 18.1 ps at FF; over every register of both levels 55.0 ps at SS and 56.7 ps at FF (121.5 ps at SS in run 22); SRAM pins within 10.6 ps of their aim at SS, and at FF within 30 ps but one at +33.4 ps (misses); `cfg_clk` mean -1.6 ps at SS and -41.9 ps at FF against 30 ps (misses at FF) (flat) | 24 |
+| core_clk insertion | 600 ps at most | 576.9 ps at SS, 368.7 ps at FF over every register of both levels (flat; 566.2 ps at SS in run 24, 610.4 ps in run 19) | 26 |
+| core_clk skew | 80 ps in a lane, 100 ps over the block | each lane 31.4 ps at SS and 18.1 ps at FF; over every register of both levels 65.8 ps at SS and 46.9 ps at FF (121.5 ps at SS in run 22); SRAM pins -21.1 to +1.0 ps from their aim at SS and +2.3 to +20.0 ps at FF, against 30 ps; `cfg_clk` mean +17.8 ps at SS and -10.6 ps at FF against 30 ps (-41.9 ps at FF in run 24) (flat) | 26 |
 | rx_clk skew | 25 ps at the capture flops | 2.97 ps at SS, 2.69 ps at FF on every lane (flat) | 24 |
 | static IR drop | 0.5% in a lane, 2.5% at the top | lane VDD 0.38%, VSS 0.40%; top with its lanes VDD 2.44%, VSS 2.18% (sign-off; an estimate, since the SRAMs' currents rest on their typical-only model) | 24 |
 | transmit skew, receive margin | both windows met at SS and FF on all lanes | data minus clock -38.3 to +8.8 ps at SS and -20.3 to +8.6 ps at FF flat, -45.4 to +18.0 ps and -25.0 to +16.1 ps on the lane's view, against -52 to +30 ps; receive margins 158.4 and 134.3 ps at SS (every lane, `doc/integration.rst`) | 24 |
 | scan | 18 chains, synchronizers only out of them | 18 chains, lane 1,457/1,456 flops, top 1,158/1,157; 18 non-scan flops per lane and 8 at the top, all synchronizers; shift simulation passes through all 18 chains of the final netlists | 24 |
 | reset | no control output unknown after reset | 0 of 14 lane outputs and 0 of 41 top outputs unknown on the final netlists | 24 |
 
-Open items are listed in `signoff/pending`, one row each: the port buffer
-row of the top's sign-off, marked 'tool:', and the `core_clk` tree figures
-that miss at FF. The FF misses have had two attempts aimed at them (LVT
-delay chains in place of RVT in record 18, the trim on the extraction in
-record 19); the next would balance each branch between its SS and FF errors,
-with SLVT delay buffers in the `cfg_clk` chain and RVT in the SRAM branches
-(record 19). Known weaknesses, and what no check catches yet:
+Open items are listed in `signoff/pending`. Since run 26 it holds one row,
+the port buffer item of the top's sign-off, marked 'tool:'. Known
+weaknesses, and what no check catches yet:
 
+- The clock branches are balanced between SS and FF, so at SS the top's
+  register tree arrives about 12 ps after the lanes' registers, `cfg_clk`
+  17.8 ps, and the SRAM pins lead by up to 81 ps against their designed
+  60 ps. Counted as plain sinks, the SRAM pins would put the skew at SS at
+  126.2 ps (run 26); the specification holds them to their aim instead.
 - The clock tree and global route stages balance the top to the lane's
   latency over all its registers, receive flops included, which is about
   16 ps short of its `core_clk` registers; the ECO trim makes up the
