@@ -17,11 +17,13 @@ the chains leave out only synchronizers (18 flops in a lane, 8 at the top, run
 netlists (run 22). For R3 the lane's sign-off times the transmit window at its
 pins at SS, TT and FF and passes (run 20), and the per-lane tables meet both
 windows on every lane at SS and FF, flat and on the lane's view (run 22). R4
-is built into the top's clock trunk and branches and measured flat: insertion
-passes at 564.2 ps, while the block's skew misses at 121.5 ps at SS (run 22,
-R19 and record 18). For R10 the top's IR analysis with its lanes passes
-(run 19, and the sign-off of run 22). These stand in the sign-off pending
-list where they miss.
+is built into the top's clock trunk and branches and measured flat: in run 22
+insertion passed at 564.2 ps while the block's skew missed at 121.5 ps at SS
+(R19 and record 18); since the ECO trims the branches on the extraction at SS
+and FF, run 27 gives 576.9 and 368.7 ps of insertion and 65.8 and 46.9 ps of
+skew (records 20 and 21). For R10 the top's IR analysis with its lanes passes
+(run 19, and the sign-offs of runs 22 and 27). What still misses stands in
+the sign-off pending list.
 
 .. list-table::
    :header-rows: 1
@@ -187,8 +189,11 @@ list where they miss.
        100 ps over every ``core_clk`` sink.
      - high
      - Proposed, not made: a branch of their own from the lane trunk, as the
-       SRAMs have, then the lane-to-capture paths timed again.
-     - project's ``clock_figures``, ``core_clk_skew_ps`` at SS and FF (open)
+       SRAMs have, then the lane-to-capture paths timed again. The ECO's clock
+       trim on the extraction brings the whole register tree to its aim
+       instead (records 19 and 20).
+     - project's ``clock_figures``, ``core_clk_skew_ps`` at SS and FF: 65.8
+       and 46.9 ps, run 27 (121.5 ps at SS in run 22)
    * - R20
      - The SRAM clock lead of 60 ps leaves 28 ps of the 100 ps skew limit for
        the top's registers, and the budget table did not say so.
@@ -233,16 +238,19 @@ list where they miss.
        come out late against their aim cannot be brought back.
      - medium
      - The delay chains are built in LVT, which moves either way. The SLVT
-       trunk and SRAM branch buffers can still only be slowed, and nothing
-       trims after detailed routing.
+       trunk and SRAM branch buffers can still only be slowed. Since run 24 the
+       ECO trims the branches again on the routed, extracted database
+       (record 19).
      - run 22 (global route log, trim lines)
    * - R26
      - The balance is made at SS only. At FF the wire-bound trunk scales less
        than the cells, so the lanes can end later than the top's registers.
      - medium
      - The FF figures are measured flat after every run against the same
-       limits; no separate FF balance is made.
-     - project's ``clock_figures`` at FF, run 22
+       limits. Balanced at SS alone, run 24 missed at FF (``cfg_clk``
+       -41.9 ps); since run 26 the ECO trim balances each branch between SS
+       and FF from an FF check of its own (record 20).
+     - project's ``clock_figures`` at FF, runs 22, 24 and 27
    * - R27
      - The SRAM lead text had the read paths backwards: an early SRAM clock
        gives its read paths setup time and takes their hold time.

@@ -5,8 +5,9 @@ Redwing-DPD sits between the transmit front end, which sends crest-reduced
 samples on eight forwarded clocks, and the converter tile, which abuts its whole
 south edge. AXI4-Lite and the clocks enter on the north edge and the frame
 strobe on the west edge. Figures below name their run in the run table. The
-current top and lane are run 24, release 1.0, whose lane is the same as run
-20's.
+current top and lane are run 27, one ``make signoff`` from a clean checkout
+of commit ``c4af62c``. Its lane is the same as runs 20 and 24 made, and its
+top differs from run 24's (release 1.0) in the ECO's clock trim alone.
 
 Clocks
 ------
@@ -58,10 +59,10 @@ scan ports in shift   ``scan_clk``    2.5 ns each way
 
 The AXI4-Lite, frame strobe and scan delays are counted from the clock at the
 block's own registers (the register nearest their mean arrival), so the SoC's
-registers on these interfaces should be clocked at that arrival. In run 24 the
+registers on these interfaces should be clocked at that arrival. In run 27 the
 mean over the top's registers, as the flat session takes it for the port
-budgets, is 499.8 ps for ``core_clk`` and 497.8 ps for ``cfg_clk`` at SS, 308.6
-and 287.7 ps at FF. The receive and transmit windows are taken at the pins,
+budgets, is 509.8 ps for ``core_clk`` and 517.2 ps for ``cfg_clk`` at SS, 319.3
+and 318.4 ps at FF. The receive and transmit windows are taken at the pins,
 against the forwarded clocks.
 
 Forwarded clocks
@@ -81,14 +82,14 @@ lane's SLVT launch flops, and the launch flops sit within 5 um of their pins.
   rising edge of ``txN_clk`` is timed. Its duty cycle follows ``core_clk``
   through the gate and the output buffer and is not checked.
 * Each lane must be sampled with its own ``txN_clk``. The forwarded clocks
-  leave the pins 523.8 to 543.5 ps after ``core_clk`` at SS and 341.5 to
-  354.9 ps at FF (run 24), so they are not aligned with each other to better
+  leave the pins 523.5 to 543.3 ps after ``core_clk`` at SS and 341.3 to
+  354.7 ps at FF (run 27), so they are not aligned with each other to better
   than about 20 ps. The samples themselves are aligned, because the latency
   from a lane's buffer output to its pins is 14 ``core_clk`` cycles on every
   lane.
 * On the receive side data and valid must be stable from 200 ps before to
   200 ps after each rising edge of ``rxN_clk`` at the pins. The capture flops
-  use less. In run 24 the margins are 158.4 ps of setup and 134.3 ps of hold
+  use less. In run 27 the margins are 158.4 ps of setup and 134.3 ps of hold
   at SS, so the flops need the data from 41.6 ps before to 65.7 ps after the
   edge.
 
@@ -228,16 +229,16 @@ Power
 -----
 
 Sign-off reads power at TT on the bench's ``workload`` run (4,043.6 ns,
-837.1 nJ, run 24), with activity from a simulation without cell delays, so glitch
+837.1 nJ, run 27), with activity from a simulation without cell delays, so glitch
 power is left out.
 
 ===========================================  =============  =====  =========
 part                                         power at TT    run    note
 ===========================================  =============  =====  =========
-block on the workload                        207.0 mW       24     estimate
-eight lanes, each by its own run             133.6 mW       24     8 x 16.70
-ten SRAMs                                    about 65 mW    24     estimate
-top's own cells (clock, sequential,          8.4 mW         24
+block on the workload                        207.0 mW       27     estimate
+eight lanes, each by its own run             133.6 mW       27     8 x 16.70
+ten SRAMs                                    about 65 mW    27     estimate
+top's own cells (clock, sequential,          8.4 mW         27
 combinational)
 ===========================================  =============  =====  =========
 
@@ -282,14 +283,14 @@ top         1             ``core_clk``           1,157   none
   where the chain changes domain (DLLx1 in the lane, DLLx3 at the top in
   run 19).
 * The final netlists hold 2,913 scan flops a lane and 2,315 at the top
-  (run 24), 25,619 in all. The flops left out are the synchronizers only,
+  (run 27), 25,619 in all. The flops left out are the synchronizers only,
   18 a lane and 8 at the top.
 * A full load takes 1,457 ``scan_clk`` cycles, the longest chain. Our shift
   simulation passed a marker and an alternating pattern through all 18 chains
-  of the final netlists in 1,496 cycles (run 24).
+  of the final netlists in 1,496 cycles (run 27).
 * In shift, the scan ports are timed at ``scan_clk`` with 2.5 ns outside the
-  block each way. In run 24 shift mode has +1,766.8 ps of setup at SS and
-  +0.5 ps of hold at FF in sign-off.
+  block each way. In run 27 shift mode has +1,779.0 ps of setup at SS and
+  +3.4 ps of hold at FF in sign-off.
 * ``scan_en`` is driven on ``scan_clk`` and must be stable for at least one
   ``scan_clk`` period (5 ns) before a capture edge. It must be low in
   functional operation.
@@ -314,7 +315,7 @@ side of the 82 ps window.
 
 * In run 19 the clock arc was about 285 ps, and data minus clock on the view
   was -34.5 to -23.6 ps before derates, so the top's sign-off read output
-  hold -9.1 ps at SS. Run 20's lane centres the data, and in run 24 the view
+  hold -9.1 ps at SS. Run 20's lane centres the data, and in runs 24 and 27 the view
   leaves 6.6 ps of hold and 12.0 ps of setup at SS on every lane, and flat
   timing, which sees the common path, 13.8 and 21.2 ps.
 * OpenSTA passes no rising edge through a clock gate whose enable is tied
@@ -333,12 +334,12 @@ side of the 82 ps window.
   alone at pin slews of 40 to 200 ps, and the top's ECO rounds trim its clock
   branches to each lane pin's arrival plus that latency at the pin's slew.
 * The kit's extraction rules hold one RC corner, so the parasitics are the
-  same at every corner (78.57 pF of wire at SS, TT and FF in run 24).
+  same at every corner (78.54 pF of wire at SS, TT and FF in run 27).
 * Sign-off sees each lane as a hardened block. Its timing reads the views as
   given, its port buffer check sees no cell behind the 536 receive and
   transmit ports, and LVS traces the top's wires to the lanes' pins without
-  looking inside. The lane's own sign-off covers its inside (runs 20 and
-  24).
+  looking inside. The lane's own sign-off covers its inside (runs 20, 24
+  and 27).
 
 Flat timing of both final netlists, with each lane's parasitics loaded eight
 times, stands beside the views and gives the window table below. It declares
@@ -348,7 +349,7 @@ gate's SE in shift mode, so that every clock reaches its registers.
 Transmit and receive windows
 ----------------------------
 
-Flat timing of both final netlists in run 24, at SS
+Flat timing of both final netlists in run 27, at SS
 and FF in functional mode. All figures are in ps. ``tx min`` and ``tx max``
 are data minus clock at the pins against -52 to +30 ps. ``rx setup`` and
 ``rx hold`` are the capture flops' margins against the 200 ps window either
@@ -358,22 +359,22 @@ from the ``core_clk`` pin.
 ====  ======  ========  ========  ===========  ===========  ===========  ======
 lane  corner  tx min    tx max    ``txN_clk``  rx setup     rx hold      result
 ====  ======  ========  ========  ===========  ===========  ===========  ======
-0     SS        -38.25     +8.79  533.84       158.43       134.31       pass
-1     SS        -38.25     +8.79  543.49       158.43       134.31       pass
-2     SS        -38.25     +8.79  533.80       158.43       134.31       pass
-3     SS        -38.25     +8.79  535.57       158.43       134.31       pass
-4     SS        -38.25     +8.79  533.73       158.43       134.31       pass
-5     SS        -38.25     +8.79  534.43       158.43       134.31       pass
-6     SS        -38.25     +8.79  524.69       158.43       134.31       pass
-7     SS        -38.25     +8.79  523.77       158.43       134.31       pass
-0     FF        -20.34     +8.56  341.95       171.82       151.55       pass
-1     FF        -20.34     +8.56  350.83       171.82       151.55       pass
-2     FF        -20.34     +8.56  341.51       171.82       151.55       pass
-3     FF        -20.34     +8.56  343.26       171.82       151.55       pass
-4     FF        -20.34     +8.56  354.27       171.82       151.55       pass
-5     FF        -20.34     +8.56  354.92       171.82       151.55       pass
-6     FF        -20.34     +8.56  346.99       171.82       151.55       pass
-7     FF        -20.34     +8.56  346.23       171.82       151.55       pass
+0     SS        -38.25     +8.79  533.61       158.43       134.31       pass
+1     SS        -38.25     +8.79  543.26       158.43       134.31       pass
+2     SS        -38.25     +8.79  533.57       158.43       134.31       pass
+3     SS        -38.25     +8.79  535.34       158.43       134.31       pass
+4     SS        -38.25     +8.79  533.50       158.43       134.31       pass
+5     SS        -38.25     +8.79  534.20       158.43       134.31       pass
+6     SS        -38.25     +8.79  524.47       158.43       134.31       pass
+7     SS        -38.25     +8.79  523.54       158.43       134.31       pass
+0     FF        -20.34     +8.56  341.73       171.82       151.55       pass
+1     FF        -20.34     +8.56  350.60       171.82       151.55       pass
+2     FF        -20.34     +8.56  341.29       171.82       151.55       pass
+3     FF        -20.34     +8.56  343.04       171.82       151.55       pass
+4     FF        -20.34     +8.56  354.05       171.82       151.55       pass
+5     FF        -20.34     +8.56  354.70       171.82       151.55       pass
+6     FF        -20.34     +8.56  346.77       171.82       151.55       pass
+7     FF        -20.34     +8.56  346.00       171.82       151.55       pass
 ====  ======  ========  ========  ===========  ===========  ===========  ======
 
 The window figures are the same on every lane, because each is measured from
@@ -381,27 +382,27 @@ the lane's own ``core_clk`` pin inside one hardened block. Only the forwarded
 clock's latency differs, by the top's trunk.
 
 The same table with each lane as its timing view, timed as the top's sign-off
-times it (run 24), is narrower on the transmit side by the view's pessimism:
+times it (run 27), is narrower on the transmit side by the view's pessimism:
 
 ====  ======  ========  ========  ===========  ===========  ===========  ======
 lane  corner  tx min    tx max    ``txN_clk``  rx setup     rx hold      result
 ====  ======  ========  ========  ===========  ===========  ===========  ======
-0     SS        -45.36    +18.02  534.03       169.79       147.06       pass
-1     SS        -45.36    +18.02  541.77       169.79       147.06       pass
-2     SS        -45.36    +18.02  533.06       169.79       147.06       pass
-3     SS        -45.36    +18.02  534.57       169.79       147.06       pass
-4     SS        -45.36    +18.02  533.76       169.79       147.06       pass
-5     SS        -45.36    +18.02  534.29       169.79       147.06       pass
-6     SS        -45.36    +18.02  527.00       169.80       147.06       pass
-7     SS        -45.36    +18.02  526.38       169.79       147.06       pass
-0     FF        -24.98    +16.08  342.71       177.74       158.02       pass
-1     FF        -24.98    +16.08  350.33       177.74       158.02       pass
-2     FF        -24.98    +16.08  341.66       177.74       158.02       pass
-3     FF        -24.98    +16.08  343.21       177.74       158.02       pass
-4     FF        -24.98    +16.08  354.73       177.74       158.02       pass
-5     FF        -24.98    +16.08  355.23       177.74       158.02       pass
-6     FF        -24.98    +16.08  348.81       177.74       158.02       pass
-7     FF        -24.98    +16.08  348.21       177.74       158.02       pass
+0     SS        -45.36    +18.02  533.81       169.79       147.06       pass
+1     SS        -45.36    +18.02  541.54       169.79       147.06       pass
+2     SS        -45.36    +18.02  532.83       169.79       147.06       pass
+3     SS        -45.36    +18.02  534.35       169.79       147.06       pass
+4     SS        -45.36    +18.02  533.53       169.79       147.06       pass
+5     SS        -45.36    +18.02  534.06       169.79       147.06       pass
+6     SS        -45.36    +18.02  526.78       169.80       147.06       pass
+7     SS        -45.36    +18.02  526.16       169.79       147.06       pass
+0     FF        -24.98    +16.08  342.49       177.74       158.02       pass
+1     FF        -24.98    +16.08  350.10       177.74       158.02       pass
+2     FF        -24.98    +16.08  341.44       177.74       158.02       pass
+3     FF        -24.98    +16.08  342.98       177.74       158.02       pass
+4     FF        -24.98    +16.08  354.50       177.74       158.02       pass
+5     FF        -24.98    +16.08  355.01       177.74       158.02       pass
+6     FF        -24.98    +16.08  348.59       177.74       158.02       pass
+7     FF        -24.98    +16.08  347.98       177.74       158.02       pass
 ====  ======  ========  ========  ===========  ===========  ===========  ======
 
 ``make signoff`` runs both tables at SS and FF, and they fail when any lane
@@ -413,11 +414,12 @@ window (Timing views).
 Known limits
 ------------
 
-The block is not signed off. The lane's sign-off passes (runs 20, 24 and
-26). The top's sign-off (runs 24 and 26) passes every check but the port
-buffer item, which cannot see into the lanes and stands among the pending sign-off items
-as a fault of the tool. The project's own check through both netlists finds
-one buffer at each of the 686 switching ports (run 24).
+The block is not signed off. The lane's sign-off passes (runs 20, 24, 26
+and 27). The top's sign-off (runs 24, 26 and 27) passes every check but the
+port buffer item, which cannot see into the lanes and stands among the
+pending sign-off items as a fault of the tool. The project's own check
+through both netlists finds one buffer at each of the 686 switching ports
+(run 27).
 
 In run 24, release 1.0, two of our own clock figures missed at FF:
 ``cfg_clk`` was 41.9 ps ahead of ``core_clk``'s mean against 30 ps, and
@@ -425,10 +427,10 @@ In run 24, release 1.0, two of our own clock figures missed at FF:
 balanced at SS alone, and the delay buffers that make up the ``cfg_clk``
 path and the SRAM lead keep less of their delay at FF than the trunk's wires
 and the lanes' trees do. Since run 26 the top's ECO balances each branch
-between the corners: ``cfg_clk`` is +17.8 ps at SS and -10.6 ps at FF, and
-the SRAM pins lie within 21.1 ps of their aim at both, so their lead is up
-to 81 ps at SS. Every path between the two clocks and through the SRAMs is
-timed with the real arrivals.
+between the corners, and in run 27 ``cfg_clk`` is +17.8 ps at SS and
+-10.6 ps at FF, and the SRAM pins lie within 21.1 ps of their aim at both,
+so their lead is up to 81 ps at SS. Every path between the two clocks and
+through the SRAMs is timed with the real arrivals.
 
 The capture SRAMs stand at the band's ends and took the capture registers with
 them, which costs the capture paths' timing. A clock branch of their own is the
@@ -458,8 +460,8 @@ Known weaknesses that no check catches yet:
   simulation must use overwriting models, as the bench does.
 * Scan capture is not timed as a mode of its own, and equivalence is proved
   only with ``scan_en`` low.
-* DRC ran on 261 of the die's 1,302 windows, and 109,708 markers lie in 19
-  rules that stock blocks break too (run 24). ASAP7 has no LVS deck, so LVS
+* DRC ran on 261 of the die's 1,302 windows, and 109,612 markers lie in 19
+  rules that stock blocks break too (run 27). ASAP7 has no LVS deck, so LVS
   traces metal to the cells' pins and extracts no device.
 
 Behaviour at the ports that software must allow for, from the interface

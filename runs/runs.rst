@@ -46,6 +46,9 @@ run   level and change            stage        WNS (ps)    TNS (ps)     hold (ps
 25    both, bench for survivors   mutants      --          --           --           --        --     --         19
 26    top, ECO trim at SS and FF  ECO rnd. 1   +22.14      0            +3.40        0         0      --         20
 26    top, sign-off               sign-off     +11.98      0            +3.40        0         0      2,603      20
+27    lane, clean rebuild         sign-off     +16.72      0            +8.12        0         0      4,052      21
+27    top, clean rebuild          ECO rnd. 1   +22.14      0            +3.40        0         0      --         21
+27    top, sign-off               sign-off     +11.98      0            +3.40        0         0      2,603      21
 ====  ==========================  ===========  ==========  ===========  ===========  ========  =====  =========  ==========
 
 Run 03 and 05 differ only in flow settings that do not touch the lane's timing

@@ -15,17 +15,17 @@ dpd_lane,synth_cells,25160
 dpd_lane,timed_endpoints,14978
 dpd_lane,wire_length_um,124239
 redwing_dpd,bench_tx_samples_per_cycle,1
-redwing_dpd,cell_area_um2,2607.46
+redwing_dpd,cell_area_um2,2603.46
 redwing_dpd,core_area_um2,121204
 redwing_dpd,die_area_um2,124712
 redwing_dpd,excepted_endpoints,5254
 redwing_dpd,exceptions,14
-redwing_dpd,hold_slack_ns,0.000533
+redwing_dpd,hold_slack_ns,0.003404
 redwing_dpd,max_delays_ns,0.90422
 redwing_dpd,multicycles,8
 redwing_dpd,period_ns,0.90422
-redwing_dpd,power_mw,207.027
+redwing_dpd,power_mw,207.028
 redwing_dpd,setup_slack_ns,0.011976
 redwing_dpd,synth_cells,12431
 redwing_dpd,timed_endpoints,15014
-redwing_dpd,wire_length_um,477293
+redwing_dpd,wire_length_um,477215

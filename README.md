@@ -13,52 +13,45 @@ sequencer, a capture unit and an AXI4-Lite register file.
 
 ![Routed top](runs/redwing_dpd_routed.png)
 
-*Routed top (`redwing_dpd`, run 24 of `runs/runs.rst`): eight lanes along the
+*Routed top (`redwing_dpd`, run 27 of `runs/runs.rst`): eight lanes along the
 south edge, the coefficient SRAM pairs low in the band and the capture SRAMs at
 its ends, cells coloured by unit. The routed lane is in
 `runs/dpd_lane_routed.png`.*
 
-**Status: the lane signed off, the top open on one 'tool:' row.** Release 1.0 (tag
-`v1.0`) is run 24: one `make -j2 signoff THREADS=12` and one `make handoff` in a fresh
-clone of commit `3b65367` with an empty build folder (2 h 26 min for both
-levels to GDS, both sign-off runs and every own check; record 19). Its
-figures below come from that run. The clone took the pending list of commit
-`973aeb4` before the top's sign-off started, since run 24's ECO had repaired
-the shift-mode hold that two rows of `3b65367`'s list held, and sign-off
-fails a row with nothing under it. The commits up to the tag change the
-pending list, the records, the documents and the bench only.
+**Status: the lane signed off, the top open on one 'tool:' row, every own
+check passing.** Release 1.1 (tag `v1.1`, on the commit that records it) is
+run 27: one `make -j2 signoff THREADS=12
+SIGNOFF_FLAGS=--record` and one `make handoff RUN=27` in a fresh clone of
+commit `c4af62c` with an empty build folder: both levels to GDS, both
+sign-off runs and every own check in 2 h 41 min, ending without error
+(record 21). The figures below come from that run unless their row names
+another. The commits after `c4af62c` up to the tag change the records, the
+documents, the routed top's picture and `runs/signoff.csv` only.
 
-- The lane gives SIGNOFF PASS, as in run 20.
+- The lane gives SIGNOFF PASS.
 - The top gives SIGNOFF OPEN: 28 checks pass, and the one item open is the
   check of a buffer at every port, which cannot see into the lanes, whose
   pins meet 536 of the top's ports. Its row in `signoff/pending` starts with
   'tool:', and `make port-buffers`, which links both netlists and finds one
   buffer at each of the 686 switching ports, stands in and passes. Setup
-  (+12.0 ps, a transmit output), hold (+0.5 ps in shift mode at FF), slew,
-  DRC, LVS, IR drop and power pass at every mode and corner.
-- Of the project's own checks, flat timing in both modes at SS and FF,
-  insertion, block skew, lane skew, receive skew, both windows on every lane
-  (flat and on the view), scan shift, four-state reset, port buffers, SLVT
-  share, utilization and the floorplan and scan check on the final databases
-  pass. Two clock figures miss at FF only: `cfg_clk` is 41.9 ps early
-  against 30, and one SRAM clock pin 33.4 ps late against its aim, because
-  the trees are balanced at SS and their delay buffers scale less with the
-  corner than the trunk's wires do. So `make signoff` ends with an error.
+  (+12.0 ps, a transmit output), hold (+3.4 ps, an AXI input in shift mode
+  at FF), slew, DRC, LVS, IR drop and power pass at every mode and corner.
+  Tried again on signoff 1.6d beside run 27, on run 26's database, the port
+  buffer item gave the same 536 ports (record 21).
+- Every own check passes: flat timing in both modes at SS and FF,
+  insertion, block skew, lane skew, receive skew, the `cfg_clk` offset and
+  the SRAM pins against their aim at both corners, both windows on every
+  lane (flat and on the view), scan shift through all 18 chains, four-state
+  reset, port buffers, SLVT share, utilization and the floorplan and scan
+  check on both final databases.
 
-**Since the release** the top's ECO trim balances each clock branch between
-SS and FF (commit `df86ff6`, run 26, record 20). Run 26 is `make -j3
-signoff THREADS=12` with run 24's build folder in place: the stamps of every
-stage before the ECO matched, so it reran both ECOs, both final stages, both
-sign-off runs and every own check. Every own check now passes, `cfg_clk` at
-+17.8 ps (SS) and -10.6 ps (FF) and the SRAM pins within 21.1 ps of their
-aim at both corners. The top's sign-off gives SIGNOFF OPEN with 29 checks
-passing and the 'tool:' row as the one item open (setup +12.0 ps, hold
-+3.4 ps), the lane's SIGNOFF PASS, and `make signoff` ends without error
-(86 minutes). A `make signoff` from a clean checkout of this commit has not
-been run. Its stages up to routing have the same inputs as run 24's (their
-stamps did not change), and run 24 rebuilt run 22's stages to the same
-figures. The table below names run 26 where its figure differs from run
-24's.
+Release 1.0 (tag `v1.0`, run 24 of commit `3b65367`, record 19) had the
+same sign-off result, with hold at +0.5 ps, but two own clock figures missed
+at FF: `cfg_clk` 41.9 ps early and one SRAM pin 33.4 ps late, since its
+clock branches were balanced at SS alone. The top's ECO trim has balanced
+each branch between SS and FF since commit `df86ff6` (record 20). Run 26
+measured that on run 24's build folder, and run 27 rebuilt everything from
+a clean checkout and gave the same figures, line for line.
 
 The RTL is frozen at commit `2f1148c`. Every figure below names its run in
 `runs/runs.rst`.
@@ -68,28 +61,28 @@ Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 904.22 ps (1105.92 MHz) | setup and hold met at SS, TT and FF in both modes at both levels in sign-off: lane +16.7 ps setup and +8.1 ps hold, top +12.0 ps setup (a transmit output on the lane's view) and +0.5 ps hold (shift mode, FF) in run 24, +12.0 ps and +3.4 ps in run 26 | 24, 26 |
+| core clock | 904.22 ps (1105.92 MHz) | setup and hold met at SS, TT and FF in both modes at both levels in sign-off: lane +16.7 ps setup and +8.1 ps hold, top +12.0 ps setup (a transmit output on the lane's view) and +3.4 ps hold (shift mode, FF; +0.5 ps in run 24) | 27 |
 | placed timing | WNS within 45 ps at SS | lane -30.0 ps, top -41.8 ps (transmit outputs against an ideal forwarded clock) | 05, 08 |
 | setup / hold uncertainty | 30 / 8 ps | in every SDC | - |
 | lane latency, buffer to pins | 16 cycles at most, equal on all lanes | 14 on every lane | bench |
 | throughput | 1 sample per cycle per lane | `tx_samples_per_cycle` 1.0 | bench `workload` |
-| bench | self-checking against the bit-exact model | 11 runs pass at both levels and on both synthesized netlists (gatesim) | 24 |
-| coverage | 90% of lines and branches | lane 100% / 98.4%, top bench 99.6% / 98.7% | 24 |
-| mutants | 26 of 30, and 14 of 20 in control logic | lane 93.3% and 100% in control logic, top 93.3% and 85.0% (run 24); with the bench of run 25 the lane catches 30 of 30, and the five survivors at the top change no port (record 19) | 24, 25 |
-| lane size | about 28,000 cells, `NUM_TAPS` the only knob | 25,160 synthesized at `NUM_TAPS` 1, 28,152 placed after routing | 01, 24 |
+| bench | self-checking against the bit-exact model | 11 runs pass at both levels and on both synthesized netlists (gatesim) | 27 |
+| coverage | 90% of lines and branches | lane 100% / 98.4%, top bench 99.6% / 98.7% | 27 |
+| mutants | 26 of 30, and 14 of 20 in control logic | lane 100% (30 of 30) and 100% in control logic, top 93.3% and 85.0%; the five survivors at the top change no port, or only a cycle count that the interface specification leaves open (records 19 and 21) | 27 |
+| lane size | about 28,000 cells, `NUM_TAPS` the only knob | 25,160 synthesized at `NUM_TAPS` 1, 28,152 placed after routing | 27 |
 | block size | about 240,000 placed cells | 228,614 at placement (8 x 26,706 + 14,966) | 05, 08 |
-| SLVT share | 35% of cells at most | lane 9.1%, top 0.8% (routed) | 24 |
-| lane starting utilization | 58% | 57.9% | 24 |
+| SLVT share | 35% of cells at most | lane 9.1%, top 0.9% (routed) | 27 |
+| lane starting utilization | 58% | 57.9% | 27 |
 | outline | about 3:1 | die 611.784 x 203.850 um (3.0:1), lane 67.176 x 98.550 um | 08 |
 | channels between lanes | 12 um at most | 10.008 um | 08 |
-| routing layers | lanes to M6, top to M7 | lane M2 to M6, top M2 to M7, both routed with no marker | 24 |
-| core_clk insertion | 600 ps at most | 576.9 ps at SS, 368.7 ps at FF over every register of both levels (flat; 566.2 ps at SS in run 24, 610.4 ps in run 19) | 26 |
-| core_clk skew | 80 ps in a lane, 100 ps over the block | each lane 31.4 ps at SS and 18.1 ps at FF; over every register of both levels 65.8 ps at SS and 46.9 ps at FF (121.5 ps at SS in run 22); SRAM pins -21.1 to +1.0 ps from their aim at SS and +2.3 to +20.0 ps at FF, against 30 ps; `cfg_clk` mean +17.8 ps at SS and -10.6 ps at FF against 30 ps (-41.9 ps at FF in run 24) (flat) | 26 |
-| rx_clk skew | 25 ps at the capture flops | 2.97 ps at SS, 2.69 ps at FF on every lane (flat) | 24 |
-| static IR drop | 0.5% in a lane, 2.5% at the top | lane VDD 0.38%, VSS 0.40%; top with its lanes VDD 2.44%, VSS 2.18% (sign-off; an estimate, since the SRAMs' currents rest on their typical-only model) | 24 |
-| transmit skew, receive margin | both windows met at SS and FF on all lanes | data minus clock -38.3 to +8.8 ps at SS and -20.3 to +8.6 ps at FF flat, -45.4 to +18.0 ps and -25.0 to +16.1 ps on the lane's view, against -52 to +30 ps; receive margins 158.4 and 134.3 ps at SS (every lane, `doc/integration.rst`) | 24 |
-| scan | 18 chains, synchronizers only out of them | 18 chains, lane 1,457/1,456 flops, top 1,158/1,157; 18 non-scan flops per lane and 8 at the top, all synchronizers; shift simulation passes through all 18 chains of the final netlists | 24 |
-| reset | no control output unknown after reset | 0 of 14 lane outputs and 0 of 41 top outputs unknown on the final netlists | 24 |
+| routing layers | lanes to M6, top to M7 | lane M2 to M6, top M2 to M7, both routed with no marker | 27 |
+| core_clk insertion | 600 ps at most | 576.9 ps at SS, 368.7 ps at FF over every register of both levels (flat; 566.2 ps at SS in run 24, 610.4 ps in run 19) | 27 |
+| core_clk skew | 80 ps in a lane, 100 ps over the block | each lane 31.4 ps at SS and 18.1 ps at FF; over every register of both levels 65.8 ps at SS and 46.9 ps at FF (121.5 ps at SS in run 22); SRAM pins -21.1 to +1.0 ps from their aim at SS and +2.3 to +20.0 ps at FF, against 30 ps; `cfg_clk` mean +17.8 ps at SS and -10.6 ps at FF against 30 ps (-41.9 ps at FF in run 24) (flat) | 27 |
+| rx_clk skew | 25 ps at the capture flops | 2.97 ps at SS, 2.69 ps at FF on every lane (flat) | 27 |
+| static IR drop | 0.5% in a lane, 2.5% at the top | lane VDD 0.38%, VSS 0.40%; top with its lanes VDD 2.44%, VSS 2.18% (sign-off; an estimate, since the SRAMs' currents rest on their typical-only model) | 27 |
+| transmit skew, receive margin | both windows met at SS and FF on all lanes | data minus clock -38.3 to +8.8 ps at SS and -20.3 to +8.6 ps at FF flat, -45.4 to +18.0 ps and -25.0 to +16.1 ps on the lane's view, against -52 to +30 ps; receive margins 158.4 and 134.3 ps at SS (every lane, `doc/integration.rst`) | 27 |
+| scan | 18 chains, synchronizers only out of them | 18 chains, lane 1,457/1,456 flops, top 1,158/1,157; 18 non-scan flops per lane and 8 at the top, all synchronizers; shift simulation passes through all 18 chains of the final netlists | 27 |
+| reset | no control output unknown after reset | 0 of 14 lane outputs and 0 of 41 top outputs unknown on the final netlists | 27 |
 
 Open items are listed in `signoff/pending`. Since run 26 it holds one row,
 the port buffer item of the top's sign-off, marked 'tool:'. Known
@@ -113,7 +106,7 @@ weaknesses, and what no check catches yet:
 - The lane's view holds the lane's own clock tree in every transmit arc, so
   the top's derates take about 26 ps off each side of the transmit window.
   The centred data leave 6.6 ps of hold and 12.0 ps of setup on the view at
-  SS (run 24).
+  SS (runs 24 and 27).
 - The transmit launch flops hang on several leaves of the lane's tree, and
   only the forwarded clock's gate is moved to them; their spread is measured
   after every run, not held (design review, R22).
