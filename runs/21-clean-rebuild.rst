@@ -33,6 +33,19 @@ line and round 1 read::
     ECO shift SS setup 1778.97 hold 19.00 slew 0 capacitance 0 clock 0.00
     ECO round 1: every check passes
 
+Placement
+---------
+
+The placement stage's repair ended at WNS -29.52 ps in the lane
+(``tx_i[10]``) and -32.50 ps at the top (``tx0_q[11]``), both transmit
+outputs against an ideal forwarded clock, before detailed placement. A
+count of the placed databases, leaving out taps and the SRAMs, gives
+26,682 cells a lane and 14,499 at the top, 227,955 in the block (run 05
+counted 26,706 a lane and run 08 14,966 at the top, before the floorplan
+rework of record 14). After routing sign-off counts 28,152 a lane and
+16,044 at the top, 241,260 in all. The lanes' outlines in the top's final
+database stand 10.008 um apart.
+
 Sign-off
 --------
 

@@ -59,22 +59,25 @@ The RTL is frozen at commit `2f1148c`. Every figure below names its run in
 Targets and results
 -------------------
 
+Every figure is run 27's, of commit `c4af62c`; a figure in brackets names
+its own earlier run.
+
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock | 904.22 ps (1105.92 MHz) | setup and hold met at SS, TT and FF in both modes at both levels in sign-off: lane +16.7 ps setup and +8.1 ps hold, top +12.0 ps setup (a transmit output on the lane's view) and +3.4 ps hold (shift mode, FF; +0.5 ps in run 24) | 27 |
-| placed timing | WNS within 45 ps at SS | lane -30.0 ps, top -41.8 ps (transmit outputs against an ideal forwarded clock) | 05, 08 |
-| setup / hold uncertainty | 30 / 8 ps | in every SDC | - |
-| lane latency, buffer to pins | 16 cycles at most, equal on all lanes | 14 on every lane | bench |
-| throughput | 1 sample per cycle per lane | `tx_samples_per_cycle` 1.0 | bench `workload` |
+| placed timing | WNS within 45 ps at SS | lane -29.5 ps, top -32.5 ps (the placement stage's last repair figure, before detailed placement; transmit outputs against an ideal forwarded clock) | 27 |
+| setup / hold uncertainty | 30 / 8 ps | in every SDC; sign-off's `sdc` check holds them | 27 |
+| lane latency, buffer to pins | 16 cycles at most, equal on all lanes | 14 on every lane (the bench's latency, which its runs check on every lane) | 27 |
+| throughput | 1 sample per cycle per lane | `tx_samples_per_cycle` 1.0 (bench `workload`) | 27 |
 | bench | self-checking against the bit-exact model | 11 runs pass at both levels and on both synthesized netlists (gatesim) | 27 |
 | coverage | 90% of lines and branches | lane 100% / 98.4%, top bench 99.6% / 98.7% | 27 |
 | mutants | 26 of 30, and 14 of 20 in control logic | lane 100% (30 of 30) and 100% in control logic, top 93.3% and 85.0%; the five survivors at the top change no port, or only a cycle count that the interface specification leaves open (records 19 and 21) | 27 |
 | lane size | about 28,000 cells, `NUM_TAPS` the only knob | 25,160 synthesized at `NUM_TAPS` 1, 28,152 placed after routing | 27 |
-| block size | about 240,000 placed cells | 228,614 at placement (8 x 26,706 + 14,966) | 05, 08 |
+| block size | about 240,000 placed cells | 227,955 at placement (8 x 26,682 + 14,499), 241,260 after routing (8 x 28,152 + 16,044, sign-off's count); taps, fill and SRAMs left out | 27 |
 | SLVT share | 35% of cells at most | lane 9.1%, top 0.9% (routed) | 27 |
 | lane starting utilization | 58% | 57.9% | 27 |
-| outline | about 3:1 | die 611.784 x 203.850 um (3.0:1), lane 67.176 x 98.550 um | 08 |
-| channels between lanes | 12 um at most | 10.008 um | 08 |
+| outline | about 3:1 | die 611.784 x 203.850 um (3.0:1), lane 67.176 x 98.550 um | 27 |
+| channels between lanes | 12 um at most | 10.008 um (lane outlines read from the final database) | 27 |
 | routing layers | lanes to M6, top to M7 | lane M2 to M6, top M2 to M7, both routed with no marker | 27 |
 | core_clk insertion | 600 ps at most | 576.9 ps at SS, 368.7 ps at FF over every register of both levels (flat; 566.2 ps at SS in run 24, 610.4 ps in run 19) | 27 |
 | core_clk skew | 80 ps in a lane, 100 ps over the block | each lane 31.4 ps at SS and 18.1 ps at FF; over every register of both levels 65.8 ps at SS and 46.9 ps at FF (121.5 ps at SS in run 22); SRAM pins -21.1 to +1.0 ps from their aim at SS and +2.3 to +20.0 ps at FF, against 30 ps; `cfg_clk` mean +17.8 ps at SS and -10.6 ps at FF against 30 ps (-41.9 ps at FF in run 24) (flat) | 27 |
