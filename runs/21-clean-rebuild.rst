@@ -41,8 +41,8 @@ The placement stage's repair ended at WNS -29.52 ps in the lane
 outputs against an ideal forwarded clock, before detailed placement. A
 count of the placed databases, leaving out taps and the SRAMs, gives
 26,682 cells a lane and 14,499 at the top, 227,955 in the block (run 05
-counted 26,706 a lane and run 08 14,966 at the top, before the floorplan
-rework of record 14). After routing sign-off counts 28,152 a lane and
+counted 26,706 a lane and run 08 14,966 at the top, on the builds of
+their day). After routing sign-off counts 28,152 a lane and
 16,044 at the top, 241,260 in all. The lanes' outlines in the top's final
 database stand 10.008 um apart.
 
