@@ -184,15 +184,44 @@ Every access completes with OKAY, except:
   ``core_rst_n`` falls has taken effect, although it may be answered SLVERR.
 
 The slave sees the core reset through a register of its own, so
-STATUS.CORE_IN_RESET follows the core reset one ``cfg_clk`` cycle late. A CMD
-write is answered one ``cfg_clk`` cycle after the command is taken. The
-response is decided from the slave's own copy of the core reset, so a command
-that meets the core reset's assertion on the same ``cfg_clk`` edge is dropped
-by the core side although it is answered OKAY. Software that resets the core
-must read STATUS.CORE_IN_RESET, or issue the command again, after the reset
-ends. An access that the slave
-accepts in the last cycle in which it still sees the core reset waits for the
-core side and then completes normally.
+STATUS.CORE_IN_RESET follows the core reset one ``cfg_clk`` cycle late. An
+access that the slave accepts in the last cycle in which it still sees the core
+reset waits for the core side and then completes normally.
+
+A CMD write is answered one ``cfg_clk`` cycle after the slave takes it. The
+answer comes from a core register that is loaded on the ``core_clk`` edge that
+takes the command, and that records whether the core side was out of reset and
+locked on that edge. A command is therefore answered OKAY when the core side
+took it, and SLVERR, with no effect, when the core reset dropped it. A command
+that was taken is answered OKAY even where the core reset stops its update or
+capture a few edges later. Such an update has already latched the lane powers,
+which P_LATCHED shows, but no UPDATE_DONE or CAPTURE_DONE follows.
+
+The table gives the outcome for each ``core_clk`` edge on which ``core_rst_n``
+can meet a command. Edge C is the ``cfg_clk`` edge that starts the command's
+pulse, and the core side takes the command on edge C+1. Edge C+k is the first
+``core_clk`` edge after ``core_rst_n`` falls, and the core registers reset on
+edge C+k+2. Edges are counted in ``core_clk`` cycles, so C+2 is the next
+``cfg_clk`` edge.
+
+=========  ================================  =====================  ===================
+k          core side                         answer                 release 1.1
+=========  ================================  =====================  ===================
+-4         the slave sees the core in        SLVERR on edge C       same
+           reset and passes no command
+-3, -2     command dropped                   SLVERR on edge C+2     same
+-1         command dropped                   SLVERR on edge C+2     OKAY on edge C+2
+0 to 4     command taken on edge C+1,        OKAY on edge C+2       same
+           stopped on edge C+k+2
+=========  ================================  =====================  ===================
+
+An earlier assertion is answered like k = -4, and a later one stops a command
+that has run longer. Release 1.1 (commit c4af62c) decided the answer from the
+slave's own copy of the core reset, which lags the core registers by one
+``cfg_clk`` cycle. It answered OKAY for a command that met the core reset at
+k = -1, although the core side had dropped it. Software written for release 1.1
+reads STATUS.CORE_IN_RESET, or issues the command again, after a core reset,
+and still works with release 1.2.
 
 Requests that meet
 ------------------
@@ -332,7 +361,10 @@ runs (by their ``+test`` name) that create the case.
    * - ``core_rst_n`` while an AXI memory access waits for the core side
      - SLVERR, with zero read data
      - ``core_reset``
-   * - ``core_rst_n`` as the core side takes a CMD write or a coefficient write
+   * - ``core_rst_n`` as the core side takes a CMD write
+     - as described under Registers, for each edge from k = -4 to 4
+     - ``command_reset``
+   * - ``core_rst_n`` as the core side takes a coefficient write
      - as described under Registers
      - none
    * - ``core_rst_n`` while an update runs or a swap waits
@@ -397,7 +429,7 @@ outcomes:
 * a CMD write with several bits set,
 * an IRQ_STATUS clear that meets its event, and a BUF_ERROR clear while the
   lane still reports the error,
-* ``core_rst_n`` as the core side takes a CMD or coefficient write, and
+* ``core_rst_n`` as the core side takes a coefficient write, and
   ``core_rst_n`` while an update runs or a swap waits,
 * ``frame_strobe`` high through the release of ``core_rst_n``,
 * ``cfg_rst_n`` while the core side holds an AXI write.
