@@ -442,7 +442,12 @@ run while ``core_rst_n`` is asserted. ``core_rst_n`` must be held low for at
 least 16 ``core_clk`` cycles. ``cfg_clk`` must run while ``cfg_rst_n`` is
 asserted.
 
-What each reset alone does is listed in the interface specification.
+The answer to a CMD write comes from a core register loaded on the edge that
+takes the command, so a command that the core reset drops is answered SLVERR
+and one that the core side takes is answered OKAY. Release 1.1 decided it from
+the slave's copy of the core reset, one ``cfg_clk`` cycle behind, and answered
+OKAY for a command dropped on that cycle. The interface specification gives the
+answer for each edge (Registers) and what each reset alone does (Resets).
 
 Floorplan
 ---------

@@ -303,3 +303,39 @@ def capture_words(in_samples, out_samples, first_index):
         in_words.append(capture_word(inputs[start:start + SAMPLES_PER_WORD]))
         out_words.append(capture_word(outputs[start:start + SAMPLES_PER_WORD]))
     return in_words, out_words
+
+
+# COMMAND AGAINST THE CORE RESET
+# Edges are counted in core_clk cycles from C, the cfg_clk edge that starts a
+# command's pulse, so even edges are cfg_clk edges too. core_rst_n is first low
+# on edge C+k, and the synchronizer's two domain flops pass it on, so a core
+# register sees the reset on edge C+k+2 and every later edge.
+
+RESET_DOMAIN_FLOPS = 2
+
+
+def command_outcome(k, release="1.2"):
+    def sees_reset(edge):
+        return edge >= k + RESET_DOMAIN_FLOPS
+
+    # The slave passes the command on C unless its copy of the core reset,
+    # loaded on C-2, already shows the reset.
+    if sees_reset(-2):
+        return {"passed": False, "taken": False, "answer": "SLVERR", "answer_edge": 0, "stop_edge": None}
+
+    # The core side takes the command on C+1. Release 1.1 answered from the
+    # slave's copy loaded on C, release 1.2 from a core register loaded on C+1.
+    taken = not sees_reset(1)
+    if release == "1.1":
+        okay = not sees_reset(0)
+    elif release == "1.2":
+        okay = taken
+    else:
+        raise ValueError(f"unknown release {release}")
+    return {
+        "passed": True,
+        "taken": taken,
+        "answer": "OKAY" if okay else "SLVERR",
+        "answer_edge": 2,
+        "stop_edge": k + RESET_DOMAIN_FLOPS if taken else None,
+    }

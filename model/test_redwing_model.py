@@ -6,6 +6,7 @@ from redwing_model import (
     CoefSet,
     PowerAverage,
     capture_words,
+    command_outcome,
     cordic_stages,
     envelope,
     gain,
@@ -366,3 +367,29 @@ class CaptureTest(unittest.TestCase):
 
 if __name__ == "__main__":
     unittest.main()
+
+
+class CommandResetTest(unittest.TestCase):
+    def test_answer_follows_the_core_side(self):
+        for k in range(-8, 9):
+            outcome = command_outcome(k)
+            self.assertEqual(outcome["answer"] == "OKAY", outcome["taken"], k)
+
+    def test_table(self):
+        rows = {-4: (False, "SLVERR", 0), -3: (True, "SLVERR", 2), -2: (True, "SLVERR", 2),
+                -1: (True, "SLVERR", 2), 0: (True, "OKAY", 2), 4: (True, "OKAY", 2)}
+        for k, (passed, answer, edge) in rows.items():
+            outcome = command_outcome(k)
+            self.assertEqual((outcome["passed"], outcome["answer"], outcome["answer_edge"]), (passed, answer, edge), k)
+
+    def test_taken_command_stops_two_edges_after_the_reset(self):
+        for k in range(0, 5):
+            self.assertEqual(command_outcome(k)["stop_edge"], k + 2)
+
+    def test_release_1_1_answers_a_dropped_command_okay_at_minus_one(self):
+        for k in range(-4, 5):
+            old = command_outcome(k, "1.1")
+            new = command_outcome(k)
+            self.assertEqual(old["answer"] != new["answer"], k == -1, k)
+        self.assertEqual(command_outcome(-1, "1.1")["answer"], "OKAY")
+        self.assertFalse(command_outcome(-1, "1.1")["taken"])
