@@ -10,8 +10,14 @@ HANDOFF_MODES := func shift
 # path, which no rule of the flow matches, so that make takes the final
 # databases as they are and never runs a stage of the flow for them.
 FINAL_dpd_lane ?= $(LANE)/final
-FINAL_redwing_dpd ?= $(TOP)/final
 handoff_final = $(abspath $(FINAL_$(1)))
+
+# The top is handed off from its functional ECO, which the manifest names.
+# Release 1.1's own top views are built with
+#   make handoff FINAL_redwing_dpd=build/redwing_dpd/final HANDOFF_ECO= HANDOFF_DIR=build/handoff-1.1
+FINAL_redwing_dpd ?= build/redwing_dpd_eco1/final
+HANDOFF_ECO ?= eco1, functional ECO on release 1.1 (commit c4af62c)
+HANDOFF_ECO_redwing_dpd = $(HANDOFF_ECO)
 
 # Forwarded clock outputs, given one combinational arc from core_clk each.
 FORWARDED_CLOCK_ARC ?= scripts/forwarded_clock_arc.py
@@ -83,7 +89,8 @@ $(HANDOFF_DIR)/$(1)/$(1)_%.sdc: $(call handoff_final,$(1))/6_final.odb $(call ha
 $(HANDOFF_DIR)/$(1)/manifest.txt: $(call handoff_views,$(1)) scripts/handoff_manifest.py FORCE
 	$$(call handoff_check,$$(call handoff_views,$(1)))
 	python3 scripts/handoff_manifest.py $(HANDOFF_DIR)/$(1) $(1) --run '$(RUN)' \
-		--forwarded-clocks '$(FORWARDED_CLOCKS_$(1))' $(if $(HANDOFF_BLOCK_$(1)),--block $(HANDOFF_BLOCK_$(1)))
+		--forwarded-clocks '$(FORWARDED_CLOCKS_$(1))' $(if $(HANDOFF_BLOCK_$(1)),--block $(HANDOFF_BLOCK_$(1))) \
+		$(if $(HANDOFF_ECO_$(1)),--eco '$(HANDOFF_ECO_$(1))')
 	$$(call handoff_check,$$@)
 endef
 

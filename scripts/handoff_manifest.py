@@ -61,6 +61,7 @@ def main():
     parser.add_argument("--run", required=True)
     parser.add_argument("--forwarded-clocks", required=True)
     parser.add_argument("--block")
+    parser.add_argument("--eco")
     arguments = parser.parse_args()
 
     rows = []
@@ -82,6 +83,10 @@ def main():
         "",
         f"commit  {commit()}",
         f"run     {arguments.run}",
+    ]
+    if arguments.eco:
+        lines.append(f"eco     {arguments.eco}")
+    lines += [
         "",
         f"{'file':<{width}}  {'bytes':>11}  view",
     ]
