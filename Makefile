@@ -25,7 +25,8 @@ PYTHON_EXE ?= /opt/eda/bin/python3
 
 .PHONY: pictures all place lane-synth lane-floorplan lane-pdn lane-global-place lane-place lane-abstract \
         top-synth top-floorplan top-pdn top-global-place top-place lane-cts lane-grt lane-route lane-final \
-        top-cts top-grt top-route top-final ci-lane check-floorplan early port-buffers port-buffers-case held-data-case FORCE
+        top-cts top-grt top-route top-final ci-lane check-floorplan early port-buffers port-buffers-case held-data-case \
+        exceptions-case FORCE
 .SECONDARY:
 .DELETE_ON_ERROR:
 
@@ -331,6 +332,17 @@ held-data-case:
 	mkdir -p build
 	PLATFORM_DIR=$(PLATFORM_DIR) sta -no_splash -exit scripts/held_data_case.tcl < /dev/null 2>&1 | tee build/held_data_case.log
 	grep -q '^RESULT unheld_data_ends listed {d_out d_plain d_unheld}$$' build/held_data_case.log
+
+# The exception notes of the hand-off, on their bad input, must name exactly
+# the two exceptions that have no reason.
+exceptions-case:
+	mkdir -p build
+	! python3 scripts/handoff_exceptions.py tests/cases/exceptions_bad.sdc build/exceptions_case.txt > build/exceptions_case.log 2>&1
+	cat build/exceptions_case.log
+	test ! -e build/exceptions_case.txt
+	grep -q '^handoff_exceptions: tests/cases/exceptions_bad.sdc:5: set_case_analysis has no reason' build/exceptions_case.log
+	grep -q '^handoff_exceptions: tests/cases/exceptions_bad.sdc:12: set_max_delay has no reason' build/exceptions_case.log
+	test "$$(grep -c 'has no reason' build/exceptions_case.log)" -eq 2
 
 FLAT_INPUTS = TOP_NETLIST=$(TOP)/final/6_final.v LANE_NETLIST=$(LANE)/final/6_final.v \
 	TOP_SPEF=$(TOP)/final/6_final.spef LANE_SPEF=$(LANE)/final/6_final.spef \

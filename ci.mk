@@ -3,7 +3,7 @@
 # check writes its verdict to build/ci/NAME.result, and a check with no verdict
 # counts as failed.
 CI_DIR := build/ci
-CI_CHECKS := model top-bench lane-bench lane-flow top-early port-case held-case
+CI_CHECKS := model top-bench lane-bench lane-flow top-early port-case held-case exceptions-case
 
 .PHONY: ci $(addprefix ci-,$(CI_CHECKS))
 
@@ -27,6 +27,10 @@ ci-port-case:
 # The proof of the flat shift-mode false paths on its bad input.
 ci-held-case:
 	$(call ci_check,held-case,$(MAKE) --no-print-directory held-data-case)
+
+# The hand-off's exception notes on their bad input.
+ci-exceptions-case:
+	$(call ci_check,exceptions-case,$(MAKE) --no-print-directory exceptions-case)
 
 ci-model:
 	$(call ci_check,model,python3 -m unittest discover -s model -v)

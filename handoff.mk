@@ -30,7 +30,8 @@ HANDOFF_BLOCK_redwing_dpd := dpd_lane
 HANDOFF_TCL := flow/libraries.tcl flow/wires.tcl flow/constraints.tcl
 
 handoff_views = $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.odb .gds .lef .v \
-	$(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
+	$(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
+	$(foreach mode,$(HANDOFF_MODES),_$(mode).sdc _$(mode)_exceptions.txt))
 
 # Every file is checked once it is written, and a missing or empty one fails.
 handoff_check = for file in $(1); do test -s $$file || { echo "handoff: $$file is missing or empty"; exit 1; }; done
@@ -81,6 +82,15 @@ $(HANDOFF_DIR)/$(1)/$(1)_%.sdc: $(call handoff_final,$(1))/6_final.odb $(call ha
 		flow/$(1)/settings.tcl constraints/$(1)_%.sdc $(HANDOFF_TCL) \
 		$(if $(HANDOFF_BLOCK_$(1)),$(HANDOFF_DIR)/$(HANDOFF_BLOCK_$(1))/$(HANDOFF_BLOCK_$(1))_SS.lib)
 	$$(call handoff_session,$(1),MODE=$$*,flow/handoff_sdc.tcl)
+	$$(call handoff_check,$$@)
+
+# write_sdc keeps no comments, so each mode's exceptions are listed with their
+# reasons from the source constraints, and an exception without one stops the
+# hand-off. The notes are written on every build, as the files that the
+# constraints source are found only by reading them.
+$(HANDOFF_DIR)/$(1)/$(1)_%_exceptions.txt: constraints/$(1)_%.sdc scripts/handoff_exceptions.py FORCE
+	mkdir -p $$(@D)
+	python3 scripts/handoff_exceptions.py $$< $$@
 	$$(call handoff_check,$$@)
 
 # MANIFEST

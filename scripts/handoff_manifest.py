@@ -18,6 +18,8 @@ KINDS = [
     ("_FF.spef", "parasitics for FF"),
     ("_func.sdc", "constraints, functional mode"),
     ("_shift.sdc", "constraints, scan shift mode"),
+    ("_func_exceptions.txt", "timing exceptions and their reasons, functional mode"),
+    ("_shift_exceptions.txt", "timing exceptions and their reasons, scan shift mode"),
 ]
 
 NOTES = """\
@@ -34,6 +36,11 @@ The SDC files are written by write_sdc after the level's own constraints are
 read on the routed layout with propagated clocks. They source no other file.
 A port delay given against a clock's mean arrival refers to the register
 whose clock arrival is nearest that mean (-reference_pin).
+
+write_sdc drops every comment, so each mode's exceptions file lists the
+exceptions and case analyses of the source constraints with the reason
+written above each one there. It is generated from the source at every
+hand-off.
 """
 
 BLOCK_NOTE = """

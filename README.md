@@ -131,11 +131,11 @@ project's sign-off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, bench with coverage and mutants at both levels, the lane through global placement with its floorplan and constraint checks, the early sign-off of both levels, and the port buffer check and the shift-mode receive proof on their bad inputs |
+| `make ci` | the test command: model tests, bench with coverage and mutants at both levels, the lane through global placement with its floorplan and constraint checks, the early sign-off of both levels, and the port buffer check, the shift-mode receive proof and the hand-off's exception notes on their bad inputs |
 | `make place` | both levels through synthesis, floorplan, power grid and placement |
 | `make lane-final`, `make top-final` | one level to GDS: scan stitching, clock tree, shift-mode hold, global routing with the top's clock trim, detailed routing, the ECO rounds (at the top a clock trim on the extraction, then repair, extraction and checks at SS and FF in both modes, at most two rounds), fill and GDS |
 | `make signoff` | every level to GDS, `signoff run` at both levels, and the project's own checks (floorplan and scan targets on the final databases, SLVT share, lane utilization, four-state reset, scan shift, port buffers across the hierarchy, flat timing with the clock figures and the window table at SS and FF in both modes, the window table on the lane's timing view); `SIGNOFF_FLAGS=--record` writes the sign-off figures to `runs/signoff.csv`, and the lane's sign-off takes `SIGNOFF_LANE_JOBS` cores (4) beside the top's flow |
-| `make handoff` | the hand-off views of both levels in `build/handoff/LEVEL/` from the final databases, the top's from its functional ECO in `build/redwing_dpd_eco1/final`: database, GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, func and shift SDC and a manifest (`RUN=NN` names the run in it). Release 1.1's top is handed off with `FINAL_redwing_dpd=build/redwing_dpd/final HANDOFF_ECO= HANDOFF_DIR=build/handoff-1.1` |
+| `make handoff` | the hand-off views of both levels in `build/handoff/LEVEL/` from the final databases, the top's from its functional ECO in `build/redwing_dpd_eco1/final`: database, GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, func and shift SDC, each mode's timing exceptions with their reasons, and a manifest (`RUN=NN` names the run in it). Release 1.1's top is handed off with `FINAL_redwing_dpd=build/redwing_dpd/final HANDOFF_ECO= HANDOFF_DIR=build/handoff-1.1` |
 | `make pictures` | the layout pictures in `runs/` |
 | `python3 model/make_cases.py` | regenerates the bench vectors in `tests/cases/` |
 | `python3 scripts/bump_sources.py 611.784 203.85` | regenerates the supply bumps in `signoff/redwing_dpd.bumps.toml` |
