@@ -100,7 +100,7 @@ def main():
             "merged and no comment. Each one is listed here as the source "
             "writes it, under the reason written above it there. Every "
             "set_case_analysis is listed, as a constant removes the paths "
-            "through its pin.", 76),
+            "through its pin.", 76, break_on_hyphens=False),
         "",
         "Files read: " + ", ".join(sources),
     ]
@@ -109,7 +109,7 @@ def main():
     previous = None
     for where, text, why, used in entries:
         if why != previous:
-            lines += ["", textwrap.fill(why, 76)]
+            lines += ["", textwrap.fill(why, 76, break_on_hyphens=False)]
             previous = why
         lines += [f"    {where}", f"        {text}"] + [f"        where {value}" for value in used]
     if not entries:

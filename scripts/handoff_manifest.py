@@ -101,7 +101,7 @@ def main():
     notes = NOTES.format(clocks=arguments.forwarded_clocks)
     if arguments.block:
         notes += BLOCK_NOTE.format(block=arguments.block)
-    lines += [""] + [textwrap.fill(" ".join(paragraph.split()), 76) + "\n" for paragraph in notes.split("\n\n")]
+    lines += [""] + [textwrap.fill(" ".join(paragraph.split()), 76, break_on_hyphens=False) + "\n" for paragraph in notes.split("\n\n")]
     with open(os.path.join(arguments.folder, "manifest.txt"), "w") as manifest:
         manifest.write("\n".join(lines))
 
