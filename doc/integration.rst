@@ -175,10 +175,13 @@ runs. The second is counted in ``TRIG_IGNORED`` and dropped. A buffer error is
 cleared with ``CMD.BUF_RESTART``, after which the front end must hold
 ``rx_valid`` low again until ``STATUS.BUF_ARMED``.
 
-Software that resets the core domain must read ``STATUS.CORE_IN_RESET``, or
-write its command again, after the reset ends. A CMD write that meets the
-assertion of the core reset on the same ``cfg_clk`` edge is dropped by the
-core side, although it is answered OKAY.
+A CMD write is answered OKAY when the core side took the command and SLVERR
+when the core reset dropped it, so software that resets the core domain writes
+a command again if it was answered SLVERR. A command that was taken can still
+be stopped by the reset a few edges later, which its missing done event shows.
+Release 1.1 (commit ``c4af62c``) answered OKAY for a command dropped in the
+``cfg_clk`` cycle in which the reset reached the core, and software for it
+reads ``STATUS.CORE_IN_RESET`` after a core reset.
 
 Physical
 --------
@@ -467,8 +470,9 @@ Known weaknesses that no check catches yet:
 Behaviour at the ports that software must allow for, from the interface
 specification (Registers and Requests that meet):
 
-* A CMD write that meets the core reset's assertion on one ``cfg_clk`` edge is
-  dropped although it is answered OKAY (see Software).
+* A CMD write that the core side took is answered OKAY even when the core
+  reset stops its update or capture a few edges later (see Software). Release
+  1.1 also answered OKAY for one that the reset dropped.
 * A memory write that reaches its SRAM on the first to third ``core_clk`` edge
   after ``core_rst_n`` falls has taken effect, although it may be answered
   SLVERR.
