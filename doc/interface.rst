@@ -210,13 +210,18 @@ k          core side                         answer                 release 1.1
 -4         the slave sees the core in        SLVERR on edge C       same
            reset and passes no command
 -3, -2     command dropped                   SLVERR on edge C+2     same
--1         command dropped                   SLVERR on edge C+2     OKAY on edge C+2
+-1         command dropped, P_LATCHED        SLVERR on edge C+2     OKAY on edge C+2
+           loaded by an UPDATE
 0 to 4     command taken on edge C+1,        OKAY on edge C+2       same
            stopped on edge C+k+2
 =========  ================================  =====================  ===================
 
 An earlier assertion is answered like k = -4, and a later one stops a command
-that has run longer. Release 1.1 (commit c4af62c) decided the answer from the
+that has run longer. At k = -1 the reset reaches the sequencer on edge C+1, the
+edge that takes the command. The update does not run, but the registers that
+latch the lane powers at a trigger have no reset, so an UPDATE loads them and
+P_LATCHED shows the powers of that edge although the command is answered
+SLVERR. A CAPTURE or BUF_RESTART dropped there has no effect. Release 1.1 (commit c4af62c) decided the answer from the
 slave's own copy of the core reset, which lags the core registers by one
 ``cfg_clk`` cycle. It answered OKAY for a command that met the core reset at
 k = -1, although the core side had dropped it. Software written for release 1.1
