@@ -192,7 +192,8 @@ A CMD write is answered one ``cfg_clk`` cycle after the slave takes it. The
 answer comes from a core register that is loaded on the ``core_clk`` edge that
 takes the command, and that records whether the core side was out of reset and
 locked on that edge. A command is therefore answered OKAY when the core side
-took it, and SLVERR, with no effect, when the core reset dropped it. A command
+took it, and SLVERR when the core reset dropped it. A dropped command has no
+effect, except on P_LATCHED at k = -1 in the table below. A command
 that was taken is answered OKAY even where the core reset stops its update or
 capture a few edges later. Such an update has already latched the lane powers,
 which P_LATCHED shows, but no UPDATE_DONE or CAPTURE_DONE follows.
