@@ -188,7 +188,8 @@ STATUS.CORE_IN_RESET follows the core reset one ``cfg_clk`` cycle late. An
 access that the slave accepts in the last cycle in which it still sees the core
 reset waits for the core side and then completes normally.
 
-A CMD write is answered one ``cfg_clk`` cycle after the slave takes it. The
+A CMD write that the slave passes to the core side is answered one ``cfg_clk``
+cycle after it starts the command's pulse. The
 answer comes from a core register that is loaded on the ``core_clk`` edge that
 takes the command, and that records whether the core side was out of reset and
 locked on that edge. A command is therefore answered OKAY when the core side
@@ -222,7 +223,9 @@ that has run longer. At k = -1 the reset reaches the sequencer on edge C+1, the
 edge that takes the command. The update does not run, but the registers that
 latch the lane powers at a trigger have no reset, so an UPDATE loads them and
 P_LATCHED shows the powers of that edge although the command is answered
-SLVERR. A CAPTURE or BUF_RESTART dropped there has no effect. Release 1.1 (commit c4af62c) decided the answer from the
+SLVERR. A CAPTURE or BUF_RESTART dropped there has no effect. A CAPTURE that is
+taken writes its first input word on edge C+6, so one stopped at k = 3 or
+earlier leaves the capture memories unchanged. Release 1.1 (commit c4af62c) decided the answer from the
 slave's own copy of the core reset, which lags the core registers by one
 ``cfg_clk`` cycle. It answered OKAY for a command that met the core reset at
 k = -1, although the core side had dropped it. Software written for release 1.1
