@@ -225,9 +225,10 @@ latch the lane powers at a trigger have no reset, so an UPDATE loads them and
 P_LATCHED shows the powers of that edge although the command is answered
 SLVERR. A CAPTURE or BUF_RESTART dropped there has no effect. A CAPTURE that is
 taken writes its first input word on edge C+6, so one stopped at k = 3 or
-earlier leaves the capture memories unchanged. Release 1.1 (commit c4af62c) decided the answer from the
-slave's own copy of the core reset, which lags the core registers by one
-``cfg_clk`` cycle. It answered OKAY for a command that met the core reset at
+earlier leaves the capture memories unchanged.
+
+Release 1.1 (commit c4af62c) decided the answer from the slave's own copy of
+the core reset, which lags the core registers by one ``cfg_clk`` cycle. It answered OKAY for a command that met the core reset at
 k = -1, although the core side had dropped it. Software written for release 1.1
 reads STATUS.CORE_IN_RESET, or issues the command again, after a core reset,
 and still works with release 1.2.
