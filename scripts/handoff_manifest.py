@@ -18,6 +18,8 @@ KINDS = [
     ("_FF.spef", "parasitics for FF"),
     ("_func.sdc", "constraints, functional mode"),
     ("_shift.sdc", "constraints, scan shift mode"),
+    ("_func_exceptions.txt", "timing exceptions and their reasons, functional mode"),
+    ("_shift_exceptions.txt", "timing exceptions and their reasons, scan shift mode"),
 ]
 
 NOTES = """\
@@ -34,6 +36,11 @@ The SDC files are written by write_sdc after the level's own constraints are
 read on the routed layout with propagated clocks. They source no other file.
 A port delay given against a clock's mean arrival refers to the register
 whose clock arrival is nearest that mean (-reference_pin).
+
+write_sdc drops every comment, so each mode's exceptions file lists the
+exceptions and case analyses of the source constraints with the reason
+written above each one there. It is generated from the source at every
+hand-off.
 """
 
 BLOCK_NOTE = """
@@ -61,6 +68,7 @@ def main():
     parser.add_argument("--run", required=True)
     parser.add_argument("--forwarded-clocks", required=True)
     parser.add_argument("--block")
+    parser.add_argument("--eco")
     arguments = parser.parse_args()
 
     rows = []
@@ -82,6 +90,10 @@ def main():
         "",
         f"commit  {commit()}",
         f"run     {arguments.run}",
+    ]
+    if arguments.eco:
+        lines.append(f"eco     {arguments.eco}")
+    lines += [
         "",
         f"{'file':<{width}}  {'bytes':>11}  view",
     ]
@@ -89,7 +101,7 @@ def main():
     notes = NOTES.format(clocks=arguments.forwarded_clocks)
     if arguments.block:
         notes += BLOCK_NOTE.format(block=arguments.block)
-    lines += [""] + [textwrap.fill(" ".join(paragraph.split()), 76) + "\n" for paragraph in notes.split("\n\n")]
+    lines += [""] + [textwrap.fill(" ".join(paragraph.split()), 76, break_on_hyphens=False) + "\n" for paragraph in notes.split("\n\n")]
     with open(os.path.join(arguments.folder, "manifest.txt"), "w") as manifest:
         manifest.write("\n".join(lines))
 
