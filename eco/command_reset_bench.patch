@@ -1,13 +1,17 @@
 --- a/tb/redwing_dpd_tb.sv
 +++ b/tb/redwing_dpd_tb.sv
-@@ -1905,6 +1905,277 @@
+@@ -1905,6 +1905,300 @@
      walk_fill();
    endtask
  
++  // WATCHDOG
++  int watchdog_cycles = 40000;
++
 +  // CMD WRITES THAT MEET THE CORE RESET
-+  // Edge C starts the command's pulse. A reset-free write must be answered
-+  // on C+2 and one cfg_clk cycle after the slave takes it, so C is the edge
-+  // that takes the write.
++  // Edge C starts the command's pulse, and a command passed to the core side
++  // is answered one cfg_clk cycle later, on C+2. The reset-free write must be
++  // answered two edges after the edge that takes it, so C is that edge for
++  // every k.
 +  int write_address_edge = -1;
 +  int write_data_edge = -1;
 +  int write_answer_edge = -1;
@@ -33,20 +37,6 @@
 +    return $sformatf("C%s%0d", offset > 0 ? "+" : "-", offset > 0 ? offset : -offset);
 +  endfunction
 +
-+  function automatic bit same_word(input logic [31:0] first [4], input logic [31:0] second [4]);
-+    for (int j = 0; j < 4; j++) if (first[j] != second[j]) return 1'b0;
-+    return 1'b1;
-+  endfunction
-+
-+  function automatic bit word_of_held_samples(input logic [31:0] samples [4], input int lane);
-+    for (int level = 0; level < 2; level++) begin
-+      bit all_equal = 1'b1;
-+      for (int j = 0; j < 4; j++) if (samples[j] != captured_input(lane, level * HELD_SLOTS)) all_equal = 1'b0;
-+      if (all_equal) return 1'b1;
-+    end
-+    return 1'b0;
-+  endfunction
-+
 +  function automatic string command_name(input logic [31:0] command);
 +    return command == CMD_UPDATE ? "UPDATE" : "CAPTURE";
 +  endfunction
@@ -58,6 +48,18 @@
 +
 +  function automatic int table_answer_offset(input int k);
 +    return k <= -4 ? 0 : 2;
++  endfunction
++
++  // An UPDATE dropped at k = -1 still loads the trigger's latch registers,
++  // because they have no reset.
++  function automatic bit table_latches(input int k);
++    return k >= -1;
++  endfunction
++
++  // A taken CAPTURE writes input word 0 on edge C+6, so a reset at k = 3 or
++  // earlier stops it first.
++  function automatic bit table_writes_first_word(input int k);
++    return k >= 4;
 +  endfunction
 +
 +  task automatic timed_command(input logic [31:0] command, input int offer_edge, output logic [1:0] resp,
@@ -109,21 +111,52 @@
 +    for (int lane = 0; lane < LANES; lane++) expect_reg(16'(REG_POWER_AVG + 4 * lane), 32'hFFFFFFFF, power[lane]);
 +  endtask
 +
-+  task automatic read_capture_head(output logic [31:0] words [2][2][4]);
++  // CAPTURE MEMORY IMAGE
++  // Both capture memories as the commands below must leave them
++  localparam int CAPTURE_WORDS = 256;
++  localparam int CAPTURE_HEAD = 4;
++  logic [31:0] capture_image [2][CAPTURE_WORDS][4];
++
++  function automatic logic [15:0] capture_address(input int side, input int word, input int j);
++    return 16'((side == 1 ? CAPTURE_OUT : CAPTURE_IN) + 16 * word + 4 * j);
++  endfunction
++
++  task automatic keep_capture_image();
 +    for (int side = 0; side < 2; side++)
-+      for (int word = 0; word < 2; word++)
++      for (int word = 0; word < CAPTURE_WORDS; word++)
 +        for (int j = 0; j < 4; j++)
-+          reg_read(16'((side == 1 ? CAPTURE_OUT : CAPTURE_IN) + 16 * word + 4 * j), words[side][word][j]);
++          reg_read(capture_address(side, word, j), capture_image[side][word][j]);
 +  endtask
 +
-+  // Each UPDATE follows a cfg reset, so P_LATCHED reads zero, and meets
-+  // settled held levels, so a taken one latches exactly the lane envelopes.
-+  // A CAPTURE stopped by edge C+6 has no output sample yet and at most a few
-+  // input samples, so only input words 0 and 1 may change, whole.
++  // Words 0 to words - 1 of both memories against the image
++  task automatic compare_capture_image(input string when, input int words);
++    logic [31:0] value [4];
++    bit changed;
++    string side_name;
++    for (int side = 0; side < 2; side++) begin
++      side_name = side == 1 ? "output" : "input";
++      for (int word = 0; word < words; word++) begin
++        changed = 1'b0;
++        for (int j = 0; j < 4; j++) begin
++          reg_read(capture_address(side, word, j), value[j]);
++          if (value[j] != capture_image[side][word][j]) changed = 1'b1;
++        end
++        if (changed)
++          fail($sformatf("%s: %s capture word %0d is %h %h %h %h, expected %h %h %h %h", when,
++                         side_name, word, value[0], value[1], value[2], value[3],
++                         capture_image[side][word][0], capture_image[side][word][1],
++                         capture_image[side][word][2], capture_image[side][word][3]));
++      end
++    end
++  endtask
++
++  // Each UPDATE follows a cfg reset, so P_LATCHED reads zero until it is
++  // loaded, and meets settled held levels, so one that loads it loads exactly
++  // the lane envelopes. A CAPTURE that writes meets one held level, so its
++  // first input word holds one sample of antenna 5 four times.
 +  task automatic test_command_reset();
 +    logic [31:0] value;
-+    logic [31:0] old_head [2][2][4];
-+    logic [31:0] new_head [2][2][4];
++    logic [31:0] first_sample;
 +    logic [1:0] resp;
 +    logic [1:0] first_resp;
 +    logic [1:0] read_resp;
@@ -135,11 +168,14 @@
 +    int answer_offset;
 +    int update_cycles;
 +    int capture_cycles;
-+    int latched_lanes;
-+    int zero_lanes;
-+    bit taken;
++    int capture_slot;
++    int expected_power;
 +    bit latched;
 +    string effect;
++
++    // Both capture memories are read whole twice, at about twelve core_clk
++    // cycles a sample.
++    watchdog_cycles = 100000;
 +    set_phases(0.05, 0.3, 0.5, 0.95);
 +    power_on();
 +    for (int lane = 0; lane < LANES; lane++) power[lane] = envelope_of(HELD_SAMPLES[0][lane]);
@@ -180,7 +216,7 @@
 +    capture_cycles = core_edge - command_edge;
 +    expect_reg(REG_IRQ_STATUS, 32'hFFFFFFFF, 32'h2);
 +    reg_write(REG_IRQ_STATUS, 32'h2);
-+    keep_capture_words(1'b0);
++    keep_capture_image();
 +    $display("reset-free runs: update within %0d cycles, capture within %0d cycles", update_cycles, capture_cycles);
 +
 +    // CAPTURE of antenna 5 for k = -4 to 4
@@ -188,41 +224,35 @@
 +    reg_write(REG_CAPTURE_SEL, 32'h5);
 +    for (int k = -4; k <= 4; k++) begin
 +      if (check_state != CHECK_RUN) start_traffic(FAMILY_HELD);
-+      read_capture_head(old_head);
 +      expect_reg(REG_STATUS, STATUS_BUF_RUNNING, STATUS_BUF_RUNNING);
++      capture_slot = out_index + LATENCY;
++      if (table_writes_first_word(k) && capture_slot % HELD_SLOTS + 40 > HELD_SLOTS)
++        fail($sformatf("k %0d: CAPTURE placed too close to a change of the held level", k));
 +      command_meets_reset(CMD_CAPTURE, k, resp, command_edge, answer_offset);
 +      release_after_command();
 +      axi_read(REG_P_LATCHED, value, first_resp);
 +      if (first_resp != RESP_OKAY || value != power[0])
 +        fail($sformatf("k %0d: first read after the core reset answers %s with %h, expected OKAY with %h", k, response_name(first_resp), value, power[0]));
 +
-+      taken = table_response(k) == RESP_OKAY;
-+      effect = "";
-+      read_capture_head(new_head);
-+      for (int side = 0; side < 2; side++) begin
-+        for (int word = 0; word < 2; word++) begin
-+          if (same_word(new_head[side][word], old_head[side][word])) continue;
-+          if (side == 0 && taken && word_of_held_samples(new_head[side][word], 5)) begin
-+            effect = {effect, $sformatf("input word %0d rewritten, ", word)};
-+            continue;
-+          end
-+          fail($sformatf("k %0d: CAPTURE changed %s capture word %0d from %h %h %h %h to %h %h %h %h", k,
-+                         side == 1 ? "output" : "input", word,
-+                         old_head[side][word][0], old_head[side][word][1], old_head[side][word][2], old_head[side][word][3],
-+                         new_head[side][word][0], new_head[side][word][1], new_head[side][word][2], new_head[side][word][3]));
-+        end
++      // Capture memories
++      effect = $sformatf("capture words 0 to %0d kept", CAPTURE_HEAD - 1);
++      if (table_writes_first_word(k)) begin
++        first_sample = captured_input(5, capture_slot);
++        if (capture_image[0][0][0] == first_sample) fail($sformatf("k %0d: input word 0 already holds antenna 5's sample", k));
++        for (int j = 0; j < 4; j++) capture_image[0][0][j] = first_sample;
++        effect = $sformatf("input word 0 rewritten with antenna 5's samples, words 1 to %0d kept", CAPTURE_HEAD - 1);
 +      end
++      compare_capture_image($sformatf("k %0d: CAPTURE", k), CAPTURE_HEAD);
 +
 +      wait_edge(command_edge + capture_cycles + 200);
 +      expect_reg(REG_STATUS, STATUS_UPDATE_BUSY | STATUS_SWAP_PENDING | STATUS_CAPTURE_BUSY, 32'h0);
 +      reg_read(REG_IRQ_STATUS, value);
 +      if (value != 32'h0) fail($sformatf("k %0d: IRQ_STATUS is %h after a CAPTURE that met the core reset", k, value));
 +      if (irq) fail($sformatf("k %0d: irq high after a CAPTURE that met the core reset", k));
-+      if (effect == "") effect = "capture words kept, ";
-+      $display("command_reset k %0d CAPTURE: %s on edge %s, %sno CAPTURE_DONE, first access after the release %s",
++      $display("command_reset k %0d CAPTURE: %s on edge %s, %s, no CAPTURE_DONE, first access after the release %s",
 +               k, response_name(resp), edge_name(answer_offset), effect, response_name(first_resp));
 +    end
-+    keep_capture_words(1'b1);
++    compare_capture_image("after the CAPTURE sweep", CAPTURE_WORDS);
 +
 +    // UPDATE for k = -4 to 4, each after a cfg reset
 +    for (int k = -4; k <= 4; k++) begin
@@ -240,22 +270,16 @@
 +      release_after_command();
 +
 +      // First access after the release
-+      latched_lanes = 0;
-+      zero_lanes = 0;
++      latched = table_latches(k);
 +      for (int lane = 0; lane < LANES; lane++) begin
 +        axi_read(16'(REG_P_LATCHED + 4 * lane), value, read_resp);
 +        if (lane == 0) first_resp = read_resp;
 +        if (read_resp != RESP_OKAY) fail($sformatf("k %0d: read of P_LATCHED%0d after the core reset answers %s", k, lane, response_name(read_resp)));
-+        if (value == power[lane]) latched_lanes++;
-+        else if (value == 32'h0) zero_lanes++;
-+        else fail($sformatf("k %0d: P_LATCHED%0d reads %h, neither zero nor the lane power %h", k, lane, value, power[lane]));
++        expected_power = latched ? power[lane] : 0;
++        if (value != expected_power)
++          fail($sformatf("k %0d: P_LATCHED%0d reads %h after the UPDATE, expected %s %h", k, lane, value,
++                         latched ? "the lane power" : "zero", expected_power));
 +      end
-+      latched = latched_lanes == LANES;
-+      if (!latched && zero_lanes != LANES) fail($sformatf("k %0d: UPDATE latched %0d of %0d lanes", k, latched_lanes, LANES));
-+      if (table_response(k) == RESP_OKAY && !latched) fail($sformatf("k %0d: UPDATE taken on edge C+1 latched no lane power", k));
-+      if (table_response(k) != RESP_OKAY && latched_lanes != 0) fail($sformatf("k %0d: UPDATE dropped by the core reset latched the lane powers", k));
-+      if (resp == RESP_OKAY && !latched) fail($sformatf("k %0d: UPDATE answered OKAY but latched no lane power", k));
-+      if (resp != RESP_OKAY && latched_lanes != 0) fail($sformatf("k %0d: UPDATE answered %s but latched the lane powers", k, response_name(resp)));
 +
 +      wait_edge(command_edge + 2 * update_cycles + 100);
 +      expect_reg(REG_STATUS, STATUS_UPDATE_BUSY | STATUS_SWAP_PENDING, 32'h0);
@@ -263,8 +287,7 @@
 +      reg_read(REG_IRQ_STATUS, value);
 +      if (value != 32'h0) fail($sformatf("k %0d: IRQ_STATUS is %h after an UPDATE that met the core reset", k, value));
 +      if (irq) fail($sformatf("k %0d: irq high after an UPDATE that met the core reset", k));
-+      if (latched) effect = $sformatf("lane powers latched (P_LATCHED0 %h)", 16'(power[0]));
-+      else effect = zero_lanes == LANES ? "P_LATCHED zero" : "P_LATCHED partly latched";
++      effect = latched ? $sformatf("lane powers latched (P_LATCHED0 %h)", 16'(power[0])) : "P_LATCHED zero";
 +      $display("command_reset k %0d UPDATE: %s on edge %s, %s, no UPDATE_DONE, first access after the release %s",
 +               k, response_name(resp), edge_name(answer_offset), effect, response_name(first_resp));
 +    end
@@ -278,7 +301,7 @@
    // RUN CONTROL
    initial begin
      real period_arg;
-@@ -1923,6 +2194,7 @@
+@@ -1923,6 +2217,7 @@
        "weighting": test_weighting();
        "rounding": test_rounding();
        "errors": test_errors();
@@ -286,3 +309,14 @@
        default: fail($sformatf("unknown test %s", test_name));
      endcase
      finish_checks();
+@@ -1933,8 +2228,8 @@
+   end
+ 
+   initial begin
+-    wait_cycles(40000);
+-    fail("watchdog after 40000 core_clk cycles");
++    while (core_edge < watchdog_cycles) @(negedge core_clk);
++    fail($sformatf("watchdog after %0d core_clk cycles", watchdog_cycles));
+     $display("BENCH FAIL [%s] %0d failures", test_name, failures);
+     $finish;
+   end
