@@ -200,8 +200,9 @@ capture a few edges later. Such an update has already latched the lane powers,
 which P_LATCHED shows, but no UPDATE_DONE or CAPTURE_DONE follows.
 
 The table gives the outcome for each ``core_clk`` edge on which ``core_rst_n``
-can meet a command. Edge C is the ``cfg_clk`` edge that starts the command's
-pulse, and the core side takes the command on edge C+1. Edge C+k is the first
+can meet a command. Edge C is the ``cfg_clk`` edge on which the slave takes the
+write and, unless it already sees the core in reset, starts the command's
+pulse. The core side takes the command on edge C+1. Edge C+k is the first
 ``core_clk`` edge after ``core_rst_n`` falls, and the core registers reset on
 edge C+k+2. Edges are counted in ``core_clk`` cycles, so C+2 is the next
 ``cfg_clk`` edge.
@@ -223,7 +224,7 @@ that has run longer. At k = -1 the reset reaches the sequencer on edge C+1, the
 edge that takes the command. The update does not run, but the registers that
 latch the lane powers at a trigger have no reset, so an UPDATE loads them and
 P_LATCHED shows the powers of that edge although the command is answered
-SLVERR. A CAPTURE or BUF_RESTART dropped there has no effect. A CAPTURE that is
+SLVERR. After a cfg reset this counts as the next latch. A CAPTURE or BUF_RESTART dropped there has no effect. A CAPTURE that is
 taken writes its first input word on edge C+6, so one stopped at k = 3 or
 earlier leaves the capture memories unchanged.
 
