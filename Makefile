@@ -266,6 +266,7 @@ pictures: runs/dpd_lane_placed.png runs/redwing_dpd_placed.png runs/dpd_lane_rou
 
 include ci.mk
 include handoff.mk
+include eco.mk
 
 # SIGN-OFF
 # Every level is rebuilt to GDS, signed off by the signoff command, and held

@@ -1,0 +1,1 @@
+redwing_dpd_func.sdc

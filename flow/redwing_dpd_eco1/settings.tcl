@@ -1,0 +1,1 @@
+source flow/redwing_dpd/settings.tcl
