@@ -58,26 +58,69 @@ foreach register $eco_registers {
     dict set new_register_clocks $name [dict get $clock_of_net $clock_net]
 }
 
+# TARGET
+# The new cells are placed at the changed registers.
+set x 0
+set y 0
+set changed_registers {}
+foreach register $eco_registers {
+    lassign $register name kind
+    if {$kind eq "changed"} {
+        set inst [find_inst $name]
+        lappend changed_registers $inst
+        lassign [$inst getLocation] inst_x inst_y
+        incr x $inst_x
+        incr y $inst_y
+    }
+}
+set x [expr {$x / [llength $changed_registers]}]
+set y [expr {$y / [llength $changed_registers]}]
+
 # LEAVES
-# A leaf is a register's or block's output pin, or an input port. A port's
-# net that only feeds its port buffer is taken after the buffer.
+# A leaf is a register's or block's output pin, or an input port. Buffers
+# may carry its signal on from there, so the copy whose driver is nearest the
+# target is taken (scan_mode enters at the east edge and is buffered across
+# the die, and its port net alone gave 688 ps of slew at the AXI slave).
 proc leaf_net {local record} {
     lassign $record kind name pin
     if {$kind eq "port"} {
         set net [[$::block findBTerm $name] getNet]
-        set loads [$net getITerms]
-        if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-            set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+        set box [[lindex [[$::block findBTerm $name] getBPins] 0] getBBox]
+        set from_x [$box xMin]
+        set from_y [$box yMin]
+    } else {
+        set inst [find_inst $name]
+        set iterm [$inst findITerm $pin]
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            set net [odb::dbNet_create $::block $local]
+            $iterm connect $net
         }
-        return $net
+        lassign [$inst getLocation] from_x from_y
     }
-    set iterm [[find_inst $name] findITerm $pin]
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-        set net [odb::dbNet_create $::block $local]
-        $iterm connect $net
+
+    set best $net
+    set best_distance [expr {abs($from_x - $::x) + abs($from_y - $::y)}]
+    set nets [list $net]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            set buffer [$iterm getInst]
+            if {![$iterm isInputSignal] || ![string match BUF* [[$buffer getMaster] getName]]} {
+                continue
+            }
+            set copy [[$buffer findITerm Y] getNet]
+            lassign [$buffer getLocation] from_x from_y
+            set distance [expr {abs($from_x - $::x) + abs($from_y - $::y)}]
+            if {$distance < $best_distance} {
+                set best $copy
+                set best_distance $distance
+            }
+            lappend nets $copy
+        }
     }
-    return $net
+    return $best
 }
 
 set cone_nets [dict create]
@@ -106,13 +149,11 @@ foreach cell $eco_cells {
 # REGISTER INPUTS
 # A changed register leaves its old input net, whose gates are swept below.
 set old_nets {}
-set changed_registers {}
 foreach register $eco_registers {
     lassign $register name kind master pin local
     set iterm [[find_inst $name] findITerm $pin]
     if {$kind eq "changed"} {
         lappend old_nets [$iterm getNet]
-        lappend changed_registers [find_inst $name]
         $iterm disconnect
     }
     $iterm connect [cone_net $local]
@@ -158,19 +199,8 @@ while {[llength $nets]} {
 }
 
 # PLACEMENT
-# The new cells start at the changed registers. The fillers of a window
-# around them make room, the window growing until their area is four times
-# that of the new cells.
-set x 0
-set y 0
-foreach inst $changed_registers {
-    lassign [$inst getLocation] inst_x inst_y
-    incr x $inst_x
-    incr y $inst_y
-}
-set x [expr {$x / [llength $changed_registers]}]
-set y [expr {$y / [llength $changed_registers]}]
-
+# The fillers of a window around the target make room, the window growing
+# until their area is four times that of the new cells.
 set new_area 0
 foreach inst $new_cells {
     $inst setLocation $x $y
