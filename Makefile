@@ -270,6 +270,7 @@ pictures: runs/dpd_lane_placed.png runs/redwing_dpd_placed.png runs/dpd_lane_rou
 include ci.mk
 include handoff.mk
 include eco.mk
+include eco/bench.mk
 
 # SIGN-OFF
 # Every level is rebuilt to GDS, signed off by the signoff command, and held

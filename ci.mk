@@ -3,7 +3,7 @@
 # check writes its verdict to build/ci/NAME.result, and a check with no verdict
 # counts as failed.
 CI_DIR := build/ci
-CI_CHECKS := model top-bench lane-bench lane-flow top-early port-case held-case exceptions-case
+CI_CHECKS := model top-bench lane-bench lane-flow top-early port-case held-case exceptions-case eco-bench eco-frozen
 
 .PHONY: ci $(addprefix ci-,$(CI_CHECKS))
 
@@ -53,3 +53,12 @@ ci-lane-flow:
 # The top is not placed in CI: its early sign-off reads the synthesized netlist.
 ci-top-early:
 	$(call ci_check,top-early,$(MAKE) --no-print-directory top-synth THREADS=1 && signoff run signoff/redwing_dpd.toml --early $(TOP)/synth/1_2_yosys.v --out $(CI_DIR)/top-early)
+
+# The release 1.2 ECO: its patched RTL and bench under the ECO's own
+# configuration, and its new bench run on release 1.1's RTL, which must fail
+# there at k = -1 alone.
+ci-eco-bench:
+	$(call ci_check,eco-bench,$(MAKE) --no-print-directory eco-sources && signoff run signoff/redwing_dpd_eco1.toml --only lock,design,bench -j 3 --out $(CI_DIR)/eco)
+
+ci-eco-frozen:
+	$(call ci_check,eco-frozen,$(MAKE) --no-print-directory eco-bench-frozen)

@@ -2,13 +2,15 @@
 # The top of release 1.1 is frozen, so make still rebuilds its database. The
 # functional change is a patch in eco/, applied to a copy of the RTL, and the
 # layout change is a script on the release's final database.
-ECO := build/redwing_dpd_eco1
 ECO_PATCH := eco/command_taken.patch
 ECO_RTL := $(addprefix $(ECO)/,$(TOP_RTL))
 
-.PHONY: eco-rtl eco-synth
+.PHONY: eco-rtl eco-synth eco-sources
 eco-rtl: $(ECO_RTL)
 eco-synth: $(ECO)/synth/1_2_yosys.v
+
+# The sources that the ECO's sign-off configuration names.
+eco-sources: $(ECO_RTL) $(ECO)/tb/redwing_dpd_tb.sv
 
 # PATCHED RTL
 $(ECO)/rtl.stamp: $(TOP_RTL) $(ECO_PATCH) FORCE

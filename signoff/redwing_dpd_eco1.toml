@@ -13,13 +13,15 @@ odb = "build/redwing_dpd_eco1/final/6_final.odb"
 gds = "build/redwing_dpd_eco1/final/6_final.gds"
 
 # FUNCTIONAL ECO
-# The command answer of release 1.1 is patched on its final database. Only
-# the new cells, and the fillers that made room for them, may differ.
+# The command answer of release 1.1 is patched on its final database. The
+# patch adds the flop command_taken to the core_clk tree, and its copy of the
+# s_axi_bresp[1] input cone leaves seven gates of the old cone driving
+# nothing, which are removed.
 [frozen]
 start = "build/redwing_dpd/final/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["eco1_*", "FILLER*"]
-reason = "eco1_* are the patch's cells and the new command_taken flop; fillers are removed where they stand and placed again in the gaps that the patch leaves"
+except = ["command_taken$_DFF_P_", "_21374_", "_21375_", "_21376_", "_21377_", "_21378_", "_21379_", "_21380_"]
+reason = "command_taken$_DFF_P_ is the patch's new flop on the core_clk tree; _21374_ to _21380_ are the gates of release 1.1's s_axi_bresp[1] input cone that drive nothing once the patched cone replaces it"
 
 [[mode]]
 name = "func"
