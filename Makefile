@@ -296,7 +296,7 @@ signoff:
 signoff-lane: $(LANE)/final/6_final.gds
 	signoff run signoff/dpd_lane.toml -j $(SIGNOFF_LANE_JOBS) $(SIGNOFF_FLAGS)
 
-signoff-top: $(ECO)/final/6_final.gds $(LANE_FINAL_VIEWS) signoff-lane
+signoff-top: $(ECO)/final/6_final.gds eco-sources $(LANE_FINAL_VIEWS) signoff-lane
 	signoff run signoff/redwing_dpd_eco1.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 signoff-release-top: $(TOP)/final/6_final.gds $(LANE_FINAL_VIEWS) signoff-lane
