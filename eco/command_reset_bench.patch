@@ -1,6 +1,6 @@
 --- a/tb/redwing_dpd_tb.sv
 +++ b/tb/redwing_dpd_tb.sv
-@@ -1905,6 +1905,300 @@
+@@ -1905,6 +1905,426 @@
      walk_fill();
    endtask
  
@@ -16,11 +16,13 @@
 +  int write_data_edge = -1;
 +  int write_answer_edge = -1;
 +  int take_delay = 2;
++  int read_address_edge = -1;
 +
 +  always @(negedge core_clk) begin
 +    if (!cfg_clk && s_axi_awvalid && s_axi_awready) write_address_edge = core_edge + 1;
 +    if (!cfg_clk && s_axi_wvalid && s_axi_wready) write_data_edge = core_edge + 1;
 +    if (s_axi_bvalid && s_axi_bready && write_answer_edge < 0) write_answer_edge = core_edge;
++    if (!cfg_clk && s_axi_arvalid && s_axi_arready) read_address_edge = core_edge + 1;
 +  end
 +
 +  function automatic string response_name(input logic [1:0] resp);
@@ -150,6 +152,73 @@
 +    end
 +  endtask
 +
++  // UPDATE AROUND THE RELEASE OF THE CORE RESET
++  // Edge R is the cfg_clk edge before core_rst_n rises. The core side locks
++  // to cfg_clk again after the release, so R is placed on either parity of
++  // the cfg_clk cycles counted from the last cfg reset.
++  int release_edge = -1;
++  int cfg_release_edge = 0;
++
++  always @(posedge cfg_rst_n) cfg_release_edge = core_edge;
++
++  task automatic reset_and_release(input int parity);
++    assert_core_reset();
++    wait_cycles(8 + LATENCY + 8);
++    to_drive_point();
++    if (((core_edge + 2 - cfg_release_edge) / 2) % 2 != parity) to_drive_point();
++    release_core_reset();
++    release_edge = core_edge;
++  endtask
++
++  function automatic string release_name(input int edge_number);
++    return $sformatf("R+%0d", edge_number - release_edge);
++  endfunction
++
++  function automatic string cycle_name(input int offset);
++    if (offset == 0) return "S";
++    return $sformatf("S%s%0d", offset > 0 ? "+" : "-", offset > 0 ? offset : -offset);
++  endfunction
++
++  task automatic timed_status_read(input int offer_edge, output logic [31:0] value, output logic [1:0] resp,
++                                   output int taken_edge);
++    wait_edge(offer_edge);
++    if (core_edge != offer_edge || !cfg_clk) fail($sformatf("STATUS read for edge %0d offered after edge %0d", offer_edge, core_edge));
++    read_address_edge = -1;
++    axi_now = 1'b1;
++    axi_read(REG_STATUS, value, resp);
++    taken_edge = read_address_edge;
++  endtask
++
++  // Each STATUS read shows what the slave sees on the edge that takes it.
++  // Returns the last such edge that still shows the core reset, from R.
++  task automatic find_release_alignment(input int parity, output int last_seen_edge);
++    logic [31:0] value;
++    logic [1:0] resp;
++    int offer_edge;
++    int taken_edge;
++    int first_clear_edge = -1;
++    last_seen_edge = -1;
++    for (int delay = 0; delay <= 4; delay++) begin
++      reset_and_release(parity);
++      offer_edge = release_edge + 2 * delay;
++      timed_status_read(offer_edge, value, resp, taken_edge);
++      if (resp != RESP_OKAY) fail($sformatf("STATUS read offered after edge %s answers %s", release_name(offer_edge), response_name(resp)));
++      if (value[5]) begin
++        if (value != 32'h20) fail($sformatf("STATUS reads %h on edge %s, expected 0x20 while the slave sees the core reset", value, release_name(taken_edge)));
++        if (first_clear_edge >= 0)
++          fail($sformatf("STATUS shows the core reset on edge %s after it was clear on edge %s", release_name(taken_edge), release_name(first_clear_edge)));
++        if (taken_edge != offer_edge + take_delay)
++          fail($sformatf("STATUS read offered after edge %s in the core reset is taken on edge %s", release_name(offer_edge), release_name(taken_edge)));
++        last_seen_edge = taken_edge - release_edge;
++      end else if (first_clear_edge < 0) begin
++        first_clear_edge = taken_edge;
++      end
++      $display("release alignment, parity %0d: STATUS read offered after edge %s, taken on edge %s, reads %h",
++               parity, release_name(offer_edge), release_name(taken_edge), value);
++    end
++    if (last_seen_edge < 0 || first_clear_edge < 0) fail("no STATUS read shows the slave stop seeing the core reset");
++  endtask
++
 +  // Each UPDATE follows a cfg reset, so P_LATCHED reads zero until it is
 +  // loaded, and meets settled held levels, so one that loads it loads exactly
 +  // the lane envelopes. A CAPTURE that writes meets one held level, so its
@@ -170,6 +239,10 @@
 +    int capture_cycles;
 +    int capture_slot;
 +    int expected_power;
++    int last_seen_edge;
++    int seen_edge;
++    int kept_power [LANES];
++    bit seen;
 +    bit latched;
 +    string effect;
 +
@@ -292,6 +365,59 @@
 +               k, response_name(resp), edge_name(answer_offset), effect, response_name(first_resp));
 +    end
 +
++    // UPDATE offered from S-2 to S+3
++    // Cycle S is the first in which the slave no longer sees the core reset.
++    // A write taken while the slave still sees the reset is answered SLVERR
++    // at once. The one offered in S-1 is accepted in the last cycle that sees
++    // the reset and may wait for the core side. It and every later one must
++    // answer OKAY and end in UPDATE_DONE, and their update latches the power
++    // averages, which restart from zero.
++    for (int parity = 0; parity < 2; parity++) begin
++      find_release_alignment(parity, last_seen_edge);
++      if (last_seen_edge < 4) fail($sformatf("the slave stops seeing the core reset on edge R+%0d, before the sweep can start", last_seen_edge + 2));
++      $display("release alignment, parity %0d: the slave sees the core reset up to edge R+%0d, cycle S starts on it", parity, last_seen_edge);
++      for (int offset = -2; offset <= 3; offset++) begin
++        for (int lane = 0; lane < LANES; lane++) reg_read(16'(REG_P_LATCHED + 4 * lane), kept_power[lane]);
++        reset_and_release(parity);
++        seen_edge = release_edge + last_seen_edge;
++        offer_edge = seen_edge + 2 * offset;
++        timed_command(CMD_UPDATE, offer_edge, resp, taken_edge, answer_edge);
++        seen = taken_edge <= seen_edge;
++        answer_offset = answer_edge - taken_edge;
++        if (offset < 0 && taken_edge != offer_edge + take_delay)
++          fail($sformatf("%s: UPDATE offered in the core reset is taken on edge %s, not at once", cycle_name(offset), release_name(taken_edge)));
++        if (seen && (resp != RESP_SLVERR || answer_offset != 0))
++          fail($sformatf("%s: UPDATE taken in the core reset answers %s on edge %s, expected SLVERR on edge C", cycle_name(offset),
++                         response_name(resp), edge_name(answer_offset)));
++        if (!seen && (resp != RESP_OKAY || answer_offset < 2))
++          fail($sformatf("%s: UPDATE answers %s on edge %s, expected OKAY", cycle_name(offset), response_name(resp), edge_name(answer_offset)));
++        if (offset >= 0 && answer_offset != 2)
++          fail($sformatf("%s: UPDATE after the core reset answers on edge %s, expected C+2", cycle_name(offset), edge_name(answer_offset)));
++
++        wait_edge(taken_edge + 2 * update_cycles + 100);
++        expect_reg(REG_STATUS, STATUS_UPDATE_BUSY | STATUS_SWAP_PENDING, 32'h0);
++        expect_reg(REG_TRIG_IGNORED, 32'hFFFFFFFF, 32'h0);
++        reg_read(REG_IRQ_STATUS, value);
++        if (value != (seen ? 32'h0 : 32'h1))
++          fail($sformatf("%s: IRQ_STATUS is %h after the UPDATE, expected %h", cycle_name(offset), value, seen ? 32'h0 : 32'h1));
++        if (irq != !seen) fail($sformatf("%s: irq is %b after the UPDATE", cycle_name(offset), irq));
++        if (!seen) reg_write(REG_IRQ_STATUS, 32'h1);
++        for (int lane = 0; lane < LANES; lane++) begin
++          reg_read(16'(REG_P_LATCHED + 4 * lane), value);
++          expected_power = seen ? kept_power[lane] : 0;
++          if (value != expected_power)
++            fail($sformatf("%s: P_LATCHED%0d reads %h after the UPDATE, expected %h", cycle_name(offset), lane, value, expected_power));
++        end
++        effect = seen ? "P_LATCHED kept, no UPDATE_DONE" : "P_LATCHED zero, UPDATE_DONE";
++        $display("release sweep parity %0d %s UPDATE: offered after edge %s, taken on edge %s, %s on edge %s, %s", parity,
++                 cycle_name(offset), release_name(offer_edge), release_name(taken_edge), response_name(resp), edge_name(answer_offset), effect);
++      end
++    end
++
++    // The last update swapped in configuration 0, so the lanes return to
++    // the identity set before samples flow.
++    reset_and_release(0);
++
 +    // Samples flow again after the last reset.
 +    start_traffic(FAMILY_HELD);
 +    wait_index(64);
@@ -301,7 +427,7 @@
    // RUN CONTROL
    initial begin
      real period_arg;
-@@ -1923,6 +2217,7 @@
+@@ -1923,6 +2343,7 @@
        "weighting": test_weighting();
        "rounding": test_rounding();
        "errors": test_errors();
@@ -309,7 +435,7 @@
        default: fail($sformatf("unknown test %s", test_name));
      endcase
      finish_checks();
-@@ -1933,8 +2228,8 @@
+@@ -1933,8 +2354,8 @@
    end
  
    initial begin
