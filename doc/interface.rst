@@ -473,8 +473,9 @@ registers              kept, STATUS and BUF_ERROR show the reset    reset values
                        core (BUF_ERROR clears)                      BUF_ERROR clears; P_LATCHED reads zero
                                                                     until the next update latches new values
 pending AXI access     completes with SLVERR                        dropped on both sides
-AXI ready outputs      unchanged                                    low during reset and until the core side
-                                                                    reports that it holds no access
+AXI ready outputs      unchanged while the slave sees the reset,    low during reset and until the core side
+                       then low until the core side has locked      reports that it holds no access
+                       to ``cfg_clk`` again
 ``irq``                follows IRQ_STATUS, which is kept            low (IRQ_ENABLE is zero)
 =====================  ===========================================  ============================================
 
