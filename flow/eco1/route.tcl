@@ -5,11 +5,14 @@ source flow/wires.tcl
 set block [ord::get_db_block]
 
 # TOUCHED NETS
-# The global router reroutes, between the start and the end of an incremental
-# route, the nets that a pin joins or leaves. The patch was saved in a session
-# of its own, so one pin of each touched net is joined to it again here, and
-# the net's old wires are removed.
+# The global router routes, between the start and the end of an incremental
+# route, the nets created or reconnected in between. The patch was saved in a
+# session of its own, so each new net is made again here and each changed net
+# joined to one of its pins again, and their old wires are removed. A new net
+# that the router never saw gets no guides, and the detailed router then
+# leaves it open without a marker.
 set names [split [string trim [read [open $::env(NETS_FILE)]]] \n]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 global_route -start_incremental
 foreach name $names {
     set net [$block findNet $name]
@@ -17,12 +20,32 @@ foreach name $names {
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
-    set iterm [lindex [$net getITerms] 0]
-    $iterm disconnect
-    $iterm connect $net
+    if {[string match eco1_* $name]} {
+        set iterms [$net getITerms]
+        odb::dbNet_destroy $net
+        set net [odb::dbNet_create $block $name]
+        $net setSigType SIGNAL
+        foreach iterm $iterms {
+            $iterm connect $net
+        }
+    } else {
+        set iterm [lindex [$net getITerms] 0]
+        $iterm disconnect
+        $iterm connect $net
+    }
 }
 puts "ECO nets routed again: [llength $names]"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco1.rpt
+
+set unguided {}
+foreach name $names {
+    if {![llength [[$block findNet $name] getGuides]]} {
+        lappend unguided $name
+    }
+}
+if {[llength $unguided]} {
+    error "ECO nets without route guides: $unguided"
+}
 
 # DETAILED ROUTING
 detailed_route -output_drc $::env(REPORTS_DIR)/5_2_route_drc.rpt -droute_end_iter 64 -verbose 1
