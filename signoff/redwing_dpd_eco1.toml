@@ -104,3 +104,29 @@ reason = "every register and memory word is 32 bits wide and written whole, so t
 scheme = "reset"
 from = ["core_rst_n", "cfg_rst_n"]
 reason = "both resets assert asynchronously and are released through the reset synchronizer of their own domain"
+
+# ECO SIZE
+# Set from the patch before its layout: the copied cones are 74 gates and the
+# new flop, seven gates of the old cone drive nothing, and 112 nets gain or
+# lose a pin (75 of them new). The detailed router may rewire a few of their
+# neighbours, so more than 150 rerouted nets would mean that the route spread
+# beyond the patch.
+[[goal]]
+figure = "cells_added"
+max = 75
+
+[[goal]]
+figure = "cells_removed"
+max = 7
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 150
