@@ -265,7 +265,8 @@ runs/%_routed.png: build/%/final/6_final.odb scripts/layout_picture.tcl scripts/
 	PICTURE_DB=$< PICTURE_BOXES=build/$*/routed_picture.boxes openroad -no_init -exit scripts/layout_picture.tcl
 	$(PYTHON_EXE) scripts/layout_picture.py build/$*/routed_picture.boxes $@ $(if $(filter redwing_dpd%,$*),900,260)
 
-pictures: runs/dpd_lane_placed.png runs/redwing_dpd_placed.png runs/dpd_lane_routed.png runs/redwing_dpd_routed.png
+pictures: runs/dpd_lane_placed.png runs/redwing_dpd_placed.png runs/dpd_lane_routed.png runs/redwing_dpd_routed.png \
+	runs/redwing_dpd_eco1_routed.png
 
 include ci.mk
 include handoff.mk

@@ -5,9 +5,12 @@ Redwing-DPD sits between the transmit front end, which sends crest-reduced
 samples on eight forwarded clocks, and the converter tile, which abuts its whole
 south edge. AXI4-Lite and the clocks enter on the north edge and the frame
 strobe on the west edge. Figures below name their run in the run table. The
-current top and lane are run 27, one ``make signoff`` from a clean checkout
-of commit ``c4af62c``. Its lane is the same as runs 20 and 24 made, and its
-top differs from run 24's (release 1.0) in the ECO's clock trim alone.
+current top is release 1.2, run 28: release 1.1's top (run 27, commit
+``c4af62c``) with a functional ECO that answers a CMD write dropped by the
+core reset with SLVERR (see Software). Run 28 built release 1.1 again from
+an empty folder and applied the ECO to its final database. The lane is the
+same as runs 20, 24, 27 and 28 made. Figures of run 27 that run 28 gave
+again line for line keep run 27's name.
 
 Clocks
 ------
@@ -285,15 +288,15 @@ top         1             ``core_clk``           1,157   none
   ``cfg_clk`` at the top). A lockup latch on the launching flop's clock sits
   where the chain changes domain (DLLx1 in the lane, DLLx3 at the top in
   run 19).
-* The final netlists hold 2,913 scan flops a lane and 2,315 at the top
-  (run 27), 25,619 in all. The flops left out are the synchronizers only,
+* The final netlists hold 2,913 scan flops a lane and 2,316 at the top
+  (run 28, 2,315 in release 1.1), 25,620 in all. The flops left out are the synchronizers only,
   18 a lane and 8 at the top.
 * A full load takes 1,457 ``scan_clk`` cycles, the longest chain. Our shift
   simulation passed a marker and an alternating pattern through all 18 chains
-  of the final netlists in 1,496 cycles (run 27).
+  of the final netlists in 1,496 cycles (runs 27 and 28).
 * In shift, the scan ports are timed at ``scan_clk`` with 2.5 ns outside the
-  block each way. In run 27 shift mode has +1,779.0 ps of setup at SS and
-  +3.4 ps of hold at FF in sign-off.
+  block each way. In run 28 shift mode has +1,777.8 ps of setup at SS and
+  +2.4 ps of hold at FF in sign-off (+3.4 ps in release 1.1).
 * ``scan_en`` is driven on ``scan_clk`` and must be stable for at least one
   ``scan_clk`` period (5 ns) before a capture edge. It must be low in
   functional operation.
@@ -417,12 +420,13 @@ window (Timing views).
 Known limits
 ------------
 
-The block is not signed off. The lane's sign-off passes (runs 20, 24, 26
-and 27). The top's sign-off (runs 24, 26 and 27) passes every check but the
-port buffer item, which cannot see into the lanes and stands among the
-pending sign-off items as a fault of the tool. The project's own check
-through both netlists finds one buffer at each of the 686 switching ports
-(run 27).
+The block is not signed off. The lane's sign-off passes (runs 20, 24, 26,
+27 and 28). The top's sign-off (runs 24, 26 and 27, and the ECO top's in run
+28) passes every check but the port buffer item, which cannot see into the
+lanes and stands among the pending sign-off items as a fault of the tool.
+The ECO top also misses its own goal of at most 150 rerouted nets, at 160.
+The project's own check through both netlists finds one buffer at each of
+the 686 switching ports (run 28).
 
 In run 24, release 1.0, two of our own clock figures missed at FF:
 ``cfg_clk`` was 41.9 ps ahead of ``core_clk``'s mean against 30 ps, and
@@ -430,8 +434,8 @@ In run 24, release 1.0, two of our own clock figures missed at FF:
 balanced at SS alone, and the delay buffers that make up the ``cfg_clk``
 path and the SRAM lead keep less of their delay at FF than the trunk's wires
 and the lanes' trees do. Since run 26 the top's ECO balances each branch
-between the corners, and in run 27 ``cfg_clk`` is +17.8 ps at SS and
--10.6 ps at FF, and the SRAM pins lie within 21.1 ps of their aim at both,
+between the corners, and in run 28 ``cfg_clk`` is +18.6 ps at SS and
+-10.2 ps at FF, and the SRAM pins lie within 21.1 ps of their aim at both,
 so their lead is up to 81 ps at SS. Every path between the two clocks and
 through the SRAMs is timed with the real arrivals.
 

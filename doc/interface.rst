@@ -3,7 +3,8 @@ Redwing-DPD interface
 
 This is what is seen at the ports and registers of ``redwing_dpd`` and of its
 lane partition ``dpd_lane``. The function behind them is in the specification.
-Times are in ``core_clk`` cycles unless stated.
+Times are in ``core_clk`` cycles unless stated. It describes release 1.2,
+and says where release 1.1 (commit ``c4af62c``) behaves otherwise.
 
 Top ports
 ---------

@@ -49,6 +49,10 @@ run   level and change            stage        WNS (ps)    TNS (ps)     hold (ps
 27    lane, clean rebuild         sign-off     +16.72      0            +8.12        0         0      4,052      21
 27    top, clean rebuild          ECO rnd. 1   +22.14      0            +3.40        0         0      --         21
 27    top, sign-off               sign-off     +11.98      0            +3.40        0         0      2,603      21
+28    lane, release 1.1 rebuilt   sign-off     +16.72      0            +8.12        0         0      4,052      22
+28    top, release 1.1 rebuilt    ECO rnd. 1   +22.14      0            +3.40        0         0      --         22
+28    top, functional ECO         ECO rnd. 0   +22.14      0            +2.39        0         0      --         22
+28    top ECO, sign-off           sign-off     +11.98      0            +2.39        0         0      2,610      22
 ====  ==========================  ===========  ==========  ===========  ===========  ========  =====  =========  ==========
 
 Run 03 and 05 differ only in flow settings that do not touch the lane's timing
