@@ -57,8 +57,10 @@ ci-top-early:
 # The release 1.2 ECO: its patched RTL and bench under the ECO's own
 # configuration, and its new bench run on release 1.1's RTL, which must fail
 # there at k = -1 alone.
+ECO_BENCH_CHECKS := lock,design,bench
+
 ci-eco-bench:
-	$(call ci_check,eco-bench,$(MAKE) --no-print-directory eco-sources && signoff run signoff/redwing_dpd_eco1.toml --only lock,design,bench -j 3 --out $(CI_DIR)/eco)
+	$(call ci_check,eco-bench,$(MAKE) --no-print-directory eco-sources && signoff run signoff/redwing_dpd_eco1.toml --only $(ECO_BENCH_CHECKS) -j 3 --out $(CI_DIR)/eco)
 
 ci-eco-frozen:
 	$(call ci_check,eco-frozen,$(MAKE) --no-print-directory eco-bench-frozen)
