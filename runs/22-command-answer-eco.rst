@@ -171,8 +171,17 @@ ports), four-state reset, SLVT share and the floorplan and scan check give
 run 27's figures. Scan shift passes through all 18 chains, the top's now
 1,158 and 1,158 flops long.
 
-``make handoff THREADS=8 RUN=28`` delivered the ECO top's views, with an
-``eco`` line in the top's manifest and each mode's exception notes (HANDOFF).
+``make handoff THREADS=8 RUN=28`` delivered both levels' views in 199 s,
+the top's from the ECO, with each mode's timing exceptions and their reasons
+beside the written SDC. The top's manifest reads::
+
+    commit  cbce9e89f3ae51c5d01884cdd1437bc7d0b3cc9a
+    run     28
+    eco     eco1, functional ECO on release 1.1 (commit c4af62c)
+
+``runs/signoff.csv`` was set aside during the hand-off, since the recorded
+file makes the clone differ from its commit, and the ECO top's rows were
+added to the committed file afterwards.
 
 What was not checked, and what is open
 --------------------------------------
