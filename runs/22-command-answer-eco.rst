@@ -127,7 +127,8 @@ built the ECO (``EXIT 0 in 1114 s``), and at commit ``cbce9e8`` one ``make -j3
 signoff THREADS=12 SIGNOFF_FLAGS=--record`` made the bench copy again and ran
 both sign-offs and every own check on the ECO's database (``EXIT 0 in 2785
 s``). The commits after ``cbce9e8`` change documents, records, the pending
-list's wording and ``runs/signoff.csv`` only.
+list's wording, ``runs/signoff.csv``, the picture target and CI's ECO check
+only.
 
 The lane gave SIGNOFF PASS (27 passed). The ECO top gave::
 
@@ -162,7 +163,7 @@ patched RTL. Hold at FF in shift mode fell by 1.0 ps, on an AXI input whose
 budget follows the clock arrival that the new sink moved.
 
 Every own check passes on the ECO's database, and of the 257 ``RESULT``
-items only clock figures and slacks moved, none by more than 1.1 ps:
+items only clock figures and slacks moved, none by more than 1.5 ps:
 ``cfg_clk`` +18.55 ps at SS (+17.80) and -10.19 ps at FF (-10.64),
 insertion 576.64 and 368.55 ps, block skew 65.59 and 46.34 ps, flat hold in
 shift mode at FF +2.39 ps (+3.41) and in func mode at FF +3.89 ps (+3.42).
@@ -187,7 +188,8 @@ What was not checked, and what is open
 --------------------------------------
 
 - ``nets_rerouted`` misses its goal, 160 against 150. The bound was set from
-  the patch before the route: 112 touched nets and a few neighbours. The
+  the patch's 112 touched nets and a few neighbours, after the route but
+  before sign-off counted it. The
   detailed router also rewired 41 neighbouring nets, 30 of them the
   ``cfg_clock`` and ``core_registers_clock`` roots and delay chains, which
   stand about 6 um from ``s_axi_bresp[1]``, around which the cone is placed.
@@ -199,6 +201,11 @@ What was not checked, and what is open
   of the top rewires those clock nets wherever the patch stands, and the next
   attempt is to hold them as special nets while the patch is routed. The goal
   stays at 150 and the item is in ``signoff/pending``.
+- Run 28 is not one ``make signoff`` from an empty folder at a single
+  commit: release 1.1's stages were built at ``1333f82`` and the ECO at
+  ``384749e`` in the same folder before ``make signoff`` ran at ``cbce9e8``.
+  Their inputs are the same at all three commits, which the content stamps
+  confirmed by running nothing again.
 - The 613 cones that synthesis restructured rest on ``equiv``'s proof of the
   whole netlist, not on the cone comparison.
 - The bench cannot see a taken CAPTURE that the reset stops before edge C+6,

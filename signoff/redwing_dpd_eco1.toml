@@ -106,7 +106,7 @@ from = ["core_rst_n", "cfg_rst_n"]
 reason = "both resets assert asynchronously and are released through the reset synchronizer of their own domain"
 
 # ECO SIZE
-# Set from the patch before its layout: the copied cones are 74 gates and the
+# Set from the patch before sign-off: the copied cones are 74 gates and the
 # new flop, seven gates of the old cone drive nothing, and 112 nets gain or
 # lose a pin (75 of them new). The detailed router may rewire a few of their
 # neighbours, so more than 150 rerouted nets would mean that the route spread
