@@ -126,9 +126,9 @@ of those stages, so their content stamps held. At commit ``384749e`` make
 built the ECO (``EXIT 0 in 1114 s``), and at commit ``cbce9e8`` one ``make -j3
 signoff THREADS=12 SIGNOFF_FLAGS=--record`` made the bench copy again and ran
 both sign-offs and every own check on the ECO's database (``EXIT 0 in 2785
-s``). The commits after ``cbce9e8`` change documents, records, the pending
-list's wording, ``runs/signoff.csv``, the picture target and CI's ECO check
-only.
+s``). The commits after ``cbce9e8`` change documents, records, the wording
+of the pending list and of a comment in the ECO's configuration,
+``runs/signoff.csv``, the picture target and CI's ECO check only.
 
 The lane gave SIGNOFF PASS (27 passed). The ECO top gave::
 

@@ -28,8 +28,9 @@ nothing at commit `1333f82`, the ECO at `384749e`, and ran one `make -j3
 signoff THREADS=12 SIGNOFF_FLAGS=--record` at `cbce9e8`, which ended
 without error (record 22). Release 1.2 changes no input of release 1.1's
 stages, so their content stamps held; the commits after `cbce9e8` change
-documents, records, the pending list's wording, `runs/signoff.csv`, the
-picture target and CI's ECO check only.
+documents, records, the wording of the pending list and of a comment in the
+ECO's configuration, `runs/signoff.csv`, the picture target and CI's ECO
+check only.
 The figures below come from run 28 unless their row names another run.
 
 - The lane gives SIGNOFF PASS.
