@@ -98,7 +98,10 @@ The first route left the 75 new nets open without a marker. They were made in
 the patch session, the incremental global route never saw them, and the
 detailed router routes only nets with guides. The trial sign-off found them
 (LVS: 75 opens). The route stage now makes each new net again inside the
-incremental route and stops if any touched net has no guides.
+incremental route and stops if any touched net has no guides. On run 28's
+patch database, a global-route session that only joins each net to one of
+its pins again leaves 75 of the 112 touched nets without guides, which that
+check stops on; with the nets made again, none is left.
 
 The flow's checks on the extraction (ps):
 
