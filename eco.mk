@@ -51,13 +51,28 @@ $(ECO)/5_1_patch.odb $(ECO)/patch/nets.txt &: $(ECO)/patch.stamp
 	$(call STAGE,redwing_dpd_eco1,$(TOP)/final/6_final.odb,flow/eco1/patch.tcl,,CONES=$(ECO)/patch/cones.tcl NETS_FILE=$(ECO)/patch/nets.txt LANE_VIEWS=$(LANE)/final)
 
 # ROUTING
-# Only the nets whose pins changed are routed again.
-$(ECO)/route.stamp: $(ECO)/5_1_patch.odb $(ECO)/patch/nets.txt flow/eco1/route.tcl flow/redwing_dpd_eco1/settings.tcl \
-		flow/redwing_dpd/settings.tcl $(COMMON_TCL) FORCE
-	$(call stamp)
+# Only the nets whose pins changed are routed again. The global route and the
+# fill run on the patched database (route.tcl). The detailed route runs in
+# scratch sessions with every other signal net held as special wiring
+# (held_route.sh, held_route.tcl), and the splice copies the routed nets'
+# wires into the patched database (splice.tcl), so no other wire moves. A round
+# that ends with markers, the router's or new ones where the splice landed,
+# releases the held nets that they name to the next.
+HELD_ROUNDS := 10
+HELD_ITERATIONS := 20
+$(ECO)/route.stamp: $(ECO)/5_1_patch.odb $(ECO)/patch/nets.txt flow/eco1/route.tcl flow/eco1/held_route.sh \
+		flow/eco1/held_route.tcl flow/eco1/splice.tcl flow/eco1/region_check.tcl flow/redwing_dpd_eco1/settings.tcl \
+		flow/redwing_dpd/settings.tcl $(COMMON_TCL) $(LANE)/final/dpd_lane.lef FORCE
+	$(call stamp,$(HELD_ROUNDS) $(HELD_ITERATIONS))
 
 $(ECO)/5_2_route.odb: $(ECO)/route.stamp
-	$(call STAGE,redwing_dpd_eco1,$(ECO)/5_1_patch.odb,flow/eco1/route.tcl,,NETS_FILE=$(ECO)/patch/nets.txt LANE_VIEWS=$(LANE)/final)
+	mkdir -p $(ECO)/logs $(ECO)/reports
+	LEVEL=redwing_dpd_eco1 PLATFORM_DIR=$(PLATFORM_DIR) REPORTS_DIR=$(ECO)/reports LANE_VIEWS=$(LANE)/final CORNERS= \
+		NETS_FILE=$(ECO)/patch/nets.txt INPUT_DB=$(ECO)/5_1_patch.odb OUTPUT_DB=$(ECO)/5_2_guides.odb \
+		HELD_DEF=$(ECO)/5_2_guides.def HELD_GUIDES=$(ECO)/5_2_guides.guide \
+		$(OPENROAD) flow/eco1/route.tcl 2>&1 | tee $(ECO)/logs/5_2_guides.log
+	PLATFORM_DIR=$(PLATFORM_DIR) LANE_VIEWS=$(LANE)/final OPENROAD='$(OPENROAD)' \
+		flow/eco1/held_route.sh redwing_dpd_eco1 $(ECO) $(HELD_ROUNDS) $(HELD_ITERATIONS) $@ 2>&1 | tee $(ECO)/logs/5_2_route.log
 
 # TIMING
 # The base flow's rounds check the extraction at both corners in both modes,

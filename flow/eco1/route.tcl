@@ -47,17 +47,29 @@ if {[llength $unguided]} {
     error "ECO nets without route guides: $unguided"
 }
 
-# DETAILED ROUTING
-detailed_route -output_drc $::env(REPORTS_DIR)/5_2_route_drc.rpt -droute_end_iter 64 -verbose 1
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-    repair_antennas
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_2_route_drc.rpt -droute_end_iter 64 -verbose 1
-}
-check_antennas -report_file $::env(REPORTS_DIR)/5_2_route_antennas.rpt
-
 # FILL
+# Fill goes in before the detailed route, so that the held route and the
+# splice see the final cells. Fill cells carry supply pins alone.
 filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
 
 write_db $::env(OUTPUT_DB)
+
+# The held route reads the layout from DEF: from the database, its detailed
+# route stopped with a crash while writing the access points of the special
+# nets. The guides go with it in the router's guide format.
+write_def $::env(HELD_DEF)
+set guides [open $::env(HELD_GUIDES) w]
+foreach net [$block getNets] {
+    if {[$net isSpecial] || ![llength [$net getGuides]]} {
+        continue
+    }
+    puts $guides "[$net getName]\n("
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        puts $guides "[$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$guide getLayer] getName]"
+    }
+    puts $guides ")"
+}
+close $guides

@@ -1,0 +1,70 @@
+# REGION CHECK
+# The held route does not see every rule against special wiring (corner
+# spacing among them), so each splice is checked where it landed. The router's
+# checker runs in the routed nets' region (REGION_FILE), once on the guided
+# database and once on the spliced one, each in a session of its own: a
+# second check in one session read stale wiring. With BEFORE_FILE given, a
+# marker not found there is new. The held nets that new markers name are
+# written to BLOCKING_FILE for the next round to release, and the new markers
+# between routed nets alone are counted: the router ended clean on them, and
+# sign-off's routing check judges them.
+read_db $::env(INPUT_DB)
+set block [ord::get_db_block]
+set region [string trim [read [open $::env(REGION_FILE)]]]
+drt::check_drc -box $region -output_file $::env(MARKERS_FILE) -marker_name eco_region
+
+# A report's markers, each as its type, its sorted sources and its box.
+proc read_markers {file} {
+    set markers {}
+    foreach line [split [read [open $file]] \n] {
+        set line [string trim $line]
+        if {[regexp {^violation type: (.*)$} $line -> type]} {
+            set marker [list $type]
+        } elseif {[regexp {^srcs: (.*)$} $line -> sources]} {
+            lappend marker [lsort $sources]
+        } elseif {[regexp {^bbox = (.*)$} $line -> box]} {
+            lappend marker $box
+            lappend markers $marker
+        } elseif {$line ne ""} {
+            error "unread line in $file: $line"
+        }
+    }
+    return $markers
+}
+set after [read_markers $::env(MARKERS_FILE)]
+puts "Region markers: [llength $after]"
+if {[info exists ::env(BEFORE_FILE)]} {
+    set routed {}
+    foreach file [list $::env(NETS_FILE) $::env(RELEASED_FILE)] {
+        foreach name [split [string trim [read [open $file]]] \n] {
+            dict set routed $name 1
+        }
+    }
+    set before [read_markers $::env(BEFORE_FILE)]
+    set blocking {}
+    set added 0
+    set alone 0
+    foreach marker $after {
+        if {$marker in $before} {
+            continue
+        }
+        incr added
+        puts "New marker: $marker"
+        set held 0
+        foreach source [lindex $marker 1] {
+            if {[regexp {^net:(.+)$} $source -> name] && ![dict exists $routed $name]
+                && [$block findNet $name] ne "NULL" && [[$block findNet $name] getSigType] eq "SIGNAL"} {
+                dict set blocking $name 1
+                incr held
+            }
+        }
+        if {!$held} {
+            incr alone
+        }
+    }
+    set out [open $::env(BLOCKING_FILE) w]
+    puts -nonewline $out [join [dict keys $blocking] \n]
+    close $out
+    puts "Splice markers: $added, held nets in them: [dict size $blocking]"
+    puts "New markers between routed nets alone: $alone"
+}
