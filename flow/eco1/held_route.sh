@@ -6,10 +6,11 @@
 # the guided database (flow/eco1/splice.tcl) and compares the router's checker
 # in the routed nets' region before and after (flow/eco1/region_check.tcl). A
 # round releases the held nets that the router's markers name, or, once the
-# router ends clean, the held nets named by markers that the splice added; the
-# next round may reroute them too. The stage ends once no new marker names a
-# held net, and fails if the router's markers name none, or after the last
-# round.
+# router ends clean, looks at the markers that the splice added: a corner
+# spacing marker between a routed and a held net blocks its gap in the next
+# round, and the held nets that other new markers name are released to it.
+# The stage ends once no new marker names a held net, and fails if the
+# router's markers name none, or after the last round.
 set -euo pipefail
 level=$1
 dir=$2
@@ -17,7 +18,9 @@ rounds=$3
 iterations=$4
 output=$5
 released=$dir/patch/released.txt
+blockages=$dir/patch/blockages.txt
 : > "$released"
+: > "$blockages"
 
 # Reads "NAME markers: N, held nets in them: M" from a log into $markers and
 # $blocking, or fails.
@@ -26,6 +29,18 @@ read_count() {
     line=$(grep "^$1 markers: " "$2" || true)
     if [[ ! $line =~ ^$1\ markers:\ ([0-9]+),\ held\ nets\ in\ them:\ ([0-9]+)$ ]]; then
         echo "no '$1 markers' line in $2"
+        exit 1
+    fi
+    markers=${BASH_REMATCH[1]}
+    blocking=${BASH_REMATCH[2]}
+}
+
+# Reads the splice check's line into $markers and $blocking, or fails.
+read_splice() {
+    local line
+    line=$(grep "^Splice markers: " "$1" || true)
+    if [[ ! $line =~ ^Splice\ markers:\ ([0-9]+),\ held\ nets\ in\ them:\ ([0-9]+),\ corners\ blocked:\ ([0-9]+)$ ]]; then
+        echo "no splice marker line in $1"
         exit 1
     fi
     markers=${BASH_REMATCH[1]}
@@ -43,7 +58,7 @@ release() {
 }
 
 common="LEVEL=$level PLATFORM_DIR=$PLATFORM_DIR LANE_VIEWS=$LANE_VIEWS REPORTS_DIR=$dir/reports
-    NETS_FILE=$dir/patch/nets.txt RELEASED_FILE=$released"
+    NETS_FILE=$dir/patch/nets.txt RELEASED_FILE=$released BLOCKAGES_FILE=$blockages"
 for ((round = 0; round < rounds; round++)); do
     log=$dir/logs/5_2_held_$round.log
     env $common HELD_DEF=$dir/5_2_guides.def HELD_GUIDES=$dir/5_2_guides.guide \
@@ -66,18 +81,26 @@ for ((round = 0; round < rounds; round++)); do
             extra=
         else
             db=$output.new
-            extra="BEFORE_FILE=$dir/reports/5_2_markers_before.rpt BLOCKING_FILE=$dir/patch/splice_blocking_$round.txt"
+            extra="BEFORE_FILE=$dir/reports/5_2_markers_before.rpt BLOCKING_FILE=$dir/patch/splice_blocking_$round.txt
+                NEW_BLOCKAGES_FILE=$dir/patch/blockages_$round.txt"
         fi
         env $common INPUT_DB=$db REGION_FILE=$dir/patch/region.txt MARKERS_FILE=$dir/reports/5_2_markers_$state.rpt $extra \
             $OPENROAD flow/eco1/region_check.tcl > "$log" 2>&1 || { tail -20 "$log"; exit 1; }
     done
-    read_count "Splice" "$log"
-    echo "round $round: $markers markers added, $blocking held nets in them, $(grep '^New markers between' "$log")"
-    if ((blocking == 0)); then
+    read_splice "$log"
+    corners=$(grep -c . "$dir/patch/blockages_$round.txt" || true)
+    echo "round $round: $markers markers added, $blocking held nets in them, $corners corners blocked," \
+        "$(grep '^New markers between' "$log")"
+    if ((blocking == 0 && corners == 0)); then
         mv "$output.new" "$output"
         exit 0
     fi
-    release "$dir/patch/splice_blocking_$round.txt"
+    cat "$dir/patch/blockages_$round.txt" >> "$blockages"
+    echo >> "$blockages"
+    sed -i '/^$/d' "$blockages"
+    if ((blocking > 0)); then
+        release "$dir/patch/splice_blocking_$round.txt"
+    fi
 done
 echo "markers remain after $rounds rounds"
 exit 1

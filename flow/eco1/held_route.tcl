@@ -4,7 +4,8 @@
 # redrawn as special wires of the same shapes, so that the detailed router can
 # neither rip it up nor move it. The router then routes the touched nets
 # alone, around those shapes. Nets released by an earlier round (RELEASED_FILE)
-# keep their wires and guides and may be rerouted. The splice stage copies the
+# keep their wires and guides and may be rerouted, and the corner gaps that
+# earlier rounds found (BLOCKAGES_FILE) are blocked. The splice stage copies the
 # routed nets' wiring into the guided database, whose other wires stay as the
 # release left them.
 source flow/$::env(LEVEL)/settings.tcl
@@ -182,6 +183,26 @@ if {[llength $unrouted]} {
 }
 
 puts "Nets routed: [dict size $touched] touched, [dict size $released] released"
+
+# The gaps that earlier rounds' checks found between a routed and a held
+# corner are blocked, 1 nm wider on every side so that none is empty. The
+# router keeps a wire its spacing away from a blockage, so the routed corner
+# moves off the held one.
+set blockages 0
+if {[file exists $::env(BLOCKAGES_FILE)]} {
+    foreach line [split [string trim [read [open $::env(BLOCKAGES_FILE)]]] \n] {
+        if {$line eq ""} {
+            continue
+        }
+        lassign $line layer_name x0 y0 x1 y1
+        set layer [[ord::get_db_tech] findLayer $layer_name]
+        set grow 1
+        odb::dbObstruction_create $block $layer [expr {min($x0, $x1) - $grow}] [expr {min($y0, $y1) - $grow}] \
+            [expr {max($x0, $x1) + $grow}] [expr {max($y0, $y1) + $grow}]
+        incr blockages
+    }
+}
+puts "Corner blockages: $blockages"
 
 set drc_report $::env(REPORTS_DIR)/5_2_held_drc.rpt
 detailed_route -output_drc $drc_report -droute_end_iter $::env(HELD_ITERATIONS) -verbose 1

@@ -4,8 +4,11 @@
 # checker runs in the routed nets' region (REGION_FILE), once on the guided
 # database and once on the spliced one, each in a session of its own: a
 # second check in one session read stale wiring. With BEFORE_FILE given, a
-# marker not found there is new. The held nets that new markers name are
-# written to BLOCKING_FILE for the next round to release, and the new markers
+# marker not found there is new. The router does not hold routed wires to
+# the corner spacing rule against special wiring, so a new corner spacing
+# marker between a routed and a held net gives a blockage over its gap for
+# the next round (NEW_BLOCKAGES_FILE). The held nets that other new markers
+# name are written to BLOCKING_FILE for the next round to release. New markers
 # between routed nets alone are counted: the router ended clean on them, and
 # sign-off's routing check judges them.
 read_db $::env(INPUT_DB)
@@ -41,7 +44,9 @@ if {[info exists ::env(BEFORE_FILE)]} {
         }
     }
     set before [read_markers $::env(BEFORE_FILE)]
+    set units [$block getDbUnitsPerMicron]
     set blocking {}
+    set blockages {}
     set added 0
     set alone 0
     foreach marker $after {
@@ -50,21 +55,33 @@ if {[info exists ::env(BEFORE_FILE)]} {
         }
         incr added
         puts "New marker: $marker"
-        set held 0
-        foreach source [lindex $marker 1] {
+        lassign $marker type sources box
+        set held {}
+        foreach source $sources {
             if {[regexp {^net:(.+)$} $source -> name] && ![dict exists $routed $name]
                 && [$block findNet $name] ne "NULL" && [[$block findNet $name] getSigType] eq "SIGNAL"} {
-                dict set blocking $name 1
-                incr held
+                lappend held $name
             }
         }
-        if {!$held} {
+        if {![llength $held]} {
             incr alone
+        } elseif {$type eq "Corner Spacing" && [llength $sources] == 2 && [llength $held] == 1
+                  && [regexp {^\(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)$} $box -> x0 y0 x1 y1 layer]} {
+            # The gap between a routed and a held corner is blocked in the
+            # next round, so the router moves the routed wire off it.
+            lappend blockages [list $layer {*}[lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $units)}}]]
+        } else {
+            foreach name $held {
+                dict set blocking $name 1
+            }
         }
     }
     set out [open $::env(BLOCKING_FILE) w]
     puts -nonewline $out [join [dict keys $blocking] \n]
     close $out
-    puts "Splice markers: $added, held nets in them: [dict size $blocking]"
+    set out [open $::env(NEW_BLOCKAGES_FILE) w]
+    puts -nonewline $out [join $blockages \n]
+    close $out
+    puts "Splice markers: $added, held nets in them: [dict size $blocking], corners blocked: [llength $blockages]"
     puts "New markers between routed nets alone: $alone"
 }
