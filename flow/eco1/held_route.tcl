@@ -219,7 +219,7 @@ if {[file exists $drc_report]} {
             foreach source $sources {
                 if {[regexp {^net:(.+)$} $source -> name]
                     && ![dict exists $touched $name] && ![dict exists $released $name]
-                    && [$block findNet $name] ne "NULL" && [[$block findNet $name] getSigType] eq "SIGNAL"} {
+                    && [$block findNet $name] ne "NULL" && [[$block findNet $name] getSigType] ni {POWER GROUND}} {
                     dict set blocking $name 1
                 }
             }

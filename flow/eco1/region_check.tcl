@@ -5,11 +5,12 @@
 # database and once on the spliced one, each in a session of its own: a
 # second check in one session read stale wiring. With BEFORE_FILE given, a
 # marker not found there is new. The router does not hold routed wires to
-# the corner spacing rule against special wiring, so a new corner spacing
-# marker between a routed and a held net gives a blockage over its gap for
-# the next round (NEW_BLOCKAGES_FILE). The held nets that other new markers
-# name are written to BLOCKING_FILE for the next round to release. New markers
-# between routed nets alone are counted: the router ended clean on them, and
+# the corner spacing rule against special wiring, and in the trials it left
+# such markers between routed nets too, so a new corner spacing marker at a
+# routed corner gives a blockage over its gap for the next round
+# (NEW_BLOCKAGES_FILE). The held nets that other new markers name are written
+# to BLOCKING_FILE for the next round to release. Other new markers between
+# routed nets alone are counted: the router ended clean on them, and
 # sign-off's routing check judges them.
 read_db $::env(INPUT_DB)
 set block [ord::get_db_block]
@@ -57,19 +58,23 @@ if {[info exists ::env(BEFORE_FILE)]} {
         puts "New marker: $marker"
         lassign $marker type sources box
         set held {}
+        set nets 0
         foreach source $sources {
-            if {[regexp {^net:(.+)$} $source -> name] && ![dict exists $routed $name]
-                && [$block findNet $name] ne "NULL" && [[$block findNet $name] getSigType] eq "SIGNAL"} {
-                lappend held $name
+            if {[regexp {^net:(.+)$} $source -> name] && [$block findNet $name] ne "NULL"
+                && [[$block findNet $name] getSigType] ni {POWER GROUND}} {
+                incr nets
+                if {![dict exists $routed $name]} {
+                    lappend held $name
+                }
             }
         }
-        if {![llength $held]} {
-            incr alone
-        } elseif {$type eq "Corner Spacing" && [llength $sources] == 2 && [llength $held] == 1
-                  && [regexp {^\(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)$} $box -> x0 y0 x1 y1 layer]} {
-            # The gap between a routed and a held corner is blocked in the
-            # next round, so the router moves the routed wire off it.
+        if {$type eq "Corner Spacing" && [llength $sources] == 2 && $nets == 2 && [llength $held] < 2
+            && [regexp {^\(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)$} $box -> x0 y0 x1 y1 layer]} {
+            # The gap at a routed corner is blocked in the next round, so the
+            # router moves the routed wire off it.
             lappend blockages [list $layer {*}[lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $units)}}]]
+        } elseif {![llength $held]} {
+            incr alone
         } else {
             foreach name $held {
                 dict set blocking $name 1
