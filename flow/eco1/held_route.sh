@@ -7,8 +7,9 @@
 # in the routed nets' region before and after (flow/eco1/region_check.tcl). A
 # round releases the held nets that the router's markers name, or, once the
 # router ends clean, looks at the markers that the splice added: a corner
-# spacing marker between a routed and a held net blocks its gap in the next
-# round, and the held nets that other new markers name are released to it.
+# spacing marker at a routed corner blocks its gap in the next round, which
+# starts from the spliced layout and routes only the nets at such corners
+# again, and the held nets that other new markers name are released to it.
 # The stage ends once no new marker names a held net, and fails if the
 # router's markers name none, or after the last round.
 set -euo pipefail
@@ -19,8 +20,11 @@ iterations=$4
 output=$5
 released=$dir/patch/released.txt
 blockages=$dir/patch/blockages.txt
+ripup=$dir/patch/ripup.txt
+base=$dir/5_2_guides.def
 : > "$released"
 : > "$blockages"
+: > "$ripup"
 
 # Reads "NAME markers: N, held nets in them: M" from a log into $markers and
 # $blocking, or fails.
@@ -61,7 +65,7 @@ common="LEVEL=$level PLATFORM_DIR=$PLATFORM_DIR LANE_VIEWS=$LANE_VIEWS REPORTS_D
     NETS_FILE=$dir/patch/nets.txt RELEASED_FILE=$released BLOCKAGES_FILE=$blockages"
 for ((round = 0; round < rounds; round++)); do
     log=$dir/logs/5_2_held_$round.log
-    env $common HELD_DEF=$dir/5_2_guides.def HELD_GUIDES=$dir/5_2_guides.guide \
+    env $common HELD_DEF=$base RIPUP_FILE=$ripup HELD_GUIDES=$dir/5_2_guides.guide \
         BLOCKING_FILE=$dir/patch/blocking_$round.txt HELD_ITERATIONS=$iterations OUTPUT_DB=$dir/5_2_held.odb \
         $OPENROAD flow/eco1/held_route.tcl > "$log" 2>&1 || { tail -20 "$log"; exit 1; }
     read_count "Held route" "$log"
@@ -72,7 +76,7 @@ for ((round = 0; round < rounds; round++)); do
     fi
     log=$dir/logs/5_2_splice_$round.log
     env $common INPUT_DB=$dir/5_2_guides.odb HELD_DB=$dir/5_2_held.odb REGION_FILE=$dir/patch/region.txt \
-        OUTPUT_DB=$output.new $OPENROAD flow/eco1/splice.tcl > "$log" 2>&1 || { tail -20 "$log"; exit 1; }
+        OUTPUT_DB=$output.new OUTPUT_DEF=$dir/5_2_splice_$round.def $OPENROAD flow/eco1/splice.tcl > "$log" 2>&1 || { tail -20 "$log"; exit 1; }
     echo "round $round: $(grep '^Nets spliced' "$log")"
     for state in before after; do
         log=$dir/logs/5_2_check_${state}_$round.log
@@ -82,7 +86,7 @@ for ((round = 0; round < rounds; round++)); do
         else
             db=$output.new
             extra="BEFORE_FILE=$dir/reports/5_2_markers_before.rpt BLOCKING_FILE=$dir/patch/splice_blocking_$round.txt
-                NEW_BLOCKAGES_FILE=$dir/patch/blockages_$round.txt"
+                NEW_BLOCKAGES_FILE=$dir/patch/blockages_$round.txt RIPUP_FILE=$dir/patch/ripup_$round.txt"
         fi
         env $common INPUT_DB=$db REGION_FILE=$dir/patch/region.txt MARKERS_FILE=$dir/reports/5_2_markers_$state.rpt $extra \
             $OPENROAD flow/eco1/region_check.tcl > "$log" 2>&1 || { tail -20 "$log"; exit 1; }
@@ -98,6 +102,8 @@ for ((round = 0; round < rounds; round++)); do
     cat "$dir/patch/blockages_$round.txt" >> "$blockages"
     echo >> "$blockages"
     sed -i '/^$/d' "$blockages"
+    cp "$dir/patch/ripup_$round.txt" "$ripup"
+    base=$dir/5_2_splice_$round.def
     if ((blocking > 0)); then
         release "$dir/patch/splice_blocking_$round.txt"
     fi

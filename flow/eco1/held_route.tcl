@@ -5,7 +5,9 @@
 # neither rip it up nor move it. The router then routes the touched nets
 # alone, around those shapes. Nets released by an earlier round (RELEASED_FILE)
 # keep their wires and guides and may be rerouted, and the corner gaps that
-# earlier rounds found (BLOCKAGES_FILE) are blocked. The splice stage copies the
+# earlier rounds found (BLOCKAGES_FILE) are blocked. After a splice, the next
+# round starts from the spliced layout (HELD_DEF), in which only the nets at
+# a newly blocked corner are routed again. The splice stage copies the
 # routed nets' wiring into the guided database, whose other wires stay as the
 # release left them.
 source flow/$::env(LEVEL)/settings.tcl
@@ -182,7 +184,17 @@ if {[llength $unrouted]} {
     puts "Nets held without wires: [llength $unrouted]: [lrange $unrouted 0 19]"
 }
 
-puts "Nets routed: [dict size $touched] touched, [dict size $released] released"
+# From the second splice on, the layout is the last splice's, and only the
+# routed nets at a blocked corner (RIPUP_FILE) lose their wires.
+set ripped 0
+foreach name [dict keys [read_names $::env(RIPUP_FILE)]] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr ripped
+    }
+}
+puts "Nets routed: [dict size $touched] touched, [dict size $released] released, $ripped routed again"
 
 # The gaps that earlier rounds' checks found between a routed and a held
 # corner are blocked, 1 nm wider on every side so that none is empty. The

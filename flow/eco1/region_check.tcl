@@ -8,7 +8,8 @@
 # the corner spacing rule against special wiring, and in the trials it left
 # such markers between routed nets too, so a new corner spacing marker at a
 # routed corner gives a blockage over its gap for the next round
-# (NEW_BLOCKAGES_FILE). The held nets that other new markers name are written
+# (NEW_BLOCKAGES_FILE), and the routed nets at it are routed again there
+# (RIPUP_FILE). The held nets that other new markers name are written
 # to BLOCKING_FILE for the next round to release. Other new markers between
 # routed nets alone are counted: the router ended clean on them, and
 # sign-off's routing check judges them.
@@ -48,6 +49,7 @@ if {[info exists ::env(BEFORE_FILE)]} {
     set units [$block getDbUnitsPerMicron]
     set blocking {}
     set blockages {}
+    set ripup {}
     set added 0
     set alone 0
     foreach marker $after {
@@ -70,9 +72,15 @@ if {[info exists ::env(BEFORE_FILE)]} {
         }
         if {$type eq "Corner Spacing" && [llength $sources] == 2 && $nets == 2 && [llength $held] < 2
             && [regexp {^\(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)$} $box -> x0 y0 x1 y1 layer]} {
-            # The gap at a routed corner is blocked in the next round, so the
-            # router moves the routed wire off it.
+            # The gap at a routed corner is blocked in the next round, and the
+            # routed nets at it are routed again around the blockage.
             lappend blockages [list $layer {*}[lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $units)}}]]
+            foreach source $sources {
+                regexp {^net:(.+)$} $source -> name
+                if {[dict exists $routed $name]} {
+                    dict set ripup $name 1
+                }
+            }
         } elseif {![llength $held]} {
             incr alone
         } else {
@@ -86,6 +94,9 @@ if {[info exists ::env(BEFORE_FILE)]} {
     close $out
     set out [open $::env(NEW_BLOCKAGES_FILE) w]
     puts -nonewline $out [join $blockages \n]
+    close $out
+    set out [open $::env(RIPUP_FILE) w]
+    puts -nonewline $out [join [dict keys $ripup] \n]
     close $out
     puts "Splice markers: $added, held nets in them: [dict size $blocking], corners blocked: [llength $blockages]"
     puts "New markers between routed nets alone: $alone"

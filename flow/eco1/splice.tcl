@@ -223,3 +223,4 @@ if {$antenna_nets} {
     error "$antenna_nets nets break the antenna rule after the held route"
 }
 write_db $::env(OUTPUT_DB)
+write_def $::env(OUTPUT_DEF)
