@@ -421,12 +421,13 @@ Known limits
 ------------
 
 The block is not signed off. The lane's sign-off passes (runs 20, 24, 26,
-27 and 28). The top's sign-off (runs 24, 26 and 27, and the ECO top's in run
-28) passes every check but the port buffer item, which cannot see into the
-lanes and stands among the pending sign-off items as a fault of the tool.
-The ECO top also misses its own goal of at most 150 rerouted nets, at 160.
-The project's own check through both netlists finds one buffer at each of
-the 686 switching ports (run 28).
+27, 28 and 29). The top's sign-off (runs 24, 26 and 27, and the ECO top's in
+runs 28 and 29) passes every check but the port buffer item, which cannot see
+into the lanes and stands among the pending sign-off items as a fault of the
+tool. Run 28's ECO top also missed its own goal of at most 150 rerouted nets,
+at 160; run 29, which routes the touched nets with every other net held,
+reroutes 122. The project's own check through both netlists finds one buffer
+at each of the 686 switching ports (run 29).
 
 In run 24, release 1.0, two of our own clock figures missed at FF:
 ``cfg_clk`` was 41.9 ps ahead of ``core_clk``'s mean against 30 ps, and

@@ -190,6 +190,10 @@ added to the committed file afterwards.
 What was not checked, and what is open
 --------------------------------------
 
+This list is run 28's. Record 23 takes up its first two items: run 29
+routes the touched nets with every other net held, reroutes 122 nets, and
+is one ``make signoff`` from an empty folder at one commit.
+
 - ``nets_rerouted`` misses its goal, 160 against 150. The bound was set from
   the patch's 112 touched nets and a few neighbours, after the route but
   before sign-off counted it. The

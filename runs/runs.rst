@@ -53,6 +53,10 @@ run   level and change            stage        WNS (ps)    TNS (ps)     hold (ps
 28    top, release 1.1 rebuilt    ECO rnd. 1   +22.14      0            +3.40        0         0      --         22
 28    top, functional ECO         ECO rnd. 0   +22.14      0            +2.39        0         0      --         22
 28    top ECO, sign-off           sign-off     +11.98      0            +2.39        0         0      2,610      22
+29    lane, clean rebuild         sign-off     +16.72      0            +8.12        0         0      4,052      23
+29    top, release 1.1 rebuilt    ECO rnd. 1   +22.14      0            +3.40        0         0      --         23
+29    top ECO, held route         ECO rnd. 0   +22.14      0            +1.87        0         0      --         23
+29    top ECO, sign-off           sign-off     +11.98      0            +1.87        0         0      2,610      23
 ====  ==========================  ===========  ==========  ===========  ===========  ========  =====  =========  ==========
 
 Run 03 and 05 differ only in flow settings that do not touch the lane's timing

@@ -35,7 +35,7 @@ redwing_dpd_eco1,core_area_um2,121204
 redwing_dpd_eco1,die_area_um2,124712
 redwing_dpd_eco1,excepted_endpoints,5256
 redwing_dpd_eco1,exceptions,14
-redwing_dpd_eco1,hold_slack_ns,0.002392
+redwing_dpd_eco1,hold_slack_ns,0.001874
 redwing_dpd_eco1,max_delays_ns,0.90422
 redwing_dpd_eco1,multicycles,8
 redwing_dpd_eco1,period_ns,0.90422
@@ -43,4 +43,4 @@ redwing_dpd_eco1,power_mw,207.032
 redwing_dpd_eco1,setup_slack_ns,0.011976
 redwing_dpd_eco1,synth_cells,12548
 redwing_dpd_eco1,timed_endpoints,15019
-redwing_dpd_eco1,wire_length_um,477633
+redwing_dpd_eco1,wire_length_um,477641

@@ -14,40 +14,38 @@ sequencer, a capture unit and an AXI4-Lite register file.
 ![Routed top](runs/redwing_dpd_eco1_routed.png)
 
 *Routed top of release 1.2 (`redwing_dpd` with its functional ECO, run 28 of
-`runs/runs.rst`): eight lanes along the south edge, the coefficient SRAM pairs
-low in the band and the capture SRAMs at its ends, cells coloured by unit. The
+`runs/runs.rst`; run 29 changed 115 nets' wires, too few to show at this
+scale): eight lanes along the south edge, the coefficient SRAM pairs low in
+the band and the capture SRAMs at its ends, cells coloured by unit. The
 routed lane is in `runs/dpd_lane_routed.png`, and release 1.1's top in
 `runs/redwing_dpd_routed.png`.*
 
 **Status: release 1.2, the lane signed off, the ECO top open on the 'tool:'
-row and one goal of its own, every own check passing.** Release 1.2 is
-release 1.1's top with a functional ECO (record 22): a CMD write that the
-core reset drops is now answered SLVERR, where release 1.1 answered OKAY. It
-is run 28: one build folder, started empty, that built release 1.1 from
-nothing at commit `1333f82`, the ECO at `384749e`, and ran one `make -j3
-signoff THREADS=12 SIGNOFF_FLAGS=--record` at `cbce9e8`, which ended
-without error (record 22). Release 1.2 changes no input of release 1.1's
-stages, so their content stamps held; the commits after `cbce9e8` change
-documents, records, the wording of the pending list and of a comment in the
-ECO's configuration, `runs/signoff.csv`, the picture target and CI's ECO
-check only.
-The figures below come from run 28 unless their row names another run.
+row alone, every own check passing.** Release 1.2 is release 1.1's top with
+a functional ECO (record 22): a CMD write that the core reset drops is now
+answered SLVERR, where release 1.1 answered OKAY. Its touched nets are
+routed with every other net held (record 23). It is run 29: one `make -j2
+signoff THREADS=7 SIGNOFF_FLAGS=--record` at commit `85b8d2d` in a build
+folder started empty, which built the lane and release 1.1 from nothing,
+applied the ECO, and signed off the lane and the ECO top with every own
+check (record 23), and `make handoff THREADS=8 RUN=29` delivered both
+levels' views with a manifest naming `85b8d2d` and run 29. The commits after
+`85b8d2d` change documents, records and `runs/signoff.csv` only.
+The figures below come from run 29 unless their row names another run.
 
 - The lane gives SIGNOFF PASS.
-- The ECO top gives SIGNOFF OPEN: 28 checks pass, and two items are open.
+- The ECO top gives SIGNOFF OPEN: every check passes but one item.
   - The check of a buffer at every port cannot see into the lanes, whose pins
     meet 536 of the top's ports. Its row in `signoff/pending` starts with
     'tool:', and `make port-buffers`, which links both netlists and finds one
     buffer at each of the 686 switching ports, stands in and passes. Tried
-    again on signoff 1.6d in run 28, it gave the same 536 ports.
-  - The ECO's own goal of at most 150 rerouted nets misses at 160: the
-    detailed router rewired 41 nets beside the 112 that the patch touches, 30
-    of them at the clock root (record 22).
-  - Setup (+12.0 ps, a transmit output), hold (+2.4 ps, an AXI input in
+    again on signoff 1.6d in run 29, it gave the same 536 ports.
+  - Setup (+12.0 ps, a transmit output), hold (+1.9 ps, an AXI input in
     shift mode at FF; +3.4 ps in release 1.1), slew, DRC, LVS, IR drop and
-    power pass at every mode and corner. `frozen` passes against release 1.1's
-    final database: ports, pins, pin order, outline, clock tree and placement
-    unchanged but for the new flop and the seven swept gates.
+    power pass at every mode and corner. `frozen` passes against release
+    1.1's final database: ports, pins, pin order, outline, clock tree and
+    placement unchanged but for the new flop and the seven swept gates. The
+    ECO's own goals pass, with 122 nets rerouted against at most 150.
 - Every own check passes on the ECO's database: flat timing in both modes at
   SS and FF, insertion, block skew, lane skew, receive skew, the `cfg_clk`
   offset and the SRAM pins against their aim at both corners, both windows on
@@ -70,13 +68,14 @@ in `runs/runs.rst`.
 Targets and results
 -------------------
 
-Every figure is run 28's (release 1.2, ECO top) unless its run column names
+Every figure is run 29's (release 1.2, ECO top) unless its run column names
 another; a figure in brackets names its own earlier run. The lane and every
-placement figure are release 1.1's, which run 28 built again unchanged.
+placement figure are release 1.1's, which runs 28 and 29 built again
+unchanged.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 904.22 ps (1105.92 MHz) | setup and hold met at SS, TT and FF in both modes at both levels in sign-off: lane +16.7 ps setup and +8.1 ps hold, top +12.0 ps setup (a transmit output on the lane's view) and +2.4 ps hold (shift mode, FF; +3.4 ps in release 1.1, run 27) | 28 |
+| core clock | 904.22 ps (1105.92 MHz) | setup and hold met at SS, TT and FF in both modes at both levels in sign-off: lane +16.7 ps setup and +8.1 ps hold, top +12.0 ps setup (a transmit output on the lane's view) and +1.9 ps hold (shift mode, FF; +3.4 ps in release 1.1, run 27; +2.4 ps in run 28) | 29 |
 | placed timing | WNS within 45 ps at SS | lane -29.5 ps, top -32.5 ps (the placement stage's last repair figure, before detailed placement; transmit outputs against an ideal forwarded clock) | 27 |
 | setup / hold uncertainty | 30 / 8 ps | in every SDC; sign-off's `sdc` check holds them | 27 |
 | lane latency, buffer to pins | 16 cycles at most, equal on all lanes | 14 on every lane (the bench's latency, which its runs check on every lane) | 27 |
@@ -90,18 +89,17 @@ placement figure are release 1.1's, which run 28 built again unchanged.
 | lane starting utilization | 58% | 57.9% | 27 |
 | outline | about 3:1 | die 611.784 x 203.850 um (3.0:1), lane 67.176 x 98.550 um | 27 |
 | channels between lanes | 12 um at most | 10.008 um (lane outlines read from the final database) | 27 |
-| routing layers | lanes to M6, top to M7 | lane M2 to M6, top M2 to M7, both routed with no marker | 28 |
-| core_clk insertion | 600 ps at most | 576.6 ps at SS, 368.6 ps at FF over every register of both levels (flat; 576.9 ps at SS in run 27, 610.4 ps in run 19) | 28 |
-| core_clk skew | 80 ps in a lane, 100 ps over the block | each lane 31.4 ps at SS and 18.1 ps at FF; over every register of both levels 65.6 ps at SS and 46.3 ps at FF (121.5 ps at SS in run 22); SRAM pins -21.1 to +1.0 ps from their aim at SS and +2.3 to +20.0 ps at FF, against 30 ps; `cfg_clk` mean +18.6 ps at SS and -10.2 ps at FF against 30 ps (-41.9 ps at FF in run 24) (flat) | 28 |
-| rx_clk skew | 25 ps at the capture flops | 2.97 ps at SS, 2.69 ps at FF on every lane (flat) | 28 |
+| routing layers | lanes to M6, top to M7 | lane M2 to M6, top M2 to M7, both routed with no marker in sign-off's routing check | 29 |
+| core_clk insertion | 600 ps at most | 577.2 ps at SS, 369.0 ps at FF over every register of both levels (flat; 576.9 ps at SS in run 27, 610.4 ps in run 19) | 29 |
+| core_clk skew | 80 ps in a lane, 100 ps over the block | each lane 31.4 ps at SS and 18.1 ps at FF; over every register of both levels 66.1 ps at SS and 47.0 ps at FF (121.5 ps at SS in run 22); SRAM pins -21.2 to +1.0 ps from their aim at SS and +2.3 to +20.0 ps at FF, against 30 ps; `cfg_clk` mean +18.2 ps at SS and -10.4 ps at FF against 30 ps (-41.9 ps at FF in run 24) (flat) | 29 |
+| rx_clk skew | 25 ps at the capture flops | 2.97 ps at SS, 2.69 ps at FF on every lane (flat) | 29 |
 | static IR drop | 0.5% in a lane, 2.5% at the top | lane VDD 0.38%, VSS 0.40%; top with its lanes VDD 2.44%, VSS 2.18% (sign-off; an estimate, since the SRAMs' currents rest on their typical-only model) | 28 |
 | transmit skew, receive margin | both windows met at SS and FF on all lanes | data minus clock -38.3 to +8.8 ps at SS and -20.3 to +8.6 ps at FF flat, -45.4 to +18.0 ps and -25.0 to +16.1 ps on the lane's view, against -52 to +30 ps; receive margins 158.4 and 134.3 ps at SS (every lane, `doc/integration.rst`); both tables are run 27's to the line | 28 |
 | scan | 18 chains, synchronizers only out of them | 18 chains, lane 1,457/1,456 flops, top 1,158/1,158 (the ECO's flop on chain 1); 18 non-scan flops per lane and 8 at the top, all synchronizers; shift simulation passes through all 18 chains of the final netlists | 28 |
 | reset | no control output unknown after reset | 0 of 14 lane outputs and 0 of 41 top outputs unknown on the final netlists | 28 |
 
 Open items are listed in `signoff/pending`: the port buffer item of both
-top sign-offs (release 1.1's and the ECO's), marked 'tool:', and the ECO's
-`nets_rerouted` goal, 160 against 150 after two routes (record 22). Known
+top sign-offs (release 1.1's and the ECO's), marked 'tool:'. Known
 weaknesses, and what no check catches yet:
 
 - The clock branches are balanced between SS and FF, so at SS the top's
@@ -130,9 +128,13 @@ weaknesses, and what no check catches yet:
   (k = -1) is answered SLVERR but still loads P_LATCHED, since the
   sequencer's trigger latch has no reset (`doc/interface.rst`, Registers).
   Release 1.1 answered such a command OKAY.
-- The ECO's detailed route rewires about 30 nets of the `cfg_clock` and
-  `core_registers_clock` roots and delay chains, whose cells, places and
-  sinks stay unchanged; the clock figures moved by 0.8 ps at most.
+- The ECO's route holds every net it does not route as special wiring, so
+  the detailed router cannot move it, and ends when a splice adds no corner
+  spacing marker at a routed corner and names no held net. Two markers of the
+  router's own checker stay between routed nets alone (an end-of-line
+  keep-out and a minimum width on M3), which sign-off's routing and DRC
+  checks do not report; a patch whose route does not settle within ten
+  rounds stops the stage (record 23).
 - The ECO level has no repair round of its own: the base flow's repair
   cannot legalise new cells on the filled final database (DPL-0036), so a
   patch that needs one must remove fillers first. Run 28's needed none.
@@ -156,7 +158,7 @@ project's sign-off.
 | `make ci` | the test command: model tests, bench with coverage and mutants at both levels, the lane through global placement with its floorplan and constraint checks, the early sign-off of both levels, the ECO configuration's lock, design and bench, the new `command_reset` run on release 1.1's RTL (which must fail there at k = -1 alone), and the port buffer check, the shift-mode receive proof and the hand-off's exception notes on their bad inputs |
 | `make place` | both levels through synthesis, floorplan, power grid and placement |
 | `make lane-final`, `make top-final` | one level to GDS: scan stitching, clock tree, shift-mode hold, global routing with the top's clock trim, detailed routing, the ECO rounds (at the top a clock trim on the extraction, then repair, extraction and checks at SS and FF in both modes, at most two rounds), fill and GDS |
-| `make eco-final` | release 1.2's top from release 1.1's final database: the patched RTL copy, its synthesis, the cone comparison, the patch with the new cells placed among locked start cells, incremental routing of the touched nets, fill, extraction and checks at SS and FF in both modes, final views and GDS, in `build/redwing_dpd_eco1` |
+| `make eco-final` | release 1.2's top from release 1.1's final database: the patched RTL copy, its synthesis, the cone comparison, the patch with the new cells placed among locked start cells, incremental global routing of the touched nets, their detailed routing in rounds with every other net held, fill, extraction and checks at SS and FF in both modes, final views and GDS, in `build/redwing_dpd_eco1` |
 | `make signoff` | every level to GDS with the ECO on the top, `signoff run` on the lane and the ECO top (`signoff/redwing_dpd_eco1.toml`), and the project's own checks (floorplan and scan targets on the final databases, SLVT share, lane utilization, four-state reset, scan shift, port buffers across the hierarchy, flat timing with the clock figures and the window table at SS and FF in both modes, the window table on the lane's timing view), all on the ECO's top; `SIGNOFF_FLAGS=--record` writes the sign-off figures to `runs/signoff.csv`, and the lane's sign-off takes `SIGNOFF_LANE_JOBS` cores (4) beside the top's flow |
 | `make handoff` | the hand-off views of both levels in `build/handoff/LEVEL/` from the final databases, the top's from its functional ECO in `build/redwing_dpd_eco1/final`: database, GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, func and shift SDC, each mode's timing exceptions with their reasons, and a manifest (`RUN=NN` names the run in it). Release 1.1's top is handed off with `FINAL_redwing_dpd=build/redwing_dpd/final HANDOFF_ECO= HANDOFF_DIR=build/handoff-1.1` |
 | `make signoff-release-top` | release 1.1's own top sign-off (`signoff/redwing_dpd.toml`); `SIGNED_TOP=build/redwing_dpd` runs the own checks on it |
