@@ -25,6 +25,7 @@ module axi_slave (
   // CORE STATE
   input core_in_reset,                // registered on cfg_clk, one cycle behind the core
   input core_idle,
+  input command_taken,                // the core side's takers were out of reset and locked on the edge that took the last command
 
   // REGISTER FILE
   output register_write,
@@ -213,12 +214,13 @@ module axi_slave (
           end
         end
 
-        // The reset view lags the core by one cfg cycle. A command is answered
-        // one cycle later, when the view shows whether the core took it.
+        // A command is answered one cycle later, from the core side's own
+        // record of the edge that took it: OKAY if the takers were out of
+        // reset there, SLVERR if the core reset dropped it.
         STATE_COMMAND: begin
           state <= STATE_RESPOND;
           s_axi_bvalid <= 1'b1;
-          s_axi_bresp <= core_in_reset ? RESPONSE_SLVERR : RESPONSE_OKAY;
+          s_axi_bresp <= command_taken ? RESPONSE_OKAY : RESPONSE_SLVERR;
         end
 
         default: begin
