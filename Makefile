@@ -25,8 +25,8 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 PYTHON_EXE ?= /opt/eda/bin/python3
 
-.PHONY: pictures all place lane-synth lane-floorplan lane-pdn lane-global-place lane-place lane-abstract \
-        top-synth top-floorplan top-pdn top-global-place top-place lane-cts lane-grt lane-route lane-final \
+.PHONY: pictures all place lane-synth lane-floorplan lane-pdn lane-global-place lane-spares lane-place lane-abstract \
+        top-synth top-floorplan top-pdn top-global-place top-spares top-place lane-cts lane-grt lane-route lane-final \
         top-cts top-grt top-route top-final ci-lane check-floorplan early port-buffers port-buffers-case held-data-case \
         exceptions-case FORCE
 .SECONDARY:
@@ -40,6 +40,7 @@ lane-synth: $(LANE)/synth/1_2_yosys.v
 lane-floorplan: $(LANE)/2_1_floorplan.odb
 lane-pdn: $(LANE)/2_2_pdn.odb
 lane-global-place: $(LANE)/3_1_global_place.odb
+lane-spares: $(LANE)/3_1_spares.odb
 lane-place: $(LANE)/3_2_place.odb $(LANE)/reports/3_2_place_timing.rpt
 lane-abstract: $(LANE_VIEWS)
 
@@ -47,6 +48,7 @@ top-synth: $(TOP)/synth/1_2_yosys.v
 top-floorplan: $(TOP)/2_1_floorplan.odb
 top-pdn: $(TOP)/2_2_pdn.odb
 top-global-place: $(TOP)/3_1_global_place.odb
+top-spares: $(TOP)/3_1_spares.odb
 top-place: $(TOP)/3_2_place.odb $(TOP)/reports/3_2_place_timing.rpt
 
 # CONTENT STAMPS
@@ -107,11 +109,20 @@ build/%/global_place.stamp: build/%/2_2_pdn.odb flow/global_place.tcl flow/%/set
 build/%/3_1_global_place.odb: build/%/global_place.stamp
 	$(call STAGE,$*,build/$*/2_2_pdn.odb,flow/global_place.tcl)
 
-build/%/place.stamp: build/%/3_1_global_place.odb flow/place.tcl flow/%/settings.tcl constraints/%_func.sdc $(COMMON_TCL) FORCE
+# SPARE CELLS
+# Spare groups on a grid, after global placement, for detailed placement to
+# legalize with the rest.
+build/%/spares.stamp: build/%/3_1_global_place.odb flow/spares.tcl flow/spare_plan.tcl flow/%/settings.tcl flow/libraries.tcl FORCE
+	$(call stamp)
+
+build/%/3_1_spares.odb: build/%/spares.stamp
+	$(call STAGE,$*,build/$*/3_1_global_place.odb,flow/spares.tcl)
+
+build/%/place.stamp: build/%/3_1_spares.odb flow/place.tcl flow/%/settings.tcl constraints/%_func.sdc $(COMMON_TCL) FORCE
 	$(call stamp)
 
 build/%/3_2_place.odb: build/%/place.stamp
-	$(call STAGE,$*,build/$*/3_1_global_place.odb,flow/place.tcl)
+	$(call STAGE,$*,build/$*/3_1_spares.odb,flow/place.tcl)
 
 # SCAN CHAINS
 build/%/scan.stamp: build/%/3_2_place.odb flow/scan_stitch.tcl flow/%/settings.tcl $(COMMON_TCL) FORCE

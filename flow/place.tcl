@@ -22,6 +22,18 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# SPARE CELLS
+# Legalized with the rest, the spares are now held where they stand: no later
+# legalization moves a FIRM cell.
+set spares 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        $inst setPlacementStatus FIRM
+        incr spares
+    }
+}
+puts "spare cells held in place: $spares"
+
 launch_flops_to_slvt $launch_ports
 
 # SUPPLIES OF NEW CELLS

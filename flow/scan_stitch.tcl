@@ -310,9 +310,12 @@ for {set chain 0} {$chain < 2} {incr chain} {
 }
 
 # NON-SCAN FLOPS
-# Only the synchronizers may stay out of the chains.
+# Only the synchronizers and the spare flops may stay out of the chains: a
+# synchronizer's first stage must not end a chain, and a spare flop has its
+# clock and data tied until a metal-only change wires it in.
 set plain {}
 set synchronizers 0
+set spare_flops 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
@@ -322,10 +325,14 @@ foreach inst [$block getInsts] {
     lappend plain $inst
     if {[regexp {\.(\w+)(\\?\[\d+\\?\])?\$[^.]*$} [$inst getName] -> register] && $register in $synchronizer_registers} {
         incr synchronizers
+    } elseif {[string match spare_* [$inst getName]]} {
+        incr spare_flops
+    } else {
+        error "flop [$inst getName] is neither a synchronizer nor a spare, and is in no chain"
     }
 }
 lappend lines "" "transmit launch flops with a buffered link $buffers"
-lappend lines "non-scan flops [llength $plain], synchronizers $synchronizers"
+lappend lines "non-scan flops [llength $plain], synchronizers $synchronizers, spare flops $spare_flops (clock and data tied, on no tree)"
 foreach inst $plain {
     lappend lines "  [$inst getName] [[$inst getMaster] getName]"
 }

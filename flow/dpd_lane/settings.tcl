@@ -59,3 +59,16 @@ set forwarded_clock tx_clk
 set forwarded_delay_cells {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL}
 set forwarded_clock_aim -11.0         ;# ps, data minus clock at the pins, SS
 set clock_root_ports {core_clk}
+
+# SPARE CELLS
+# A grid of 5 by 8 groups over the core (63.936 x 95.31 um), one group a cell
+# of 12.787 x 11.914 um, so that no logic cell is more than about 9 um from a
+# group. The clearances keep groups off the core's edge rows and 6 um from the
+# clock root at core_clk.
+set spare_pitch {12.7872 11.91375}
+set spare_origin {8.0136 7.576875}
+set spare_core_margin 1.0
+set spare_macro_clearance 2.0
+set spare_clock_clearance 6.0
+set spare_distance_aim 10.0          ;# um, any logic cell to the nearest complete group
+set spare_grid_tolerance 3.0         ;# um, a group's centre from its grid point
