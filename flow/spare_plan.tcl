@@ -1,9 +1,4 @@
-# SPARE PLAN
-# The spare group, its ties and its grid, shared by the stage that inserts the
-# spares (flow/spares.tcl) and the spare check (scripts/spare_check.tcl). The
-# level's settings give the grid: spare_origin and spare_pitch in um, and the
-# clearances. The reasons are in the specification, section "Spare cells".
-
+# SPARE GROUP
 # The group's cells in rows, each as kind and master. Gates are RVT like the
 # logic around them; the buffer is LVT like the repair buffers.
 proc spare_group_rows {} {
@@ -26,9 +21,9 @@ proc spare_kinds {} {
     return $kinds
 }
 
-# Inputs tied high: the NAND and OA-21 inputs, so that their outputs rest low
-# as the other gates' do, and the flop's set. The flop's clock, data and reset
-# are tied low, so that it rests in reset with a known state.
+# Inputs tied high: both NAND inputs, the OA-21's and the flop's set. Every
+# other input is tied low, the flop's reset among them, so that the flop rests
+# in reset with a known state.
 proc spare_tie_high {kind pin} {
     return [expr {$kind in {nand oa} || ($kind eq "flop" && $pin eq "SETN")}]
 }
@@ -37,6 +32,7 @@ proc spare_group_name {column row} {
     return spare_c${column}_r${row}
 }
 
+# GRID
 # Grid points over the core as {column row x y}, x and y in database units.
 proc spare_grid_points {block} {
     global spare_origin spare_pitch

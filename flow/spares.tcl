@@ -1,9 +1,3 @@
-# SPARE CELLS
-# Groups of spare gates on a regular grid over the level's standard-cell area,
-# created after global placement so that detailed placement legalizes them
-# with the rest. The plan and the reasons for each choice are in the
-# specification, section "Spare cells". The grid, the group and the names are
-# defined in flow/spare_plan.tcl, which the spare check reads too.
 source flow/$::env(LEVEL)/settings.tcl
 source flow/libraries.tcl
 source flow/spare_plan.tcl
@@ -14,6 +8,8 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+# EXISTING SPARES
 
 foreach inst [$block getInsts] {
     if {[string match spare_* [$inst getName]]} {

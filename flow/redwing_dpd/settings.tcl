@@ -61,15 +61,15 @@ set forwarded_clock_gate ""
 set clock_root_ports {}
 
 # SPARE CELLS
-# Columns at half the lane pitch (77.184 um), from the centre of the first
-# lane, so that every other column runs down a channel between lanes; rows
-# 62 um apart. In the lanes' rows only the channel columns stay; above them
-# the groups cover the band of the top's own logic, clear of the SRAMs'
-# halos and of the clock muxes at core_clk and cfg_clk.
-set spare_pitch {38.592 62.0}
+# Columns at half the lane pitch (77.184 um) from the first lane's centre, so
+# that every other column runs down a channel between lanes. One row at the
+# lanes' mid-height keeps only the channel columns, and one row 96 um above it
+# crosses the middle of the band of the top's own logic. Points in a lane,
+# within 3 um of an SRAM or within 15 um of the clock muxes are dropped.
+set spare_pitch {38.592 96.0}
 set spare_origin {35.748 54.0}
 set spare_core_margin 1.0
 set spare_macro_clearance [expr {$macro_halo + 1.0}]
 set spare_clock_clearance 15.0
-set spare_distance_aim 80.0          ;# um, any logic cell to the nearest complete group
+set spare_distance_aim 65.0          ;# um, any logic cell to the nearest complete group
 set spare_grid_tolerance 3.0         ;# um, a group's centre from its grid point
