@@ -116,7 +116,7 @@ foreach point [spare_grid_points $block] {
             $inst setPlacementStatus PLACED
             set cx [expr {$cx + [$master getWidth]}]
             foreach mterm [$master getMTerms] {
-                if {[$mterm getSigType] ne "SIGNAL"} {
+                if {[$mterm getSigType] in {POWER GROUND}} {
                     continue
                 }
                 set pin [$mterm getName]
