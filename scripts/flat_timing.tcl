@@ -25,11 +25,18 @@ foreach cell [get_cells -hierarchical -filter "is_clock_gate == 1" *] {
         }
     }
 }
+# Spare flops have their clock pins tied low until a metal-only change wires
+# them in, so they are counted apart.
 set unclocked {}
+set spare_flops {}
 foreach cell [all_registers -cells] {
     foreach pin [get_pins -of_objects $cell -filter "is_register_clock == 1"] {
         if {![arrives $pin]} {
-            lappend unclocked [get_full_name $pin]
+            if {[regexp {(^|/)spare_c\d+_r\d+_flop/} [get_full_name $pin]]} {
+                lappend spare_flops [get_full_name $pin]
+            } else {
+                lappend unclocked [get_full_name $pin]
+            }
         }
     }
 }
@@ -38,6 +45,7 @@ puts $stream [join [concat $stopped $unclocked] \n]
 close $stream
 result stopped_clock_gates [llength $stopped] max 0
 result unclocked_registers [llength $unclocked] max 0
+result unclocked_spare_flops [llength $spare_flops]
 
 # CONSTRAINED ENDPOINTS
 # The top's own sign-off judges its constraints at the top. Here only what the

@@ -23,6 +23,7 @@ UNITS = [
     ("u_memory_access", "#c5b0d5"),
 ]
 OTHER = "#c7c7c7"
+SPARE = "#202020"
 
 
 def colour_of(name):
@@ -45,6 +46,8 @@ def main(boxes_path, png_path, width):
         return layers[colour][1]
 
     scale = 1.0
+    die_width = 0
+    spares = []
     with open(boxes_path) as boxes:
         for line in boxes:
             words = line.split()
@@ -54,13 +57,25 @@ def main(boxes_path, png_path, width):
                 scale = 1000.0 / int(words[5])
                 outline = layout.layer(100, 0)
                 box = db.Box(int(x0 * scale), int(y0 * scale), int(x1 * scale), int(y1 * scale))
+                die_width = box.width()
                 top.shapes(outline).insert(db.Path([box.p1, db.Point(box.left, box.top), box.p2, db.Point(box.right, box.bottom), box.p1], 200))
                 continue
             box = db.Box(int(x0 * scale), int(y0 * scale), int(x1 * scale), int(y1 * scale))
             if kind == "pin":
                 top.shapes(layer("#000000")).insert(box.enlarged(300, 300))
+            elif kind == "spare":
+                spares.append(box)
             else:
                 top.shapes(layer(colour_of(words[5]))).insert(box)
+
+    # Spare groups are a few microns wide, so each is drawn as a marker of
+    # a fixed share of the die, on top of the cells.
+    if spares:
+        size = int(die_width * 4 / width)
+        for box in spares:
+            centre = box.center()
+            marker = db.Box(centre.x - size, centre.y - size, centre.x + size, centre.y + size)
+            top.shapes(layer(SPARE)).insert(marker)
 
     view = lay.LayoutView()
     view.set_config("background-color", "#ffffff")

@@ -43,6 +43,21 @@ proc owner {inst depth} {
     return $name
 }
 
+# SPARE GROUPS
+set spare_groups [dict create]
+foreach inst [$block getInsts] {
+    if {[regexp {^(spare_c\d+_r\d+)_} [$inst getName] -> group]} {
+        set box [$inst getBBox]
+        if {[dict exists $spare_groups $group]} {
+            lassign [dict get $spare_groups $group] x0 y0 x1 y1
+            dict set spare_groups $group [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+                [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+        } else {
+            dict set spare_groups $group [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+}
+
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isFiller] || [string match TAPCELL* [$master getName]] || [string match DECAP* [$master getName]]} {
@@ -51,5 +66,8 @@ foreach inst [$block getInsts] {
     set box [$inst getBBox]
     set kind [expr {[$master isBlock] ? "macro" : "cell"}]
     puts $out "$kind [$box xMin] [$box yMin] [$box xMax] [$box yMax] [owner $inst 0]"
+}
+dict for {group box} $spare_groups {
+    puts $out "spare [join $box] $group"
 }
 close $out
