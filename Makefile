@@ -8,8 +8,6 @@ OPENROAD := openroad -exit -no_init -threads $(THREADS)
 
 LANE := build/dpd_lane
 TOP := build/redwing_dpd
-# Release 1.1's top with the functional ECO applied on its final database.
-ECO := build/redwing_dpd_eco1
 # The lane's forwarded clock output, given one combinational arc in its views.
 FORWARDED_CLOCK := tx_clk
 # The slew in ps of core_clk at the lane's pin at SS, for the lane's clock
@@ -276,70 +274,62 @@ runs/%_routed.png: build/%/final/6_final.odb scripts/layout_picture.tcl scripts/
 	PICTURE_DB=$< PICTURE_BOXES=build/$*/routed_picture.boxes openroad -no_init -exit scripts/layout_picture.tcl
 	$(PYTHON_EXE) scripts/layout_picture.py build/$*/routed_picture.boxes $@ $(if $(filter redwing_dpd%,$*),900,260)
 
-pictures: runs/dpd_lane_placed.png runs/redwing_dpd_placed.png runs/dpd_lane_routed.png runs/redwing_dpd_routed.png \
-	runs/redwing_dpd_eco1_routed.png
+pictures: runs/dpd_lane_placed.png runs/redwing_dpd_placed.png runs/dpd_lane_routed.png runs/redwing_dpd_routed.png
 
 include ci.mk
+include spares.mk
 include handoff.mk
-include eco.mk
-include eco/bench.mk
+include functional_eco.mk
 
 # SIGN-OFF
-# Every level is rebuilt to GDS, signed off by the signoff command, and held
-# to the targets that the command does not measure by the project's own
-# scripts. A failing step does not stop the others, and any failure fails
-# the target.
+# Both levels are built from the RTL to GDS, signed off by the signoff
+# command, and held by the project's own scripts to the targets that the
+# command does not measure, each on the level's final database. A failing
+# step does not stop the others, and any failure fails the target.
 # The lane is signed off while the top's flow runs beside it, so it takes
 # fewer cores. SIGNOFF_FLAGS passes --record or --release.
-# The top that is signed off and judged by the own checks is the ECO's.
-# SIGNED_TOP=$(TOP) runs the own checks on release 1.1's top, and
-# signoff-release-top signs it off.
 SIGNOFF_LANE_JOBS ?= 4
 SIGNOFF_FLAGS ?=
-SIGNED_TOP ?= $(ECO)
 SIGNOFF_CHECKS := signoff-lane signoff-top check-final slvt-share lane-utilization \
 	reset-four-state scan-shift port-buffers flat-func-SS flat-func-FF flat-shift-SS flat-shift-FF \
-	view-windows-SS view-windows-FF
+	view-windows-SS view-windows-FF spares spare-lists
 
-.PHONY: signoff signoff-release-top $(SIGNOFF_CHECKS)
+.PHONY: signoff $(SIGNOFF_CHECKS)
 signoff:
 	$(MAKE) -k $(SIGNOFF_CHECKS)
 
 signoff-lane: $(LANE)/final/6_final.gds
 	signoff run signoff/dpd_lane.toml -j $(SIGNOFF_LANE_JOBS) $(SIGNOFF_FLAGS)
 
-signoff-top: $(ECO)/final/6_final.gds eco-sources $(LANE_FINAL_VIEWS) signoff-lane
-	signoff run signoff/redwing_dpd_eco1.toml -j $(THREADS) $(SIGNOFF_FLAGS)
-
-signoff-release-top: $(TOP)/final/6_final.gds $(LANE_FINAL_VIEWS) signoff-lane
+signoff-top: $(TOP)/final/6_final.gds $(LANE_FINAL_VIEWS) signoff-lane
 	signoff run signoff/redwing_dpd.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
-check-final: $(LANE)/final/6_final.odb $(SIGNED_TOP)/final/6_final.odb
+check-final: $(LANE)/final/6_final.odb $(TOP)/final/6_final.odb
 	LEVEL=dpd_lane PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DB=$(LANE)/final/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl
-	LEVEL=redwing_dpd PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DB=$(SIGNED_TOP)/final/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl
+	LEVEL=redwing_dpd PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DB=$(TOP)/final/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl
 
-slvt-share: $(LANE)/final/6_final.odb $(SIGNED_TOP)/final/6_final.odb
+slvt-share: $(LANE)/final/6_final.odb $(TOP)/final/6_final.odb
 	CHECK_DB=$(LANE)/final/6_final.odb $(OPENROAD) scripts/slvt_share.tcl
-	CHECK_DB=$(SIGNED_TOP)/final/6_final.odb $(OPENROAD) scripts/slvt_share.tcl
+	CHECK_DB=$(TOP)/final/6_final.odb $(OPENROAD) scripts/slvt_share.tcl
 
 # The target is the lane's starting utilization, so it is read at the
 # floorplan, before placement adds buffers.
 lane-utilization: $(LANE)/2_2_pdn.odb
 	CHECK_DB=$< $(OPENROAD) scripts/lane_utilization.tcl
 
-reset-four-state: $(LANE)/final/6_final.odb $(SIGNED_TOP)/final/6_final.odb
+reset-four-state: $(LANE)/final/6_final.odb $(TOP)/final/6_final.odb
 	PLATFORM_DIR=$(PLATFORM_DIR) FOUR_STATE_DIR=build/four_state/dpd_lane tclsh scripts/reset_four_state.tcl dpd_lane $(LANE)/final/6_final.v
-	PLATFORM_DIR=$(PLATFORM_DIR) FOUR_STATE_DIR=build/four_state/redwing_dpd tclsh scripts/reset_four_state.tcl redwing_dpd $(SIGNED_TOP)/final/6_final.v $(LANE)/final/6_final.v
+	PLATFORM_DIR=$(PLATFORM_DIR) FOUR_STATE_DIR=build/four_state/redwing_dpd tclsh scripts/reset_four_state.tcl redwing_dpd $(TOP)/final/6_final.v $(LANE)/final/6_final.v
 
-scan-shift: $(LANE)/final/6_final.odb $(SIGNED_TOP)/final/6_final.odb
+scan-shift: $(LANE)/final/6_final.odb $(TOP)/final/6_final.odb
 	python3 scripts/scan_shift.py --top dpd_lane --work build/scan_shift/dpd_lane $(LANE)/final/6_final.v
-	python3 scripts/scan_shift.py --top redwing_dpd --work build/scan_shift/redwing_dpd $(SIGNED_TOP)/final/6_final.v $(LANE)/final/6_final.v \
+	python3 scripts/scan_shift.py --top redwing_dpd --work build/scan_shift/redwing_dpd $(TOP)/final/6_final.v $(LANE)/final/6_final.v \
 		--model tb/fakeram_256x64.v --model tb/fakeram_256x128.v
 
 # Sign-off reads each lane as a hardened block, so the receive and transmit
 # ports meet no cell there; this check follows them into the lane's netlist.
-port-buffers: $(LANE)/final/6_final.odb $(SIGNED_TOP)/final/6_final.odb
-	NETLISTS="$(LANE)/final/6_final.v $(SIGNED_TOP)/final/6_final.v" TOP=redwing_dpd SDC=constraints/redwing_dpd_func.sdc \
+port-buffers: $(LANE)/final/6_final.odb $(TOP)/final/6_final.odb
+	NETLISTS="$(LANE)/final/6_final.v $(TOP)/final/6_final.v" TOP=redwing_dpd SDC=constraints/redwing_dpd_func.sdc \
 		PLATFORM_DIR=$(PLATFORM_DIR) sta -no_splash -exit scripts/port_buffers.tcl < /dev/null 2>&1 | tee build/port_buffers.log
 
 # The same check on its bad input must fail on exactly the three bad ports.
@@ -367,13 +357,13 @@ exceptions-case:
 	grep -q '^handoff_exceptions: tests/cases/exceptions_bad.sdc:12: set_max_delay has no reason' build/exceptions_case.log
 	test "$$(grep -c 'has no reason' build/exceptions_case.log)" -eq 2
 
-FLAT_INPUTS = TOP_NETLIST=$(SIGNED_TOP)/final/6_final.v LANE_NETLIST=$(LANE)/final/6_final.v \
-	TOP_SPEF=$(SIGNED_TOP)/final/6_final.spef LANE_SPEF=$(LANE)/final/6_final.spef \
+FLAT_INPUTS = TOP_NETLIST=$(TOP)/final/6_final.v LANE_NETLIST=$(LANE)/final/6_final.v \
+	TOP_SPEF=$(TOP)/final/6_final.spef LANE_SPEF=$(LANE)/final/6_final.spef \
 	LANE_LIB_DIR=$(LANE)/final REPORT_DIR=build/flat PLATFORM_DIR=$(PLATFORM_DIR)
 
 FLAT_CHECKS := flat-func-SS flat-func-FF flat-shift-SS flat-shift-FF
 
-$(FLAT_CHECKS): flat-%: $(LANE)/final/6_final.odb $(SIGNED_TOP)/final/6_final.odb
+$(FLAT_CHECKS): flat-%: $(LANE)/final/6_final.odb $(TOP)/final/6_final.odb
 	mkdir -p build/flat
 	$(FLAT_INPUTS) MODE=$(word 1,$(subst -, ,$*)) CORNER=$(word 2,$(subst -, ,$*)) \
 		sta -no_splash -exit scripts/flat_checks.tcl < /dev/null 2>&1 | tee build/flat/flat_$*.log
@@ -382,8 +372,8 @@ $(FLAT_CHECKS): flat-%: $(LANE)/final/6_final.odb $(SIGNED_TOP)/final/6_final.od
 # as the top's sign-off sees them.
 VIEW_WINDOWS := view-windows-SS view-windows-FF
 
-$(VIEW_WINDOWS): view-windows-%: $(SIGNED_TOP)/final/6_final.odb $(LANE_FINAL_VIEWS)
+$(VIEW_WINDOWS): view-windows-%: $(TOP)/final/6_final.odb $(LANE_FINAL_VIEWS)
 	mkdir -p build/view_windows
-	CORNER=$* LEVEL=redwing_dpd PLATFORM_DIR=$(PLATFORM_DIR) LANE_VIEWS=$(LANE)/final TOP_DB=$(SIGNED_TOP)/final/6_final.odb \
-		TOP_SPEF=$(SIGNED_TOP)/final/6_final.spef REPORT_DIR=build/view_windows \
+	CORNER=$* LEVEL=redwing_dpd PLATFORM_DIR=$(PLATFORM_DIR) LANE_VIEWS=$(LANE)/final TOP_DB=$(TOP)/final/6_final.odb \
+		TOP_SPEF=$(TOP)/final/6_final.spef REPORT_DIR=build/view_windows \
 		$(OPENROAD) scripts/view_windows.tcl 2>&1 | tee build/view_windows/view_windows_$*.log

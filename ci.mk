@@ -3,7 +3,7 @@
 # check writes its verdict to build/ci/NAME.result, and a check with no verdict
 # counts as failed.
 CI_DIR := build/ci
-CI_CHECKS := model top-bench lane-bench lane-flow top-early port-case held-case exceptions-case eco-bench eco-frozen
+CI_CHECKS := model top-bench lane-bench lane-flow top-early port-case held-case exceptions-case spares-case
 
 .PHONY: ci $(addprefix ci-,$(CI_CHECKS))
 
@@ -54,13 +54,9 @@ ci-lane-flow:
 ci-top-early:
 	$(call ci_check,top-early,$(MAKE) --no-print-directory top-synth THREADS=1 && signoff run signoff/redwing_dpd.toml --early $(TOP)/synth/1_2_yosys.v --out $(CI_DIR)/top-early)
 
-# The release 1.2 ECO: its patched RTL and bench under the ECO's own
-# configuration, and its new bench run on release 1.1's RTL, which must fail
-# there at k = -1 alone.
-ECO_BENCH_CHECKS := lock,design,bench
-
-ci-eco-bench:
-	$(call ci_check,eco-bench,$(MAKE) --no-print-directory eco-sources && signoff run signoff/redwing_dpd_eco1.toml --only $(ECO_BENCH_CHECKS) -j 3 --out $(CI_DIR)/eco)
-
-ci-eco-frozen:
-	$(call ci_check,eco-frozen,$(MAKE) --no-print-directory eco-bench-frozen)
+# The spare check on its bad input, then on the lane's spare stage. Making
+# that stage walks the lane's stamps from synthesis on, in the build folder
+# that ci-lane-flow writes, so this check starts once that one has ended and
+# finds the global placement built.
+ci-spares-case: ci-lane-flow
+	$(call ci_check,spares-case,$(MAKE) --no-print-directory spares-case spares-placed THREADS=4)

@@ -10,14 +10,19 @@ HANDOFF_MODES := func shift
 # path, which no rule of the flow matches, so that make takes the final
 # databases as they are and never runs a stage of the flow for them.
 FINAL_dpd_lane ?= $(LANE)/final
+FINAL_redwing_dpd ?= $(TOP)/final
 handoff_final = $(abspath $(FINAL_$(1)))
 
-# The top is handed off from its functional ECO, which the manifest names.
-# Release 1.1's own top views are built with
-#   make handoff FINAL_redwing_dpd=build/redwing_dpd/final HANDOFF_ECO= HANDOFF_DIR=build/handoff-1.1
-FINAL_redwing_dpd ?= build/redwing_dpd_eco1/final
-HANDOFF_ECO ?= eco1, functional ECO on release 1.1 (commit c4af62c)
+# A top patched by a functional ECO is handed off from the ECO level's final
+# folder, and the manifest names the ECO:
+#   make handoff FINAL_redwing_dpd=build/LEVEL/final HANDOFF_ECO='LEVEL, functional ECO on release 2.0'
+HANDOFF_ECO ?=
 HANDOFF_ECO_redwing_dpd = $(HANDOFF_ECO)
+
+# The spare lists are taken from the final folders as they are, like the
+# databases, so make spare-lists writes them before the hand-off. The
+# manifest names their generator.
+SPARE_LIST_GENERATOR ?= scripts/spare_list.tcl
 
 # Forwarded clock outputs, given one combinational arc from core_clk each.
 FORWARDED_CLOCK_ARC ?= scripts/forwarded_clock_arc.py
@@ -31,7 +36,7 @@ HANDOFF_TCL := flow/libraries.tcl flow/wires.tcl flow/constraints.tcl
 
 handoff_views = $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.odb .gds .lef .v \
 	$(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
-	$(foreach mode,$(HANDOFF_MODES),_$(mode).sdc _$(mode)_exceptions.txt))
+	$(foreach mode,$(HANDOFF_MODES),_$(mode).sdc _$(mode)_exceptions.txt) _spares.csv)
 
 # Every file is checked once it is written, and a missing or empty one fails.
 handoff_check = for file in $(1); do test -s $$file || { echo "handoff: $$file is missing or empty"; exit 1; }; done
@@ -50,8 +55,17 @@ $(addprefix $(call handoff_final,$(1))/6_final.,odb gds v spef):
 	@echo "handoff: $$@ is missing, so the flow has not finished $(1)"
 	@exit 1
 
+$(call handoff_final,$(1))/$(1)_spares.csv:
+	@echo "handoff: $$@ is missing, and make spare-lists writes it"
+	@exit 1
+
 # COPIES
 $(addprefix $(HANDOFF_DIR)/$(1)/$(1).,odb gds v): $(HANDOFF_DIR)/$(1)/$(1).%: $(call handoff_final,$(1))/6_final.%
+	mkdir -p $$(@D)
+	cp $$< $$@
+	$$(call handoff_check,$$@)
+
+$(HANDOFF_DIR)/$(1)/$(1)_spares.csv: $(call handoff_final,$(1))/$(1)_spares.csv
 	mkdir -p $$(@D)
 	cp $$< $$@
 	$$(call handoff_check,$$@)
@@ -100,7 +114,7 @@ $(HANDOFF_DIR)/$(1)/manifest.txt: $(call handoff_views,$(1)) scripts/handoff_man
 	$$(call handoff_check,$$(call handoff_views,$(1)))
 	python3 scripts/handoff_manifest.py $(HANDOFF_DIR)/$(1) $(1) --run '$(RUN)' \
 		--forwarded-clocks '$(FORWARDED_CLOCKS_$(1))' $(if $(HANDOFF_BLOCK_$(1)),--block $(HANDOFF_BLOCK_$(1))) \
-		$(if $(HANDOFF_ECO_$(1)),--eco '$(HANDOFF_ECO_$(1))')
+		--spare-list '$(SPARE_LIST_GENERATOR)' $(if $(HANDOFF_ECO_$(1)),--eco '$(HANDOFF_ECO_$(1))')
 	$$(call handoff_check,$$@)
 endef
 

@@ -120,7 +120,8 @@
       "+test=restart",
       "+test=weighting",
       "+test=rounding",
-      "+test=errors"
+      "+test=errors",
+      "+test=command_reset"
     ]
   },
   "spec": "doc/specification.rst",

@@ -356,18 +356,19 @@ def cone(netlist, bit):
 
 
 # TCL OUTPUT
-# Instance names take the database's form, with escaped brackets. Nets of the
-# copied cones are named after the patched netlist's nets.
+# Instance names take the database's form, with escaped brackets. Nets and
+# cells of the copied cones are named after the patched netlist's, behind the
+# ECO's prefix, which the route stage reads to tell the new nets.
 def database_name(name):
     return name.replace("[", "\\[").replace("]", "\\]")
 
 
-def net_name(bit):
-    return "eco1" + re.sub(r"[^A-Za-z0-9]+", "_", "_" + bit_name(bit)).rstrip("_")
+def net_name(prefix, bit):
+    return prefix + re.sub(r"[^A-Za-z0-9]+", "_", "_" + bit_name(bit)).rstrip("_")
 
 
-def cell_name(name):
-    return "eco1" + re.sub(r"[^A-Za-z0-9]+", "_", "_" + name).rstrip("_")
+def cell_name(prefix, name):
+    return prefix + re.sub(r"[^A-Za-z0-9]+", "_", "_" + name).rstrip("_")
 
 
 def leaf_record(netlist, bit):
@@ -386,7 +387,10 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--prefix", required=True)
     args = parser.parse_args()
+    if not re.fullmatch(r"[A-Za-z][A-Za-z0-9_]*", args.prefix):
+        sys.exit(f"eco_cones: prefix {args.prefix} is not a plain name")
 
     directions = read_lefs(args.lef)
     functions = read_functions(args.liberty)
@@ -458,18 +462,18 @@ def main():
     lines.append("set eco_registers {")
     for name, kind, master, pin, bit in registers:
         clock = bit_name(patched.cells[name][1]["CLK"][0])
-        lines.append(f"    {{{{{database_name(name)}}} {kind} {master} {pin} {net_name(bit)} {clock}}}")
+        lines.append(f"    {{{{{database_name(name)}}} {kind} {master} {pin} {net_name(args.prefix, bit)} {clock}}}")
     lines.append("}")
     lines.append("")
     lines.append("set eco_leaves {")
-    for leaf, record in sorted(leaves.items(), key=lambda item: net_name(item[0])):
-        lines.append(f"    {net_name(leaf)} {{{record}}}")
+    for leaf, record in sorted(leaves.items(), key=lambda item: net_name(args.prefix, item[0])):
+        lines.append(f"    {net_name(args.prefix, leaf)} {{{record}}}")
     lines.append("}")
     lines.append("")
     lines.append("set eco_cells {")
     for name, (master, pins) in sorted(cells.items()):
-        connections = " ".join(f"{pin} {net_name(bits[0])}" for pin, bits in sorted(pins.items()))
-        lines.append(f"    {{{cell_name(name)} {master} {{{connections}}}}}")
+        connections = " ".join(f"{pin} {net_name(args.prefix, bits[0])}" for pin, bits in sorted(pins.items()))
+        lines.append(f"    {{{cell_name(args.prefix, name)} {master} {{{connections}}}}}")
     lines.append("}")
 
     with open(args.tcl, "w") as output:

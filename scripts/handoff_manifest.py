@@ -69,10 +69,17 @@ def main():
     parser.add_argument("--forwarded-clocks", required=True)
     parser.add_argument("--block")
     parser.add_argument("--eco")
+    parser.add_argument("--spare-list", metavar="GENERATOR")
     arguments = parser.parse_args()
 
+    kinds = list(KINDS)
+    if arguments.spare_list is not None:
+        if not arguments.spare_list.strip():
+            fail("--spare-list names no generator")
+        kinds.append(("_spares.csv", f"spare cells, written by {arguments.spare_list}"))
+
     rows = []
-    for suffix, kind in KINDS:
+    for suffix, kind in kinds:
         name = arguments.level + suffix
         path = os.path.join(arguments.folder, name)
         if not os.path.isfile(path) or os.path.getsize(path) == 0:

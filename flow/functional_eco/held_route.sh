@@ -1,23 +1,25 @@
 #!/bin/bash
 # HELD ROUTING ROUNDS
-# Usage: held_route.sh LEVEL DIR ROUNDS ITERATIONS OUTPUT
-# Each round routes the touched nets in a scratch session with every other
-# signal net held (flow/eco1/held_route.tcl), then splices their wiring into
-# the guided database (flow/eco1/splice.tcl) and compares the router's checker
-# in the routed nets' region before and after (flow/eco1/region_check.tcl). A
-# round releases the held nets that the router's markers name, or, once the
-# router ends clean, looks at the markers that the splice added: a corner
-# spacing marker at a routed corner blocks its gap in the next round, which
-# starts from the spliced layout and routes only the nets at such corners
-# again, and the held nets that other new markers name are released to it.
-# The stage ends once no new marker names a held net, and fails if the
-# router's markers name none, or after the last round.
+# Usage: NETS_FILE=FILE held_route.sh LEVEL DIR ROUNDS ITERATIONS OUTPUT
+# Each round routes the touched nets (NETS_FILE) in a scratch session with
+# every other signal net held (held_route.tcl), then splices their wiring into
+# the guided database (splice.tcl) and compares the router's checker in the
+# routed nets' region before and after (region_check.tcl). A round releases
+# the held nets that the router's markers name, or, once the router ends
+# clean, looks at the markers that the splice added: a corner spacing marker
+# at a routed corner blocks its gap in the next round, which starts from the
+# spliced layout and routes only the nets at such corners again, and the held
+# nets that other new markers name are released to it. The stage ends once no
+# new marker names a held net, and fails if the router's markers name none, or
+# after the last round.
 set -euo pipefail
 level=$1
 dir=$2
 rounds=$3
 iterations=$4
 output=$5
+nets=${NETS_FILE:?NETS_FILE must name the touched nets}
+scripts=$(dirname "$0")
 released=$dir/patch/released.txt
 blockages=$dir/patch/blockages.txt
 ripup=$dir/patch/ripup.txt
@@ -62,12 +64,12 @@ release() {
 }
 
 common="LEVEL=$level PLATFORM_DIR=$PLATFORM_DIR LANE_VIEWS=$LANE_VIEWS REPORTS_DIR=$dir/reports
-    NETS_FILE=$dir/patch/nets.txt RELEASED_FILE=$released BLOCKAGES_FILE=$blockages"
+    NETS_FILE=$nets RELEASED_FILE=$released BLOCKAGES_FILE=$blockages"
 for ((round = 0; round < rounds; round++)); do
     log=$dir/logs/5_2_held_$round.log
     env $common HELD_DEF=$base RIPUP_FILE=$ripup HELD_GUIDES=$dir/5_2_guides.guide \
         BLOCKING_FILE=$dir/patch/blocking_$round.txt HELD_ITERATIONS=$iterations OUTPUT_DB=$dir/5_2_held.odb \
-        $OPENROAD flow/eco1/held_route.tcl > "$log" 2>&1 || { tail -20 "$log"; exit 1; }
+        $OPENROAD $scripts/held_route.tcl > "$log" 2>&1 || { tail -20 "$log"; exit 1; }
     read_count "Held route" "$log"
     echo "round $round: $(grep -c . "$released" || true) released, $markers router markers, $blocking held nets in them"
     if ((markers > 0)); then
@@ -76,7 +78,7 @@ for ((round = 0; round < rounds; round++)); do
     fi
     log=$dir/logs/5_2_splice_$round.log
     env $common INPUT_DB=$dir/5_2_guides.odb HELD_DB=$dir/5_2_held.odb REGION_FILE=$dir/patch/region.txt \
-        OUTPUT_DB=$output.new OUTPUT_DEF=$dir/5_2_splice_$round.def $OPENROAD flow/eco1/splice.tcl > "$log" 2>&1 || { tail -20 "$log"; exit 1; }
+        OUTPUT_DB=$output.new OUTPUT_DEF=$dir/5_2_splice_$round.def $OPENROAD $scripts/splice.tcl > "$log" 2>&1 || { tail -20 "$log"; exit 1; }
     echo "round $round: $(grep '^Nets spliced' "$log")"
     for state in before after; do
         log=$dir/logs/5_2_check_${state}_$round.log
@@ -89,7 +91,7 @@ for ((round = 0; round < rounds; round++)); do
                 NEW_BLOCKAGES_FILE=$dir/patch/blockages_$round.txt RIPUP_FILE=$dir/patch/ripup_$round.txt"
         fi
         env $common INPUT_DB=$db REGION_FILE=$dir/patch/region.txt MARKERS_FILE=$dir/reports/5_2_markers_$state.rpt $extra \
-            $OPENROAD flow/eco1/region_check.tcl > "$log" 2>&1 || { tail -20 "$log"; exit 1; }
+            $OPENROAD $scripts/region_check.tcl > "$log" 2>&1 || { tail -20 "$log"; exit 1; }
     done
     read_splice "$log"
     corners=$(grep -c . "$dir/patch/blockages_$round.txt" || true)

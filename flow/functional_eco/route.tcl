@@ -10,7 +10,8 @@ set block [ord::get_db_block]
 # session of its own, so each new net is made again here and each changed net
 # joined to one of its pins again, and their old wires are removed. A new net
 # that the router never saw gets no guides, and the detailed router then
-# leaves it open without a marker.
+# leaves it open without a marker. The new nets are those whose names start
+# with the cone copy's prefix (NET_PREFIX).
 set names [split [string trim [read [open $::env(NETS_FILE)]]] \n]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 global_route -start_incremental
@@ -20,7 +21,7 @@ foreach name $names {
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
-    if {[string match eco1_* $name]} {
+    if {[string match $::env(NET_PREFIX)_* $name]} {
         set iterms [$net getITerms]
         odb::dbNet_destroy $net
         set net [odb::dbNet_create $block $name]
@@ -35,7 +36,7 @@ foreach name $names {
     }
 }
 puts "ECO nets routed again: [llength $names]"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco1.rpt
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_$::env(LEVEL).rpt
 
 set unguided {}
 foreach name $names {

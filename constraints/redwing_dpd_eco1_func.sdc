@@ -1,1 +1,0 @@
-redwing_dpd_func.sdc

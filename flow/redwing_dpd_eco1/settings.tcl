@@ -1,1 +1,0 @@
-source flow/redwing_dpd/settings.tcl
