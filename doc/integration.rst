@@ -476,8 +476,7 @@ Behaviour at the ports that software must allow for, from the interface
 specification (Registers and Requests that meet):
 
 * A CMD write that the core side took is answered OKAY even when the core
-  reset stops its update or capture a few edges later (see Software). Release
-  1.1 also answered OKAY for one that the reset dropped.
+  reset stops its update or capture a few edges later (see Software).
 * A memory write that reaches its SRAM on the first to third ``core_clk`` edge
   after ``core_rst_n`` falls has taken effect, although it may be answered
   SLVERR.

@@ -3,8 +3,7 @@ Redwing-DPD interface
 
 This is what is seen at the ports and registers of ``redwing_dpd`` and of its
 lane partition ``dpd_lane``. The function behind them is in the specification.
-Times are in ``core_clk`` cycles unless stated. It describes release 1.2,
-and says where release 1.1 (commit ``c4af62c``) behaves otherwise.
+Times are in ``core_clk`` cycles unless stated.
 
 Top ports
 ---------
@@ -189,15 +188,15 @@ STATUS.CORE_IN_RESET follows the core reset one ``cfg_clk`` cycle late. An
 access that the slave accepts in the last cycle in which it still sees the core
 reset waits for the core side and then completes normally.
 
-A CMD write that the slave passes to the core side is answered one ``cfg_clk``
-cycle after it starts the command's pulse. The
-answer comes from a core register that is loaded on the ``core_clk`` edge that
-takes the command, and that records whether the core side was out of reset and
-locked on that edge. A command is therefore answered OKAY when the core side
-took it, and SLVERR when the core reset dropped it. A dropped command has no
-effect, except on P_LATCHED at k = -1 in the table below. A command
-that was taken is answered OKAY even where the core reset stops its update or
-capture a few edges later. Such an update has already latched the lane powers,
+A CMD write that the slave passes to the core side is answered one
+``cfg_clk`` cycle after it starts the command's pulse. The answer comes from a
+core register that is loaded on the ``core_clk`` edge that takes the command,
+and that records whether the core side was out of reset and locked on that
+edge. A command is therefore answered OKAY when the core side took it, and
+SLVERR when the core reset dropped it. A dropped command has no effect, except
+on P_LATCHED at k = -1 in the table below. A command that was taken is
+answered OKAY even where the core reset stops its update or capture a few
+edges later. Such an update has already latched the lane powers,
 which P_LATCHED shows, but no UPDATE_DONE or CAPTURE_DONE follows.
 
 The table gives the outcome for each ``core_clk`` edge on which ``core_rst_n``
@@ -208,32 +207,33 @@ pulse. The core side takes the command on edge C+1. Edge C+k is the first
 edge C+k+2. Edges are counted in ``core_clk`` cycles, so C+2 is the next
 ``cfg_clk`` edge.
 
-=========  ================================  =====================  ===================
-k          core side                         answer                 release 1.1
-=========  ================================  =====================  ===================
--4         the slave sees the core in        SLVERR on edge C       same
+=========  ================================  =====================
+k          core side                         answer
+=========  ================================  =====================
+-4         the slave sees the core in        SLVERR on edge C
            reset and passes no command
--3, -2     command dropped                   SLVERR on edge C+2     same
--1         command dropped, P_LATCHED        SLVERR on edge C+2     OKAY on edge C+2
+-3, -2     command dropped                   SLVERR on edge C+2
+-1         command dropped, P_LATCHED        SLVERR on edge C+2
            loaded by an UPDATE
-0 to 4     command taken on edge C+1,        OKAY on edge C+2       same
+0 to 4     command taken on edge C+1,        OKAY on edge C+2
            stopped on edge C+k+2
-=========  ================================  =====================  ===================
+=========  ================================  =====================
 
 An earlier assertion is answered like k = -4, and a later one stops a command
 that has run longer. At k = -1 the reset reaches the sequencer on edge C+1, the
 edge that takes the command. The update does not run, but the registers that
 latch the lane powers at a trigger have no reset, so an UPDATE loads them and
 P_LATCHED shows the powers of that edge although the command is answered
-SLVERR. After a cfg reset this counts as the next latch. A CAPTURE or BUF_RESTART dropped there has no effect. A CAPTURE that is
-taken writes its first input word on edge C+6, so one stopped at k = 3 or
-earlier leaves the capture memories unchanged.
+SLVERR. After a cfg reset this counts as the next latch. A CAPTURE or
+BUF_RESTART dropped there has no effect. A CAPTURE that is taken writes its
+first input word on edge C+6, so one stopped at k = 3 or earlier leaves the
+capture memories unchanged.
 
-Release 1.1 (commit c4af62c) decided the answer from the slave's own copy of
-the core reset, which lags the core registers by one ``cfg_clk`` cycle. It answered OKAY for a command that met the core reset at
-k = -1, although the core side had dropped it. Software written for release 1.1
-reads STATUS.CORE_IN_RESET, or issues the command again, after a core reset,
-and still works with release 1.2.
+Release 1.1 (commit ``c4af62c``) decided the answer from the slave's copy of
+the core reset, one ``cfg_clk`` cycle behind the core registers, and answered
+OKAY for a command dropped at k = -1. Software that reads
+STATUS.CORE_IN_RESET, or issues the command again, after a core reset works
+with either answer.
 
 Requests that meet
 ------------------

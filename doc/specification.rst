@@ -442,12 +442,18 @@ run while ``core_rst_n`` is asserted. ``core_rst_n`` must be held low for at
 least 16 ``core_clk`` cycles. ``cfg_clk`` must run while ``cfg_rst_n`` is
 asserted.
 
-The answer to a CMD write comes from a core register loaded on the edge that
-takes the command, so a command that the core reset drops is answered SLVERR
-and one that the core side takes is answered OKAY. Release 1.1 decided it from
-the slave's copy of the core reset, one ``cfg_clk`` cycle behind, and answered
-OKAY for a command dropped on that cycle. The interface specification gives the
-answer for each edge (Registers) and what each reset alone does (Resets).
+The answer to a CMD write comes from ``command_taken``, a ``core_clk``
+register that samples the core reset and the lock to ``cfg_clk`` on every edge.
+On the edge that takes a command it holds exactly the condition under which
+the sequencer, the capture unit and the buffer controller act, and the slave
+reads it on the next ``cfg_clk`` edge. A command that the core reset drops is
+therefore answered SLVERR, and one that the core side takes is answered OKAY.
+The registers that latch the lane powers at a trigger have no reset, so an
+UPDATE that the reset drops on the edge that would take it still loads
+P_LATCHED. Release 1.1 decided the answer from the slave's copy of the core
+reset, one ``cfg_clk`` cycle behind, and answered OKAY for a command dropped
+on that cycle. The interface specification gives the answer for each edge
+(Registers) and what each reset alone does (Resets).
 
 Floorplan
 ---------
@@ -631,6 +637,116 @@ takes setup time from its inputs and hold time from its read paths.
 Every figure of the table is a late arrival with the 5% derate, as the flat
 timing session reads it.
 
+Spare cells
+-----------
+
+Both levels carry groups of spare cells on a grid over their standard-cell
+area, so that a late fix can be made in the metal layers alone (Metal-only ECO
+procedure, below). Every group holds the same 11 cells, in three rows about
+its grid point.
+
+=============  ====  =====  ========================  ==============  ======================================
+cell           Vt    count  inputs                    output at rest  use
+=============  ====  =====  ========================  ==============  ======================================
+TIELOx1        RVT   1                                low             the group's tie-low net
+TIEHIx1        RVT   1                                high            the group's tie-high net
+INVx2          RVT   2      A low                     high            polarity, hold and drive fixes
+BUFx4          LVT   1      A low                     low             hold and drive fixes
+NAND2x1        RVT   1      A, B high                 low             control logic
+NOR2x1         RVT   1      A, B low                  high            control logic
+AO21x1         RVT   1      A1, A2, B low             low             control logic
+OA21x2         RVT   1      A1, A2, B high            high            control logic
+XOR2x1         RVT   1      A, B low                  low             the datapath's sign and parity terms
+DFFASRHQNx1    RVT   1      CLK, D, RESETN low,       QN high         a late register or a retiming fix
+                            SETN high
+=============  ====  =====  ========================  ==============  ======================================
+
+The choices follow from the fixes we expect.
+
+* The two inverters and the buffer correct a polarity, fix hold or drive a
+  load that has grown. The buffer is LVT like the flow's repair buffers, and
+  the logic gates are RVT like the logic around them.
+* NAND2 and NOR2, with the AO21 and OA21 complex gates, form the small terms
+  of a control fix, such as one more condition in an enable or a decode.
+* XOR2 forms the sign and parity terms of the datapath, which no other spare
+  does in one cell.
+* The flop with a reset takes a register that a fix adds late, or a retiming
+  fix.
+* Each group has its own tie cells, so that a spare input is freed by cutting
+  metal alone and no tie cell has to be added.
+
+The NAND and OA21 inputs and the flop's SETN are tied high, and every other
+input, the flop's clock, data and RESETN included, is tied low. Every output
+therefore rests at a known value, and the flop sits in reset with QN high, so
+the reset and simulation checks see a known state. The outputs are left open.
+In each group the tie-low net carries 13 loads and the tie-high net 6.
+
+A group is named ``spare_cC_rR`` after its column and row on the grid. Its
+cells are ``spare_cC_rR_`` followed by ``tie_low``, ``tie_high``, ``inv0``,
+``inv1``, ``buf``, ``nand``, ``nor``, ``ao``, ``oa``, ``xor`` and ``flop``,
+and its tie nets are ``spare_cC_rR_low`` and ``spare_cC_rR_high``.
+
+Placement
+~~~~~~~~~
+
+The groups are created after global placement, each centred on its grid
+point, and detailed placement legalizes them with the other cells. They are
+then held FIRM, so that no later legalization moves them. The gates, the ties
+and the tie nets are dont_touch, so repair can neither resize nor remove them.
+The flop is left free, because a dont_touch flop stops the tree builder. With
+its clock tied it is on no tree and on no timing path.
+
+===================================  ======================  ======================
+item                                 lane                    top
+===================================  ======================  ======================
+grid pitch                           12.787 x 11.914 um      38.592 x 62 um
+first grid point                     (8.014, 7.577) um       (35.748, 54) um
+groups                               40 (5 x 8)              TBD
+spare cells                          440                     TBD
+share of the level's logic cells     about 1.6% of 28,000    TBD
+aim, logic cell to nearest group     10 um                   80 um
+group centre from its grid point     3 um at most            3 um at most
+===================================  ======================  ======================
+
+In the lane the grid divides the 63.936 x 95.31 um core into 5 x 8 equal
+cells, with a group at the centre of each. Half a cell's diagonal is 8.7 um,
+the farthest that a logic cell can be from a grid point, which leaves room
+within the 10 um aim for a group that legalization has moved off its point.
+A point whose group would come within 1 um of the core edge, or that lies
+within 6 um of the ``core_clk`` pin, is dropped.
+
+At the top the columns stand at half the lane pitch (38.592 um) from the
+first lane's centre (x = 35.748 um), so every other column runs down a
+channel between two lanes. The rows are 62 um apart from y = 54 um. A point
+is dropped where its group would come within 1 um of the core edge or within
+3 um of a lane or an SRAM (the 2 um macro halo and 1 um more), or where the
+point lies within 15 um of the ``core_clk`` or ``cfg_clk`` pin or its clock
+mux.
+In the lanes' rows only the channel columns keep their groups, and above the
+lanes the groups cover the band of the top's own logic. The number of groups
+at the top is taken from the release run.
+
+Scan and checks
+~~~~~~~~~~~~~~~
+
+The spare flops stay out of the scan chains. The scan report lists them
+beside the synchronizers, and chain stitching stops on any other flop that is
+left out.
+
+``make spares`` (``scripts/spare_check.tcl``) checks each level for:
+
+* the number of groups and spare cells, and their share of the level's logic
+  cells, which must lie between 1% and 2%,
+* the distance from every logic cell to the nearest complete group, against
+  the level's aim,
+* every spare input on its group's tie net as in the table above, and every
+  spare output open,
+* every spare flop off the clock trees and out of the scan chains,
+* each group's centre within 3 um of its grid point.
+
+The hand-off carries a spare list for each level (``scripts/spare_list.tcl``)
+that gives every spare's instance, cell, location and tie nets.
+
 Timing exceptions
 -----------------
 
@@ -725,3 +841,130 @@ synthesis, not a planned size.
 The die area goals of the sign-off limits come from the measured outline at
 58% lane utilization and 3:1, 6,620 um2 for the lane and 124,712 um2 for the
 top, and are set at 6,660 and 125,400 um2.
+
+Metal-only ECO procedure
+------------------------
+
+Once a release's base layers are made, a fix can change its metal alone. We
+make such a fix with the spare cells, as a script on that release's final
+database, with any RTL or bench change as a patch that make applies to a copy,
+and sign it off in a configuration of its own with the level's limits, a
+frozen table and its own goals. The frozen RTL, constraints and flow scripts
+stay as they are.
+
+What may change
+~~~~~~~~~~~~~~~
+
+Only the metal and via layers change. No cell is added, removed, moved,
+flipped or resized, the spares included, and the fill stays where it is. A
+swap between the RVT, LVT and SLVT flavours of a footprint changes the
+threshold implant, so it counts as a resize. The flow's own ECO rounds, which
+add delay buffers and swap flavours to trim the clock branches (Clock trees),
+therefore never run in a metal-only ECO. Gates of the old logic that a fix
+leaves driving nothing stay in place, with their inputs still connected.
+
+Wiring in a spare
+~~~~~~~~~~~~~~~~~
+
+A spare is taken off its ties and wired in as follows.
+
+1. For each input that the fix uses, the wire from the input to its tie net is
+   cut. Inputs that the fix leaves unused stay tied.
+2. The inputs are connected to the nets that drive them, and the output, on a
+   new net, to its loads. A load that the spare takes over leaves its old net.
+3. The new nets, the nets that gained or lost a pin, and the tie nets that
+   lost a load are routed.
+
+odb refuses to connect or disconnect a pin of a dont_touch cell or net, so the
+edit clears dont_touch on each spare that it takes and on that group's tie
+nets first. It stays cleared, because the route stage connects a pin of each
+touched net again.
+
+A spare flop's clock input joins a clock net, the leaf of the nearest register
+of its clock, and its RESETN moves to the group's tie-high net. The design
+resets synchronously (Resets), so the flop's reset comes in through the logic
+at its D input, as every other register's does. The new sink was not there
+when the tree was balanced, and no buffer can be added, so its arrival must be
+balanced by hand, through the choice of leaf and the route of its clock wire,
+and checked on the extraction. The flop has QN alone, so the logic around it
+or a spare inverter takes up the inversion. It has no scan input and stays out
+of the chains.
+
+Finding the change
+~~~~~~~~~~~~~~~~~~
+
+We synthesize the new RTL with the level's own settings and compare every
+register's input cone in both netlists with ``scripts/eco_cones.py``, by
+structure and then on random patterns, as release 1.2's functional ECO did
+(run record "Functional ECO: the CMD answer at the core reset"). The changed
+and new registers and their cones are the change. They are mapped, by hand or
+by script, onto the cells of the nearest complete spare groups. Sign-off's
+``equiv`` then proves the ECO's netlist against the new synthesis, and ``rtl``
+against the new RTL.
+
+Routing
+~~~~~~~
+
+The changed nets are routed with every other net held as special wiring, so
+that the detailed router can neither rip up nor move it. This is the held
+route of the functional ECO (run record "Functional ECO routed with its
+neighbours held"), whose scripts are in ``flow/functional_eco``.
+
+====================  ================================================  ==============
+script                what it does                                      metal-only ECO
+====================  ================================================  ==============
+``patch.tcl``         copies the changed cones as new cells, sweeps     not run as it
+                      the dead gates, places the new cells, clocks and  stands
+                      stitches a new flop, lists the touched nets
+``route.tcl``         incremental global route of the touched nets,     used
+                      fill, and the DEF and guides for the rounds
+``held_route.sh``     runs the rounds of the three scripts below        used
+``held_route.tcl``    routes the touched nets in a scratch session      used
+                      from the DEF, every other signal net held
+``splice.tcl``        copies the routed wires into the database,        used
+                      compares each copy with its source, checks
+                      antennas
+``region_check.tcl``  the router's checker in the routed nets' region,  used
+                      before and after each splice
+====================  ================================================  ==============
+
+``patch.tcl`` creates and places cells, which a metal-only ECO must never do.
+A metal-only ECO uses it for the wiring alone, the connections to the spares
+and the list of touched nets, with cell creation, the sweep and placement
+left out, or does that wiring in an edit script of its own and does not run
+``patch.tcl`` at all. The other five scripts serve both kinds of ECO. In a
+metal-only ECO the fill step of ``route.tcl`` must place nothing, since no
+cell has been removed, and ``base_layers`` confirms it.
+
+ECO sign-off
+~~~~~~~~~~~~
+
+The ECO's configuration holds a frozen table against the release's final
+database, with these entries from sign-off's ``frozen`` check.
+
+============  ===================================================================
+entry         metal-only ECO
+============  ===================================================================
+``start``     the release's final database
+``keep``      ``base_layers``, ``placement``, ``clock_tree``, ``ports``, ``pins``,
+              ``pin_order``, ``outline``
+``layers``    the metal and via layers whose wires, vias and fill the fix must
+              leave as they are, where there are any
+``except``    a spare flop or buffer that joins a clock net, named as the
+              ``clock_tree`` failure prints it
+``reason``    why each name under ``except`` may differ
+============  ===================================================================
+
+``netlist`` is not kept, since every spare wired in changes connections.
+``logic`` is kept only where a fix is made of buffers and inverter pairs
+alone, as a hold or drive fix is. The goals hold ``cells_added``,
+``cells_removed``, ``cells_moved`` and ``cells_resized`` at 0, and
+``nets_rerouted`` at a bound set from the fix's touched nets before the
+route.
+
+Sign-off counts the rerouted nets but does not name them.
+``scripts/rerouted_nets.tcl`` compares the base and the ECO database net by
+net and names each net whose wiring differs. The ECO's run record lists them
+all against the ``nets_rerouted`` count, so that every net that the router
+moved is accounted for. Release 1.2's record left 7 of its 122 rerouted nets
+unnamed.

@@ -314,28 +314,27 @@ def capture_words(in_samples, out_samples, first_index):
 RESET_DOMAIN_FLOPS = 2
 
 
-def command_outcome(k, release="1.2"):
+def command_outcome(k):
     def sees_reset(edge):
         return edge >= k + RESET_DOMAIN_FLOPS
 
     # The slave passes the command on C unless its copy of the core reset,
     # loaded on C-2, already shows the reset.
     if sees_reset(-2):
-        return {"passed": False, "taken": False, "answer": "SLVERR", "answer_edge": 0, "stop_edge": None}
+        return {"passed": False, "taken": False, "answer": "SLVERR", "answer_edge": 0, "stop_edge": None,
+                "latches_powers": False}
 
-    # The core side takes the command on C+1. Release 1.1 answered from the
-    # slave's copy loaded on C, release 1.2 from a core register loaded on C+1.
+    # The core side takes the command on C+1, and the answer comes from a core
+    # register that records on that edge whether the takers were out of reset.
+    # The trigger's latch registers have no reset and load on C+1 while the
+    # lock flag loaded on C still shows the core side locked, so at k = -1 an
+    # UPDATE loads P_LATCHED although the reset drops the command.
     taken = not sees_reset(1)
-    if release == "1.1":
-        okay = not sees_reset(0)
-    elif release == "1.2":
-        okay = taken
-    else:
-        raise ValueError(f"unknown release {release}")
     return {
         "passed": True,
         "taken": taken,
-        "answer": "OKAY" if okay else "SLVERR",
+        "answer": "OKAY" if taken else "SLVERR",
         "answer_edge": 2,
         "stop_edge": k + RESET_DOMAIN_FLOPS if taken else None,
+        "latches_powers": not sees_reset(0),
     }

@@ -365,10 +365,6 @@ class CaptureTest(unittest.TestCase):
             capture_words(samples, samples, 0)
 
 
-if __name__ == "__main__":
-    unittest.main()
-
-
 class CommandResetTest(unittest.TestCase):
     def test_answer_follows_the_core_side(self):
         for k in range(-8, 9):
@@ -386,10 +382,20 @@ class CommandResetTest(unittest.TestCase):
         for k in range(0, 5):
             self.assertEqual(command_outcome(k)["stop_edge"], k + 2)
 
-    def test_release_1_1_answers_a_dropped_command_okay_at_minus_one(self):
-        for k in range(-4, 5):
-            old = command_outcome(k, "1.1")
-            new = command_outcome(k)
-            self.assertEqual(old["answer"] != new["answer"], k == -1, k)
-        self.assertEqual(command_outcome(-1, "1.1")["answer"], "OKAY")
-        self.assertFalse(command_outcome(-1, "1.1")["taken"])
+    def test_command_dropped_on_the_taking_edge(self):
+        # k = -1: the reset reaches the takers on C+1, the edge that takes the
+        # command, while the slave's own copy of the reset still shows none.
+        outcome = command_outcome(-1)
+        self.assertTrue(outcome["passed"])
+        self.assertFalse(outcome["taken"])
+        self.assertEqual((outcome["answer"], outcome["answer_edge"]), ("SLVERR", 2))
+        self.assertIsNone(outcome["stop_edge"])
+        self.assertTrue(outcome["latches_powers"])
+
+    def test_powers_latched_from_minus_one(self):
+        for k in range(-8, 9):
+            self.assertEqual(command_outcome(k)["latches_powers"], k >= -1, k)
+
+
+if __name__ == "__main__":
+    unittest.main()
