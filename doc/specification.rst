@@ -699,12 +699,12 @@ its clock tied it is on no tree and on no timing path.
 ===================================  ======================  ======================
 item                                 lane                    top
 ===================================  ======================  ======================
-grid pitch                           12.787 x 11.914 um      38.592 x 62 um
+grid pitch                           12.787 x 11.914 um      38.592 x 96 um
 first grid point                     (8.014, 7.577) um       (35.748, 54) um
-groups                               40 (5 x 8)              TBD
-spare cells                          440                     TBD
+groups                               40 (5 x 8)              20 (7 + 13)
+spare cells                          440                     220
 share of the level's logic cells     about 1.6% of 28,000    TBD
-aim, logic cell to nearest group     10 um                   80 um
+aim, logic cell to nearest group     10 um                   65 um
 group centre from its grid point     3 um at most            3 um at most
 ===================================  ======================  ======================
 
@@ -717,14 +717,16 @@ within 6 um of the ``core_clk`` pin, is dropped.
 
 At the top the columns stand at half the lane pitch (38.592 um) from the
 first lane's centre (x = 35.748 um), so every other column runs down a
-channel between two lanes. The rows are 62 um apart from y = 54 um. A point
-is dropped where its group would come within 1 um of the core edge or within
-3 um of a lane or an SRAM (the 2 um macro halo and 1 um more), or where the
-point lies within 15 um of the ``core_clk`` or ``cfg_clk`` pin or its clock
-mux.
-In the lanes' rows only the channel columns keep their groups, and above the
-lanes the groups cover the band of the top's own logic. The number of groups
-at the top is taken from the release run.
+channel between two lanes. There are two rows, at y = 54 um, the lanes'
+mid-height, and at y = 150 um, across the middle of the band of the top's
+own logic above the lanes. A point is dropped where its group would come
+within 1 um of the core edge or within 3 um of a lane or an SRAM (the 2 um
+macro halo and 1 um more), or where the point lies within 15 um of the
+``core_clk`` or ``cfg_clk`` pin or its clock mux. In the lanes' row only the
+seven channel columns keep their groups, and in the band two points fall on
+SRAMs, which leaves 13 there. The farthest logic cells from a group are the
+port buffers at the north and south edges, about 60 um away, hence the 65 um
+aim.
 
 Scan and checks
 ~~~~~~~~~~~~~~~

@@ -155,14 +155,14 @@ project's sign-off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, bench with coverage and mutants at both levels, the lane through global placement with its floorplan and constraint checks, the early sign-off of both levels, the ECO configuration's lock, design and bench, the new `command_reset` run on release 1.1's RTL (which must fail there at k = -1 alone), and the port buffer check, the shift-mode receive proof and the hand-off's exception notes on their bad inputs |
-| `make place` | both levels through synthesis, floorplan, power grid and placement |
+| `make ci` | the test command: model tests, bench with coverage and mutants at both levels (the top's with the `command_reset` run), the lane through global placement with its floorplan and constraint checks and then through its spare stage, the early sign-off of both levels, and the port buffer check, the shift-mode receive proof, the hand-off's exception notes and the spare check on their bad inputs |
+| `make place` | both levels through synthesis, floorplan, power grid, global placement, spare cells and detailed placement |
 | `make lane-final`, `make top-final` | one level to GDS: scan stitching, clock tree, shift-mode hold, global routing with the top's clock trim, detailed routing, the ECO rounds (at the top a clock trim on the extraction, then repair, extraction and checks at SS and FF in both modes, at most two rounds), fill and GDS |
-| `make eco-final` | release 1.2's top from release 1.1's final database: the patched RTL copy, its synthesis, the cone comparison, the patch with the new cells placed among locked start cells, incremental global routing of the touched nets, their detailed routing in rounds with every other net held, fill, extraction and checks at SS and FF in both modes, final views and GDS, in `build/redwing_dpd_eco1` |
-| `make signoff` | every level to GDS with the ECO on the top, `signoff run` on the lane and the ECO top (`signoff/redwing_dpd_eco1.toml`), and the project's own checks (floorplan and scan targets on the final databases, SLVT share, lane utilization, four-state reset, scan shift, port buffers across the hierarchy, flat timing with the clock figures and the window table at SS and FF in both modes, the window table on the lane's timing view), all on the ECO's top; `SIGNOFF_FLAGS=--record` writes the sign-off figures to `runs/signoff.csv`, and the lane's sign-off takes `SIGNOFF_LANE_JOBS` cores (4) beside the top's flow |
-| `make handoff` | the hand-off views of both levels in `build/handoff/LEVEL/` from the final databases, the top's from its functional ECO in `build/redwing_dpd_eco1/final`: database, GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, func and shift SDC, each mode's timing exceptions with their reasons, and a manifest (`RUN=NN` names the run in it). Release 1.1's top is handed off with `FINAL_redwing_dpd=build/redwing_dpd/final HANDOFF_ECO= HANDOFF_DIR=build/handoff-1.1` |
-| `make signoff-release-top` | release 1.1's own top sign-off (`signoff/redwing_dpd.toml`); `SIGNED_TOP=build/redwing_dpd` runs the own checks on it |
-| `make pictures` | the layout pictures in `runs/` |
+| `make signoff` | both levels from the RTL to GDS, `signoff run` on each, and the project's own checks on both final databases (floorplan and scan targets, SLVT share, lane utilization, four-state reset, scan shift, port buffers across the hierarchy, flat timing with the clock figures and the window table at SS and FF in both modes, the window table on the lane's timing view, the spare check) and the spare lists; `SIGNOFF_FLAGS=--record` writes the sign-off figures to `runs/signoff.csv`, and the lane's sign-off takes `SIGNOFF_LANE_JOBS` cores (4) beside the top's flow |
+| `make spares` | the spare check on both final databases: spares by cell type and their share of the logic cells, the distance from any logic cell to the nearest complete group, ties, open outputs, flops off trees and chains, and every group on its grid point and held there |
+| `make handoff` | the hand-off views of both levels in `build/handoff/LEVEL/` from the final databases: database, GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, func and shift SDC, each mode's timing exceptions with their reasons, the spare list, and a manifest (`RUN=NN` names the run in it); `make spare-lists` (part of `make signoff`) writes the lists first |
+| `make functional-eco-*` | the functional ECO library of `functional_eco.mk` (cone comparison, patch, held route and splice, checks, rerouted nets), last run as release 1.2's ECO; it takes `ECO_LEVEL` and the base database and is part of neither `make signoff` nor `make ci` |
+| `make pictures` | the layout pictures in `runs/`, with the spare groups marked |
 | `python3 model/make_cases.py` | regenerates the bench vectors in `tests/cases/` |
 | `python3 scripts/bump_sources.py 611.784 203.85` | regenerates the supply bumps in `signoff/redwing_dpd.bumps.toml` |
 
@@ -171,9 +171,8 @@ Build results go to `build/`, which may be a link to a cache folder.
 Documents
 ---------
 
-- `doc/specification.rst`: the design, number formats, pipeline, floorplan, clocking and timing exceptions.
+- `doc/specification.rst`: the design, number formats, pipeline, floorplan, clocking, spare cells, timing exceptions and the metal-only ECO procedure.
 - `doc/interface.rst`: ports, registers and what happens when requests meet.
 - `doc/integration.rst`: what the SoC and its software must do.
 - `doc/design_review.rst`: the review findings and the test or run that covers each.
 - `runs/runs.rst`: the run table and the records of the runs that decided something.
-- `eco/`: release 1.2's patches, to the RTL and to the bench (the `command_reset` run), which make applies to copies in `build/redwing_dpd_eco1`.
