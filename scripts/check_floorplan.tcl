@@ -98,10 +98,13 @@ if {[dict get $target utilization] ne ""} {
 }
 
 # FLOPS
-# Every flop is a scan flop, except the synchronizer stages, which are not.
+# Every flop is a scan flop, except the synchronizer stages and the spare
+# flops, which are not. A spare flop has its clock and data tied until a
+# metal-only change wires it in, and the spare check holds its ties.
 # Lockup latches of stitched chains are not flops.
 set scan_count 0
 set synchronizer_count 0
+set spare_count 0
 foreach inst $cells {
     set name [[$inst getMaster] getName]
     if {![[$inst getMaster] isSequential] || [regexp {^(ICG|DHL|DLL)} $name] || [[$inst getMaster] isBlock]} {
@@ -111,12 +114,15 @@ foreach inst $cells {
     if {$synchronizer} {
         check {![string match SDF* $name]} "synchronizer [$inst getName] is a scan flop"
         incr synchronizer_count
+    } elseif {[regexp {^spare_c\d+_r\d+_flop$} [$inst getName]]} {
+        check {![string match SDF* $name]} "spare flop [$inst getName] is a scan flop"
+        incr spare_count
     } else {
         check {[string match SDF* $name]} "flop [$inst getName] is a $name, not a scan flop"
         incr scan_count
     }
 }
-puts "scan flops $scan_count, synchronizer flops $synchronizer_count"
+puts "scan flops $scan_count, synchronizer flops $synchronizer_count, spare flops $spare_count"
 
 # EDGES
 proc edge_of {bterm} {
