@@ -5,12 +5,10 @@ Redwing-DPD sits between the transmit front end, which sends crest-reduced
 samples on eight forwarded clocks, and the converter tile, which abuts its whole
 south edge. AXI4-Lite and the clocks enter on the north edge and the frame
 strobe on the west edge. Figures below name their run in the run table. The
-current top is release 1.2, run 28: release 1.1's top (run 27, commit
-``c4af62c``) with a functional ECO that answers a CMD write dropped by the
-core reset with SLVERR (see Software). Run 28 built release 1.1 again from
-an empty folder and applied the ECO to its final database. The lane is the
-same as runs 20, 24, 27 and 28 made. Figures of run 27 that run 28 gave
-again line for line keep run 27's name.
+current top is release 2.0, run 30: both levels built from the RTL, which
+answers a CMD write dropped by the core reset with SLVERR (see Software),
+with spare cells in both levels. Figures that run 30 did not measure again
+keep the name of the run that did.
 
 Clocks
 ------
@@ -85,15 +83,15 @@ lane's SLVT launch flops, and the launch flops sit within 5 um of their pins.
   rising edge of ``txN_clk`` is timed. Its duty cycle follows ``core_clk``
   through the gate and the output buffer and is not checked.
 * Each lane must be sampled with its own ``txN_clk``. The forwarded clocks
-  leave the pins 523.5 to 543.3 ps after ``core_clk`` at SS and 341.3 to
-  354.7 ps at FF (run 27), so they are not aligned with each other to better
-  than about 20 ps. The samples themselves are aligned, because the latency
+  leave the pins 498.7 to 529.8 ps after ``core_clk`` at SS and 323.9 to
+  351.4 ps at FF (run 30), so they are not aligned with each other to better
+  than about 31 ps. The samples themselves are aligned, because the latency
   from a lane's buffer output to its pins is 14 ``core_clk`` cycles on every
   lane.
 * On the receive side data and valid must be stable from 200 ps before to
   200 ps after each rising edge of ``rxN_clk`` at the pins. The capture flops
-  use less. In run 27 the margins are 158.4 ps of setup and 134.3 ps of hold
-  at SS, so the flops need the data from 41.6 ps before to 65.7 ps after the
+  use less. In run 30 the margins are 160.4 ps of setup and 132.7 ps of hold
+  at SS, so the flops need the data from 39.6 ps before to 67.3 ps after the
   edge.
 
 The per-lane figures at both corners are in Transmit and receive windows.
@@ -289,11 +287,12 @@ top         1             ``core_clk``           1,157   none
   where the chain changes domain (DLLx1 in the lane, DLLx3 at the top in
   run 19).
 * The final netlists hold 2,913 scan flops a lane and 2,316 at the top
-  (run 28, 2,315 in release 1.1), 25,620 in all. The flops left out are the synchronizers only,
-  18 a lane and 8 at the top.
+  (run 30), 25,620 in all. The flops left out are the synchronizers, 18 a
+  lane and 8 at the top, and the spare flops, 40 a lane and 20 at the top,
+  whose clock and data stay tied until a metal-only change wires one in.
 * A full load takes 1,457 ``scan_clk`` cycles, the longest chain. Our shift
   simulation passed a marker and an alternating pattern through all 18 chains
-  of the final netlists in 1,496 cycles (runs 27 and 28).
+  of the final netlists in 1,496 cycles (run 30).
 * In shift, the scan ports are timed at ``scan_clk`` with 2.5 ns outside the
   block each way. In run 28 shift mode has +1,777.8 ps of setup at SS and
   +2.4 ps of hold at FF in sign-off (+3.4 ps in release 1.1).
@@ -355,7 +354,7 @@ gate's SE in shift mode, so that every clock reaches its registers.
 Transmit and receive windows
 ----------------------------
 
-Flat timing of both final netlists in run 27, at SS
+Flat timing of both final netlists in run 30, at SS
 and FF in functional mode. All figures are in ps. ``tx min`` and ``tx max``
 are data minus clock at the pins against -52 to +30 ps. ``rx setup`` and
 ``rx hold`` are the capture flops' margins against the 200 ps window either
@@ -365,22 +364,22 @@ from the ``core_clk`` pin.
 ====  ======  ========  ========  ===========  ===========  ===========  ======
 lane  corner  tx min    tx max    ``txN_clk``  rx setup     rx hold      result
 ====  ======  ========  ========  ===========  ===========  ===========  ======
-0     SS        -38.25     +8.79  533.61       158.43       134.31       pass
-1     SS        -38.25     +8.79  543.26       158.43       134.31       pass
-2     SS        -38.25     +8.79  533.57       158.43       134.31       pass
-3     SS        -38.25     +8.79  535.34       158.43       134.31       pass
-4     SS        -38.25     +8.79  533.50       158.43       134.31       pass
-5     SS        -38.25     +8.79  534.20       158.43       134.31       pass
-6     SS        -38.25     +8.79  524.47       158.43       134.31       pass
-7     SS        -38.25     +8.79  523.54       158.43       134.31       pass
-0     FF        -20.34     +8.56  341.73       171.82       151.55       pass
-1     FF        -20.34     +8.56  350.60       171.82       151.55       pass
-2     FF        -20.34     +8.56  341.29       171.82       151.55       pass
-3     FF        -20.34     +8.56  343.04       171.82       151.55       pass
-4     FF        -20.34     +8.56  354.05       171.82       151.55       pass
-5     FF        -20.34     +8.56  354.70       171.82       151.55       pass
-6     FF        -20.34     +8.56  346.77       171.82       151.55       pass
-7     FF        -20.34     +8.56  346.00       171.82       151.55       pass
+0     SS       -39.09     +9.75  498.69       160.43       132.71       pass
+1     SS       -39.09     +9.75  508.80       160.43       132.71       pass
+2     SS       -39.09     +9.75  509.88       160.43       132.71       pass
+3     SS       -39.09     +9.75  510.90       160.43       132.71       pass
+4     SS       -39.09     +9.75  528.84       160.43       132.71       pass
+5     SS       -39.09     +9.75  529.84       160.43       132.71       pass
+6     SS       -39.09     +9.75  520.46       160.44       132.70       pass
+7     SS       -39.09     +9.75  518.10       160.43       132.71       pass
+0     FF       -20.71     +9.13  323.91       172.65       150.22       pass
+1     FF       -20.71     +9.13  333.27       172.65       150.22       pass
+2     FF       -20.71     +9.13  333.24       172.65       150.22       pass
+3     FF       -20.71     +9.13  334.22       172.65       150.22       pass
+4     FF       -20.71     +9.13  350.49       172.65       150.22       pass
+5     FF       -20.71     +9.13  351.44       172.65       150.22       pass
+6     FF       -20.71     +9.13  343.19       172.65       150.22       pass
+7     FF       -20.71     +9.13  341.00       172.65       150.22       pass
 ====  ======  ========  ========  ===========  ===========  ===========  ======
 
 The window figures are the same on every lane, because each is measured from
@@ -388,27 +387,27 @@ the lane's own ``core_clk`` pin inside one hardened block. Only the forwarded
 clock's latency differs, by the top's trunk.
 
 The same table with each lane as its timing view, timed as the top's sign-off
-times it (run 27), is narrower on the transmit side by the view's pessimism:
+times it (run 30), is narrower on the transmit side by the view's pessimism:
 
 ====  ======  ========  ========  ===========  ===========  ===========  ======
 lane  corner  tx min    tx max    ``txN_clk``  rx setup     rx hold      result
 ====  ======  ========  ========  ===========  ===========  ===========  ======
-0     SS        -45.36    +18.02  533.81       169.79       147.06       pass
-1     SS        -45.36    +18.02  541.54       169.79       147.06       pass
-2     SS        -45.36    +18.02  532.83       169.79       147.06       pass
-3     SS        -45.36    +18.02  534.35       169.79       147.06       pass
-4     SS        -45.36    +18.02  533.53       169.79       147.06       pass
-5     SS        -45.36    +18.02  534.06       169.79       147.06       pass
-6     SS        -45.36    +18.02  526.78       169.80       147.06       pass
-7     SS        -45.36    +18.02  526.16       169.79       147.06       pass
-0     FF        -24.98    +16.08  342.49       177.74       158.02       pass
-1     FF        -24.98    +16.08  350.10       177.74       158.02       pass
-2     FF        -24.98    +16.08  341.44       177.74       158.02       pass
-3     FF        -24.98    +16.08  342.98       177.74       158.02       pass
-4     FF        -24.98    +16.08  354.50       177.74       158.02       pass
-5     FF        -24.98    +16.08  355.01       177.74       158.02       pass
-6     FF        -24.98    +16.08  348.59       177.74       158.02       pass
-7     FF        -24.98    +16.08  347.98       177.74       158.02       pass
+0     SS       -46.31    +18.20  500.78       171.46       145.93       pass
+1     SS       -46.31    +18.20  508.45       171.46       145.93       pass
+2     SS       -46.31    +18.20  510.46       171.46       145.93       pass
+3     SS       -46.31    +18.20  511.27       171.46       145.93       pass
+4     SS       -46.31    +18.20  529.00       171.46       145.94       pass
+5     SS       -46.31    +18.20  529.76       171.46       145.93       pass
+6     SS       -46.31    +18.20  521.04       171.47       145.93       pass
+7     SS       -46.31    +18.20  519.25       171.46       145.93       pass
+0     FF       -25.35    +16.07  325.54       178.44       156.82       pass
+1     FF       -25.35    +16.07  333.17       178.44       156.82       pass
+2     FF       -25.35    +16.07  334.08       178.44       156.82       pass
+3     FF       -25.35    +16.07  334.88       178.44       156.82       pass
+4     FF       -25.35    +16.07  351.08       178.44       156.82       pass
+5     FF       -25.35    +16.07  351.82       178.44       156.82       pass
+6     FF       -25.35    +16.07  343.93       178.44       156.82       pass
+7     FF       -25.35    +16.07  342.20       178.44       156.82       pass
 ====  ======  ========  ========  ===========  ===========  ===========  ======
 
 ``make signoff`` runs both tables at SS and FF, and they fail when any lane
