@@ -364,22 +364,22 @@ from the ``core_clk`` pin.
 ====  ======  ========  ========  ===========  ===========  ===========  ======
 lane  corner  tx min    tx max    ``txN_clk``  rx setup     rx hold      result
 ====  ======  ========  ========  ===========  ===========  ===========  ======
-0     SS       -39.09     +9.75  498.69       160.43       132.71       pass
-1     SS       -39.09     +9.75  508.80       160.43       132.71       pass
-2     SS       -39.09     +9.75  509.88       160.43       132.71       pass
-3     SS       -39.09     +9.75  510.90       160.43       132.71       pass
-4     SS       -39.09     +9.75  528.84       160.43       132.71       pass
-5     SS       -39.09     +9.75  529.84       160.43       132.71       pass
-6     SS       -39.09     +9.75  520.46       160.44       132.70       pass
-7     SS       -39.09     +9.75  518.10       160.43       132.71       pass
-0     FF       -20.71     +9.13  323.91       172.65       150.22       pass
-1     FF       -20.71     +9.13  333.27       172.65       150.22       pass
-2     FF       -20.71     +9.13  333.24       172.65       150.22       pass
-3     FF       -20.71     +9.13  334.22       172.65       150.22       pass
-4     FF       -20.71     +9.13  350.49       172.65       150.22       pass
-5     FF       -20.71     +9.13  351.44       172.65       150.22       pass
-6     FF       -20.71     +9.13  343.19       172.65       150.22       pass
-7     FF       -20.71     +9.13  341.00       172.65       150.22       pass
+0     SS        -39.09     +9.75  498.69       160.43       132.71       pass
+1     SS        -39.09     +9.75  508.80       160.43       132.71       pass
+2     SS        -39.09     +9.75  509.88       160.43       132.71       pass
+3     SS        -39.09     +9.75  510.90       160.43       132.71       pass
+4     SS        -39.09     +9.75  528.84       160.43       132.71       pass
+5     SS        -39.09     +9.75  529.84       160.43       132.71       pass
+6     SS        -39.09     +9.75  520.46       160.44       132.70       pass
+7     SS        -39.09     +9.75  518.10       160.43       132.71       pass
+0     FF        -20.71     +9.13  323.91       172.65       150.22       pass
+1     FF        -20.71     +9.13  333.27       172.65       150.22       pass
+2     FF        -20.71     +9.13  333.24       172.65       150.22       pass
+3     FF        -20.71     +9.13  334.22       172.65       150.22       pass
+4     FF        -20.71     +9.13  350.49       172.65       150.22       pass
+5     FF        -20.71     +9.13  351.44       172.65       150.22       pass
+6     FF        -20.71     +9.13  343.19       172.65       150.22       pass
+7     FF        -20.71     +9.13  341.00       172.65       150.22       pass
 ====  ======  ========  ========  ===========  ===========  ===========  ======
 
 The window figures are the same on every lane, because each is measured from
@@ -392,22 +392,22 @@ times it (run 30), is narrower on the transmit side by the view's pessimism:
 ====  ======  ========  ========  ===========  ===========  ===========  ======
 lane  corner  tx min    tx max    ``txN_clk``  rx setup     rx hold      result
 ====  ======  ========  ========  ===========  ===========  ===========  ======
-0     SS       -46.31    +18.20  500.78       171.46       145.93       pass
-1     SS       -46.31    +18.20  508.45       171.46       145.93       pass
-2     SS       -46.31    +18.20  510.46       171.46       145.93       pass
-3     SS       -46.31    +18.20  511.27       171.46       145.93       pass
-4     SS       -46.31    +18.20  529.00       171.46       145.94       pass
-5     SS       -46.31    +18.20  529.76       171.46       145.93       pass
-6     SS       -46.31    +18.20  521.04       171.47       145.93       pass
-7     SS       -46.31    +18.20  519.25       171.46       145.93       pass
-0     FF       -25.35    +16.07  325.54       178.44       156.82       pass
-1     FF       -25.35    +16.07  333.17       178.44       156.82       pass
-2     FF       -25.35    +16.07  334.08       178.44       156.82       pass
-3     FF       -25.35    +16.07  334.88       178.44       156.82       pass
-4     FF       -25.35    +16.07  351.08       178.44       156.82       pass
-5     FF       -25.35    +16.07  351.82       178.44       156.82       pass
-6     FF       -25.35    +16.07  343.93       178.44       156.82       pass
-7     FF       -25.35    +16.07  342.20       178.44       156.82       pass
+0     SS        -46.31    +18.20  500.78       171.46       145.93       pass
+1     SS        -46.31    +18.20  508.45       171.46       145.93       pass
+2     SS        -46.31    +18.20  510.46       171.46       145.93       pass
+3     SS        -46.31    +18.20  511.27       171.46       145.93       pass
+4     SS        -46.31    +18.20  529.00       171.46       145.94       pass
+5     SS        -46.31    +18.20  529.76       171.46       145.93       pass
+6     SS        -46.31    +18.20  521.04       171.47       145.93       pass
+7     SS        -46.31    +18.20  519.25       171.46       145.93       pass
+0     FF        -25.35    +16.07  325.54       178.44       156.82       pass
+1     FF        -25.35    +16.07  333.17       178.44       156.82       pass
+2     FF        -25.35    +16.07  334.08       178.44       156.82       pass
+3     FF        -25.35    +16.07  334.88       178.44       156.82       pass
+4     FF        -25.35    +16.07  351.08       178.44       156.82       pass
+5     FF        -25.35    +16.07  351.82       178.44       156.82       pass
+6     FF        -25.35    +16.07  343.93       178.44       156.82       pass
+7     FF        -25.35    +16.07  342.20       178.44       156.82       pass
 ====  ======  ========  ========  ===========  ===========  ===========  ======
 
 ``make signoff`` runs both tables at SS and FF, and they fail when any lane
