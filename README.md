@@ -34,15 +34,13 @@ and run 30, whose figures the table below gives (record 24).
   from its RTL and ran both sign-offs and every own check. No make ran the
   whole of it from an empty folder in one command.
 - The lane gives SIGNOFF PASS.
-- The top's sign-off had not printed its verdict when this landed: its
-  `drc` check was still running. Every check that had ended passed but one
-  item, so the expected verdict is SIGNOFF OPEN on the 'tool:' row alone.
+- The top gives SIGNOFF OPEN: every check passes but one item.
   - The check of a buffer at every port cannot see into the lanes, whose pins
     meet 536 of the top's ports. Its row in `signoff/pending` starts with
     'tool:', and `make port-buffers`, which links both netlists and finds one
     buffer at each of the 686 switching ports, stands in and passes. Tried
     again on signoff 1.6d in run 30, it gave the same 536 ports.
-  - Setup (met, 39 of 39 slack items), hold (+5.6 ps, shift mode at FF; +1.9 ps in release 1.2), slew, DRC, LVS, IR drop and
+  - Setup (+4.9 ps), hold (+5.6 ps, shift mode at FF; +1.9 ps in release 1.2), slew, DRC, LVS, IR drop and
     power pass at every mode and corner.
 - Every own check passes on both final databases. The floorplan and scan
   check failed in run 30's `make signoff` on the lane's 40 spare flops, which
@@ -73,14 +71,14 @@ a figure in brackets names an earlier run for comparison.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 904.22 ps (1105.92 MHz) | setup and hold met at SS, TT and FF in both modes at both levels in sign-off: lane +14.9 ps setup (an output unit path; its transmit outputs +20.3 ps) and +8.5 ps hold, top setup met at every mode and corner (39 of 39 slack items; the worst figure was not read before this landed) and +5.6 ps hold (shift mode, FF, `scan_in[1]`; +1.9 ps in run 29) | 30 |
+| core clock | 904.22 ps (1105.92 MHz) | setup and hold met at SS, TT and FF in both modes at both levels in sign-off: lane +14.9 ps setup (an output unit path; its transmit outputs +20.3 ps) and +8.5 ps hold, top +4.9 ps setup (a capture SRAM read path at FF; +12.0 ps in run 29) and +5.6 ps hold (shift mode, FF, `scan_in[1]`; +1.9 ps in run 29) | 30 |
 | placed timing | WNS within 45 ps at SS | lane -29.5 ps, top -32.7 ps (the placement stage's last repair figure, before detailed placement; transmit outputs against an ideal forwarded clock) | 30 |
 | setup / hold uncertainty | 30 / 8 ps | in every SDC; sign-off's `sdc` check holds them | 30 |
 | lane latency, buffer to pins | 16 cycles at most, equal on all lanes | 14 on every lane (the bench's latency, which its runs check on every lane) | 30 |
 | throughput | 1 sample per cycle per lane | `tx_samples_per_cycle` 1.0 (bench `workload`) | 30 |
 | bench | self-checking against the bit-exact model | 11 runs in the lane and 12 at the top (with `command_reset`) pass on the RTL and on both synthesized and final netlists (gatesim) | 30 |
-| coverage | 90% of lines and branches | lane 100% / 98.4%, top bench passed (3 of 3 items; the percentages were not read before this landed) | 30 |
-| mutants | 26 of 30, and 14 of 20 in control logic | lane 100% (30 of 30) and 100% in control logic, top passed (2 of 2 items; the percentages were not read before this landed) | 30 |
+| coverage | 90% of lines and branches | lane 100% / 98.4%, top bench 99.6% / 98.9% | 30 |
+| mutants | 26 of 30, and 14 of 20 in control logic | lane 100% (30 of 30) and 100% in control logic, top 93.3% and 85.0% in control logic | 30 |
 | lane size | about 28,000 cells, `NUM_TAPS` the only knob | 25,160 synthesized at `NUM_TAPS` 1; after routing 28,135 logic cells and 440 spares, 28,575 placed | 30 |
 | block size | about 240,000 placed cells | after routing 8 x 28,135 + 16,019 = 241,099 logic cells and 8 x 440 + 220 = 3,740 spares, 244,839 in all (the spare check's count; taps, fill and SRAMs left out) | 30 |
 | spare cells | 1% to 2% of each level's logic cells, every logic cell near a complete group | lane 40 groups, 440 cells, 1.56%, farthest logic cell 9.0 um from a group (aim 10 um); top 20 groups, 220 cells, 1.37%, farthest 60.4 um (aim 65 um); every input tied, every output open, every group within 0.66 um of its grid point and FIRM | 30 |
