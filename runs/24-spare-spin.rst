@@ -100,7 +100,10 @@ The lane's sign-off ends::
 The top's sign-off passed every check but the port buffer item of
 ``electrical`` (12 of 13), the 'tool:' row, with 39 of 39 slack items; its
 worst hold is +5.6 ps in shift mode at FF, from ``scan_in[1]`` (+1.87 ps on
-``s_axi_wdata[12]`` in release 1.2). Its ``drc`` check had not ended when this record landed, so the top's verdict line, its setup figure and its power are not recorded here.
+``s_axi_wdata[12]`` in release 1.2). It ends ``SIGNOFF OPEN redwing_dpd (not signed off): 28 passed; open:
+electrical``. Its worst setup is +4.9 ps, the west capture SRAM's read path
+(``rd_out[0]`` to ``u_capture.in_word[0]``) at FF, the net that the ECO's
+second round buffered.
 
 ``check-final`` failed in the ``make signoff`` of run 30: the floorplan and
 scan check counted the 40 spare flops of the lane as flops that should have
@@ -124,9 +127,9 @@ lane hold, sign-off                        +8.12 ps              +8.50 ps
 lane power                                 16.70 mW              16.69 mW
 lane IR drop, VDD / VSS                    0.38% / 0.40% (28)    0.38% / 0.44%         b
 lane cell area                             4,051.7 um2           4,098.9 um2           c
-top setup, sign-off                        +11.98 ps             met (39 of 39)                 
-top hold, sign-off                         +1.87 ps              +5.6 ps                 
-top power                                  207.03 mW             not read
+top setup, sign-off                        +11.98 ps             +4.89 ps
+top hold, sign-off                         +1.87 ps              +5.6 ps
+top power                                  207.03 mW             207.02 mW
 top IR drop, VDD / VSS                     2.44% / 2.18% (28)    2.44% / 2.18%
 insertion, SS / FF                         577.2 / 369.0 ps      562.2 / 363.9 ps      d
 block skew, SS / FF                        66.1 / 47.0 ps        81.7 / 60.5 ps        d
@@ -167,9 +170,6 @@ e. Each lane's own tree, and so its skew, changed with the lane's placement.
 What was not checked, and what is open
 --------------------------------------
 
-- The top's sign-off of run 30 was still in its ``drc`` check when this
-  landed; its verdict, worst setup, power, coverage and mutant figures were
-  not read, and ``runs/signoff.csv`` still holds run 29's rows.
 - The port buffer item stays open as a fault of the tool, as in every top
   sign-off since run 24, and ``make port-buffers`` stands in.
 - The release was built in one folder by two commands at two commits, with

@@ -59,7 +59,7 @@ run   level and change            stage        WNS (ps)    TNS (ps)     hold (ps
 29    top ECO, sign-off           sign-off     +11.98      0            +1.87        0         0      2,610      23
 30    lane, spares, RTL fold      sign-off     +14.87      0            +8.50        0         0      4,099      24
 30    top, spares, ECO rounds     ECO rnd. 2   +7.78       0            +5.65        0         0      --         24
-30    top, sign-off               sign-off     met         0            +5.6         0         0      --         24
+30    top, sign-off               sign-off     +4.89       0            +5.65        0         0      2,623      24
 ====  ==========================  ===========  ==========  ===========  ===========  ========  =====  =========  ==========
 
 Run 03 and 05 differ only in flow settings that do not touch the lane's timing
