@@ -280,6 +280,7 @@ include ci.mk
 include spares.mk
 include handoff.mk
 include functional_eco.mk
+include metal_eco.mk
 
 # SIGN-OFF
 # Both levels are built from the RTL to GDS, signed off by the signoff

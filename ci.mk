@@ -54,9 +54,10 @@ ci-lane-flow:
 ci-top-early:
 	$(call ci_check,top-early,$(MAKE) --no-print-directory top-synth THREADS=1 && signoff run signoff/redwing_dpd.toml --early $(TOP)/synth/1_2_yosys.v --out $(CI_DIR)/top-early)
 
-# The spare check on its bad input, then on the lane's spare stage. Making
+# The spare check on its bad input, then on the lane's spare stage, and the
+# metal-only ECO's edit on its two bad inputs. Making
 # that stage walks the lane's stamps from synthesis on, in the build folder
 # that ci-lane-flow writes, so this check starts once that one has ended and
 # finds the global placement built.
 ci-spares-case: ci-lane-flow
-	$(call ci_check,spares-case,$(MAKE) --no-print-directory spares-case spares-placed THREADS=4)
+	$(call ci_check,spares-case,$(MAKE) --no-print-directory spares-case spares-placed metal-eco-case METAL_ECO_CASE_DB=$(LANE)/3_1_spares.odb THREADS=4)

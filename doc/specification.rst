@@ -915,8 +915,11 @@ neighbours held"), whose scripts are in ``flow/functional_eco``.
 ====================  ================================================  ==============
 script                what it does                                      metal-only ECO
 ====================  ================================================  ==============
-``patch.tcl``         copies the changed cones as new cells, sweeps     not run as it
-                      the dead gates, places the new cells, clocks and  stands
+``spare_wire.tcl``    takes spares off their ties and wires them in     used
+                      from a wiring file, refuses any change to a
+                      cell, lists the touched nets
+``patch.tcl``         copies the changed cones as new cells, sweeps     not run
+                      the dead gates, places the new cells, clocks and
                       stitches a new flop, lists the touched nets
 ``route.tcl``         incremental global route of the touched nets,     used
                       fill, and the DEF and guides for the rounds
@@ -930,13 +933,27 @@ script                what it does                                      metal-on
                       before and after each splice
 ====================  ================================================  ==============
 
-``patch.tcl`` creates and places cells, which a metal-only ECO must never do.
-A metal-only ECO uses it for the wiring alone, the connections to the spares
-and the list of touched nets, with cell creation, the sweep and placement
-left out, or does that wiring in an edit script of its own and does not run
-``patch.tcl`` at all. The other five scripts serve both kinds of ECO. In a
-metal-only ECO the fill step of ``route.tcl`` must place nothing, since no
-cell has been removed, and ``base_layers`` confirms it.
+``patch.tcl`` creates and places cells, which a metal-only ECO must never do,
+so a metal-only ECO does its wiring with ``spare_wire.tcl`` instead. The
+wiring file holds one edit a line, ``new_net``, ``disconnect`` or
+``connect``, and the script reads no other word, so it cannot create, remove,
+move or resize a cell. It stops on an input that the edits leave open, on a
+net with other than one driver, and on a new net without the ECO's prefix.
+A net that the fix leaves driving nothing loses its wire and is not routed.
+``make metal-eco`` (``metal_eco.mk``) runs the edit, ``route.tcl``, the held
+route, the flow's final stage without its repair rounds, the GDS and
+``scripts/rerouted_nets.tcl``, in a build folder named by the ECO. The other
+five scripts serve both kinds of ECO. In a metal-only ECO the fill step of
+``route.tcl`` must place nothing, since no cell has been removed, and
+``base_layers`` confirms it. When a spare flop leaves the tie-low net, the
+net's first pin can belong to a dont_touch spare gate, so ``route.tcl`` lifts
+that cell's dont_touch while it reconnects the pin.
+
+A trial on the released lane of release 2.0 wired one spare buffer into a data
+net and passed sign-off's ``frozen``, ``equiv``, ``drc``, ``routing`` and
+``slack`` on its configuration, ``signoff/dpd_lane_spare_trial.toml``, with
+three rerouted nets, each named (run record "Release 2.0 rebuilt in one make
+signoff").
 
 ECO sign-off
 ~~~~~~~~~~~~

@@ -30,9 +30,15 @@ foreach name $names {
             $iterm connect $net
         }
     } else {
+        # A tie net may keep only dont_touch spares, whose pins odb will not
+        # reconnect, so the cell's dont_touch is lifted around the reconnection.
         set iterm [lindex [$net getITerms] 0]
+        set inst [$iterm getInst]
+        set dont_touch [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
         $iterm disconnect
         $iterm connect $net
+        $inst setDoNotTouch $dont_touch
     }
 }
 puts "ECO nets routed again: [llength $names]"

@@ -1,0 +1,110 @@
+include = "signoff/dpd_lane.limits.toml"
+design = "designs/dpd_lane.json"
+
+# The RTL is the release's, so the release's synthesis is the reference.
+[files]
+synth = "build/dpd_lane/synth/1_2_yosys.v"
+odb = "build/dpd_lane_spare_trial/final/6_final.odb"
+gds = "build/dpd_lane_spare_trial/final/6_final.gds"
+
+# METAL-ONLY ECO
+# The spare buffer of group spare_c3_r3 is wired into the D input of
+# output_unit.single_q[4] on the released lane, which leaves the logic as
+# it was. Only the metal may differ, and with a buffer alone the logic is
+# kept too.
+[frozen]
+start = "build/dpd_lane/final/6_final.odb"
+keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline", "logic"]
+
+# ECO SIZE
+# Set from the edit before the route: three nets gain or lose a pin (the new
+# net, _04163_ and the tie net spare_c3_r3_low). The held route may release a
+# neighbour or two, so more than six rerouted nets would mean that the route
+# spread beyond the edit.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 6
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dpd_lane_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dpd_lane_shift.sdc"]
+
+# PORTS
+# The receive and transmit ports are the top's own pins, with the same windows.
+[[timing.port]]
+name = ["rx_i*", "rx_q*", "rx_valid"]
+modes = ["func"]
+input_ns = [0.200, 0.70422]
+against = "pin"
+
+[[timing.port]]
+name = ["tx_i*", "tx_q*", "tx_valid"]
+modes = ["func"]
+output_ns = [0.060, -0.060]
+against = "pin"
+
+[[timing.port]]
+name = ["tx_*"]
+load_ff = 4
+
+# Every other port is registered in the lane and gets half the period outside.
+[[timing.port]]
+name = ["*"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched after placement, and the RTL ties scan_out low until then"
+
+[[allow]]
+what = "latch"
+names = ["scan_chain*_lockup*"]
+reason = "lockup latch where scan chain 0 passes from the rx_clk flops to the core_clk flops"
+
+# CROSSINGS
+# The elastic buffer is the only functional crossing between rx_clk and
+# core_clk.
+[[crossing]]
+scheme = "synchroniser"
+from = ["buffer.write_gray", "buffer.write_started", "buffer.write_armed"]
+reason = "the Gray write pointer and the write side's status, each bit through its own two-flop synchronizer into core_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["buffer_reset_n"]
+reason = "the buffer's reset from core_clk, asserted asynchronously and released through the write side's reset synchronizer"
+
+# The entries are selected by the read pointer, which is core_clk's own, and
+# are valid once the synchronized write pointer has passed them. That is a
+# flag, not a select taken from a synchronizer, so the scheme is "other".
+[[crossing]]
+scheme = "other"
+from = ["buffer.entries"]
+to = ["buffer.magnitude_i", "buffer.magnitude_q", "buffer.sample_i", "buffer.sample_q", "buffer.sample_valid"]
+reason = "an entry is read only after the synchronized write pointer has passed it, so it has been held for two core_clk edges"

@@ -153,6 +153,7 @@ project's sign-off.
 | `make spares` | the spare check on both final databases: spares by cell type and their share of the logic cells, the distance from any logic cell to the nearest complete group, ties, open outputs, flops off trees and chains, and every group on its grid point and held there |
 | `make handoff` | the hand-off views of both levels in `build/handoff/LEVEL/` from the final databases: database, GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, func and shift SDC, each mode's timing exceptions with their reasons, the spare list, and a manifest (`RUN=NN` names the run in it); `make spare-lists` (part of `make signoff`) writes the lists first |
 | `make functional-eco-*` | the functional ECO library of `functional_eco.mk` (cone comparison, patch, held route and splice, checks, rerouted nets), last run as release 1.2's ECO; it takes `ECO_LEVEL` and the base database and is part of neither `make signoff` nor `make ci` |
+| `make metal-eco` | a metal-only ECO on the spares of a final database (`metal_eco.mk`): the wiring file's edits by `flow/functional_eco/spare_wire.tcl`, the held route, the final views and GDS, and the rerouted nets by name; it takes `METAL_ECO`, `METAL_ECO_WIRING` and `METAL_ECO_BASE_DB`, and `make metal-eco-case` (in CI) runs the edit on its two bad inputs |
 | `make pictures` | the layout pictures in `runs/`, with the spare groups marked |
 | `python3 model/make_cases.py` | regenerates the bench vectors in `tests/cases/` |
 | `python3 scripts/bump_sources.py 611.784 203.85` | regenerates the supply bumps in `signoff/redwing_dpd.bumps.toml` |
