@@ -270,3 +270,16 @@ the sign-off pending list.
      - low
      - A line of 50 ps for it in the clock budget, measured flat.
      - project's ``clock_figures``, ``top_core_clk_skew_ps``
+   * - R30
+     - The capture SRAMs stand at the core's ends and their read multiplexer
+       with the capture unit in the middle of the band, so all 256 read nets
+       run 100 to 371 um unbuffered: the SRAM's view shows no slew miss on
+       them. One of them runs beside the lane trunk's east branch and couples
+       27 ps into it, and no stage trims the trunk after detailed routing.
+     - medium
+     - Open, for the next base-layer spin: buffer the read nets at
+       placement, space the trunk from its neighbours, and measure the lane
+       pins after the route. Release 2.0 meets timing and skew with them as
+       they are (record 25).
+     - sign-off ``slack`` at the top (+4.9 ps at FF on one of the nets);
+       project's ``clock_figures``, ``core_clk_skew_ps`` 81.7 ps at SS, run 31

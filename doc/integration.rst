@@ -5,9 +5,9 @@ Redwing-DPD sits between the transmit front end, which sends crest-reduced
 samples on eight forwarded clocks, and the converter tile, which abuts its whole
 south edge. AXI4-Lite and the clocks enter on the north edge and the frame
 strobe on the west edge. Figures below name their run in the run table. The
-current top is release 2.0, run 30: both levels built from the RTL, which
+current top is release 2.0, run 31: both levels built from the RTL, which
 answers a CMD write dropped by the core reset with SLVERR (see Software),
-with spare cells in both levels. Figures that run 30 did not measure again
+with spare cells in both levels. Figures that run 31 did not measure again
 keep the name of the run that did.
 
 Clocks
@@ -84,13 +84,13 @@ lane's SLVT launch flops, and the launch flops sit within 5 um of their pins.
   through the gate and the output buffer and is not checked.
 * Each lane must be sampled with its own ``txN_clk``. The forwarded clocks
   leave the pins 498.7 to 529.8 ps after ``core_clk`` at SS and 323.9 to
-  351.4 ps at FF (run 30), so they are not aligned with each other to better
+  351.4 ps at FF (run 31), so they are not aligned with each other to better
   than about 31 ps. The samples themselves are aligned, because the latency
   from a lane's buffer output to its pins is 14 ``core_clk`` cycles on every
   lane.
 * On the receive side data and valid must be stable from 200 ps before to
   200 ps after each rising edge of ``rxN_clk`` at the pins. The capture flops
-  use less. In run 30 the margins are 160.4 ps of setup and 132.7 ps of hold
+  use less. In run 31 the margins are 160.4 ps of setup and 132.7 ps of hold
   at SS, so the flops need the data from 39.6 ps before to 67.3 ps after the
   edge.
 
@@ -287,12 +287,12 @@ top         1             ``core_clk``           1,157   none
   where the chain changes domain (DLLx1 in the lane, DLLx3 at the top in
   run 19).
 * The final netlists hold 2,913 scan flops a lane and 2,316 at the top
-  (run 30), 25,620 in all. The flops left out are the synchronizers, 18 a
+  (run 31), 25,620 in all. The flops left out are the synchronizers, 18 a
   lane and 8 at the top, and the spare flops, 40 a lane and 20 at the top,
   whose clock and data stay tied until a metal-only change wires one in.
 * A full load takes 1,457 ``scan_clk`` cycles, the longest chain. Our shift
   simulation passed a marker and an alternating pattern through all 18 chains
-  of the final netlists in 1,496 cycles (run 30).
+  of the final netlists in 1,496 cycles (run 31).
 * In shift, the scan ports are timed at ``scan_clk`` with 2.5 ns outside the
   block each way. In run 28 shift mode has +1,777.8 ps of setup at SS and
   +2.4 ps of hold at FF in sign-off (+3.4 ps in release 1.1).
@@ -354,7 +354,7 @@ gate's SE in shift mode, so that every clock reaches its registers.
 Transmit and receive windows
 ----------------------------
 
-Flat timing of both final netlists in run 30, at SS
+Flat timing of both final netlists in run 31, at SS
 and FF in functional mode. All figures are in ps. ``tx min`` and ``tx max``
 are data minus clock at the pins against -52 to +30 ps. ``rx setup`` and
 ``rx hold`` are the capture flops' margins against the 200 ps window either
@@ -387,7 +387,7 @@ the lane's own ``core_clk`` pin inside one hardened block. Only the forwarded
 clock's latency differs, by the top's trunk.
 
 The same table with each lane as its timing view, timed as the top's sign-off
-times it (run 30), is narrower on the transmit side by the view's pessimism:
+times it (run 31), is narrower on the transmit side by the view's pessimism:
 
 ====  ======  ========  ========  ===========  ===========  ===========  ======
 lane  corner  tx min    tx max    ``txN_clk``  rx setup     rx hold      result

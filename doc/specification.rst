@@ -703,7 +703,7 @@ grid pitch                           12.787 x 11.914 um      38.592 x 96 um
 first grid point                     (8.014, 7.577) um       (35.748, 54) um
 groups                               40 (5 x 8)              20 (7 + 13)
 spare cells                          440                     220
-share of the level's logic cells     1.56% (run 30)          1.37% (run 30)
+share of the level's logic cells     1.56% (run 31)          1.37% (run 31)
 aim, logic cell to nearest group     10 um                   65 um
 group centre from its grid point     3 um at most            3 um at most
 ===================================  ======================  ======================

@@ -60,6 +60,9 @@ run   level and change            stage        WNS (ps)    TNS (ps)     hold (ps
 30    lane, spares, RTL fold      sign-off     +14.87      0            +8.50        0         0      4,099      24
 30    top, spares, ECO rounds     ECO rnd. 2   +7.78       0            +5.65        0         0      --         24
 30    top, sign-off               sign-off     +4.89       0            +5.65        0         0      2,623      24
+31    lane, clean release 2.0     sign-off     +14.87      0            +8.50        0         0      4,099      25
+31    top, clean release 2.0      ECO rnd. 2   +7.78       0            +5.65        0         0      --         25
+31    top, sign-off               sign-off     +4.89       0            +5.65        0         0      2,623      25
 ====  ==========================  ===========  ==========  ===========  ===========  ========  =====  =========  ==========
 
 Run 03 and 05 differ only in flow settings that do not touch the lane's timing

@@ -13,7 +13,7 @@ sequencer, a capture unit and an AXI4-Lite register file.
 
 ![Routed top](runs/redwing_dpd_routed.png)
 
-*Routed top of release 2.0 (run 30 of `runs/runs.rst`): eight lanes along
+*Routed top of release 2.0 (run 31 of `runs/runs.rst`): eight lanes along
 the south edge, the coefficient SRAM pairs low in the band and the capture
 SRAMs at its ends, cells coloured by unit, and the 20 spare groups as dark
 squares, seven in the channels between lanes and 13 across the band. The
@@ -24,36 +24,33 @@ alone, every own check passing.** Release 2.0 is the base-layer spin after
 release 1.2. Its RTL is release 1.2's functional ECO folded in (commit
 `d281b53`): a CMD write that the core reset drops is answered SLVERR. Both
 levels carry spare cells for a later metal-only change (specification,
-Spare cells and Metal-only ECO procedure). Release 2.0 is commit `0470751`
-and run 30, whose figures the table below gives (record 24).
+Spare cells and Metal-only ECO procedure). Release 2.0 is commit `048820f`
+and run 31, whose figures the table below gives (record 25).
 
-- Run 30 is one build folder, started empty. `make lane-final` built the
-  lane there at commit `da25e62`, whose lane stage inputs are those of
-  `0470751` to the byte; `make -j2 signoff THREADS=7 SIGNOFF_FLAGS=--record`
-  at `0470751` then found every lane stage's stamp unchanged, built the top
-  from its RTL and ran both sign-offs and every own check. No make ran the
-  whole of it from an empty folder in one command.
+- Run 31 is one `make -j2 signoff THREADS=7 SIGNOFF_FLAGS=--record` at
+  `048820f`, in a fresh clone with `build/` linked to an empty folder. It
+  built both levels from the RTL to GDS, ran both sign-offs and every own
+  check, and gave run 30's figures (record 24) to the last digit. The
+  commits after `048820f` add the metal-only ECO scripts, which `make
+  signoff` does not run, and the records.
 - The lane gives SIGNOFF PASS.
 - The top gives SIGNOFF OPEN: every check passes but one item.
   - The check of a buffer at every port cannot see into the lanes, whose pins
     meet 536 of the top's ports. Its row in `signoff/pending` starts with
     'tool:', and `make port-buffers`, which links both netlists and finds one
     buffer at each of the 686 switching ports, stands in and passes. Tried
-    again on signoff 1.6d in run 30, it gave the same 536 ports.
-  - Setup (+4.9 ps), hold (+5.6 ps, shift mode at FF; +1.9 ps in release 1.2), slew, DRC, LVS, IR drop and
-    power pass at every mode and corner.
-- Every own check passes on both final databases. The floorplan and scan
-  check failed in run 30's `make signoff` on the lane's 40 spare flops, which
-  it took for flops missing from the chains; commit `1f2947e` counts them
-  apart, and the fixed check passed on run 30's databases. The checks are
-  flat timing in both modes
-  at SS and FF, insertion, block skew, lane skew, receive skew, the `cfg_clk`
+    again on signoff 1.6d, alone on run 30's top and in run 31, it gave the
+    same 536 ports.
+  - Setup (+4.9 ps), hold (+5.6 ps, shift mode at FF; +1.9 ps in release
+    1.2), slew, DRC, LVS, IR drop and power pass at every mode and corner.
+- Every own check passes on both final databases. The checks are flat
+  timing in both modes at SS and FF, insertion, block skew, lane skew, receive skew, the `cfg_clk`
   offset and the SRAM pins against their aim at both corners, both windows on
   every lane (flat and on the view), scan shift through all 18 chains,
   four-state reset, port buffers, SLVT share, utilization, the floorplan and
   scan check, and the spare check.
-- `make handoff THREADS=8 RUN=30` delivered both levels' views with their
-  spare lists, and each manifest names commit `0470751` and run 30.
+- `make handoff THREADS=8 RUN=31` delivered both levels' views with their
+  spare lists, and each manifest names commit `048820f` and run 31.
 
 Earlier releases are rebuilt from their commits: check the commit out in a
 clean clone, link `build/` to an empty folder and run `make -j2 signoff
@@ -66,50 +63,57 @@ in earlier records were local and are not published.
 Targets and results
 -------------------
 
-Every figure is run 30's (release 2.0) and comes from its `make signoff`;
+Every figure is run 31's (release 2.0) and comes from its `make signoff`;
 a figure in brackets names an earlier run for comparison.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 904.22 ps (1105.92 MHz) | setup and hold met at SS, TT and FF in both modes at both levels in sign-off: lane +14.9 ps setup (an output unit path; its transmit outputs +20.3 ps) and +8.5 ps hold, top +4.9 ps setup (a capture SRAM read path at FF; +12.0 ps in run 29) and +5.6 ps hold (shift mode, FF, `scan_in[1]`; +1.9 ps in run 29) | 30 |
-| placed timing | WNS within 45 ps at SS | lane -29.5 ps, top -32.7 ps (the placement stage's last repair figure, before detailed placement; transmit outputs against an ideal forwarded clock) | 30 |
-| setup / hold uncertainty | 30 / 8 ps | in every SDC; sign-off's `sdc` check holds them | 30 |
-| lane latency, buffer to pins | 16 cycles at most, equal on all lanes | 14 on every lane (the bench's latency, which its runs check on every lane) | 30 |
-| throughput | 1 sample per cycle per lane | `tx_samples_per_cycle` 1.0 (bench `workload`) | 30 |
-| bench | self-checking against the bit-exact model | 11 runs in the lane and 12 at the top (with `command_reset`) pass on the RTL and on both synthesized and final netlists (gatesim) | 30 |
-| coverage | 90% of lines and branches | lane 100% / 98.4%, top bench 99.6% / 98.9% | 30 |
-| mutants | 26 of 30, and 14 of 20 in control logic | lane 100% (30 of 30) and 100% in control logic, top 93.3% and 85.0% in control logic | 30 |
-| lane size | about 28,000 cells, `NUM_TAPS` the only knob | 25,160 synthesized at `NUM_TAPS` 1; after routing 28,135 logic cells and 440 spares, 28,575 placed | 30 |
-| block size | about 240,000 placed cells | after routing 8 x 28,135 + 16,019 = 241,099 logic cells and 8 x 440 + 220 = 3,740 spares, 244,839 in all (the spare check's count; taps, fill and SRAMs left out) | 30 |
-| spare cells | 1% to 2% of each level's logic cells, every logic cell near a complete group | lane 40 groups, 440 cells, 1.56%, farthest logic cell 9.0 um from a group (aim 10 um); top 20 groups, 220 cells, 1.37%, farthest 60.4 um (aim 65 um); every input tied, every output open, every group within 0.66 um of its grid point and FIRM | 30 |
-| SLVT share | 35% of cells at most | lane 9.1%, top 1.0% (routed) | 30 |
-| lane starting utilization | 58% | 57.9% | 30 |
-| outline | about 3:1 | die 611.784 x 203.850 um (3.0:1), lane 67.176 x 98.550 um | 30 |
-| channels between lanes | 12 um at most | 10.008 um (lane outlines read from the final database) | 30 |
-| routing layers | lanes to M6, top to M7 | lane M2 to M6, top M2 to M7, both routed with no marker of the router's checker and none in sign-off's routing and DRC checks | 30 |
-| core_clk insertion | 600 ps at most | 562.2 ps at SS, 363.9 ps at FF over every register of both levels (flat; 577.2 ps and 369.0 ps in run 29) | 30 |
-| core_clk skew | 80 ps in a lane, 100 ps over the block | each lane 34.3 ps at SS and 19.8 ps at FF; over every register of both levels 81.7 ps at SS and 60.5 ps at FF (66.1 and 47.0 ps in run 29); SRAM pins -14.7 to +1.9 ps from their aim at SS and +2.9 to +18.8 ps at FF, against 30 ps; `cfg_clk` mean +14.7 ps at SS and -15.3 ps at FF against 30 ps (flat) | 30 |
-| rx_clk skew | 25 ps at the capture flops | 2.16 ps at SS, 1.59 ps at FF on every lane (flat) | 30 |
-| static IR drop | 0.5% in a lane, 2.5% at the top | lane VDD 0.38%, VSS 0.44%; top with its lanes VDD 2.44%, VSS 2.18% (sign-off; an estimate, since the SRAMs' currents rest on their typical-only model) | 30 |
-| transmit skew, receive margin | both windows met at SS and FF on all lanes | data minus clock -39.1 to +9.8 ps at SS and -20.7 to +9.1 ps at FF flat, -46.3 to +18.2 ps and -25.4 to +16.1 ps on the lane's view, against -52 to +30 ps; receive margins 160.4 and 132.7 ps at SS (every lane, `doc/integration.rst`) | 30 |
-| scan | 18 chains, synchronizers and spares only out of them | 18 chains, lane 1,457/1,456 flops, top 1,158/1,158; out of them 18 synchronizers and 40 spare flops per lane, 8 and 20 at the top; shift simulation passes through all 18 chains of the final netlists | 30 |
-| reset | no control output unknown after reset | 0 of 14 lane outputs and 0 of 41 top outputs unknown on the final netlists | 30 |
+| core clock | 904.22 ps (1105.92 MHz) | setup and hold met at SS, TT and FF in both modes at both levels in sign-off: lane +14.9 ps setup (an output unit path; its transmit outputs +20.3 ps) and +8.5 ps hold, top +4.9 ps setup (a capture SRAM read path at FF; +12.0 ps in run 29) and +5.6 ps hold (shift mode, FF, `scan_in[1]`; +1.9 ps in run 29) | 31 |
+| placed timing | WNS within 45 ps at SS | lane -29.5 ps, top -32.7 ps (the placement stage's last repair figure, before detailed placement; transmit outputs against an ideal forwarded clock) | 31 |
+| setup / hold uncertainty | 30 / 8 ps | in every SDC; sign-off's `sdc` check holds them | 31 |
+| lane latency, buffer to pins | 16 cycles at most, equal on all lanes | 14 on every lane (the bench's latency, which its runs check on every lane) | 31 |
+| throughput | 1 sample per cycle per lane | `tx_samples_per_cycle` 1.0 (bench `workload`) | 31 |
+| bench | self-checking against the bit-exact model | 11 runs in the lane and 12 at the top (with `command_reset`) pass on the RTL and on both synthesized and final netlists (gatesim) | 31 |
+| coverage | 90% of lines and branches | lane 100% / 98.4%, top bench 99.6% / 98.9% | 31 |
+| mutants | 26 of 30, and 14 of 20 in control logic | lane 100% (30 of 30) and 100% in control logic, top 93.3% and 85.0% in control logic | 31 |
+| lane size | about 28,000 cells, `NUM_TAPS` the only knob | 25,160 synthesized at `NUM_TAPS` 1; after routing 28,135 logic cells and 440 spares, 28,575 placed | 31 |
+| block size | about 240,000 placed cells | after routing 8 x 28,135 + 16,019 = 241,099 logic cells and 8 x 440 + 220 = 3,740 spares, 244,839 in all (the spare check's count; taps, fill and SRAMs left out) | 31 |
+| spare cells | 1% to 2% of each level's logic cells, every logic cell near a complete group | lane 40 groups, 440 cells, 1.56%, farthest logic cell 9.0 um from a group (aim 10 um); top 20 groups, 220 cells, 1.37%, farthest 60.4 um (aim 65 um); every input tied, every output open, every group within 0.66 um of its grid point and FIRM | 31 |
+| SLVT share | 35% of cells at most | lane 9.1%, top 1.0% (routed) | 31 |
+| lane starting utilization | 58% | 57.9% | 31 |
+| outline | about 3:1 | die 611.784 x 203.850 um (3.0:1), lane 67.176 x 98.550 um | 31 |
+| channels between lanes | 12 um at most | 10.008 um (lane outlines read from the final database) | 31 |
+| routing layers | lanes to M6, top to M7 | lane M2 to M6, top M2 to M7, both routed with no marker of the router's checker and none in sign-off's routing and DRC checks | 31 |
+| core_clk insertion | 600 ps at most | 562.2 ps at SS, 363.9 ps at FF over every register of both levels (flat; 577.2 ps and 369.0 ps in run 29) | 31 |
+| core_clk skew | 80 ps in a lane, 100 ps over the block | each lane 34.3 ps at SS and 19.8 ps at FF; over every register of both levels 81.7 ps at SS and 60.5 ps at FF (66.1 and 47.0 ps in run 29); SRAM pins -14.7 to +1.9 ps from their aim at SS and +2.9 to +18.8 ps at FF, against 30 ps; `cfg_clk` mean +14.7 ps at SS and -15.3 ps at FF against 30 ps (flat) | 31 |
+| rx_clk skew | 25 ps at the capture flops | 2.16 ps at SS, 1.59 ps at FF on every lane (flat) | 31 |
+| static IR drop | 0.5% in a lane, 2.5% at the top | lane VDD 0.38%, VSS 0.44%; top with its lanes VDD 2.44%, VSS 2.18% (sign-off; an estimate, since the SRAMs' currents rest on their typical-only model) | 31 |
+| transmit skew, receive margin | both windows met at SS and FF on all lanes | data minus clock -39.1 to +9.8 ps at SS and -20.7 to +9.1 ps at FF flat, -46.3 to +18.2 ps and -25.4 to +16.1 ps on the lane's view, against -52 to +30 ps; receive margins 160.4 and 132.7 ps at SS (every lane, `doc/integration.rst`) | 31 |
+| scan | 18 chains, synchronizers and spares only out of them | 18 chains, lane 1,457/1,456 flops, top 1,158/1,158; out of them 18 synchronizers and 40 spare flops per lane, 8 and 20 at the top; shift simulation passes through all 18 chains of the final netlists | 31 |
+| reset | no control output unknown after reset | 0 of 14 lane outputs and 0 of 41 top outputs unknown on the final netlists | 31 |
 
 Open items are listed in `signoff/pending`: the top's port buffer item,
 marked 'tool:'. Known weaknesses, and what no check catches yet:
 
-- The clock branches are balanced between SS and FF. In run 30 the block's
-  skew over every register is 81.7 ps at SS (66.1 ps in run 29), the latest
-  register arriving 15 ps earlier and the earliest at 480.5 ps; which branch
-  moved was not traced. The SRAM pins lead by up to 75 ps at SS against their
+- The clock branches are balanced between SS and FF. In run 31 the block's
+  skew over every register is 81.7 ps at SS (66.1 ps in run 29). The lanes'
+  `core_clk` pins see the clock from 278.7 ps (lane 0) to 310.5 ps (lane 5)
+  at SS, because the trunk's east branch runs for 82 um beside an unbuffered
+  read net of the east capture SRAM, whose coupling adds 27 ps to it, and the
+  wire to lane 1 is on M2 (record 25). No stage trims the trunk after
+  detailed routing. The SRAM pins lead by up to 75 ps at SS against their
   designed 60 ps; the specification holds them to their aim.
 - The clock tree and global route stages balance the top to the lane's
   latency over all its registers, receive flops included, which is about
   16 ps short of its `core_clk` registers; the ECO trim makes up the
   difference on the extraction (record 19).
-- The top's ECO stage needed two rounds in run 30: the west capture SRAM's
-  read data reached the capture unit over about 320 um of unbuffered wire,
-  which only the routed extraction showed (record 24).
+- None of the 256 read nets of the two capture SRAMs has a buffer: each runs
+  over 100 um, up to 371 um, from the SRAM at the core's end to the capture
+  unit's read multiplexer in the middle of the band. The SRAM's view gives
+  its pins a slew that grows with load alone, so `repair_design` finds no
+  miss, and only the routed extraction shows the delay. The top's ECO stage
+  needs a second round for two of them, and the top's worst setup path
+  (+4.9 ps at FF) is one of these nets (record 25).
 - The flow gives OpenSTA's clock gate, which passes no rising edge while its
   enable is tied high, no special case, so the flow leaves the transmit ports
   out of repair after the clock tree. The lane's view gives the forwarded
@@ -126,13 +130,18 @@ marked 'tool:'. Known weaknesses, and what no check catches yet:
   sequencer's trigger latch has no reset (`doc/interface.rst`, Registers).
 - The bench cannot see a taken CAPTURE that the core reset stops before edge
   C+6, and no `CMD.BUF_RESTART` meets the core reset in it.
-- No spare has been wired in. The metal-only ECO procedure (specification)
-  and the functional ECO library were last run as release 1.2's ECO, on
-  release 1.1; its held route left two markers of the router's own checker
-  on M3 that were not traced, and `scripts/rerouted_nets.tcl`, which names
-  every rerouted net, has run only on test databases.
+- The metal-only ECO procedure (specification) has run once, as a trial on
+  run 30's lane: one spare buffer wired into a data net, signed off on
+  `frozen`, `equiv`, `drc`, `routing` and `slack`, with its three rerouted
+  nets each named by `scripts/rerouted_nets.tcl` (record 25). No spare flop
+  has been clocked, and no metal-only ECO has run at the top. After such an
+  ECO the spare check still counts a group with a used cell as complete.
+  Release 1.2's held route left two markers of the router's own checker on
+  M3 that were not traced; that level has retired.
 - The lane's VSS drop rose from 0.40% (run 28) to 0.44% at an unchanged
-  power, at a cell on the core's east edge; the rise was not traced.
+  power. Its worst node is the row rail's last 4.2 um east of the last M5
+  strap, fed from one end, which holds a leaf clock buffer; release 1.2's
+  placement there is not kept (record 25).
 - Synthesis merges the lane's replicated segment-select registers into one copy
   per tap, which `keep` does not stop; the select stage has 509 ps to spare.
 
