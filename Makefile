@@ -230,7 +230,10 @@ LANE_FINAL_VIEWS := $(LANE)/final/dpd_lane.lef $(foreach corner,SS TT FF,$(LANE)
 # ECO reads, is written with them.
 LANE_CLOCK_SLEWS := $(LANE)/final/dpd_lane.clock_slew $(LANE)/final/dpd_lane_FF.clock_slew
 
-$(LANE_FINAL_VIEWS) $(LANE_CLOCK_SLEWS) &: $(LANE)/final/6_final.odb flow/abstract.tcl scripts/forwarded_clock_arc.py
+$(LANE)/views.stamp: $(LANE)/final/6_final.odb flow/abstract.tcl scripts/forwarded_clock_arc.py FORCE
+	$(call stamp)
+
+$(LANE_FINAL_VIEWS) $(LANE_CLOCK_SLEWS) &: $(LANE)/views.stamp
 	for corner in SS TT FF; do \
 		CORNER=$$corner LEVEL=dpd_lane PLATFORM_DIR=$(PLATFORM_DIR) INPUT_DB=$(LANE)/final/6_final.odb \
 		SPEF=$(LANE)/final/6_final.spef VIEWS_DIR=$(LANE)/final LANE_CLOCK_SLEW=$(LANE_CLOCK_SLEW) \
@@ -276,6 +279,8 @@ runs/%_routed.png: build/%/final/6_final.odb scripts/layout_picture.tcl scripts/
 
 pictures: runs/dpd_lane_placed.png runs/redwing_dpd_placed.png runs/dpd_lane_routed.png runs/redwing_dpd_routed.png
 
+include metal1.mk
+include eco/bench.mk
 include ci.mk
 include spares.mk
 include handoff.mk
@@ -283,54 +288,71 @@ include functional_eco.mk
 include metal_eco.mk
 
 # SIGN-OFF
-# Both levels are built from the RTL to GDS, signed off by the signoff
-# command, and held by the project's own scripts to the targets that the
-# command does not measure, each on the level's final database. A failing
-# step does not stop the others, and any failure fails the target.
+# Both levels are built from the RTL to GDS, the metal-only ECO of release
+# 2.1 is wired into the top, the lane and the ECO top are signed off by the
+# signoff command, and both are held by the project's own scripts to the
+# targets that the command does not measure, each on the level's final
+# database. A failing step does not stop the others, and any failure fails
+# the target.
 # The lane is signed off while the top's flow runs beside it, so it takes
-# fewer cores. SIGNOFF_FLAGS passes --record or --release.
+# fewer cores. The second pass names the top's sign-off first, so that it
+# starts as soon as the ECO top's GDS is written and the own checks share the
+# other job. SIGNOFF_FLAGS passes --record or --release.
+# SIGNED_TOP=$(TOP) runs the own checks on release 2.0's top, and
+# signoff-release-top signs it off.
 SIGNOFF_LANE_JOBS ?= 4
 SIGNOFF_FLAGS ?=
-SIGNOFF_CHECKS := signoff-lane signoff-top check-final slvt-share lane-utilization \
-	reset-four-state scan-shift port-buffers flat-func-SS flat-func-FF flat-shift-SS flat-shift-FF \
-	view-windows-SS view-windows-FF spares spare-lists
+LANE_SIGNOFF := build/signoff/dpd_lane/report.json
+OWN_CHECKS := check-final slvt-share lane-utilization reset-four-state scan-shift port-buffers \
+	flat-func-SS flat-func-FF flat-shift-SS flat-shift-FF view-windows-SS view-windows-FF spares spare-lists
+SIGNOFF_CHECKS := signoff-lane signoff-top $(OWN_CHECKS)
 
-.PHONY: signoff $(SIGNOFF_CHECKS)
+.PHONY: signoff signoff-release-top $(SIGNOFF_CHECKS)
 signoff:
-	$(MAKE) -k $(SIGNOFF_CHECKS)
+	status=0; \
+	$(MAKE) -k signoff-lane $(SIGNED_TOP)/final/6_final.gds metal1-sources metal-eco-rerouted || status=1; \
+	$(MAKE) -k signoff-top $(OWN_CHECKS) || status=1; \
+	exit $$status
 
 signoff-lane: $(LANE)/final/6_final.gds
 	signoff run signoff/dpd_lane.toml -j $(SIGNOFF_LANE_JOBS) $(SIGNOFF_FLAGS)
 
-signoff-top: $(TOP)/final/6_final.gds $(LANE_FINAL_VIEWS) signoff-lane
+# The top's check of levels reads the lane's last sign-off.
+$(LANE_SIGNOFF): | $(LANE)/final/6_final.gds
+	signoff run signoff/dpd_lane.toml -j $(SIGNOFF_LANE_JOBS) $(SIGNOFF_FLAGS)
+
+signoff-top: $(METAL1)/final/6_final.gds metal1-sources $(LANE_FINAL_VIEWS) | $(LANE_SIGNOFF)
+	signoff run signoff/redwing_dpd_metal1.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+
+signoff-release-top: $(TOP)/final/6_final.gds $(LANE_FINAL_VIEWS) | $(LANE_SIGNOFF)
 	signoff run signoff/redwing_dpd.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
-check-final: $(LANE)/final/6_final.odb $(TOP)/final/6_final.odb
+check-final: $(LANE)/final/6_final.odb $(SIGNED_TOP)/final/6_final.odb
 	LEVEL=dpd_lane PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DB=$(LANE)/final/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl
-	LEVEL=redwing_dpd PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DB=$(TOP)/final/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl
+	LEVEL=redwing_dpd PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DB=$(SIGNED_TOP)/final/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl
 
-slvt-share: $(LANE)/final/6_final.odb $(TOP)/final/6_final.odb
+slvt-share: $(LANE)/final/6_final.odb $(SIGNED_TOP)/final/6_final.odb
 	CHECK_DB=$(LANE)/final/6_final.odb $(OPENROAD) scripts/slvt_share.tcl
-	CHECK_DB=$(TOP)/final/6_final.odb $(OPENROAD) scripts/slvt_share.tcl
+	CHECK_DB=$(SIGNED_TOP)/final/6_final.odb $(OPENROAD) scripts/slvt_share.tcl
 
 # The target is the lane's starting utilization, so it is read at the
 # floorplan, before placement adds buffers.
 lane-utilization: $(LANE)/2_2_pdn.odb
 	CHECK_DB=$< $(OPENROAD) scripts/lane_utilization.tcl
 
-reset-four-state: $(LANE)/final/6_final.odb $(TOP)/final/6_final.odb
+reset-four-state: $(LANE)/final/6_final.odb $(SIGNED_TOP)/final/6_final.odb
 	PLATFORM_DIR=$(PLATFORM_DIR) FOUR_STATE_DIR=build/four_state/dpd_lane tclsh scripts/reset_four_state.tcl dpd_lane $(LANE)/final/6_final.v
-	PLATFORM_DIR=$(PLATFORM_DIR) FOUR_STATE_DIR=build/four_state/redwing_dpd tclsh scripts/reset_four_state.tcl redwing_dpd $(TOP)/final/6_final.v $(LANE)/final/6_final.v
+	PLATFORM_DIR=$(PLATFORM_DIR) FOUR_STATE_DIR=build/four_state/redwing_dpd tclsh scripts/reset_four_state.tcl redwing_dpd $(SIGNED_TOP)/final/6_final.v $(LANE)/final/6_final.v
 
-scan-shift: $(LANE)/final/6_final.odb $(TOP)/final/6_final.odb
+scan-shift: $(LANE)/final/6_final.odb $(SIGNED_TOP)/final/6_final.odb
 	python3 scripts/scan_shift.py --top dpd_lane --work build/scan_shift/dpd_lane $(LANE)/final/6_final.v
-	python3 scripts/scan_shift.py --top redwing_dpd --work build/scan_shift/redwing_dpd $(TOP)/final/6_final.v $(LANE)/final/6_final.v \
+	python3 scripts/scan_shift.py --top redwing_dpd --work build/scan_shift/redwing_dpd $(SIGNED_TOP)/final/6_final.v $(LANE)/final/6_final.v \
 		--model tb/fakeram_256x64.v --model tb/fakeram_256x128.v
 
 # Sign-off reads each lane as a hardened block, so the receive and transmit
 # ports meet no cell there; this check follows them into the lane's netlist.
-port-buffers: $(LANE)/final/6_final.odb $(TOP)/final/6_final.odb
-	NETLISTS="$(LANE)/final/6_final.v $(TOP)/final/6_final.v" TOP=redwing_dpd SDC=constraints/redwing_dpd_func.sdc \
+port-buffers: $(LANE)/final/6_final.odb $(SIGNED_TOP)/final/6_final.odb
+	NETLISTS="$(LANE)/final/6_final.v $(SIGNED_TOP)/final/6_final.v" TOP=redwing_dpd SDC=constraints/redwing_dpd_func.sdc \
 		PLATFORM_DIR=$(PLATFORM_DIR) sta -no_splash -exit scripts/port_buffers.tcl < /dev/null 2>&1 | tee build/port_buffers.log
 
 # The same check on its bad input must fail on exactly the three bad ports.
@@ -358,13 +380,13 @@ exceptions-case:
 	grep -q '^handoff_exceptions: tests/cases/exceptions_bad.sdc:12: set_max_delay has no reason' build/exceptions_case.log
 	test "$$(grep -c 'has no reason' build/exceptions_case.log)" -eq 2
 
-FLAT_INPUTS = TOP_NETLIST=$(TOP)/final/6_final.v LANE_NETLIST=$(LANE)/final/6_final.v \
-	TOP_SPEF=$(TOP)/final/6_final.spef LANE_SPEF=$(LANE)/final/6_final.spef \
+FLAT_INPUTS = TOP_NETLIST=$(SIGNED_TOP)/final/6_final.v LANE_NETLIST=$(LANE)/final/6_final.v \
+	TOP_SPEF=$(SIGNED_TOP)/final/6_final.spef LANE_SPEF=$(LANE)/final/6_final.spef \
 	LANE_LIB_DIR=$(LANE)/final REPORT_DIR=build/flat PLATFORM_DIR=$(PLATFORM_DIR)
 
 FLAT_CHECKS := flat-func-SS flat-func-FF flat-shift-SS flat-shift-FF
 
-$(FLAT_CHECKS): flat-%: $(LANE)/final/6_final.odb $(TOP)/final/6_final.odb
+$(FLAT_CHECKS): flat-%: $(LANE)/final/6_final.odb $(SIGNED_TOP)/final/6_final.odb
 	mkdir -p build/flat
 	$(FLAT_INPUTS) MODE=$(word 1,$(subst -, ,$*)) CORNER=$(word 2,$(subst -, ,$*)) \
 		sta -no_splash -exit scripts/flat_checks.tcl < /dev/null 2>&1 | tee build/flat/flat_$*.log
@@ -373,8 +395,8 @@ $(FLAT_CHECKS): flat-%: $(LANE)/final/6_final.odb $(TOP)/final/6_final.odb
 # as the top's sign-off sees them.
 VIEW_WINDOWS := view-windows-SS view-windows-FF
 
-$(VIEW_WINDOWS): view-windows-%: $(TOP)/final/6_final.odb $(LANE_FINAL_VIEWS)
+$(VIEW_WINDOWS): view-windows-%: $(SIGNED_TOP)/final/6_final.odb $(LANE_FINAL_VIEWS)
 	mkdir -p build/view_windows
-	CORNER=$* LEVEL=redwing_dpd PLATFORM_DIR=$(PLATFORM_DIR) LANE_VIEWS=$(LANE)/final TOP_DB=$(TOP)/final/6_final.odb \
-		TOP_SPEF=$(TOP)/final/6_final.spef REPORT_DIR=build/view_windows \
+	CORNER=$* LEVEL=redwing_dpd PLATFORM_DIR=$(PLATFORM_DIR) LANE_VIEWS=$(LANE)/final TOP_DB=$(SIGNED_TOP)/final/6_final.odb \
+		TOP_SPEF=$(SIGNED_TOP)/final/6_final.spef REPORT_DIR=build/view_windows \
 		$(OPENROAD) scripts/view_windows.tcl 2>&1 | tee build/view_windows/view_windows_$*.log

@@ -3,7 +3,7 @@
 # check writes its verdict to build/ci/NAME.result, and a check with no verdict
 # counts as failed.
 CI_DIR := build/ci
-CI_CHECKS := model top-bench lane-bench lane-flow top-early port-case held-case exceptions-case spares-case
+CI_CHECKS := model top-bench metal1-bench lane-bench lane-flow top-early port-case held-case exceptions-case spares-case
 
 .PHONY: ci $(addprefix ci-,$(CI_CHECKS))
 
@@ -42,6 +42,11 @@ LANE_BENCH_CHECKS := lock,design,bench
 ci-top-bench:
 	$(call ci_check,top-bench,signoff run signoff/redwing_dpd.toml --only $(TOP_BENCH_CHECKS) -j 5 --out $(CI_DIR)/top)
 
+# The bench of release 2.1, with its checks of the latch fix, on the patched
+# copy of the RTL.
+ci-metal1-bench:
+	$(call ci_check,metal1-bench,$(MAKE) --no-print-directory metal1-rtl $(METAL1_BENCH) && signoff run signoff/redwing_dpd_metal1.toml --only $(LANE_BENCH_CHECKS) -j 3 --out $(CI_DIR)/metal1)
+
 ci-lane-bench:
 	$(call ci_check,lane-bench,signoff run signoff/dpd_lane.toml --only $(LANE_BENCH_CHECKS) -j 2 --out $(CI_DIR)/lane)
 
@@ -54,10 +59,10 @@ ci-lane-flow:
 ci-top-early:
 	$(call ci_check,top-early,$(MAKE) --no-print-directory top-synth THREADS=1 && signoff run signoff/redwing_dpd.toml --early $(TOP)/synth/1_2_yosys.v --out $(CI_DIR)/top-early)
 
-# The spare check on its bad input, then on the lane's spare stage, and the
-# metal-only ECO's edit on its two bad inputs. Making
+# The spare check on its two bad inputs, then on the lane's spare stage, and
+# the metal-only ECO's edit on its two bad inputs. Making
 # that stage walks the lane's stamps from synthesis on, in the build folder
 # that ci-lane-flow writes, so this check starts once that one has ended and
 # finds the global placement built.
 ci-spares-case: ci-lane-flow
-	$(call ci_check,spares-case,$(MAKE) --no-print-directory spares-case spares-placed metal-eco-case METAL_ECO_CASE_DB=$(LANE)/3_1_spares.odb THREADS=4)
+	$(call ci_check,spares-case,$(MAKE) --no-print-directory spares-case spares-used-case spares-placed metal-eco-case METAL_ECO_CASE_DB=$(LANE)/3_1_spares.odb THREADS=4)

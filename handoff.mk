@@ -15,8 +15,10 @@ handoff_final = $(abspath $(FINAL_$(1)))
 
 # A top patched by a functional ECO is handed off from the ECO level's final
 # folder, and the manifest names the ECO:
-#   make handoff FINAL_redwing_dpd=build/LEVEL/final HANDOFF_ECO='LEVEL, functional ECO on release 2.0'
+#   make handoff FINAL_redwing_dpd=build/LEVEL/final HANDOFF_ECO='LEVEL, functional ECO on release 2.0' HANDOFF_ECO_WIRING=FILE
+# Release 2.1's metal-only ECO is the default (metal1.mk).
 HANDOFF_ECO ?=
+HANDOFF_ECO_WIRING ?=
 HANDOFF_ECO_redwing_dpd = $(HANDOFF_ECO)
 
 # The spare lists are taken from the final folders as they are, like the
@@ -36,7 +38,8 @@ HANDOFF_TCL := flow/libraries.tcl flow/wires.tcl flow/constraints.tcl
 
 handoff_views = $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.odb .gds .lef .v \
 	$(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
-	$(foreach mode,$(HANDOFF_MODES),_$(mode).sdc _$(mode)_exceptions.txt) _spares.csv)
+	$(foreach mode,$(HANDOFF_MODES),_$(mode).sdc _$(mode)_exceptions.txt) _spares.csv \
+	$(if $(HANDOFF_ECO_$(1)),_eco_wiring.txt _eco_nets.txt))
 
 # Every file is checked once it is written, and a missing or empty one fails.
 handoff_check = for file in $(1); do test -s $$file || { echo "handoff: $$file is missing or empty"; exit 1; }; done
@@ -75,6 +78,20 @@ $(HANDOFF_DIR)/$(1)/$(1)_spares.csv: $(call handoff_final,$(1))/$(1)_spares.csv
 $(HANDOFF_DIR)/$(1)/$(1)_%.spef: $(call handoff_final,$(1))/6_final.spef
 	test "$$$$(grep -c '^DensityModel' $(PLATFORM_DIR)/rcx_patterns.rules)" -eq 1
 	mkdir -p $$(@D)
+	cp $$< $$@
+	$$(call handoff_check,$$@)
+
+# ECO
+# A top with a metal-only ECO is handed off with its wiring file and the nets
+# and layers that it rewired.
+$(HANDOFF_DIR)/$(1)/$(1)_eco_wiring.txt: $(HANDOFF_ECO_WIRING)
+	mkdir -p $$(@D)
+	cp $$< $$@
+	$$(call handoff_check,$$@)
+
+$(HANDOFF_DIR)/$(1)/$(1)_eco_nets.txt: $(call handoff_final,$(1))/../reports/rerouted_nets.rpt
+	mkdir -p $$(@D)
+	grep -q '^RESULT rerouted_nets [0-9]*$$$$' $$<
 	cp $$< $$@
 	$$(call handoff_check,$$@)
 

@@ -193,8 +193,8 @@ A CMD write that the slave passes to the core side is answered one
 core register that is loaded on the ``core_clk`` edge that takes the command,
 and that records whether the core side was out of reset and locked on that
 edge. A command is therefore answered OKAY when the core side took it, and
-SLVERR when the core reset dropped it. A dropped command has no effect, except
-on P_LATCHED at k = -1 in the table below. A command that was taken is
+SLVERR when the core reset dropped it. A dropped command has no effect. A
+command that was taken is
 answered OKAY even where the core reset stops its update or capture a few
 edges later. Such an update has already latched the lane powers,
 which P_LATCHED shows, but no UPDATE_DONE or CAPTURE_DONE follows.
@@ -213,19 +213,22 @@ k          core side                         answer
 -4         the slave sees the core in        SLVERR on edge C
            reset and passes no command
 -3, -2     command dropped                   SLVERR on edge C+2
--1         command dropped, P_LATCHED        SLVERR on edge C+2
-           loaded by an UPDATE
+-1         command dropped                   SLVERR on edge C+2
 0 to 4     command taken on edge C+1,        OKAY on edge C+2
            stopped on edge C+k+2
 =========  ================================  =====================
 
 An earlier assertion is answered like k = -4, and a later one stops a command
 that has run longer. At k = -1 the reset reaches the sequencer on edge C+1, the
-edge that takes the command. The update does not run, but the registers that
-latch the lane powers at a trigger have no reset, so an UPDATE loads them and
-P_LATCHED shows the powers of that edge although the command is answered
-SLVERR. After a cfg reset this counts as the next latch. A CAPTURE or
-BUF_RESTART dropped there has no effect. A CAPTURE that is taken writes its
+edge that takes the command. The registers that latch the lane powers, the
+reference and the configuration at a trigger have no reset, so their load is
+gated by the sequencer's reset. An UPDATE dropped there leaves P_LATCHED, and
+what the next update uses, as they were, and raises no latch event, so after
+a cfg reset P_LATCHED still reads zero. A frame strobe that meets that edge
+latches nothing either. A CAPTURE or BUF_RESTART dropped there has no effect.
+Release 2.0 (commit ``048820f``) loaded the latch registers at k = -1, so
+P_LATCHED showed the powers of that edge although the UPDATE was answered
+SLVERR. Release 2.1 gates the load by a metal-only ECO. A CAPTURE that is taken writes its
 first input word on edge C+6, so one stopped at k = 3 or earlier leaves the
 capture memories unchanged.
 

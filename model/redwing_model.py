@@ -314,7 +314,7 @@ def capture_words(in_samples, out_samples, first_index):
 RESET_DOMAIN_FLOPS = 2
 
 
-def command_outcome(k):
+def command_outcome(k, latch_gated=True):
     def sees_reset(edge):
         return edge >= k + RESET_DOMAIN_FLOPS
 
@@ -327,8 +327,9 @@ def command_outcome(k):
     # The core side takes the command on C+1, and the answer comes from a core
     # register that records on that edge whether the takers were out of reset.
     # The trigger's latch registers have no reset and load on C+1 while the
-    # lock flag loaded on C still shows the core side locked, so at k = -1 an
-    # UPDATE loads P_LATCHED although the reset drops the command.
+    # lock flag loaded on C still shows the core side locked. Release 2.1 gates
+    # their load by the sequencer's reset, so they load only with a taken
+    # command. Release 2.0 (latch_gated False) loads them at k = -1 as well.
     taken = not sees_reset(1)
     return {
         "passed": True,
@@ -336,5 +337,5 @@ def command_outcome(k):
         "answer": "OKAY" if taken else "SLVERR",
         "answer_edge": 2,
         "stop_edge": k + RESET_DOMAIN_FLOPS if taken else None,
-        "latches_powers": not sees_reset(0),
+        "latches_powers": taken if latch_gated else not sees_reset(0),
     }

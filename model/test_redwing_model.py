@@ -390,11 +390,15 @@ class CommandResetTest(unittest.TestCase):
         self.assertFalse(outcome["taken"])
         self.assertEqual((outcome["answer"], outcome["answer_edge"]), ("SLVERR", 2))
         self.assertIsNone(outcome["stop_edge"])
-        self.assertTrue(outcome["latches_powers"])
+        self.assertFalse(outcome["latches_powers"])
 
-    def test_powers_latched_from_minus_one(self):
+    def test_powers_latched_only_when_taken(self):
         for k in range(-8, 9):
-            self.assertEqual(command_outcome(k)["latches_powers"], k >= -1, k)
+            self.assertEqual(command_outcome(k)["latches_powers"], k >= 0, k)
+
+    def test_release_2_0_latched_from_minus_one(self):
+        for k in range(-8, 9):
+            self.assertEqual(command_outcome(k, latch_gated=False)["latches_powers"], k >= -1, k)
 
 
 if __name__ == "__main__":

@@ -77,6 +77,9 @@ def main():
         if not arguments.spare_list.strip():
             fail("--spare-list names no generator")
         kinds.append(("_spares.csv", f"spare cells, written by {arguments.spare_list}"))
+    if arguments.eco:
+        kinds.append(("_eco_wiring.txt", "the ECO's wiring file"))
+        kinds.append(("_eco_nets.txt", "nets and layers that the ECO rewired, written by scripts/rerouted_nets.tcl"))
 
     rows = []
     for suffix, kind in kinds:

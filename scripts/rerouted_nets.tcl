@@ -159,6 +159,46 @@ proc signal_nets {block} {
 set base_nets [signal_nets $base]
 set eco_nets [signal_nets $eco]
 
+# LAYERS
+# The routing and cut layers of the shapes that only one side holds. A via is
+# named by its own name in a shape, so its cut layer is looked up.
+set tech [[$eco getDb] getTech]
+proc shape_layer {shape} {
+    set name [lindex $shape 0]
+    if {[$::tech findLayer $name] ne "NULL"} {
+        return $name
+    }
+    set via [$::tech findVia $name]
+    if {$via eq "NULL"} {
+        set via [$::eco findVia $name]
+    }
+    if {$via eq "NULL"} {
+        fail "no layer or via $name"
+    }
+    foreach box [$via getBoxes] {
+        set layer [$box getTechLayer]
+        if {$layer ne "NULL" && [$layer getType] eq "CUT"} {
+            return [$layer getName]
+        }
+    }
+    fail "via $name has no cut layer"
+}
+
+proc changed_layers {before after} {
+    set layers {}
+    foreach shape $before {
+        if {$shape ni $after} {
+            lappend layers [shape_layer $shape]
+        }
+    }
+    foreach shape $after {
+        if {$shape ni $before} {
+            lappend layers [shape_layer $shape]
+        }
+    }
+    return [lsort -unique $layers]
+}
+
 # COMPARISON
 set compared 0
 set rerouted {}
@@ -186,14 +226,17 @@ foreach name [lsort -unique [concat [dict keys $base_nets] [dict keys $eco_nets]
     } else {
         set kind changed
     }
-    lappend rerouted [list $name $kind]
+    lappend rerouted [list $name $kind [changed_layers $before $after]]
 }
 
 # RESULT
 puts "rerouted_nets: BASE_DB $::env(BASE_DB), ECO_DB $::env(ECO_DB)"
 puts "rerouted_nets: $compared signal nets compared, [llength $rerouted] with other wiring"
+set all_layers {}
 foreach net $rerouted {
-    lassign $net name kind
-    puts "rerouted $kind $name"
+    lassign $net name kind layers
+    puts "rerouted $kind $name [join $layers ,]"
+    lappend all_layers {*}$layers
 }
+puts "rerouted_nets: layers changed [join [lsort -unique $all_layers] { }]"
 puts "RESULT rerouted_nets [llength $rerouted]"

@@ -24,6 +24,44 @@ if {[info exists ::env(SPARES_HELD)]} {
     set held $::env(SPARES_HELD)
 }
 
+# WIRING
+# A metal-only ECO's wiring file, in the format of spare_wire.tcl. Every spare
+# on a connect line is used, and the line gives the net that its pin must
+# stand on. Without a file the database is a base-layer spin with no spare
+# used.
+set wiring ""
+set wired [dict create]
+if {[info exists ::env(SPARES_WIRING)] && $::env(SPARES_WIRING) ne ""} {
+    set wiring $::env(SPARES_WIRING)
+    if {![file readable $wiring]} {
+        fail "cannot read $wiring"
+    }
+    set arity [dict create new_net 2 disconnect 3 connect 4]
+    set edits 0
+    set number 0
+    set channel [open $wiring]
+    foreach line [split [read $channel] \n] {
+        incr number
+        set words [regexp -all -inline {\S+} [regsub {#.*$} $line ""]]
+        if {![llength $words]} {
+            continue
+        }
+        set verb [lindex $words 0]
+        if {![dict exists $arity $verb] || [llength $words] != [dict get $arity $verb]} {
+            fail "$wiring:$number: not an edit: [string trim $line]"
+        }
+        incr edits
+        lassign $words verb inst_name pin net
+        if {$verb eq "connect" && [string match spare_* $inst_name]} {
+            dict set wired $inst_name $pin $net
+        }
+    }
+    close $channel
+    if {!$edits} {
+        fail "$wiring holds no edit"
+    }
+}
+
 source flow/$level/settings.tcl
 source flow/spare_plan.tcl
 foreach name {spare_origin spare_pitch spare_distance_aim spare_grid_tolerance} {
@@ -43,7 +81,7 @@ proc microns {value} {
 }
 
 # Each finding is one line, counted under its check.
-set findings [dict create spare_share 0 spare_distance 0 spare_ties 0 spare_outputs 0 spare_flops 0 spare_grid 0]
+set findings [dict create spare_share 0 spare_wiring 0 spare_distance 0 spare_ties 0 spare_outputs 0 spare_flops 0 spare_grid 0]
 proc finding {check message} {
     puts "FAIL $check $message"
     dict incr ::findings $check
@@ -56,6 +94,10 @@ proc verdict {check} {
 proc net_name {iterm} {
     set net [$iterm getNet]
     return [expr {$net eq "NULL" ? "" : [$net getName]}]
+}
+
+proc is_used {inst} {
+    return [dict exists $::wired [$inst getName]]
 }
 
 proc is_supply {mterm} {
@@ -139,13 +181,15 @@ if {![llength $logic]} {
 set group_names [lsort -dictionary [dict keys $groups]]
 
 # COMPLETE GROUPS
-# A group is complete when it holds every kind on its planned master.
+# A group is complete when it holds every kind on its planned master and
+# none of its cells is used.
 set complete {}
 foreach group $group_names {
     set whole 1
     foreach kind [spare_kinds] {
         if {![dict exists $groups $group $kind]
-                || [[[dict get $groups $group $kind] getMaster] getName] ne [dict get $plan_masters $kind]} {
+                || [[[dict get $groups $group $kind] getMaster] getName] ne [dict get $plan_masters $kind]
+                || [is_used [dict get $groups $group $kind]]} {
             set whole 0
         }
     }
@@ -170,9 +214,96 @@ if {$share < $share_low || $share > $share_high} {
 }
 puts [format "RESULT spare_share %s %.2f%% %s" $level $share [verdict spare_share]]
 
+# USED SPARES
+# A used spare stands on the nets that the wiring file gives its pins, keeps
+# its other inputs on their ties and drives a load from its output. The two
+# inverters of a group count as one kind, and the tie cells as none.
+proc use_kind {kind} {
+    return [regsub {[0-9]+$} $kind ""]
+}
+
+proc misplaced {pin net expected} {
+    return [expr {$net eq "" ? "$pin open, not on $expected" : "$pin on $net, not $expected"}]
+}
+
+set use_kinds {}
+foreach kind [spare_kinds] {
+    if {$kind ni {tie_low tie_high} && [use_kind $kind] ni $use_kinds} {
+        lappend use_kinds [use_kind $kind]
+    }
+}
+
+foreach name [lsort -dictionary [dict keys $wired]] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![regexp {^spare_c(\d+)_r(\d+)_(\w+)$} $name -> column row kind]} {
+        finding spare_wiring "$name is named in $wiring but is no spare cell of $level"
+        puts "RESULT spare_used $level $name none FAIL"
+        continue
+    }
+    set group [spare_group_name $column $row]
+    set problems {}
+    set tied 1
+    dict for {pin net} [dict get $wired $name] {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL" || [is_supply [$iterm getMTerm]]} {
+            lappend problems "no signal pin $pin"
+        }
+    }
+    foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[is_supply $mterm]} {
+            continue
+        }
+        set pin [$mterm getName]
+        set net [net_name $iterm]
+        if {[$mterm getIoType] eq "INPUT"} {
+            set expected ${group}_[expr {[spare_tie_high $kind $pin] ? "high" : "low"}]
+            if {[dict exists $wired $name $pin]} {
+                if {$net ne $expected} {
+                    set tied 0
+                }
+                set expected [dict get $wired $name $pin]
+            }
+            if {$net ne $expected} {
+                lappend problems [misplaced $pin $net $expected]
+            }
+        } else {
+            if {[dict exists $wired $name $pin] && $net ne [dict get $wired $name $pin]} {
+                lappend problems [misplaced $pin $net [dict get $wired $name $pin]]
+            }
+            if {[llength [other_connections $iterm]]} {
+                set tied 0
+            } else {
+                lappend problems "$pin drives nothing"
+            }
+        }
+    }
+    if {[llength $problems]} {
+        finding spare_wiring "$name [expr {$tied ? "is still tied" : "is not wired as $wiring says"}]: [join $problems {; }]"
+    }
+    puts "RESULT spare_used $level $name [use_kind $kind] [expr {[llength $problems] ? "FAIL" : "PASS"}]"
+}
+
+set free [dict create]
+foreach kind $use_kinds {
+    dict set free $kind 0
+}
+foreach group $group_names {
+    dict for {kind inst} [dict get $groups $group] {
+        if {[dict exists $free [use_kind $kind]] && ![is_used $inst]} {
+            dict incr free [use_kind $kind]
+        }
+    }
+}
+dict for {kind count} $free {
+    puts "RESULT spare_free $level $kind $count"
+}
+puts "RESULT spare_wiring $level [dict size $wired] [dict get $findings spare_wiring] [verdict spare_wiring]"
+
 # DISTANCE
 # From the centre of every placed logic cell to the centre of the nearest
-# complete group, both as boxes of their cells.
+# complete group, and of the nearest group with a free cell of each kind,
+# both as boxes of their cells.
 proc group_box {group} {
     set x0 Inf
     set y0 Inf
@@ -188,43 +319,96 @@ proc group_box {group} {
     return [list $x0 $y0 $x1 $y1]
 }
 
-set centres {}
-foreach group $complete {
-    lassign [group_box $group] x0 y0 x1 y1
-    lappend centres [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]
-}
-set farthest 0.0
-set farthest_cell ""
-if {![llength $centres]} {
-    finding spare_distance "$level has no complete group"
-} else {
-    foreach inst $logic {
-        if {![$inst isPlaced]} {
-            continue
-        }
+set logic_centres {}
+foreach inst $logic {
+    if {[$inst isPlaced]} {
         set box [$inst getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+        lappend logic_centres [$inst getName] [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    }
+}
+
+# The largest distance in microns from a logic cell to the nearest of the
+# groups, and that cell.
+proc farthest_from {group_list} {
+    set centres {}
+    foreach group $group_list {
+        lassign [group_box $group] x0 y0 x1 y1
+        lappend centres [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]
+    }
+    set farthest 0.0
+    set farthest_cell ""
+    foreach {name x y} $::logic_centres {
         set nearest Inf
         foreach {gx gy} $centres {
             set nearest [expr {min($nearest, ($gx - $x) ** 2 + ($gy - $y) ** 2)}]
         }
         if {$nearest > $farthest} {
             set farthest $nearest
-            set farthest_cell [$inst getName]
+            set farthest_cell $name
         }
     }
-    set farthest [expr {sqrt($farthest) / $dbu}]
-    puts [format "largest distance to a complete group %.3f um, at %s (aim %.1f um)" $farthest $farthest_cell $spare_distance_aim]
-    if {$farthest > $spare_distance_aim} {
+    return [list [expr {sqrt($farthest) / $::dbu}] $farthest_cell]
+}
+
+# The aim holds for a base-layer spin, whose groups are all complete. A
+# metal-only ECO uses spares up and can place no new ones, so the distances
+# grow with every ECO. Once a spare is used they are reported and not judged.
+set judged [expr {![dict size $wired]}]
+set farthest 0.0
+if {![llength $complete]} {
+    if {$judged} {
+        finding spare_distance "$level has no complete group"
+    }
+    puts "$level has no complete group"
+} else {
+    lassign [farthest_from $complete] farthest farthest_cell
+    puts [format "largest distance to a complete group %.3f um, at %s (aim %.1f um%s)" $farthest $farthest_cell $spare_distance_aim \
+        [expr {$judged ? "" : ", not judged once a spare is used"}]]
+    if {$judged && $farthest > $spare_distance_aim} {
         finding spare_distance [format "%s is %.3f um from the nearest complete group" $farthest_cell $farthest]
     }
 }
-puts [format "RESULT spare_distance %s %.3f %s" $level $farthest [verdict spare_distance]]
+if {$judged} {
+    puts [format "RESULT spare_distance %s %.3f %s" $level $farthest [verdict spare_distance]]
+} else {
+    puts [format "RESULT spare_distance %s %s" $level [expr {[llength $complete] ? [format %.3f $farthest] : "none"}]]
+}
+
+# Kinds that are free in the same groups share one measurement.
+set measured [dict create]
+set kind_lines {}
+foreach kind $use_kinds {
+    set free_groups {}
+    foreach group $group_names {
+        dict for {group_kind inst} [dict get $groups $group] {
+            if {[use_kind $group_kind] eq $kind && ![is_used $inst]} {
+                lappend free_groups $group
+                break
+            }
+        }
+    }
+    if {![llength $free_groups]} {
+        puts "no $kind of $level is free"
+        lappend kind_lines "RESULT spare_distance_$kind $level none"
+        continue
+    }
+    if {![dict exists $measured $free_groups]} {
+        dict set measured $free_groups [list {*}[farthest_from $free_groups] {}]
+    }
+    lassign [dict get $measured $free_groups] distance cell kinds
+    dict set measured $free_groups [list $distance $cell [lappend kinds $kind]]
+    lappend kind_lines [format "RESULT spare_distance_%s %s %.3f" $kind $level $distance]
+}
+dict for {free_groups measure} $measured {
+    lassign $measure distance cell kinds
+    puts [format "largest distance to a group with a free %s (%d groups) %.3f um, at %s" [join $kinds ", "] \
+        [llength $free_groups] $distance $cell]
+}
+puts [join $kind_lines \n]
 
 # TIES
-# Every input of a spare, clock pins included, is on its own group's tie net
-# as the plan says, each tie net is driven by its group's tie cell, and it
+# Every input of a free spare, clock pins included, is on its own group's tie
+# net as the plan says, each tie net is driven by its group's tie cell, and it
 # reaches no cell of another group and no port.
 set tie_pins 0
 foreach group $group_names {
@@ -252,6 +436,9 @@ foreach group $group_names {
         }
     }
     dict for {kind inst} [dict get $groups $group] {
+        if {[is_used $inst]} {
+            continue
+        }
         foreach iterm [$inst getITerms] {
             set mterm [$iterm getMTerm]
             if {[is_supply $mterm] || [$mterm getIoType] ne "INPUT"} {
@@ -272,12 +459,12 @@ foreach group $group_names {
 puts "RESULT spare_ties $level $tie_pins [dict get $findings spare_ties] [verdict spare_ties]"
 
 # OUTPUTS
-# No output of a gate or flop meets any other pin or port. The tie cells'
-# outputs are the tie nets, judged above.
+# No output of a free gate or flop meets any other pin or port. The tie
+# cells' outputs are the tie nets, judged above.
 set outputs 0
 foreach group $group_names {
     dict for {kind inst} [dict get $groups $group] {
-        if {$kind in {tie_low tie_high}} {
+        if {$kind in {tie_low tie_high} || [is_used $inst]} {
             continue
         }
         foreach iterm [$inst getITerms] {
@@ -296,13 +483,13 @@ foreach group $group_names {
 puts "RESULT spare_outputs $level $outputs [dict get $findings spare_outputs] [verdict spare_outputs]"
 
 # FLOPS
-# A spare flop's clock and data pins stand on its group's tie net, so it is on
-# no clock tree, and it is in no scan chain: no scan pin is on any other net,
-# and its outputs load nothing.
+# A free spare flop's clock and data pins stand on its group's tie net, so it
+# is on no clock tree, and it is in no scan chain: no scan pin is on any other
+# net, and its outputs load nothing.
 set flops 0
 foreach group $group_names {
     dict for {kind inst} [dict get $groups $group] {
-        if {![[$inst getMaster] isSequential]} {
+        if {![[$inst getMaster] isSequential] || [is_used $inst]} {
             continue
         }
         incr flops
@@ -343,9 +530,11 @@ foreach group $group_names {
 puts "RESULT spare_flops $level $flops [dict get $findings spare_flops] [verdict spare_flops]"
 
 # GRID
-# Every group is complete and centred on the grid point that its name gives.
-# Once placement holds the spares, every spare is FIRM, and its gates, ties
-# and tie nets are dont_touch.
+# Every group holds every kind and is centred on the grid point that its name
+# gives. Once placement holds the spares, every spare is FIRM, and its gates,
+# ties and tie nets are dont_touch. The edit of a metal-only ECO clears
+# dont_touch on the spares that it uses and on their groups' tie nets, and
+# leaves it cleared, so those are held by FIRM alone.
 set worst_offset 0.0
 set worst_group ""
 foreach group $group_names {
@@ -361,6 +550,7 @@ foreach group $group_names {
         }
     }
     set placed 1
+    set group_used 0
     dict for {kind inst} [dict get $groups $group] {
         if {![$inst isPlaced]} {
             finding spare_grid "[$inst getName] is not placed"
@@ -369,13 +559,15 @@ foreach group $group_names {
         if {$held && [$inst getPlacementStatus] ne "FIRM"} {
             finding spare_grid "[$inst getName] is [$inst getPlacementStatus], not FIRM"
         }
-        if {$held && ![[$inst getMaster] isSequential] && ![$inst isDoNotTouch]} {
+        if {[is_used $inst]} {
+            set group_used 1
+        } elseif {$held && ![[$inst getMaster] isSequential] && ![$inst isDoNotTouch]} {
             finding spare_grid "[$inst getName] is not dont_touch"
         }
     }
     foreach side {low high} {
         set net [$block findNet ${group}_$side]
-        if {$held && $net ne "NULL" && ![$net isDoNotTouch]} {
+        if {$held && !$group_used && $net ne "NULL" && ![$net isDoNotTouch]} {
             finding spare_grid "${group}_$side is not dont_touch"
         }
     }
