@@ -7,7 +7,9 @@ faults shown by a failing case. A second reading of the plan added R14 to R18,
 a review of the change to the top floorplan (the SRAMs low in the band)
 added R19 to R21, and a review of the changed clocking (the lane's forwarded
 clock centred on its window, the top's trunk, balance and trim, and the clock
-budget) added R22 to R29. Every fix below is in the specification except
+budget) added R22 to R29. A reading of release 2.1's patch, interface table
+and wiring plan, done while its first layout run was routing, added R31 to
+R34, and R32 and R33 stay open. Every fix below is in the specification except
 those of R19, which is proposed, and R22 and R24, which were not taken, each
 with its reason. The last column names the bench run (by its ``+test`` name),
 model test or flow run that covers the case. Bench runs and model tests pass.
@@ -283,3 +285,46 @@ the sign-off pending list.
        they are (record 25).
      - sign-off ``slack`` at the top (+4.9 ps at FF on one of the nets);
        project's ``clock_figures``, ``core_clk_skew_ps`` 81.7 ps at SS, run 31
+   * - R31
+     - Release 2.1's wiring of the latch fix: the two trigger trees reach the
+       D inputs of 163 registers, the 150 latch registers, the latch event and
+       12 registers whose synchronous core reset comes ahead of start, so the
+       gate changes only the intended 151.
+     - note
+     - The wiring implements the patch exactly. A SAT comparison of the 163
+       input cones before and after the edit, which fails on all 151 in
+       release 2.0, confirmed it.
+     - sign-off ``equiv`` and ``rtl`` on the ECO top, run 32
+   * - R32
+     - UPDATE_DONE is raised when a swap is released on the edge that resets
+       the sequencer: ``u_update_done`` is set by ``fire & ~drop_done`` and
+       cleared only by ``locked``, while the swap pipeline resets, so no lane
+       swaps. This contradicts the requests table's "no swap and no
+       UPDATE_DONE follow". Found in a sequencer-level simulation, in release
+       2.0 and 2.1.
+     - medium
+     - Open. It is outside release 2.1's change, which gates the latch load
+       and nothing else. A spare OA21 of group ``spare_c7_r1`` could gate the
+       set term the same way, but we have not made the change or written its
+       bench run.
+     - none yet (a bench run with a strobe on the reset edge while a swap
+       waits is planned)
+   * - R33
+     - TRIG_IGNORED counts a trigger that the core reset dropped:
+       ``ignored_held`` is cleared only by ``locked``, so a CMD.UPDATE at
+       k = -1 while an update runs is answered SLVERR but counted. Found in a
+       sequencer-level simulation, in release 2.0 and 2.1.
+     - low
+     - Open, outside release 2.1's change. The interface specification's
+       "a dropped command has no effect" does not hold for this count.
+     - none yet (``command_reset`` with an update running at k = -1, then
+       TRIG_IGNORED)
+   * - R34
+     - The bench and the model expected release 2.0's load at k = -1, so
+       ``command_reset`` would fail on the patched RTL.
+     - medium
+     - The bench patch of release 2.1 expects P_LATCHED unchanged at k = -1,
+       and the model gates the latch (``latch_gated``), keeping release
+       2.0's outcome as an option.
+     - ``make eco-bench-frozen`` (fails on release 2.0 at k = -1, twice) and
+       ``make eco-bench-patched``; model tests

@@ -448,9 +448,12 @@ On the edge that takes a command it holds exactly the condition under which
 the sequencer, the capture unit and the buffer controller act, and the slave
 reads it on the next ``cfg_clk`` edge. A command that the core reset drops is
 therefore answered SLVERR, and one that the core side takes is answered OKAY.
-The registers that latch the lane powers at a trigger have no reset, so an
-UPDATE that the reset drops on the edge that would take it still loads
-P_LATCHED. Release 1.1 decided the answer from the slave's copy of the core
+The registers that latch the lane powers, the reference and the
+configuration at a trigger have no reset, so their load, and the latch event
+beside it, is gated by the sequencer's reset. An UPDATE that the reset drops
+on the edge that would take it therefore leaves P_LATCHED as it was. Release
+2.0 loaded them there, and release 2.1 gates them by a metal-only ECO (Metal-only
+ECO procedure). Release 1.1 decided the answer from the slave's copy of the core
 reset, one ``cfg_clk`` cycle behind, and answered OKAY for a command dropped
 on that cycle. The interface specification gives the answer for each edge
 (Registers) and what each reset alone does (Resets).
@@ -949,6 +952,20 @@ five scripts serve both kinds of ECO. In a metal-only ECO the fill step of
 net's first pin can belong to a dont_touch spare gate, so ``route.tcl`` lifts
 that cell's dont_touch while it reconnects the pin.
 
+Release 2.1 is the first metal-only ECO that changed the logic (run record
+"Release 2.1: the latch fix wired from spares"). The patch gates the
+sequencer's latch load with its reset (``eco/latch_reset.patch``). In release
+2.0's top the trigger leaves synthesis as two roots, start and its
+complement, each driving one buffer tree to the latch registers. We found them
+by tracing the latch registers' D cones in the final netlist, and the two
+nets of the core reset beside them. Group ``spare_c7_r1``, 15 um south of the
+roots and the nearest group, gives a NOR2 for the start tree and a NAND2 for
+its complement (``eco/redwing_dpd_metal1.wiring``). No state element was
+needed, so no spare flop was clocked. The held route rerouted exactly the
+eight touched nets on M2 to M6 and their vias, and left M1 and M7 to M9 as
+they were, which the frozen table's ``layers`` holds. ``make metal-eco``
+takes 20 minutes at four threads on the top.
+
 A trial on the released lane of release 2.0 wired one spare buffer into a data
 net and passed sign-off's ``frozen``, ``equiv``, ``drc``, ``routing`` and
 ``slack`` on its configuration, ``signoff/dpd_lane_spare_trial.toml``, with
@@ -980,6 +997,14 @@ alone, as a hold or drive fix is. The goals hold ``cells_added``,
 ``cells_removed``, ``cells_moved`` and ``cells_resized`` at 0, and
 ``nets_rerouted`` at a bound set from the fix's touched nets before the
 route.
+
+Release 2.1's configuration, ``signoff/redwing_dpd_metal1.toml``, keeps all
+seven entries and adds ``layers`` for M1 and for V6 to M9, which the held
+route may not touch. Its reference netlist is the patched RTL's synthesis
+(``make metal1-synth``), so ``equiv`` proves the wired layout against the
+patch. Its ``nets_rerouted`` bound is 16, twice the eight nets that the edit
+touched. The spare check then takes the ECO's wiring file, names the used
+cells, and reports the distance to a free cell of each kind.
 
 Sign-off counts the rerouted nets but does not name them.
 ``scripts/rerouted_nets.tcl`` compares the base and the ECO database net by

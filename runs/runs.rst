@@ -63,6 +63,7 @@ run   level and change            stage        WNS (ps)    TNS (ps)     hold (ps
 31    lane, clean release 2.0     sign-off     +14.87      0            +8.50        0         0      4,099      25
 31    top, clean release 2.0      ECO rnd. 2   +7.78       0            +5.65        0         0      --         25
 31    top, sign-off               sign-off     +4.89       0            +5.65        0         0      2,623      25
+32    top, metal-only ECO         flat timing  +9.71       0            +5.63        --        0      --         26
 ====  ==========================  ===========  ==========  ===========  ===========  ========  =====  =========  ==========
 
 Run 03 and 05 differ only in flow settings that do not touch the lane's timing

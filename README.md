@@ -19,7 +19,33 @@ SRAMs at its ends, cells coloured by unit, and the 20 spare groups as dark
 squares, seven in the channels between lanes and 13 across the band. The
 routed lane, with its 40 groups, is in `runs/dpd_lane_routed.png`.*
 
-**Status: release 2.0, the lane signed off, the top open on the 'tool:' row
+**Status: release 2.1 built and checked step by step (run 32), not yet from
+one clean `make signoff`.** Release 2.1 is release 2.0 with a metal-only ECO
+on its top: an UPDATE that the core reset drops on the edge that would take
+it (k = -1) no longer loads P_LATCHED. Two spare cells of the top, a NOR2 and
+a NAND2 of group `spare_c7_r1`, gate the sequencer's latch load with its
+reset, and only eight nets on M2 to M6 were rerouted (record 26). The lane is
+release 2.0's. Its code is commit `1ef58c2`.
+
+- Run 32's build folder was a copy of run 31's. The content stamps reran no
+  stage of release 2.0, `make metal-eco` built the ECO top, and each sign-off
+  group and own check ran on its own on that database. Sign-off's logic, timing, layout and decks
+  groups pass but one item: equiv and rtl against the patched RTL, frozen
+  (base layers, placement, clock tree, ports, pins, outline), slack, LVS,
+  routing, power and IR. The one item is the 'tool:' port buffer row, as in
+  release 2.0. @@DRC@@
+- The bench patch of release 2.1 fails on release 2.0's RTL on exactly its
+  two k = -1 lines and passes on the patched copy; sign-off's bench, coverage,
+  mutants and gate simulation ran on the ECO and pass,
+  with release 2.0's coverage (99.6% / 98.9%) and mutants (93.3% / 85.0%).
+- Every own check passes on the ECO top's final database (251 judged
+  results), and no figure moved by more than 0.03 ps from run 31. The spare
+  check names the two used cells.
+- Not yet run for release 2.1: one clean `make -j2 signoff` of its commit,
+  `make handoff` of the ECO top, and sign-off with `--record`. Until then the
+  table below gives release 2.0's figures.
+
+**Release 2.0: the lane signed off, the top open on the 'tool:' row
 alone, every own check passing.** Release 2.0 is the base-layer spin after
 release 1.2. Its RTL is release 1.2's functional ECO folded in (commit
 `d281b53`): a CMD write that the core reset drops is answered SLVERR. Both
@@ -54,7 +80,9 @@ and run 31, whose figures the table below gives (record 25).
 
 Earlier releases are rebuilt from their commits: check the commit out in a
 clean clone, link `build/` to an empty folder and run `make -j2 signoff
-THREADS=7`, then `make handoff`. Release 1.2 is commit `85b8d2d` (run 29,
+THREADS=7`, then `make handoff`. Release 2.0 is commit `048820f` (run 31,
+record 25); from later commits, `SIGNED_TOP=build/redwing_dpd` and `make
+signoff-release-top` check and sign off its top. Release 1.2 is commit `85b8d2d` (run 29,
 record 23), which builds release 1.1's top and applies its functional ECO on
 the way. Release 1.1 is commit `c4af62c` (run 27, record 21), and release
 1.0 commit `3b65367` (run 24, record 19). The tags `v1.0` and `v1.1` named
@@ -125,17 +153,23 @@ marked 'tool:'. Known weaknesses, and what no check catches yet:
 - The transmit launch flops hang on several leaves of the lane's tree, and
   only the forwarded clock's gate is moved to them; their spread is measured
   after every run, not held (design review, R22).
-- An UPDATE that the core reset drops on the edge that would take it
-  (k = -1) is answered SLVERR but still loads P_LATCHED, since the
-  sequencer's trigger latch has no reset (`doc/interface.rst`, Registers).
-- The bench cannot see a taken CAPTURE that the core reset stops before edge
-  C+6, and no `CMD.BUF_RESTART` meets the core reset in it.
-- The metal-only ECO procedure (specification) has run once, as a trial on
-  run 30's lane: one spare buffer wired into a data net, signed off on
-  `frozen`, `equiv`, `drc`, `routing` and `slack`, with its three rerouted
-  nets each named by `scripts/rerouted_nets.tcl` (record 25). No spare flop
-  has been clocked, and no metal-only ECO has run at the top. After such an
-  ECO the spare check still counts a group with a used cell as complete.
+- In release 2.0 an UPDATE that the core reset drops at k = -1 is answered
+  SLVERR but still loads P_LATCHED. Release 2.1 fixes it by its metal-only
+  ECO (record 26).
+- A swap released on the edge that resets the sequencer still raises
+  UPDATE_DONE, and a trigger that the core reset drops at k = -1 while an
+  update runs still counts in TRIG_IGNORED, in release 2.0 and 2.1 (design
+  review R32 and R33). No bench run covers either yet.
+- Release 2.1's bench checks a CAPTURE stopped at k = 0 to 3 (memories
+  unchanged, no CAPTURE_DONE) and a `CMD.BUF_RESTART` at each k of the
+  interface table. It still cannot tell whether a CAPTURE stopped before its
+  first write was taken, except by its OKAY answer.
+- The metal-only ECO procedure (specification) has run at the top once, as
+  release 2.1 (record 26), after a trial on the lane (record 25). No spare
+  flop has been clocked yet. After an ECO the spare check names the used
+  cells, and reports the distance to the nearest complete group and to a free
+  cell of each kind without judging the base-layer aim: at the top 64.2 um
+  for NAND2 and NOR2 after release 2.1, against 60.4 um before.
   Release 1.2's held route left two markers of the router's own checker on
   M3 that were not traced; that level has retired.
 - The lane's VSS drop rose from 0.40% (run 28) to 0.44% at an unchanged
@@ -155,14 +189,15 @@ project's sign-off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, bench with coverage and mutants at both levels (the top's with the `command_reset` run), the lane through global placement with its floorplan and constraint checks and then through its spare stage, the early sign-off of both levels, and the port buffer check, the shift-mode receive proof, the hand-off's exception notes and the spare check on their bad inputs |
+| `make ci` | the test command: model tests, bench with coverage and mutants at both levels (the top's with the `command_reset` run), release 2.1's bench on the patched RTL, the lane through global placement with its floorplan and constraint checks and then through its spare stage, the early sign-off of both levels, and the port buffer check, the shift-mode receive proof, the hand-off's exception notes and the spare check on their bad inputs |
 | `make place` | both levels through synthesis, floorplan, power grid, global placement, spare cells and detailed placement |
 | `make lane-final`, `make top-final` | one level to GDS: scan stitching, clock tree, shift-mode hold, global routing with the top's clock trim, detailed routing, the ECO rounds (at the top a clock trim on the extraction, then repair, extraction and checks at SS and FF in both modes, at most two rounds), fill and GDS |
-| `make signoff` | both levels from the RTL to GDS, `signoff run` on each, and the project's own checks on both final databases (floorplan and scan targets, SLVT share, lane utilization, four-state reset, scan shift, port buffers across the hierarchy, flat timing with the clock figures and the window table at SS and FF in both modes, the window table on the lane's timing view, the spare check) and the spare lists; `SIGNOFF_FLAGS=--record` writes the sign-off figures to `runs/signoff.csv`, and the lane's sign-off takes `SIGNOFF_LANE_JOBS` cores (4) beside the top's flow |
-| `make spares` | the spare check on both final databases: spares by cell type and their share of the logic cells, the distance from any logic cell to the nearest complete group, ties, open outputs, flops off trees and chains, and every group on its grid point and held there |
-| `make handoff` | the hand-off views of both levels in `build/handoff/LEVEL/` from the final databases: database, GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, func and shift SDC, each mode's timing exceptions with their reasons, the spare list, and a manifest (`RUN=NN` names the run in it); `make spare-lists` (part of `make signoff`) writes the lists first |
+| `make signoff` | both levels from the RTL to GDS, release 2.1's metal-only ECO on the top, `signoff run` on the lane and the ECO top (`signoff/redwing_dpd_metal1.toml`), and the project's own checks on the lane's and the ECO top's final databases (floorplan and scan targets, SLVT share, lane utilization, four-state reset, scan shift, port buffers across the hierarchy, flat timing with the clock figures and the window table at SS and FF in both modes, the window table on the lane's timing view, the spare check) and the spare lists; `SIGNOFF_FLAGS=--record` writes the sign-off figures to `runs/signoff.csv`, and the lane's sign-off takes `SIGNOFF_LANE_JOBS` cores (4) beside the top's flow; the top's sign-off starts once the ECO's GDS is written; `SIGNED_TOP=build/redwing_dpd` checks release 2.0's top instead, and `make signoff-release-top` signs it off |
+| `make spares` | the spare check on both final databases: spares by cell type and their share of the logic cells, the spares that the ECO's wiring file names as used (counted apart, wired as the file says), the distance from any logic cell to the nearest complete group and to the nearest free cell of each kind (the aim judged only where no spare is used), ties, open outputs, flops off trees and chains, and every group on its grid point and held there |
+| `make handoff` | the hand-off views of both levels in `build/handoff/LEVEL/` from the final databases: database, GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, func and shift SDC, each mode's timing exceptions with their reasons, the spare list with used cells marked, the ECO's wiring file and its rerouted nets and layers, and a manifest (`RUN=NN` names the run in it, and the top's names the ECO); `make spare-lists` (part of `make signoff`) writes the lists first |
 | `make functional-eco-*` | the functional ECO library of `functional_eco.mk` (cone comparison, patch, held route and splice, checks, rerouted nets), last run as release 1.2's ECO; it takes `ECO_LEVEL` and the base database and is part of neither `make signoff` nor `make ci` |
 | `make metal-eco` | a metal-only ECO on the spares of a final database (`metal_eco.mk`): the wiring file's edits by `flow/functional_eco/spare_wire.tcl`, the held route, the final views and GDS, and the rerouted nets by name; it takes `METAL_ECO`, `METAL_ECO_WIRING` and `METAL_ECO_BASE_DB`, and `make metal-eco-case` (in CI) runs the edit on its two bad inputs |
+| `make metal1-rtl`, `make eco-bench-frozen`, `make eco-bench-patched`, `make eco-picture` | release 2.1: the patched RTL copy, the bench patch on release 2.0's RTL (which must fail at k = -1, twice) and on the patched copy (which must pass), and the picture of the ECO's region |
 | `make pictures` | the layout pictures in `runs/`, with the spare groups marked |
 | `python3 model/make_cases.py` | regenerates the bench vectors in `tests/cases/` |
 | `python3 scripts/bump_sources.py 611.784 203.85` | regenerates the supply bumps in `signoff/redwing_dpd.bumps.toml` |
