@@ -137,9 +137,20 @@ slack, clocks, sdc,            pass                                       pass
 constrained, exceptions
 electrical                     12 of 13, the port buffer item alone       the same
                                (the 'tool:' row, 536 ports)
-power, ir                      pass                                       pass
-@@DRC@@
+power, ir                      pass, 207.02 mW, 2.44% drop                pass, 207.02 mW, 2.44%
+routing, drc                   pass, 0 violations                         pass, 0 violations
 =============================  =========================================  ===========================
+
+Sign-off's setup slack is +4.89 ps (func, FF) and its hold slack +5.63 ps
+(shift, FF), against +4.89 and +5.65 ps in run 31. Power and IR drop are
+unchanged to the last digit shown. The wires grew by 92.9 um, 38 um on M3
+and 48 um on M5, with 55 more vias. The kit's stock DRC deck counts 4 more
+markers than on release 2.0 (110,803 against 110,799), which sign-off does
+not count as violations. We have not traced them. The logic run ended
+SIGNOFF FAIL on the port buffer item alone, because it started before the
+ECO level's 'tool:' row was added to ``signoff/pending``, and no run has read
+that row yet. The run of ``frozen``, ``goals`` and ``levels``, which judges
+the ECO goals, @@GOALS@@
 
 The own checks ran on the ECO top's final database with ``make -o`` on it,
 so that make took it as built: the floorplan and scan check, SLVT share,

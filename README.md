@@ -33,7 +33,9 @@ release 2.0's. Its code is commit `1ef58c2`.
   groups pass but one item: equiv and rtl against the patched RTL, frozen
   (base layers, placement, clock tree, ports, pins, outline), slack, LVS,
   routing, power and IR. The one item is the 'tool:' port buffer row, as in
-  release 2.0. @@DRC@@
+  release 2.0. Setup is +4.89 ps and hold +5.63 ps (+5.65 ps before),
+  with 207.02 mW and a 2.44% drop, as in release 2.0, and DRC finds no
+  violation.
 - The bench patch of release 2.1 fails on release 2.0's RTL on exactly its
   two k = -1 lines and passes on the patched copy; sign-off's bench, coverage,
   mutants and gate simulation ran on the ECO and pass,
