@@ -150,7 +150,12 @@ not count as violations. We have not traced them. The logic run ended
 SIGNOFF FAIL on the port buffer item alone, because it started before the
 ECO level's 'tool:' row was added to ``signoff/pending``, and no run has read
 that row yet. The run of ``frozen``, ``goals`` and ``levels``, which judges
-the ECO goals, @@GOALS@@
+the ECO goals, passed cells_added, cells_removed, cells_moved,
+cells_resized (all 0) and nets_rerouted (8 against 16), and levels. Its
+frozen check failed once on ``layers``, which then held M1 too: the eight
+nets' new V1 vias land on M1 pins. M1 was taken out of ``layers``, and no run
+has judged the corrected table yet. The two design goals that need the bench
+and the placement figures were not measured in that ``--only`` run.
 
 The own checks ran on the ECO top's final database with ``make -o`` on it,
 so that make took it as built: the floorplan and scan check, SLVT share,

@@ -22,9 +22,9 @@ gds = "build/redwing_dpd_metal1/final/6_final.gds"
 [frozen]
 start = "build/redwing_dpd/final/6_final.odb"
 keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
-# The held route may use M2 to M6 and their vias. M1, which holds the cells'
-# pins, and the grid's layers from V6 up must stay as they were.
-layers = ["M1", "V6", "M7", "V7", "M8", "V8", "M9"]
+# The held route may use M2 to M6 and their vias, and its V1 vias land on
+# the cells' M1 pins. The grid's layers from V6 up must stay as they were.
+layers = ["V6", "M7", "V7", "M8", "V8", "M9"]
 
 # ECO SIZE
 # Set from the edit before the route: eight nets gain or lose a pin (the two
