@@ -127,6 +127,12 @@ module lane_buffer (
   wire [32:0] head = entries[read_pointer[3:0]];
   wire [4:0] fill = pointer_synced - read_pointer;
 
+  // The run starts near the centre of the sixteen entries, so the fill is
+  // taken relative to it: once reads pass writes it wraps to 31 and below,
+  // which must read as empty, not as full.
+  wire [4:0] fill_offset = fill - 5'd8;
+  wire signed [4:0] fill_centred = fill_offset;
+
   always @(posedge core_clk) begin
     if (clear) begin
       running <= 1'b0;
@@ -168,8 +174,8 @@ module lane_buffer (
       armed <= write_reset_seen & armed_synced;
       started <= write_reset_seen & started_synced;
       ready <= write_reset_seen & started_synced & (fill >= 5'd2);
-      underflow <= running & (fill < 5'd1);
-      overflow <= running & (fill > 5'd13);
+      underflow <= running & (fill_centred < -5'sd7);
+      overflow <= running & (fill_centred > 5'sd5);
     end
   end
 

@@ -98,6 +98,8 @@ module sequencer #(
 
   reg swap_fire;
   reg swap_middle;
+  reg done_fire;                      // swap that reports UPDATE_DONE
+  reg done_middle;
 
   wire write_last;
   wire strobe_rise;
@@ -107,6 +109,8 @@ module sequencer #(
   reg start;
   reg fire;
   reg [1:0] ignored;
+  wire latch_load;
+  wire [1:0] ignored_counted;
 
   wire slot_coefficient;
   wire [7:0] slot_ram_address;
@@ -191,8 +195,11 @@ module sequencer #(
     power_live <= lane_power;
   end
 
+  // A trigger on the edge that resets the sequencer starts nothing, so it loads no latch.
+  assign latch_load = start & reset_n;
+
   always @(posedge clk) begin
-    if (start) begin
+    if (latch_load) begin
       power_latched <= power_live;
       reference_latched <= power_reference[ctrl_cfg_sel * 16 +: 16];
       config_base <= ctrl_cfg_sel * WORDS_PER_CONFIG;
@@ -319,19 +326,24 @@ module sequencer #(
       swap_fire <= 1'b0;
       swap_middle <= 1'b0;
       swap <= 8'd0;
+      done_fire <= 1'b0;
+      done_middle <= 1'b0;
     end else begin
       swap_fire <= fire;
       swap_middle <= swap_fire;
       swap <= {8{swap_middle}};
+      done_fire <= fire & ~drop_done;
+      done_middle <= done_fire;
     end
   end
 
   // EVENTS
+  // Each event is raised on the edge that completes its action, and never on an edge that resets the sequencer.
   event_hold u_latch (
     .clk(clk),
     .locked(locked),
     .cfg_edge(cfg_edge),
-    .set(start),
+    .set(latch_load),
     .held(latch_held)
   );
 
@@ -339,18 +351,20 @@ module sequencer #(
     .clk(clk),
     .locked(locked),
     .cfg_edge(cfg_edge),
-    .set(fire & ~drop_done),
+    .set(done_middle & reset_n),
     .held(update_done_held)
   );
 
   // Up to two triggers can be ignored between cfg edges, and the count is handed over like an event.
+  assign ignored_counted = reset_n ? ignored : 2'd0;
+
   always @(posedge clk) begin
     if (!locked) begin
       ignored_held <= 2'd0;
     end else if (cfg_edge) begin
-      ignored_held <= ignored_held + ignored;
+      ignored_held <= ignored_held + ignored_counted;
     end else begin
-      ignored_held <= ignored;
+      ignored_held <= ignored_counted;
     end
   end
 
