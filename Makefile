@@ -279,8 +279,6 @@ runs/%_routed.png: build/%/final/6_final.odb scripts/layout_picture.tcl scripts/
 
 pictures: runs/dpd_lane_placed.png runs/redwing_dpd_placed.png runs/dpd_lane_routed.png runs/redwing_dpd_routed.png
 
-include metal1.mk
-include eco/bench.mk
 include ci.mk
 include spares.mk
 include handoff.mk
@@ -288,18 +286,15 @@ include functional_eco.mk
 include metal_eco.mk
 
 # SIGN-OFF
-# Both levels are built from the RTL to GDS, the metal-only ECO of release
-# 2.1 is wired into the top, the lane and the ECO top are signed off by the
-# signoff command, and both are held by the project's own scripts to the
-# targets that the command does not measure, each on the level's final
-# database. A failing step does not stop the others, and any failure fails
-# the target.
+# Both levels are built from the RTL to GDS, signed off by the signoff
+# command, and held by the project's own scripts to the targets that the
+# command does not measure, each on the level's final database. A failing
+# step does not stop the others, and any failure fails the target.
 # The lane is signed off while the top's flow runs beside it, so it takes
 # fewer cores. The second pass names the top's sign-off first, so that it
-# starts as soon as the ECO top's GDS is written and the own checks share the
+# starts as soon as the top's GDS is written and the own checks share the
 # other job. SIGNOFF_FLAGS passes --record or --release.
-# SIGNED_TOP=$(TOP) runs the own checks on release 2.0's top, and
-# signoff-release-top signs it off.
+SIGNED_TOP ?= $(TOP)
 SIGNOFF_LANE_JOBS ?= 4
 SIGNOFF_FLAGS ?=
 LANE_SIGNOFF := build/signoff/dpd_lane/report.json
@@ -307,10 +302,10 @@ OWN_CHECKS := check-final slvt-share lane-utilization reset-four-state scan-shif
 	flat-func-SS flat-func-FF flat-shift-SS flat-shift-FF view-windows-SS view-windows-FF spares spare-lists
 SIGNOFF_CHECKS := signoff-lane signoff-top $(OWN_CHECKS)
 
-.PHONY: signoff signoff-release-top $(SIGNOFF_CHECKS)
+.PHONY: signoff $(SIGNOFF_CHECKS)
 signoff:
 	status=0; \
-	$(MAKE) -k signoff-lane $(SIGNED_TOP)/final/6_final.gds metal1-sources metal-eco-rerouted || status=1; \
+	$(MAKE) -k signoff-lane $(SIGNED_TOP)/final/6_final.gds || status=1; \
 	$(MAKE) -k signoff-top $(OWN_CHECKS) || status=1; \
 	exit $$status
 
@@ -321,10 +316,7 @@ signoff-lane: $(LANE)/final/6_final.gds
 $(LANE_SIGNOFF): | $(LANE)/final/6_final.gds
 	signoff run signoff/dpd_lane.toml -j $(SIGNOFF_LANE_JOBS) $(SIGNOFF_FLAGS)
 
-signoff-top: $(METAL1)/final/6_final.gds metal1-sources $(LANE_FINAL_VIEWS) | $(LANE_SIGNOFF)
-	signoff run signoff/redwing_dpd_metal1.toml -j $(THREADS) $(SIGNOFF_FLAGS)
-
-signoff-release-top: $(TOP)/final/6_final.gds $(LANE_FINAL_VIEWS) | $(LANE_SIGNOFF)
+signoff-top: $(TOP)/final/6_final.gds $(LANE_FINAL_VIEWS) | $(LANE_SIGNOFF)
 	signoff run signoff/redwing_dpd.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 check-final: $(LANE)/final/6_final.odb $(SIGNED_TOP)/final/6_final.odb

@@ -3,7 +3,7 @@
 # check writes its verdict to build/ci/NAME.result, and a check with no verdict
 # counts as failed.
 CI_DIR := build/ci
-CI_CHECKS := model top-bench metal1-bench lane-bench lane-flow top-early port-case held-case exceptions-case spares-case
+CI_CHECKS := model top-bench lane-bench lane-flow top-early port-case held-case exceptions-case spares-case
 
 .PHONY: ci $(addprefix ci-,$(CI_CHECKS))
 
@@ -41,11 +41,6 @@ LANE_BENCH_CHECKS := lock,design,bench
 
 ci-top-bench:
 	$(call ci_check,top-bench,signoff run signoff/redwing_dpd.toml --only $(TOP_BENCH_CHECKS) -j 5 --out $(CI_DIR)/top)
-
-# The bench of release 2.1, with its checks of the latch fix, on the patched
-# copy of the RTL.
-ci-metal1-bench:
-	$(call ci_check,metal1-bench,$(MAKE) --no-print-directory metal1-rtl $(METAL1_BENCH) && signoff run signoff/redwing_dpd_metal1.toml --only $(LANE_BENCH_CHECKS) -j 3 --out $(CI_DIR)/metal1)
 
 ci-lane-bench:
 	$(call ci_check,lane-bench,signoff run signoff/dpd_lane.toml --only $(LANE_BENCH_CHECKS) -j 2 --out $(CI_DIR)/lane)

@@ -13,10 +13,9 @@ FINAL_dpd_lane ?= $(LANE)/final
 FINAL_redwing_dpd ?= $(TOP)/final
 handoff_final = $(abspath $(FINAL_$(1)))
 
-# A top patched by a functional ECO is handed off from the ECO level's final
-# folder, and the manifest names the ECO:
-#   make handoff FINAL_redwing_dpd=build/LEVEL/final HANDOFF_ECO='LEVEL, functional ECO on release 2.0' HANDOFF_ECO_WIRING=FILE
-# Release 2.1's metal-only ECO is the default (metal1.mk).
+# A top patched by a functional or metal-only ECO is handed off from the ECO
+# level's final folder, and the manifest names the ECO:
+#   make handoff FINAL_redwing_dpd=build/LEVEL/final HANDOFF_ECO='LEVEL, metal-only ECO on release 2.2' HANDOFF_ECO_WIRING=FILE
 HANDOFF_ECO ?=
 HANDOFF_ECO_WIRING ?=
 HANDOFF_ECO_redwing_dpd = $(HANDOFF_ECO)

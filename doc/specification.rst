@@ -267,8 +267,18 @@ The read side compares its pointer with the synchronized write pointer. The
 synchronized fill is below 1 only if the true fill has fallen to about two, and
 above 13 only if it has reached about fifteen. Either sets ``buf_underflow`` or
 ``buf_overflow`` for as long as it holds, and the top keeps a sticky error bit
-for each. The read side keeps running. Software restarts all lanes together
+for each. The five-bit fill is compared as an offset from eight, the centre,
+so 14 to 23 read as overflow and 0 and 24 to 31 as underflow. A fill that has
+fallen below zero wraps to 31 and below, so it reads as underflow. The read
+side keeps running. Software restarts all lanes together
 with ``CMD.BUF_RESTART``, so a lane never realigns alone.
+
+The read takes an entry on every ``core_clk`` cycle and does not look at the
+synchronized pointer. The entry under the read pointer is stable only because
+the read starts at the centre and ``rx_clk`` is locked in frequency to
+``core_clk``. Past the flags' band an entry, its valid bit included, can be
+sampled while it changes, and BUF_ERROR reports it. Sign-off cannot verify
+this crossing, and lists it on its reason.
 
 Restart and alignment
 ~~~~~~~~~~~~~~~~~~~~~
@@ -783,11 +793,12 @@ it true. Case analysis on ``scan_mode`` (0 in ``func``, 1 in ``shift``) and on
   launching edge, so the chain inputs are still repaired for hold.
 * ``rx_clk`` to and from ``core_clk``, a maximum delay of one period without
   clock latency and no hold check. The clocks have an unknown phase. The
-  crossing paths are the elastic buffer's entries, read only after the Gray
-  write pointer that follows them has passed its two-flop synchronizer, the
-  pointer itself, whose bits must arrive within one sampling edge of each
-  other, and the write side's reset. A bound of one period keeps each pointer
-  bit and each entry within one ``core_clk`` edge.
+  crossing paths are the elastic buffer's entries, the Gray write pointer,
+  whose bits must arrive within one sampling edge of each other, and the write
+  side's reset. A bound of one period keeps each pointer bit and each entry
+  within one ``core_clk`` edge. The read of an entry is not gated by the
+  synchronized pointer (Elastic buffer), so sign-off takes that crossing on
+  its written reason and reports it as not verified.
 * Flat timing only, in shift mode: the receive inputs ``rxN_i``, ``rxN_q`` and
   ``rxN_valid``, false paths. Each reaches only the D input of a lane's first
   receive flop, an SDFH scan flop whose SE ``scan_en`` holds at 1 in shift.

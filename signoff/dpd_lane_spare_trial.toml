@@ -100,11 +100,13 @@ scheme = "reset"
 from = ["buffer_reset_n"]
 reason = "the buffer's reset from core_clk, asserted asynchronously and released through the write side's reset synchronizer"
 
-# The entries are selected by the read pointer, which is core_clk's own, and
-# are valid once the synchronized write pointer has passed them. That is a
-# flag, not a select taken from a synchronizer, so the scheme is "other".
+# The read is not gated by the synchronized write pointer, which drives only
+# the underflow and overflow flags. The entry under the read pointer is held
+# only because the read starts at the centre of the buffer and both clocks are
+# locked in frequency, so the crossing is not verified. Past the flags' band an
+# entry can be sampled while it changes, and BUF_ERROR reports it.
 [[crossing]]
 scheme = "other"
 from = ["buffer.entries"]
 to = ["buffer.magnitude_i", "buffer.magnitude_q", "buffer.sample_i", "buffer.sample_q", "buffer.sample_valid"]
-reason = "an entry is read only after the synchronized write pointer has passed it, so it has been held for two core_clk edges"
+reason = "The read takes an entry on every core_clk edge without looking at the synchronized write pointer. The entry is stable only because the read starts at the buffer centre and rx_clk is locked in frequency to core_clk. Past the underflow and overflow flags an entry, its valid bit included, can be sampled while it changes, and BUF_ERROR reports it."
