@@ -220,23 +220,15 @@ k          core side                         answer
 
 An earlier assertion is answered like k = -4, and a later one stops a command
 that has run longer. At k = -1 the reset reaches the sequencer on edge C+1, the
-edge that takes the command. The registers that latch the lane powers, the
-reference and the configuration at a trigger have no reset, so their load is
-gated by the sequencer's reset. An UPDATE dropped there leaves P_LATCHED, and
-what the next update uses, as they were, and raises no latch event, so after
-a cfg reset P_LATCHED still reads zero. A frame strobe that meets that edge
-latches nothing either. A CAPTURE or BUF_RESTART dropped there has no effect.
-Release 2.0 (commit ``048820f``) loaded the latch registers at k = -1, so
-P_LATCHED showed the powers of that edge although the UPDATE was answered
-SLVERR. Release 2.1 gates the load by a metal-only ECO. A CAPTURE that is taken writes its
-first input word on edge C+6, so one stopped at k = 3 or earlier leaves the
-capture memories unchanged.
-
-Release 1.1 (commit ``c4af62c``) decided the answer from the slave's copy of
-the core reset, one ``cfg_clk`` cycle behind the core registers, and answered
-OKAY for a command dropped at k = -1. Software that reads
-STATUS.CORE_IN_RESET, or issues the command again, after a core reset works
-with either answer.
+edge that takes the command. The sequencer acts on no trigger on an edge that
+resets it. Its latch registers, which have no reset, are not loaded, and no
+latch event or ignored-trigger count is raised. An UPDATE dropped there
+therefore leaves P_LATCHED, and what the next update uses, as they were, so
+after a cfg reset P_LATCHED still reads zero, and it is not counted in
+TRIG_IGNORED, even while an update runs. A frame strobe that meets that edge
+latches and counts nothing either. A CAPTURE or BUF_RESTART dropped there has
+no effect. A CAPTURE that is taken writes its first input word on edge C+6, so
+one stopped at k = 3 or earlier leaves the capture memories unchanged.
 
 Requests that meet
 ------------------

@@ -460,13 +460,11 @@ reads it on the next ``cfg_clk`` edge. A command that the core reset drops is
 therefore answered SLVERR, and one that the core side takes is answered OKAY.
 The registers that latch the lane powers, the reference and the
 configuration at a trigger have no reset, so their load, and the latch event
-beside it, is gated by the sequencer's reset. An UPDATE that the reset drops
-on the edge that would take it therefore leaves P_LATCHED as it was. Release
-2.0 loaded them there, and release 2.1 gates them by a metal-only ECO (Metal-only
-ECO procedure). Release 1.1 decided the answer from the slave's copy of the core
-reset, one ``cfg_clk`` cycle behind, and answered OKAY for a command dropped
-on that cycle. The interface specification gives the answer for each edge
-(Registers) and what each reset alone does (Resets).
+beside it, is gated by the sequencer's reset. The ignored-trigger count is
+gated the same way. An UPDATE that the reset drops on the edge that would take
+it therefore leaves P_LATCHED as it was and is not counted. The interface
+specification gives the answer for each edge (Registers) and what each reset
+alone does (Resets).
 
 Floorplan
 ---------

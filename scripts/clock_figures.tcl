@@ -16,7 +16,8 @@ file mkdir $report_dir
 # The specification's limits in ps. The cfg_clk offset is of its mean
 # arrival against that of the core_clk registers. The SRAM clock pins are
 # aimed at sram_clock_lead before that mean and are held to it within
-# sram_offset_limit, in place of counting in the block's skew.
+# sram_offset_limit. They are core_clk sinks, so they also count in the
+# block's skew.
 set insertion_limit 600
 set block_skew_limit 100
 set lane_skew_limit 80
@@ -90,8 +91,6 @@ proc clocked_by {clock} {
 }
 
 # CORE_CLK OVER BOTH LEVELS
-# The SRAM clock pins hang on branches of the same tree with a designed lead,
-# so they count in the insertion but are measured against their aim.
 set registers [arrivals [clocked_by core_clk] core_clk]
 set memory_pins {}
 foreach memory [get_cells -hierarchical -filter "is_memory == 1" *] {
@@ -108,7 +107,10 @@ set memories [arrivals $memory_pins core_clk]
 set sinks [dict merge $registers $memories]
 
 result core_clk_insertion_ps [latest $sinks] max $insertion_limit
-result core_clk_skew_ps [expr {[latest $registers] - [earliest $registers]}] max $block_skew_limit
+result core_clk_skew_ps [expr {[latest $sinks] - [earliest $sinks]}] max $block_skew_limit
+result core_clk_sinks [dict size $sinks]
+result core_clk_earliest_ps [earliest $sinks]
+result core_clk_register_skew_ps [expr {[latest $registers] - [earliest $registers]}]
 result core_clk_register_sinks [dict size $registers]
 result core_clk_register_earliest_ps [earliest $registers]
 result core_clk_register_latest_ps [latest $registers]
