@@ -36,12 +36,14 @@ and 8 ps hold uncertainty on every clock. The SoC must guarantee the following.
   above.
 * ``rxN_clk`` is frequency-locked to ``core_clk`` by the radio's reference. Its
   phase is free, differs from lane to lane and may drift slowly. A drift of
-  more than five samples in either direction from the start fills or empties
-  the elastic buffer and raises ``BUF_ERROR``.
+  up to five samples raises nothing. A drift of six to eight samples empties
+  or fills the buffer and raises ``BUF_ERROR``, by seven samples with
+  ``rxN_clk`` slow and by eight with it fast.
 * ``core_clk`` runs while ``core_rst_n`` is low and ``cfg_clk`` while
-  ``cfg_rst_n`` is low. Each ``rxN_clk`` must run for its lane's write side to
-  leave reset, so ``STATUS.BUF_ARMED`` stays clear while any receive clock is
-  stopped.
+  ``cfg_rst_n`` is low. Each ``rxN_clk`` must run while ``core_rst_n`` is
+  low, since its lane's write side resets only on its edges. Until then
+  ``STATUS.BUF_ARMED`` stays clear, and the lane's ``LANE_STARTED`` and
+  ``LANE_READY`` bits, and the common start, are undefined.
 * ``scan_clk`` is used only in a scan test (see Scan).
 
 The other ports are timed against these clocks as follows.
@@ -479,8 +481,10 @@ specification (Registers and Requests that meet):
 * A memory write that reaches its SRAM on the first to third ``core_clk`` edge
   after ``core_rst_n`` falls has taken effect, although it may be answered
   SLVERR.
-* A memory write that the core side holds when ``cfg_rst_n`` asserts can still
-  reach its SRAM, and no response is sent.
+* A memory write that waits for an update or a capture is dropped once the
+  core side sees the cfg reset, a few ``core_clk`` cycles after ``cfg_rst_n``
+  falls, and only a write issued to its SRAM before that takes effect. No
+  response is sent.
 * A coefficient access issued in the cycle in which an update is triggered
   reaches the SRAM first, so the update reads a word that the access writes. A
   capture read issued as a capture starts returns the word from before it.

@@ -34,7 +34,10 @@ port                   dir    width  clock        meaning
 ``s_axi_rvalid``       out    1      cfg_clk
 ``s_axi_rready``       in     1      cfg_clk
 ``irq``                out    1      cfg_clk      level, high while any enabled
-                                                  ``IRQ_STATUS`` bit is set
+                                                  ``IRQ_STATUS`` bit is set. It is
+                                                  registered and follows
+                                                  IRQ_STATUS and IRQ_ENABLE one
+                                                  ``cfg_clk`` cycle late.
 ``frame_strobe``       in     1      core_clk     frame timing, a rising edge is one strobe
 ``rxN_clk``            in     1                   forwarded receive clock of lane N
 ``rxN_i``, ``rxN_q``   in     16     rxN_clk      Q1.15 sample
@@ -258,7 +261,11 @@ runs (by their ``+test`` name) that create the case.
    * - AXI access to a coefficient memory that the core side issues in the
        cycle in which an update is triggered
      - the access reaches the SRAM first, so the update reads a word that the
-       access writes
+       access writes. The core side takes a memory access on edge C + 1, as it
+       takes a command, and issues it in the cycle that ends on edge C + 2 if
+       its memory is free (C being the edge on which the slave takes the
+       access). An update taken on C + 2 therefore reads what the access
+       writes, and one taken on C + 1 runs first while the access waits.
      - none
    * - AXI access to a coefficient memory while a swap waits
      - completes at once, the swap keeps waiting
@@ -312,7 +319,8 @@ runs (by their ``+test`` name) that create the case.
        counts one
      - none
    * - TRIG_IGNORED written on the cycle of an ignored trigger
-     - the count restarts from the triggers of that cycle
+     - the count restarts from the triggers ignored on edges C - 2 and C - 1,
+       C being the edge on which the slave takes the write
      - none
    * - CTRL.SWAP_ON_STROBE cleared while a swap waits
      - the swap is sent at once
@@ -416,7 +424,10 @@ runs (by their ``+test`` name) that create the case.
      - dropped, no response
      - ``cfg_reset``
    * - ``cfg_rst_n`` while the core side holds an AXI write
-     - the write can still reach its SRAM, and no response is sent
+     - a write that waits for an update or a capture is dropped once the core
+       side sees the cfg reset, a few ``core_clk`` cycles after ``cfg_rst_n``
+       falls, and only a write issued to its SRAM before that takes effect. No
+       response is sent.
      - none
    * - access offered in the first cycles after ``cfg_rst_n`` releases
      - ready stays low until the core side is idle, then the access completes
@@ -452,42 +463,44 @@ outcomes:
 Resets
 ------
 
-=====================  ===========================================  ============================================
-output or state        ``core_rst_n`` alone                         ``cfg_rst_n`` alone
-=====================  ===========================================  ============================================
-``txN_i``, ``txN_q``   zero within 20 edges after                   unchanged
-                       ``core_rst_n`` falls
-``txN_valid``          low within 6 edges after ``core_rst_n``      unchanged
-                       falls, stays low until samples flow
-``txN_clk``            keeps running                                keeps running
-lane buffers           both sides reset, write sides re-armed       unchanged
-                       after release, read sides started again
-                       once every lane is ready
-active banks           identity set                                 unchanged
-power averages         zero                                         unchanged
-sequencer              idle, a waiting swap is dropped              an update goes on, and the UPDATE_DONE
-                                                                    event of an update that ran or waited
-                                                                    during the reset is dropped; a waiting swap
-                                                                    is sent at once, since SWAP_ON_STROBE
-                                                                    reads zero
-capture                stopped, the memory keeps what was written   goes on, and its CAPTURE_DONE event is
-                                                                    dropped
-SRAM contents          kept                                         kept
-registers              kept, STATUS and BUF_ERROR show the reset    reset values; lanes take POWER_SHIFT 10;
-                       core (BUF_ERROR clears)                      BUF_ERROR clears; P_LATCHED reads zero
-                                                                    until the next update latches new values
-pending AXI access     completes with SLVERR                        dropped on both sides
-AXI ready outputs      unchanged while the slave sees the reset,    low during reset and until the core side
-                       then low until the core side has locked      reports that it holds no access
-                       to ``cfg_clk`` again
-``irq``                follows IRQ_STATUS, which is kept            low (IRQ_ENABLE is zero)
-=====================  ===========================================  ============================================
+============================  ===========================================  ============================================
+output or state               ``core_rst_n`` alone                         ``cfg_rst_n`` alone
+============================  ===========================================  ============================================
+``txN_i``, ``txN_q``          zero within 20 edges after                   unchanged
+                              ``core_rst_n`` falls
+``txN_valid``                 low within 6 edges after ``core_rst_n``      unchanged
+                              falls, stays low until samples flow
+``txN_clk``                   keeps running                                keeps running
+lane buffers                  both sides reset, write sides re-armed       unchanged
+                              after release, read sides started again
+                              once every lane is ready
+active banks                  identity set                                 unchanged
+power averages                zero                                         unchanged
+sequencer                     idle, a waiting swap is dropped              an update goes on, and the UPDATE_DONE
+                                                                           event of an update that ran or waited
+                                                                           during the reset is dropped; a waiting swap
+                                                                           is sent at once, since SWAP_ON_STROBE
+                                                                           reads zero
+capture                       stopped, the memory keeps what was written   goes on, and its CAPTURE_DONE event is
+                                                                           dropped
+SRAM contents                 kept                                         kept
+registers                     kept, STATUS and BUF_ERROR show the reset    reset values; lanes take POWER_SHIFT 10;
+                              core (BUF_ERROR clears)                      BUF_ERROR clears; P_LATCHED reads zero
+                                                                           until the next update latches new values
+coefficient staging register  kept                                         zero
+pending AXI access            completes with SLVERR                        dropped on both sides
+AXI ready outputs             unchanged while the slave sees the reset,    low during reset and until the core side
+                              then low until the core side has locked      reports that it holds no access
+                              to ``cfg_clk`` again
+``irq``                       follows IRQ_STATUS, which is kept            low (IRQ_ENABLE is zero)
+============================  ===========================================  ============================================
 
 A lane has no reset of its own. Its ``core_rst_n`` is the top's core reset
 through one flop, and ``buf_restart`` resets only its buffer. ``CMD.BUF_RESTART``
 restarts the buffers of all eight lanes together, never one lane alone.
 
 After either reset ends, an access in the first cycle that the slave accepts it
-completes as in normal operation. A memory write that the core side had already
-taken when ``cfg_rst_n`` asserts can still reach its SRAM, although the slave
-sends no response for it.
+completes as in normal operation. A memory write that waits for an update or a
+capture is dropped once the core side sees the cfg reset, a few ``core_clk``
+cycles after ``cfg_rst_n`` falls, and only a write issued to its SRAM before
+that takes effect. The slave sends no response in either case.

@@ -3,11 +3,11 @@ Redwing-DPD specification
 
 Redwing-DPD is the transmit side of an 8T8R radio unit. Each of its eight
 lanes takes crest-reduced samples from the transmit front end on a forwarded
-clock, predistorts them with a two-tap decomposed vector rotation (DVR) model in
-piecewise form, and hands them to the converter tile on a forwarded clock of
-its own. A sequencer at the top weights each antenna's coefficients by that
-lane's average power and swaps all lanes to the new set on one sample. We build
-it on ASAP7 at 1105.92 MHz.
+clock, predistorts them with a one-tap decomposed vector rotation (DVR) model in
+piecewise form (``NUM_TAPS`` is 1, and the lane takes 1 to 3), and hands them
+to the converter tile on a forwarded clock of its own. A sequencer at the top
+weights each antenna's coefficients by that lane's average power and swaps all
+lanes to the new set on one sample. We build it on ASAP7 at 1105.92 MHz.
 
 The model is the decomposed vector rotation model of "Power Adaptive Decomposed
 Vector Rotation Based Digital Predistortion for RF Power Amplifiers in Dynamic
@@ -363,7 +363,11 @@ An update is started by a trigger: ``CMD.UPDATE``, or a rising edge of
 ``frame_strobe`` while ``CTRL.ARM`` is set.
 
 1. On the trigger the sequencer latches every lane's ``power_avg`` (readable as
-   ``P_LATCHED``), ``CTRL.CFG_SEL`` as c, and ``P_REF[c]``.
+   ``P_LATCHED``), ``CTRL.CFG_SEL`` as c, and ``P_REF[c]``. ``P_LATCHED`` holds
+   each lane's ``power_avg`` as the lane port stood after edge t - 2, t being
+   the edge that takes the trigger. t is C + 1 for ``CMD.UPDATE``, where the
+   slave takes the CMD write on edge C, and f + 1 for a strobe that the
+   ``frame_strobe`` input register first holds high after edge f.
 2. For lane a from 0 to 7 it reads the words of configuration c from SRAM a, in
    order of w, then words 254 and 255. For each coefficient word it forms, for
    each part,
@@ -377,7 +381,11 @@ An update is started by a trigger: ``CMD.UPDATE``, or a rising edge of
    17-bit signed. It writes {cQ, cI} to shadow address w of lane a, and the
    thresholds to addresses 48 to 50.
 3. The update ends at the last shadow write of lane 7. AXI accesses to the
-   coefficient memories wait for this.
+   coefficient memories wait for this. Counted from edge t, which takes the
+   trigger, the shadow writes land on edges t + 8 to
+   t + 7 + 8 x (14 x ``NUM_TAPS`` + 3), t + 143 at ``NUM_TAPS`` 1. A trigger
+   taken up to that edge is ignored. With ``CTRL.SWAP_ON_STROBE`` clear every
+   lane's ``swap`` input register loads three edges later, on t + 146.
 4. With ``CTRL.SWAP_ON_STROBE`` clear, the sequencer sends one swap pulse, through
    equal register stages, to every lane on the same cycle. With it set, the swap
    waits for the next rising edge of ``frame_strobe``.
@@ -401,14 +409,15 @@ Capture
 ~~~~~~~
 
 ``CMD.CAPTURE`` captures 1,024 consecutive samples of the antenna in
-``CAPTURE_SEL`` (latched at the command). The input samples (R stage, zero in
-invalid slots) go to the 256x128 SRAM at 0x8000 and the output samples
-(``tx_i``, ``tx_q``) of the same sample indices go to the one at 0x9000. Sample
-4k + j is in word k, bits [32j + 31 : 32j], with I in the low 16 bits and Q in
-the high 16. The command is ignored while a capture runs or while the read sides
-are stopped. ``IRQ_STATUS.CAPTURE_DONE`` is set when both memories are written.
-AXI accesses to the capture memories wait while a capture runs. They are read
-only.
+``CAPTURE_SEL`` (latched at the command). The capture starts with the sample
+that R loads on edge C, the edge on which the slave takes the CMD write. The
+input samples (R stage, zero in invalid slots) go to the 256x128 SRAM at 0x8000
+and the output samples (``tx_i``, ``tx_q``) of the same sample indices go to
+the one at 0x9000. Sample 4k + j is in word k, bits [32j + 31 : 32j], with I in
+the low 16 bits and Q in the high 16. The command is ignored while a capture
+runs or while the read sides are stopped. ``IRQ_STATUS.CAPTURE_DONE`` is set
+when both memories are written. AXI accesses to the capture memories wait while
+a capture runs. They are read only.
 
 AXI4-Lite slave
 ~~~~~~~~~~~~~~~
@@ -962,9 +971,9 @@ nets of the core reset beside them. Group ``spare_c7_r1``, 15 um south of the
 roots and the nearest group, gives a NOR2 for the start tree and a NAND2 for
 its complement (``eco/redwing_dpd_metal1.wiring``). No state element was
 needed, so no spare flop was clocked. The held route rerouted exactly the
-eight touched nets on M2 to M6 and their vias, and left M1 and M7 to M9 as
-they were, which the frozen table's ``layers`` holds. ``make metal-eco``
-takes 20 minutes at four threads on the top.
+eight touched nets on M2 to M6, with vias V1 to V5, and placed new V1 vias on
+M1 pins. The frozen table's ``layers`` held V6, M7, V7, M8, V8 and M9 only.
+``make metal-eco`` takes 20 minutes at four threads on the top.
 
 A trial on the released lane of release 2.0 wired one spare buffer into a data
 net and passed sign-off's ``frozen``, ``equiv``, ``drc``, ``routing`` and
