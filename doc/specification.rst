@@ -399,10 +399,14 @@ An update is started by a trigger: ``CMD.UPDATE``, or a rising edge of
 4. With ``CTRL.SWAP_ON_STROBE`` clear, the sequencer sends one swap pulse, through
    equal register stages, to every lane on the same cycle. With it set, the swap
    waits for the next rising edge of ``frame_strobe``.
-5. ``IRQ_STATUS.UPDATE_DONE`` is set when the swap is sent.
+5. ``IRQ_STATUS.UPDATE_DONE`` is set when the swap is sent, on the edge that
+   loads the last register of the distribution, one edge before every lane's
+   ``swap`` input register loads. A swap that the core reset stops before that
+   edge raises no UPDATE_DONE.
 
 A trigger that arrives while an update runs (step 1 to 3) is ignored and counted
-in ``TRIG_IGNORED``. A ``CMD.UPDATE`` while a swap waits cancels the waiting swap
+in ``TRIG_IGNORED``. A trigger on an edge that resets the sequencer is neither
+taken nor counted. A ``CMD.UPDATE`` while a swap waits cancels the waiting swap
 and starts a new update, and no swap is sent until all eight lanes are loaded
 again. A strobe while a swap waits sends the swap, and also starts the next
 update if ``CTRL.ARM`` is set, so with both bits set the set changes on every
@@ -413,7 +417,7 @@ register first holds the strobe high after edge f, every lane's ``swap`` input
 register is loaded high on edge f + 4, and the first sample to use the new set
 is the one that R loads on edge f. All lanes are aligned, so this is the same
 sample index on every lane. The first shadow write of an update started by the
-same strobe lands after edge f + 6.
+same strobe lands on edge f + 9.
 
 Capture
 ~~~~~~~
