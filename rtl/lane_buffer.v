@@ -128,10 +128,11 @@ module lane_buffer (
   wire [4:0] fill = pointer_synced - read_pointer;
 
   // The run starts near the centre of the sixteen entries, so the fill is
-  // taken relative to it: once reads pass writes it wraps to 31 and below,
+  // taken relative to it. Once reads pass writes it wraps to 31 and below,
   // which must read as empty, not as full.
   wire [4:0] fill_offset = fill - 5'd8;
   wire signed [4:0] fill_centred = fill_offset;
+  wire in_band = (fill_centred >= -5'sd7) && (fill_centred <= 5'sd5);
 
   always @(posedge core_clk) begin
     if (clear) begin
@@ -168,14 +169,23 @@ module lane_buffer (
       armed <= 1'b0;
       started <= 1'b0;
       ready <= 1'b0;
-      underflow <= 1'b0;
-      overflow <= 1'b0;
     end else begin
       armed <= write_reset_seen & armed_synced;
       started <= write_reset_seen & started_synced;
       ready <= write_reset_seen & started_synced & (fill >= 5'd2);
-      underflow <= running & (fill_centred < -5'sd7);
-      overflow <= running & (fill_centred > 5'sd5);
+    end
+  end
+
+  // A flag keeps the direction it was raised with until the fill is back in
+  // the band, because a fill that goes on falling wraps past 23 and would
+  // read as full.
+  always @(posedge core_clk) begin
+    if (clear || !running || in_band) begin
+      underflow <= 1'b0;
+      overflow <= 1'b0;
+    end else if (!underflow && !overflow) begin
+      underflow <= (fill_centred < -5'sd7);
+      overflow <= (fill_centred > 5'sd5);
     end
   end
 
