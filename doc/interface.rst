@@ -89,7 +89,9 @@ port                        dir    width  clock     meaning
 ``buf_started``             out    1      core_clk  write side started
 ``buf_ready``               out    1      core_clk  started and synchronized fill at least 2
 ``buf_underflow``           out    1      core_clk  synchronized fill below 1 while reading
+                                                    (specification, Elastic buffer)
 ``buf_overflow``            out    1      core_clk  synchronized fill above 13 while reading
+                                                    (specification, Elastic buffer)
 ``scan_mode``               in     1      static    test mode
 ``scan_en``                 in     1      core_clk  shift enable
 ``scan_in``                 in     2      core_clk  chain inputs

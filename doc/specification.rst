@@ -266,12 +266,14 @@ the centre of sixteen entries.
 The read side compares its pointer with the synchronized write pointer. The
 synchronized fill is below 1 only if the true fill has fallen to about two, and
 above 13 only if it has reached about fifteen. Either sets ``buf_underflow`` or
-``buf_overflow`` for as long as it holds, and the top keeps a sticky error bit
-for each. The five-bit fill is compared as an offset from eight, the centre,
-so 14 to 23 read as overflow and 0 and 24 to 31 as underflow. A fill that has
-fallen below zero wraps to 31 and below, so it reads as underflow. The read
-side keeps running. Software restarts all lanes together
-with ``CMD.BUF_RESTART``, so a lane never realigns alone.
+``buf_overflow`` for as long as the fill stays out of the band from 1 to 13,
+and the top keeps a sticky error bit for each. The five-bit fill wraps, so it
+is read as an offset from eight, the centre. On leaving the band, a fill of 0
+or 24 to 31 sets ``buf_underflow`` and one of 14 to 23 sets ``buf_overflow``.
+The flag keeps that direction until the fill is back in the band, because a
+fill that goes on falling wraps past 23. The read side keeps running. Software
+restarts all lanes together with ``CMD.BUF_RESTART``, so a lane never realigns
+alone.
 
 The read takes an entry on every ``core_clk`` cycle and does not look at the
 synchronized pointer. The entry under the read pointer is stable only because
