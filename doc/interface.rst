@@ -386,7 +386,9 @@ runs (by their ``+test`` name) that create the case.
      - none
    * - ``core_rst_n`` while an update runs or a swap waits
      - the update stops, no swap and no UPDATE_DONE follow, and the lanes
-       return to the identity set
+       return to the identity set. A swap that has left the sequencer before
+       its reset arrives counts as sent and sets UPDATE_DONE, and the lanes'
+       reset, up to two edges later, still returns them to the identity set
      - none
    * - ``core_rst_n`` while a capture runs
      - the capture stops, the words written before the reset are kept, and

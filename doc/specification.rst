@@ -404,7 +404,9 @@ An update is started by a trigger: ``CMD.UPDATE``, or a rising edge of
 5. ``IRQ_STATUS.UPDATE_DONE`` is set when the swap is sent, on the edge that
    loads the last register of the distribution, one edge before every lane's
    ``swap`` input register loads. A swap that the core reset stops before that
-   edge raises no UPDATE_DONE.
+   edge raises no UPDATE_DONE. One that has passed it is sent, although a core
+   reset that reaches the lanes in the next two edges returns them to the
+   identity set.
 
 A trigger that arrives while an update runs (step 1 to 3) is ignored and counted
 in ``TRIG_IGNORED``. A trigger on an edge that resets the sequencer is neither
