@@ -191,15 +191,14 @@ project's sign-off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, bench with coverage and mutants at both levels (the top's with the `command_reset` run), release 2.1's bench on the patched RTL, the lane through global placement with its floorplan and constraint checks and then through its spare stage, the early sign-off of both levels, and the port buffer check, the shift-mode receive proof, the hand-off's exception notes and the spare check on their bad inputs |
+| `make ci` | the test command: model tests, bench with coverage and mutants at both levels (the top's with the `command_reset` run), the lane through global placement with its floorplan and constraint checks and then through its spare stage, the early sign-off of both levels, and the port buffer check, the shift-mode receive proof, the hand-off's exception notes and the spare check on their bad inputs |
 | `make place` | both levels through synthesis, floorplan, power grid, global placement, spare cells and detailed placement |
 | `make lane-final`, `make top-final` | one level to GDS: scan stitching, clock tree, shift-mode hold, global routing with the top's clock trim, detailed routing, the ECO rounds (at the top a clock trim on the extraction, then repair, extraction and checks at SS and FF in both modes, at most two rounds), fill and GDS |
-| `make signoff` | both levels from the RTL to GDS, release 2.1's metal-only ECO on the top, `signoff run` on the lane and the ECO top (`signoff/redwing_dpd_metal1.toml`), and the project's own checks on the lane's and the ECO top's final databases (floorplan and scan targets, SLVT share, lane utilization, four-state reset, scan shift, port buffers across the hierarchy, flat timing with the clock figures and the window table at SS and FF in both modes, the window table on the lane's timing view, the spare check) and the spare lists; `SIGNOFF_FLAGS=--record` writes the sign-off figures to `runs/signoff.csv`, and the lane's sign-off takes `SIGNOFF_LANE_JOBS` cores (4) beside the top's flow; the top's sign-off starts once the ECO's GDS is written; `SIGNED_TOP=build/redwing_dpd` checks release 2.0's top instead, and `make signoff-release-top` signs it off |
+| `make signoff` | both levels from the RTL to GDS, `signoff run` on the lane and the top, and the project's own checks on both final databases (floorplan and scan targets, SLVT share, lane utilization, four-state reset, scan shift, port buffers across the hierarchy, flat timing with the clock figures and the window table at SS and FF in both modes, the window table on the lane's timing view, the spare check) and the spare lists; `SIGNOFF_FLAGS=--record` writes the sign-off figures to `runs/signoff.csv`, and the lane's sign-off takes `SIGNOFF_LANE_JOBS` cores (4) beside the top's flow; the top's sign-off starts once its GDS is written |
 | `make spares` | the spare check on both final databases: spares by cell type and their share of the logic cells, the spares that the ECO's wiring file names as used (counted apart, wired as the file says), the distance from any logic cell to the nearest complete group and to the nearest free cell of each kind (the aim judged only where no spare is used), ties, open outputs, flops off trees and chains, and every group on its grid point and held there |
 | `make handoff` | the hand-off views of both levels in `build/handoff/LEVEL/` from the final databases: database, GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, func and shift SDC, each mode's timing exceptions with their reasons, the spare list with used cells marked, the ECO's wiring file and its rerouted nets and layers, and a manifest (`RUN=NN` names the run in it, and the top's names the ECO); `make spare-lists` (part of `make signoff`) writes the lists first |
 | `make functional-eco-*` | the functional ECO library of `functional_eco.mk` (cone comparison, patch, held route and splice, checks, rerouted nets), last run as release 1.2's ECO; it takes `ECO_LEVEL` and the base database and is part of neither `make signoff` nor `make ci` |
 | `make metal-eco` | a metal-only ECO on the spares of a final database (`metal_eco.mk`): the wiring file's edits by `flow/functional_eco/spare_wire.tcl`, the held route, the final views and GDS, and the rerouted nets by name; it takes `METAL_ECO`, `METAL_ECO_WIRING` and `METAL_ECO_BASE_DB`, and `make metal-eco-case` (in CI) runs the edit on its two bad inputs |
-| `make metal1-rtl`, `make eco-bench-frozen`, `make eco-bench-patched`, `make eco-picture` | release 2.1: the patched RTL copy, the bench patch on release 2.0's RTL (which must fail at k = -1, twice) and on the patched copy (which must pass), and the picture of the ECO's region |
 | `make pictures` | the layout pictures in `runs/`, with the spare groups marked |
 | `python3 model/make_cases.py` | regenerates the bench vectors in `tests/cases/` |
 | `python3 scripts/bump_sources.py 611.784 203.85` | regenerates the supply bumps in `signoff/redwing_dpd.bumps.toml` |
