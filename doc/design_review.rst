@@ -231,10 +231,10 @@ the sign-off pending list.
      - Taking the SRAM clock pins out of the block's skew would let a pin
        30 ps early against its aim stand 127 ps before the latest register.
      - medium
-     - Not taken: the lead is designed and every SRAM path is timed with its
-       real arrival at sign-off, so the pins are held to their own aim within
-       30 ps instead. The specification gives the reason.
-     - project's ``clock_figures``, ``core_clk_at_*_offset_ps``
+     - The pins are held to their own aim within 30 ps, and since R38 they
+       count in the block's skew as well.
+     - project's ``clock_figures``, ``core_clk_at_*_offset_ps`` and
+       ``core_clk_skew_ps``
    * - R25
      - A chain built in SLVT can only be slowed by the trim, so registers that
        come out late against their aim cannot be brought back.
@@ -328,3 +328,46 @@ the sign-off pending list.
        2.0's outcome as an option.
      - ``make eco-bench-frozen`` (fails on release 2.0 at k = -1, twice) and
        ``make eco-bench-patched``; model tests
+   * - R35
+     - A lane that runs empty reports OVERFLOW as well as UNDERFLOW. The
+       five-bit fill wraps to 31 and below once reads pass writes, and the
+       unsigned compare takes that as full (eight samples of slip on lane 6
+       gave BUF_ERROR 0x4040).
+     - medium
+     - The fill is read as an offset from the centre, eight, so 0 and 24 to
+       31 are underflow and 14 to 23 overflow.
+     - bench ``RUN_R35``
+   * - R36
+     - The offset compare alone still turns a lane that stays empty (a slip
+       past about nine samples, or a stopped ``rx_clk``) into OVERFLOW after
+       its UNDERFLOW, since the fill wraps on past 23.
+     - medium
+     - A flag keeps the direction it was raised with until the fill is back
+       in the band from 1 to 13.
+     - bench ``RUN_R36``
+   * - R37
+     - A lane that reaches ready 18 to 24 cycles before the common start
+       begins with a fill of 24 to 30 and reports UNDERFLOW, although it has
+       overrun. Release 2.0 reported OVERFLOW there.
+     - low
+     - None. The front end starts every lane on one ``rx_clk`` cycle
+       (integration notes), which keeps the lanes within about two cycles of
+       each other, so the case lies outside the interface.
+     - none
+   * - R38
+     - The block's ``core_clk`` skew left out the ten SRAM clock pins, which
+       are sinks of the same clock. Counted with them, the spread is the
+       latest register against the earliest SRAM pin (R24 reversed).
+     - medium
+     - The clock figures judge the spread over every sink against 100 ps.
+       The SRAM pins' designed lead of 60 ps leaves the block's aim near
+       100 ps, so the target is missed and listed in ``signoff/pending``.
+     - project's ``clock_figures``, ``core_clk_skew_ps``
+   * - R39
+     - The lane's crossing of the buffer entries into R was taken on a reason
+       that the RTL does not meet: the read is not gated by the synchronized
+       write pointer.
+     - medium
+     - The crossing's reason now says what holds the entry (the start level
+       and the frequency lock), and sign-off reports it as not verified.
+     - sign-off ``crossings`` of the lane
