@@ -917,6 +917,21 @@ module redwing_dpd_tb;
   task automatic release_core_reset();
     to_drive_point();
     if (core_edge - reset_edge < DATA_RESET_EDGES + 4) fail("core reset released before the outputs were checked");
+    end_core_reset();
+  endtask
+
+  // A short hold, down to the 16 cycles that the specification allows,
+  // ends before the outputs must be zero, so they are judged as idle from
+  // that edge on.
+  task automatic release_core_reset_after(input int cycles);
+    if (cycles < 16) fail($sformatf("core reset held for %0d cycles, below the minimum of 16", cycles));
+    wait_edge(reset_edge + cycles - 1);
+    to_drive_point();
+    end_core_reset();
+    if (quiet_until < reset_edge + DATA_RESET_EDGES) quiet_until = reset_edge + DATA_RESET_EDGES;
+  endtask
+
+  task automatic end_core_reset();
     core_rst_n = 1'b1;
     axi_now = 1'b1;
     check_state = CHECK_IDLE;
@@ -1211,6 +1226,83 @@ module redwing_dpd_tb;
                        word, delay, delay, resp, data, expected));
       if (delay == 4 && resp != RESP_OKAY) fail("read offered four cycles after the core reset still answers SLVERR");
       expect_memory_word(delay, word, sram_image[delay * 256 + word]);
+    end
+
+    swap_meets_reset(config_a);
+  endtask
+
+  // SWAP THAT MEETS THE CORE RESET
+  // core_rst_n falls after edge X, so the core registers reset on X + 3, and
+  // the strobe that releases a waiting swap is first held by its input
+  // register on edge X + offset. The swap passes the sequencer's three
+  // stages on the following edges and reaches every lane's swap register one
+  // edge after the last, so only a strobe held on X - 1 or earlier sends it.
+  // UPDATE_DONE must follow exactly when the swap is sent. The lanes reset
+  // before a swap sent that late takes effect, so the outputs show the new
+  // set only for an early strobe, and every lane is on the identity set
+  // after the release.
+  int swap_offsets [6] = '{-20, -1, 0, 1, 2, 3};
+
+  function automatic string x_name(input int offset);
+    if (offset == 0) return "X";
+    return $sformatf("X%s%0d", offset > 0 ? "+" : "-", offset > 0 ? offset : -offset);
+  endfunction
+
+  task automatic swap_meets_reset(input int config_select);
+    logic [31:0] value;
+    int reset_at;
+    int strobe_edge;
+    int set_before_reset;
+    int offset;
+    bit sent;
+    string outputs;
+    foreach (swap_offsets[i]) begin
+      offset = swap_offsets[i];
+      sent = offset <= -1;
+      if (check_state != CHECK_RUN) start_traffic(FAMILY_GAPS);
+      reg_write(REG_IRQ_STATUS, 32'h7);
+      reg_write(REG_IRQ_ENABLE, 32'h1);
+      reg_write(REG_CTRL, ctrl_value(1'b0, 1'b1, config_select, 7));
+      reg_write(REG_CMD, CMD_UPDATE);
+      wait_status(STATUS_UPDATE_BUSY | STATUS_SWAP_PENDING, STATUS_SWAP_PENDING, 200);
+
+      // Strobe and reset
+      reset_at = core_edge + 24;
+      strobe_edge = reset_at + offset;
+      if (strobe_edge + LATENCY + 2 <= reset_at) expect_known_switch(switch_index_for_edge(strobe_edge), SET_A);
+      fork
+        begin
+          wait_edge(strobe_edge - 1);
+          frame_strobe = 1'b1;
+          @(negedge core_clk);
+          frame_strobe = 1'b0;
+        end
+        begin
+          wait_edge(reset_at - 1);
+          set_before_reset = active_set;
+          assert_core_reset();
+          drive_mode = DRIVE_IDLE;
+        end
+      join
+      if (reset_edge != reset_at) fail($sformatf("%s: core_rst_n fell after edge %0d, not after X = %0d", x_name(offset), reset_edge, reset_at));
+      if (strobe_edge + LATENCY + 2 <= reset_at && set_before_reset != SET_A)
+        fail($sformatf("%s: the outputs never changed to set %0d before the core reset", x_name(offset), SET_A));
+      release_core_reset_after(20);
+
+      // First access after the release
+      reg_read(REG_IRQ_STATUS, value);
+      if (value != (sent ? 32'h1 : 32'h0) || irq != sent)
+        fail($sformatf("strobe held on %s, core_rst_n falling after X: IRQ_STATUS reads %h with irq %b, expected %h with irq %b (swap %s)",
+                       x_name(offset), value, irq, sent ? 32'h1 : 32'h0, sent, sent ? "sent" : "not sent"));
+      if (set_before_reset == SET_A && !value[0]) fail($sformatf("%s: the lanes took the swap, but UPDATE_DONE is clear", x_name(offset)));
+      expect_reg(REG_STATUS, STATUS_UPDATE_BUSY | STATUS_SWAP_PENDING, 32'h0);
+
+      // Every lane on the identity set
+      start_traffic(FAMILY_GAPS);
+      wait_index(200);
+      outputs = set_before_reset == SET_A ? "on the new set" : "unchanged";
+      $display("core_reset swap with the strobe held on %s: IRQ_STATUS %h, irq %b, outputs %s before the reset, identity set after it",
+               x_name(offset), value, irq, outputs);
     end
   endtask
 
@@ -1653,6 +1745,7 @@ module redwing_dpd_tb;
 
   // BUFFER RESTART
   task automatic test_restart();
+    logic [31:0] value;
     int config_b;
     int strobe_edge;
     set_phases(0.05, 0.3, 0.5, 0.95);
@@ -1699,8 +1792,7 @@ module redwing_dpd_tb;
 
     // Eight cycles of drift overflow lane 2 and seven underflow lane 5. The
     // data is then undefined, so the outputs go unchecked until the restart.
-    // Once a pointer passes the other the fill wraps, so either flag may
-    // follow on those two lanes, but no other lane may report one.
+    // Each lane must report its own flag alone, and no other lane any.
     reg_write(REG_IRQ_ENABLE, 32'h4);
     check_state = CHECK_OFF;
     rx_drift_step[2] = 0.008;
@@ -1710,7 +1802,9 @@ module redwing_dpd_tb;
     while (rx_drift[2] != 0 || rx_drift[5] != 0) wait_cycles(16);
     wait_cycles(64);
     if (!irq) fail("no interrupt for the buffer errors");
-    expect_reg(REG_BUF_ERROR, 32'hFFFFDFFB, 32'h00000420);
+    reg_read(REG_BUF_ERROR, value);
+    if (value != 32'h00000420)
+      fail($sformatf("BUF_ERROR reads %h with lane 2 eight samples ahead and lane 5 seven behind, expected 00000420", value));
     expect_reg(REG_IRQ_STATUS, 32'hFFFFFFFF, 32'h4);
     stop_traffic();
     reg_write(REG_CMD, CMD_BUF_RESTART);
@@ -1893,6 +1987,33 @@ module redwing_dpd_tb;
     wait_index(64);
   endtask
 
+  // ONE LANE EIGHT SAMPLES APART
+  // From a normal start one lane's receive clock runs 4 ps a period slow
+  // for 1,808 periods, eight samples in all, while the others keep the
+  // core rate. Its read side then passes its write side and the fill wraps
+  // below zero, which must read as underflow alone. Eight samples fast must
+  // read as overflow alone.
+  task automatic drift_lane_apart(input int lane, input bit fast);
+    logic [31:0] value;
+    logic [31:0] flag;
+    flag = fast ? (32'h100 << lane) : (32'h1 << lane);
+    check_state = CHECK_OFF;
+    rx_drift_step[lane] = 0.004;
+    rx_drift[lane] = fast ? -1808 : 1808;
+    while (rx_drift[lane] != 0) wait_cycles(16);
+    wait_cycles(64);
+    reg_read(REG_BUF_ERROR, value);
+    if (value != flag)
+      fail($sformatf("BUF_ERROR reads %h with lane %0d eight samples %s, expected %h (%s alone)", value, lane,
+                     fast ? "ahead" : "behind", flag, fast ? "OVERFLOW" : "UNDERFLOW"));
+    expect_reg(REG_IRQ_STATUS, 32'hFFFFFFFF, 32'h4);
+    restart_buffers();
+    reg_write(REG_BUF_ERROR, 32'h0000FFFF);
+    reg_write(REG_IRQ_STATUS, 32'h4);
+    expect_reg(REG_BUF_ERROR, 32'hFFFFFFFF, 32'h0);
+    wait_index(64);
+  endtask
+
   task automatic test_errors();
     set_phases(0.3, 0.05, 0.95, 0.5);
     power_on();
@@ -1904,6 +2025,8 @@ module redwing_dpd_tb;
       force_buffer_error(lane, 1'b1);
     end
     walk_fill();
+    drift_lane_apart(6, 1'b0);
+    drift_lane_apart(6, 1'b1);
   endtask
 
   // WATCHDOG
@@ -2232,6 +2355,49 @@ module redwing_dpd_tb;
     reg_write(REG_CTRL, ctrl_value(1'b0, 1'b0, 0, 4));
   endtask
 
+  // UPDATE DROPPED WHILE AN UPDATE RUNS
+  // About 40 cycles into a taken UPDATE a second one meets the core reset at
+  // k = -1. The reset drops it, so it has no effect, and TRIG_IGNORED must
+  // not count it as a trigger that the running update ignored.
+  task automatic update_dropped_while_running(input int update_cycles);
+    logic [31:0] value;
+    logic [31:0] ignored;
+    logic [1:0] resp;
+    int offer_edge;
+    int taken_edge;
+    int answer_edge;
+    int command_edge;
+    int answer_offset;
+    reg_write(REG_CTRL, ctrl_value(1'b0, 1'b0, 0, 4));
+    reg_write(REG_TRIG_IGNORED, 32'h0);
+    start_traffic(FAMILY_HELD);
+    wait_index(64);
+
+    // Taken UPDATE
+    to_drive_point();
+    offer_edge = core_edge + 4;
+    timed_command(CMD_UPDATE, offer_edge, resp, taken_edge, answer_edge);
+    if (resp != RESP_OKAY) fail($sformatf("UPDATE before the dropped one answers %s, expected OKAY", response_name(resp)));
+    expect_reg(REG_STATUS, STATUS_UPDATE_BUSY, STATUS_UPDATE_BUSY);
+
+    // Dropped UPDATE
+    wait_edge(taken_edge + 29);
+    command_meets_reset(CMD_UPDATE, -1, resp, command_edge, answer_offset);
+    if (command_edge - taken_edge >= update_cycles)
+      fail($sformatf("second UPDATE taken %0d cycles after the first, which ends within %0d", command_edge - taken_edge, update_cycles));
+    release_core_reset_after(18);
+    start_traffic(FAMILY_HELD);
+    wait_index(64);
+    reg_read(REG_TRIG_IGNORED, ignored);
+    if (ignored != 32'h0)
+      fail($sformatf("TRIG_IGNORED reads %h after an UPDATE that the core reset dropped at k -1 while an update ran, expected 00000000", ignored));
+    reg_write(REG_TRIG_IGNORED, 32'h0);
+    reg_read(REG_IRQ_STATUS, value);
+    if (value != 32'h0) fail($sformatf("IRQ_STATUS reads %h after the core reset stopped the running update, expected 00000000", value));
+    $display("command_reset k -1 UPDATE while an update runs: taken %0d cycles after the first, %s on edge %s, TRIG_IGNORED %h",
+             command_edge - taken_edge, response_name(resp), edge_name(answer_offset), ignored);
+  endtask
+
   // Each UPDATE follows a cfg reset, so P_LATCHED reads zero until it is
   // loaded, and meets settled held levels, so one that loads it loads exactly
   // the lane envelopes. A CAPTURE that writes meets one held level, so its
@@ -2405,6 +2571,7 @@ module redwing_dpd_tb;
     end
 
     update_over_latch(update_cycles);
+    update_dropped_while_running(update_cycles);
 
     // UPDATE offered from S-2 to S+3
     // Cycle S is the first in which the slave no longer sees the core reset.
