@@ -314,7 +314,7 @@ def capture_words(in_samples, out_samples, first_index):
 RESET_DOMAIN_FLOPS = 2
 
 
-def command_outcome(k, latch_gated=True):
+def command_outcome(k, latch_gated=True, count_gated=True):
     def sees_reset(edge):
         return edge >= k + RESET_DOMAIN_FLOPS
 
@@ -322,14 +322,16 @@ def command_outcome(k, latch_gated=True):
     # loaded on C-2, already shows the reset.
     if sees_reset(-2):
         return {"passed": False, "taken": False, "answer": "SLVERR", "answer_edge": 0, "stop_edge": None,
-                "latches_powers": False}
+                "latches_powers": False, "counted_if_busy": False}
 
     # The core side takes the command on C+1, and the answer comes from a core
     # register that records on that edge whether the takers were out of reset.
     # The trigger's latch registers have no reset and load on C+1 while the
-    # lock flag loaded on C still shows the core side locked. Release 2.1 gates
-    # their load by the sequencer's reset, so they load only with a taken
-    # command. Release 2.0 (latch_gated False) loads them at k = -1 as well.
+    # lock flag loaded on C still shows the core side locked. Their load is
+    # gated by the sequencer's reset, so they load only with a taken command.
+    # Release 2.0 (latch_gated False) loaded them at k = -1 as well. An UPDATE
+    # that meets a running update counts in TRIG_IGNORED only when taken.
+    # Release 2.0 (count_gated False) counted it at k = -1 as well.
     taken = not sees_reset(1)
     return {
         "passed": True,
@@ -338,4 +340,40 @@ def command_outcome(k, latch_gated=True):
         "answer_edge": 2,
         "stop_edge": k + RESET_DOMAIN_FLOPS if taken else None,
         "latches_powers": taken if latch_gated else not sees_reset(0),
+        "counted_if_busy": taken if count_gated else not sees_reset(0),
     }
+
+
+# SWAP AGAINST THE CORE RESET
+# core_rst_n is first low on edge X+1, so a core register sees the reset from
+# X+3. The strobe that releases a waiting swap is first held by its input
+# register on edge X+offset. The strobe's edge register resets high, so a
+# strobe first held on X+3 or later releases nothing. A released swap passes
+# three sequencer stages on the next three edges and reaches every lane's swap
+# register on the fourth. It is sent only when its last stage loads before
+# the reset, and UPDATE_DONE is raised with that stage.
+
+SWAP_STAGES = 3
+
+
+def swap_outcome(offset):
+    reset_edge = 1 + RESET_DOMAIN_FLOPS
+    sent = offset + SWAP_STAGES < reset_edge
+    return {"released": offset < reset_edge, "sent": sent, "update_done": sent}
+
+
+# BUFFER FLAGS
+# The read side starts near the centre of the sixteen entries, so the
+# synchronized fill (five bits) is read relative to 8. Once reads pass writes
+# it wraps to 31 and below, which reads as empty.
+
+BUFFER_CENTRE = 8
+
+
+def buffer_flags(fill):
+    if not 0 <= fill < 32:
+        raise ValueError(f"fill {fill} is not a five-bit value")
+    centred = (fill - BUFFER_CENTRE) % 32
+    if centred >= 16:
+        centred -= 32
+    return {"underflow": centred < -7, "overflow": centred > 5}

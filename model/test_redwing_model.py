@@ -5,6 +5,7 @@ import unittest
 from redwing_model import (
     CoefSet,
     PowerAverage,
+    buffer_flags,
     capture_words,
     command_outcome,
     cordic_stages,
@@ -16,6 +17,7 @@ from redwing_model import (
     power_trace,
     segment,
     sequencer_set,
+    swap_outcome,
     weight,
 )
 
@@ -399,6 +401,42 @@ class CommandResetTest(unittest.TestCase):
     def test_release_2_0_latched_from_minus_one(self):
         for k in range(-8, 9):
             self.assertEqual(command_outcome(k, latch_gated=False)["latches_powers"], k >= -1, k)
+
+    def test_counted_only_when_taken(self):
+        for k in range(-8, 9):
+            self.assertEqual(command_outcome(k)["counted_if_busy"], k >= 0, k)
+
+    def test_release_2_0_counted_from_minus_one(self):
+        for k in range(-8, 9):
+            self.assertEqual(command_outcome(k, count_gated=False)["counted_if_busy"], k >= -1, k)
+
+
+class SwapResetTest(unittest.TestCase):
+    def test_sent_only_before_the_reset(self):
+        for offset in range(-20, 6):
+            outcome = swap_outcome(offset)
+            self.assertEqual(outcome["sent"], offset <= -1, offset)
+            self.assertEqual(outcome["update_done"], outcome["sent"], offset)
+
+    def test_strobe_from_the_reset_edge_releases_nothing(self):
+        for offset in range(-20, 6):
+            self.assertEqual(swap_outcome(offset)["released"], offset <= 2, offset)
+
+
+class BufferFlagTest(unittest.TestCase):
+    def test_flags(self):
+        for fill in range(32):
+            flags = buffer_flags(fill)
+            self.assertEqual(flags["underflow"], fill == 0 or fill >= 24, fill)
+            self.assertEqual(flags["overflow"], 14 <= fill <= 23, fill)
+
+    def test_fill_below_zero_is_empty(self):
+        for behind in range(1, 9):
+            self.assertEqual(buffer_flags((0 - behind) % 32), {"underflow": True, "overflow": False}, behind)
+
+    def test_not_five_bits(self):
+        with self.assertRaises(ValueError):
+            buffer_flags(32)
 
 
 if __name__ == "__main__":
