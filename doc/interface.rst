@@ -384,8 +384,10 @@ runs (by their ``+test`` name) that create the case.
      - none
    * - ``core_rst_n`` while an update runs or a swap waits
      - the update stops, no swap and no UPDATE_DONE follow, and the lanes
-       return to the identity set
-     - none
+       return to the identity set. A swap whose strobe the input register
+       first holds four or more edges before the core registers reset has
+       been sent, and its UPDATE_DONE is set.
+     - ``core_reset``, ``command_reset``
    * - ``core_rst_n`` while a capture runs
      - the capture stops, the words written before the reset are kept, and
        no CAPTURE_DONE follows
@@ -444,8 +446,7 @@ outcomes:
 * a CMD write with several bits set,
 * an IRQ_STATUS clear that meets its event, and a BUF_ERROR clear while the
   lane still reports the error,
-* ``core_rst_n`` as the core side takes a coefficient write, and
-  ``core_rst_n`` while an update runs or a swap waits,
+* ``core_rst_n`` as the core side takes a coefficient write,
 * ``frame_strobe`` high through the release of ``core_rst_n``,
 * ``cfg_rst_n`` while the core side holds an AXI write.
 
