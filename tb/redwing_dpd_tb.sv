@@ -917,6 +917,21 @@ module redwing_dpd_tb;
   task automatic release_core_reset();
     to_drive_point();
     if (core_edge - reset_edge < DATA_RESET_EDGES + 4) fail("core reset released before the outputs were checked");
+    end_core_reset();
+  endtask
+
+  // A short hold, down to the 16 cycles that the specification allows,
+  // ends before the outputs must be zero, so they are judged as idle from
+  // that edge on.
+  task automatic release_core_reset_after(input int cycles);
+    if (cycles < 16) fail($sformatf("core reset held for %0d cycles, below the minimum of 16", cycles));
+    wait_edge(reset_edge + cycles - 1);
+    to_drive_point();
+    end_core_reset();
+    if (quiet_until < reset_edge + DATA_RESET_EDGES) quiet_until = reset_edge + DATA_RESET_EDGES;
+  endtask
+
+  task automatic end_core_reset();
     core_rst_n = 1'b1;
     axi_now = 1'b1;
     check_state = CHECK_IDLE;
@@ -1211,6 +1226,83 @@ module redwing_dpd_tb;
                        word, delay, delay, resp, data, expected));
       if (delay == 4 && resp != RESP_OKAY) fail("read offered four cycles after the core reset still answers SLVERR");
       expect_memory_word(delay, word, sram_image[delay * 256 + word]);
+    end
+
+    swap_meets_reset(config_a);
+  endtask
+
+  // SWAP THAT MEETS THE CORE RESET
+  // core_rst_n falls after edge X, so the core registers reset on X + 3, and
+  // the strobe that releases a waiting swap is first held by its input
+  // register on edge X + offset. The swap passes the sequencer's three
+  // stages on the following edges and reaches every lane's swap register one
+  // edge after the last, so only a strobe held on X - 1 or earlier sends it.
+  // UPDATE_DONE must follow exactly when the swap is sent. The lanes reset
+  // before a swap sent that late takes effect, so the outputs show the new
+  // set only for an early strobe, and every lane is on the identity set
+  // after the release.
+  int swap_offsets [6] = '{-20, -1, 0, 1, 2, 3};
+
+  function automatic string x_name(input int offset);
+    if (offset == 0) return "X";
+    return $sformatf("X%s%0d", offset > 0 ? "+" : "-", offset > 0 ? offset : -offset);
+  endfunction
+
+  task automatic swap_meets_reset(input int config_select);
+    logic [31:0] value;
+    int reset_at;
+    int strobe_edge;
+    int set_before_reset;
+    int offset;
+    bit sent;
+    string outputs;
+    foreach (swap_offsets[i]) begin
+      offset = swap_offsets[i];
+      sent = offset <= -1;
+      if (check_state != CHECK_RUN) start_traffic(FAMILY_GAPS);
+      reg_write(REG_IRQ_STATUS, 32'h7);
+      reg_write(REG_IRQ_ENABLE, 32'h1);
+      reg_write(REG_CTRL, ctrl_value(1'b0, 1'b1, config_select, 7));
+      reg_write(REG_CMD, CMD_UPDATE);
+      wait_status(STATUS_UPDATE_BUSY | STATUS_SWAP_PENDING, STATUS_SWAP_PENDING, 200);
+
+      // Strobe and reset
+      reset_at = core_edge + 24;
+      strobe_edge = reset_at + offset;
+      if (strobe_edge + LATENCY + 2 <= reset_at) expect_known_switch(switch_index_for_edge(strobe_edge), SET_A);
+      fork
+        begin
+          wait_edge(strobe_edge - 1);
+          frame_strobe = 1'b1;
+          @(negedge core_clk);
+          frame_strobe = 1'b0;
+        end
+        begin
+          wait_edge(reset_at - 1);
+          set_before_reset = active_set;
+          assert_core_reset();
+          drive_mode = DRIVE_IDLE;
+        end
+      join
+      if (reset_edge != reset_at) fail($sformatf("%s: core_rst_n fell after edge %0d, not after X = %0d", x_name(offset), reset_edge, reset_at));
+      if (strobe_edge + LATENCY + 2 <= reset_at && set_before_reset != SET_A)
+        fail($sformatf("%s: the outputs never changed to set %0d before the core reset", x_name(offset), SET_A));
+      release_core_reset_after(20);
+
+      // First access after the release
+      reg_read(REG_IRQ_STATUS, value);
+      if (value != (sent ? 32'h1 : 32'h0) || irq != sent)
+        fail($sformatf("strobe held on %s, core_rst_n falling after X: IRQ_STATUS reads %h with irq %b, expected %h with irq %b (swap %s)",
+                       x_name(offset), value, irq, sent ? 32'h1 : 32'h0, sent, sent ? "sent" : "not sent"));
+      if (set_before_reset == SET_A && !value[0]) fail($sformatf("%s: the lanes took the swap, but UPDATE_DONE is clear", x_name(offset)));
+      expect_reg(REG_STATUS, STATUS_UPDATE_BUSY | STATUS_SWAP_PENDING, 32'h0);
+
+      // Every lane on the identity set
+      start_traffic(FAMILY_GAPS);
+      wait_index(200);
+      outputs = set_before_reset == SET_A ? "on the new set" : "unchanged";
+      $display("core_reset swap with the strobe held on %s: IRQ_STATUS %h, irq %b, outputs %s before the reset, identity set after it",
+               x_name(offset), value, irq, outputs);
     end
   endtask
 
@@ -1653,6 +1745,7 @@ module redwing_dpd_tb;
 
   // BUFFER RESTART
   task automatic test_restart();
+    logic [31:0] value;
     int config_b;
     int strobe_edge;
     set_phases(0.05, 0.3, 0.5, 0.95);
@@ -1699,8 +1792,7 @@ module redwing_dpd_tb;
 
     // Eight cycles of drift overflow lane 2 and seven underflow lane 5. The
     // data is then undefined, so the outputs go unchecked until the restart.
-    // Once a pointer passes the other the fill wraps, so either flag may
-    // follow on those two lanes, but no other lane may report one.
+    // Each lane must report its own flag alone, and no other lane any.
     reg_write(REG_IRQ_ENABLE, 32'h4);
     check_state = CHECK_OFF;
     rx_drift_step[2] = 0.008;
@@ -1710,7 +1802,9 @@ module redwing_dpd_tb;
     while (rx_drift[2] != 0 || rx_drift[5] != 0) wait_cycles(16);
     wait_cycles(64);
     if (!irq) fail("no interrupt for the buffer errors");
-    expect_reg(REG_BUF_ERROR, 32'hFFFFDFFB, 32'h00000420);
+    reg_read(REG_BUF_ERROR, value);
+    if (value != 32'h00000420)
+      fail($sformatf("BUF_ERROR reads %h with lane 2 eight samples ahead and lane 5 seven behind, expected 00000420", value));
     expect_reg(REG_IRQ_STATUS, 32'hFFFFFFFF, 32'h4);
     stop_traffic();
     reg_write(REG_CMD, CMD_BUF_RESTART);
@@ -1724,6 +1818,7 @@ module redwing_dpd_tb;
     set_schedule(FAMILY_DENSE);
     start_epoch();
     wait_index(300);
+    restart_meets_reset();
   endtask
 
   // WEIGHTED SETS OVER EVERY SEGMENT
@@ -1892,6 +1987,33 @@ module redwing_dpd_tb;
     wait_index(64);
   endtask
 
+  // ONE LANE EIGHT SAMPLES APART
+  // From a normal start one lane's receive clock runs 4 ps a period slow
+  // for 1,808 periods, eight samples in all, while the others keep the
+  // core rate. Its read side then passes its write side and the fill wraps
+  // below zero, which must read as underflow alone. Eight samples fast must
+  // read as overflow alone.
+  task automatic drift_lane_apart(input int lane, input bit fast);
+    logic [31:0] value;
+    logic [31:0] flag;
+    flag = fast ? (32'h100 << lane) : (32'h1 << lane);
+    check_state = CHECK_OFF;
+    rx_drift_step[lane] = 0.004;
+    rx_drift[lane] = fast ? -1808 : 1808;
+    while (rx_drift[lane] != 0) wait_cycles(16);
+    wait_cycles(64);
+    reg_read(REG_BUF_ERROR, value);
+    if (value != flag)
+      fail($sformatf("BUF_ERROR reads %h with lane %0d eight samples %s, expected %h (%s alone)", value, lane,
+                     fast ? "ahead" : "behind", flag, fast ? "OVERFLOW" : "UNDERFLOW"));
+    expect_reg(REG_IRQ_STATUS, 32'hFFFFFFFF, 32'h4);
+    restart_buffers();
+    reg_write(REG_BUF_ERROR, 32'h0000FFFF);
+    reg_write(REG_IRQ_STATUS, 32'h4);
+    expect_reg(REG_BUF_ERROR, 32'hFFFFFFFF, 32'h0);
+    wait_index(64);
+  endtask
+
   task automatic test_errors();
     set_phases(0.3, 0.05, 0.95, 0.5);
     power_on();
@@ -1903,6 +2025,8 @@ module redwing_dpd_tb;
       force_buffer_error(lane, 1'b1);
     end
     walk_fill();
+    drift_lane_apart(6, 1'b0);
+    drift_lane_apart(6, 1'b1);
   endtask
 
   // WATCHDOG
@@ -1941,7 +2065,12 @@ module redwing_dpd_tb;
   endfunction
 
   function automatic string command_name(input logic [31:0] command);
-    return command == CMD_UPDATE ? "UPDATE" : "CAPTURE";
+    case (command)
+      CMD_UPDATE: return "UPDATE";
+      CMD_CAPTURE: return "CAPTURE";
+      CMD_BUF_RESTART: return "BUF_RESTART";
+      default: return $sformatf("CMD %h", command);
+    endcase
   endfunction
 
   // Answer that the interface table gives for edge C+k
@@ -1953,10 +2082,10 @@ module redwing_dpd_tb;
     return k <= -4 ? 0 : 2;
   endfunction
 
-  // An UPDATE dropped at k = -1 still loads the trigger's latch registers,
-  // because they have no reset.
+  // Only a taken UPDATE loads the trigger's latch registers. Release 2.0
+  // also loaded them at k = -1.
   function automatic bit table_latches(input int k);
-    return k >= -1;
+    return k >= 0;
   endfunction
 
   // A taken CAPTURE writes input word 0 on edge C+6, so a reset at k = 3 or
@@ -2012,6 +2141,24 @@ module redwing_dpd_tb;
 
   task automatic expect_settled_powers(input int power [LANES]);
     for (int lane = 0; lane < LANES; lane++) expect_reg(16'(REG_POWER_AVG + 4 * lane), 32'hFFFFFFFF, power[lane]);
+  endtask
+
+  function automatic string powers_text(input int power [LANES]);
+    string text = "";
+    for (int lane = 0; lane < LANES; lane++) text = {text, lane == 0 ? "" : " ", $sformatf("%h", 16'(power[lane]))};
+    return text;
+  endfunction
+
+  // All eight P_LATCHED registers, with the answer of the first read
+  task automatic read_latched_powers(output int power [LANES], output logic [1:0] first_resp);
+    logic [31:0] value;
+    logic [1:0] resp;
+    for (int lane = 0; lane < LANES; lane++) begin
+      axi_read(16'(REG_P_LATCHED + 4 * lane), value, resp);
+      if (lane == 0) first_resp = resp;
+      if (resp != RESP_OKAY) fail($sformatf("read of P_LATCHED%0d answers %s", lane, response_name(resp)));
+      power[lane] = int'(value);
+    end
   endtask
 
   // CAPTURE MEMORY IMAGE
@@ -2120,6 +2267,137 @@ module redwing_dpd_tb;
     if (last_seen_edge < 0 || first_clear_edge < 0) fail("no STATUS read shows the slave stop seeing the core reset");
   endtask
 
+  // UPDATE AT K = -1 OVER AN EARLIER LATCH
+  // A taken UPDATE of configuration W at the flat levels loads P_LATCHED
+  // with them. After a core reset the lanes hold their first held levels,
+  // which differ from the flat ones on every lane, and an UPDATE of
+  // configuration A with another reference meets the reset at k = -1. It
+  // must leave P_LATCHED at the flat levels, and the next taken UPDATE must
+  // weight configuration W with its own reference and trigger powers (set
+  // W2), neither with A nor with the reference of the first update (set W).
+  task automatic update_over_latch(input int update_cycles);
+    logic [31:0] value;
+    logic [1:0] resp;
+    logic [1:0] first_resp;
+    int config_w;
+    int config_a;
+    int flat [LANES];
+    int held [LANES];
+    int read_power [LANES];
+    int command_edge;
+    int answer_offset;
+    config_w = int'(info[46]);
+    config_a = int'(info[44]);
+    for (int lane = 0; lane < LANES; lane++) begin
+      flat[lane] = int'(info[32 + lane]);
+      held[lane] = envelope_of(HELD_SAMPLES[0][lane]);
+      if (held[lane] == flat[lane]) fail($sformatf("lane %0d has the same held and flat level %h, so a latch there goes unseen", lane, held[lane]));
+    end
+    load_config(config_w);
+    load_thresholds(0);
+    reg_write(16'(REG_P_REF + 4 * config_w), info[41]);
+    reg_write(REG_CTRL, ctrl_value(1'b0, 1'b0, config_w, 4));
+
+    // Taken UPDATE at the flat levels
+    start_traffic(FAMILY_FLAT);
+    wait_index(320);
+    expect_settled_powers(flat);
+    reg_write(REG_CMD, CMD_UPDATE);
+    expect_switch(SET_W);
+    take_interrupt(32'h1, 2000);
+    wait_cycles(32);
+    settle_switch();
+    read_latched_powers(read_power, first_resp);
+    if (read_power != flat) fail($sformatf("P_LATCHED0..7 read %s after the taken UPDATE, expected %s", powers_text(read_power), powers_text(flat)));
+
+    // Dropped UPDATE at the held levels
+    assert_core_reset();
+    drive_mode = DRIVE_IDLE;
+    release_after_command();
+    read_latched_powers(read_power, first_resp);
+    if (read_power != flat) fail($sformatf("P_LATCHED0..7 read %s after a core reset, expected %s as before it", powers_text(read_power), powers_text(flat)));
+    reg_write(16'(REG_P_REF + 4 * config_a), 32'h7FFF);
+    reg_write(REG_CTRL, ctrl_value(1'b0, 1'b0, config_a, 4));
+    start_traffic(FAMILY_HELD);
+    wait_index(320);
+    expect_settled_powers(held);
+    if (out_index + LATENCY + 40 > HELD_SLOTS) fail("UPDATE placed too close to the second held level");
+    command_meets_reset(CMD_UPDATE, -1, resp, command_edge, answer_offset);
+    release_after_command();
+    read_latched_powers(read_power, first_resp);
+    if (read_power != flat)
+      fail($sformatf("k -1 over an earlier latch: P_LATCHED0..7 read %s after the UPDATE, expected %s as before it", powers_text(read_power), powers_text(flat)));
+    wait_edge(command_edge + 2 * update_cycles + 100);
+    expect_reg(REG_STATUS, STATUS_UPDATE_BUSY | STATUS_SWAP_PENDING, 32'h0);
+    reg_read(REG_IRQ_STATUS, value);
+    if (value != 32'h0) fail($sformatf("k -1 over an earlier latch: IRQ_STATUS is %h after the UPDATE", value));
+    $display("command_reset k -1 UPDATE over an earlier latch: %s on edge %s, P_LATCHED0..7 %s, first access after the release %s",
+             response_name(resp), edge_name(answer_offset), powers_text(read_power), response_name(first_resp));
+
+    // Next taken UPDATE
+    reg_write(16'(REG_P_REF + 4 * config_w), info[42]);
+    reg_write(REG_CTRL, ctrl_value(1'b0, 1'b0, config_w, 4));
+    start_traffic(FAMILY_FLAT);
+    wait_index(320);
+    expect_settled_powers(flat);
+    reg_write(REG_CMD, CMD_UPDATE);
+    expect_switch(SET_W2);
+    take_interrupt(32'h1, 2000);
+    wait_cycles(32);
+    settle_switch();
+    read_latched_powers(read_power, first_resp);
+    if (read_power != flat) fail($sformatf("P_LATCHED0..7 read %s after the next taken UPDATE, expected %s", powers_text(read_power), powers_text(flat)));
+    $display("command_reset next taken UPDATE: set W2 from configuration %0d, P_REF %0d and P_LATCHED0..7 %s", config_w, info[42], powers_text(read_power));
+
+    assert_core_reset();
+    drive_mode = DRIVE_IDLE;
+    release_after_command();
+    reg_write(REG_CTRL, ctrl_value(1'b0, 1'b0, 0, 4));
+  endtask
+
+  // UPDATE DROPPED WHILE AN UPDATE RUNS
+  // About 40 cycles into a taken UPDATE a second one meets the core reset at
+  // k = -1. The reset drops it, so it has no effect, and TRIG_IGNORED must
+  // not count it as a trigger that the running update ignored.
+  task automatic update_dropped_while_running(input int update_cycles);
+    logic [31:0] value;
+    logic [31:0] ignored;
+    logic [1:0] resp;
+    int offer_edge;
+    int taken_edge;
+    int answer_edge;
+    int command_edge;
+    int answer_offset;
+    reg_write(REG_CTRL, ctrl_value(1'b0, 1'b0, 0, 4));
+    reg_write(REG_TRIG_IGNORED, 32'h0);
+    start_traffic(FAMILY_HELD);
+    wait_index(64);
+
+    // Taken UPDATE
+    to_drive_point();
+    offer_edge = core_edge + 4;
+    timed_command(CMD_UPDATE, offer_edge, resp, taken_edge, answer_edge);
+    if (resp != RESP_OKAY) fail($sformatf("UPDATE before the dropped one answers %s, expected OKAY", response_name(resp)));
+    expect_reg(REG_STATUS, STATUS_UPDATE_BUSY, STATUS_UPDATE_BUSY);
+
+    // Dropped UPDATE
+    wait_edge(taken_edge + 29);
+    command_meets_reset(CMD_UPDATE, -1, resp, command_edge, answer_offset);
+    if (command_edge - taken_edge >= update_cycles)
+      fail($sformatf("second UPDATE taken %0d cycles after the first, which ends within %0d", command_edge - taken_edge, update_cycles));
+    release_core_reset_after(18);
+    start_traffic(FAMILY_HELD);
+    wait_index(64);
+    reg_read(REG_TRIG_IGNORED, ignored);
+    if (ignored != 32'h0)
+      fail($sformatf("TRIG_IGNORED reads %h after an UPDATE that the core reset dropped at k -1 while an update ran, expected 00000000", ignored));
+    reg_write(REG_TRIG_IGNORED, 32'h0);
+    reg_read(REG_IRQ_STATUS, value);
+    if (value != 32'h0) fail($sformatf("IRQ_STATUS reads %h after the core reset stopped the running update, expected 00000000", value));
+    $display("command_reset k -1 UPDATE while an update runs: taken %0d cycles after the first, %s on edge %s, TRIG_IGNORED %h",
+             command_edge - taken_edge, response_name(resp), edge_name(answer_offset), ignored);
+  endtask
+
   // Each UPDATE follows a cfg reset, so P_LATCHED reads zero until it is
   // loaded, and meets settled held levels, so one that loads it loads exactly
   // the lane envelopes. A CAPTURE that writes meets one held level, so its
@@ -2129,7 +2407,6 @@ module redwing_dpd_tb;
     logic [31:0] first_sample;
     logic [1:0] resp;
     logic [1:0] first_resp;
-    logic [1:0] read_resp;
     int power [LANES];
     int offer_edge;
     int taken_edge;
@@ -2138,18 +2415,21 @@ module redwing_dpd_tb;
     int answer_offset;
     int update_cycles;
     int capture_cycles;
+    int done_cycles;
     int capture_slot;
     int expected_power;
     int last_seen_edge;
     int seen_edge;
     int kept_power [LANES];
+    int read_power [LANES];
+    int expected_powers [LANES];
     bit seen;
     bit latched;
     string effect;
 
     // Both capture memories are read whole twice, at about twelve core_clk
     // cycles a sample.
-    watchdog_cycles = 100000;
+    watchdog_cycles = 120000;
     set_phases(0.05, 0.3, 0.5, 0.95);
     power_on();
     for (int lane = 0; lane < LANES; lane++) power[lane] = envelope_of(HELD_SAMPLES[0][lane]);
@@ -2209,9 +2489,13 @@ module redwing_dpd_tb;
         fail($sformatf("k %0d: first read after the core reset answers %s with %h, expected OKAY with %h", k, response_name(first_resp), value, power[0]));
 
       // Capture memories
+      // A capture stopped before edge C+6 must leave word 0 as it was, so
+      // the word must differ from what a write there would bring.
+      first_sample = captured_input(5, capture_slot);
+      if (k >= 0 && !table_writes_first_word(k) && (capture_image[0][0][0] == first_sample || capture_image[0][0][0] == 32'h0))
+        fail($sformatf("k %0d: input word 0 holds %h, which a stopped CAPTURE could write unseen", k, capture_image[0][0][0]));
       effect = $sformatf("capture words 0 to %0d kept", CAPTURE_HEAD - 1);
       if (table_writes_first_word(k)) begin
-        first_sample = captured_input(5, capture_slot);
         if (capture_image[0][0][0] == first_sample) fail($sformatf("k %0d: input word 0 already holds antenna 5's sample", k));
         for (int j = 0; j < 4; j++) capture_image[0][0][j] = first_sample;
         effect = $sformatf("input word 0 rewritten with antenna 5's samples, words 1 to %0d kept", CAPTURE_HEAD - 1);
@@ -2227,6 +2511,31 @@ module redwing_dpd_tb;
                k, response_name(resp), edge_name(answer_offset), effect, response_name(first_resp));
     end
     compare_capture_image("after the CAPTURE sweep", CAPTURE_WORDS);
+
+    // The next CAPTURE runs to its end and raises CAPTURE_DONE.
+    start_traffic(FAMILY_HELD);
+    capture_slot = out_index + LATENCY;
+    command_edge = core_edge;
+    reg_write(REG_CMD, CMD_CAPTURE);
+    wait_status(STATUS_CAPTURE_BUSY, 32'h0, 400);
+    done_cycles = core_edge - command_edge;
+    if (done_cycles > capture_cycles + 100)
+      fail($sformatf("CAPTURE after the sweep ends %0d cycles after its command, the reset-free one within %0d", done_cycles, capture_cycles));
+    reg_read(REG_IRQ_STATUS, value);
+    if (value != 32'h2) fail($sformatf("IRQ_STATUS is %h after the CAPTURE that follows the sweep, expected 00000002", value));
+    reg_write(REG_IRQ_STATUS, 32'h2);
+    first_sample = captured_input(5, capture_slot);
+    for (int side = 0; side < 2; side++) begin
+      for (int j = 0; j < 4; j++) begin
+        reg_read(capture_address(side, 0, j), value);
+        if (value != first_sample)
+          fail($sformatf("CAPTURE after the sweep: %s word 0 sample %0d is %h, expected antenna 5's %h", side == 1 ? "output" : "input", j, value, first_sample));
+      end
+    end
+    $display("command_reset CAPTURE after the sweep: done within %0d cycles, CAPTURE_DONE, word 0 holds antenna 5's samples", done_cycles);
+    assert_core_reset();
+    drive_mode = DRIVE_IDLE;
+    release_after_command();
 
     // UPDATE for k = -4 to 4, each after a cfg reset
     for (int k = -4; k <= 4; k++) begin
@@ -2245,15 +2554,10 @@ module redwing_dpd_tb;
 
       // First access after the release
       latched = table_latches(k);
-      for (int lane = 0; lane < LANES; lane++) begin
-        axi_read(16'(REG_P_LATCHED + 4 * lane), value, read_resp);
-        if (lane == 0) first_resp = read_resp;
-        if (read_resp != RESP_OKAY) fail($sformatf("k %0d: read of P_LATCHED%0d after the core reset answers %s", k, lane, response_name(read_resp)));
-        expected_power = latched ? power[lane] : 0;
-        if (value != expected_power)
-          fail($sformatf("k %0d: P_LATCHED%0d reads %h after the UPDATE, expected %s %h", k, lane, value,
-                         latched ? "the lane power" : "zero", expected_power));
-      end
+      read_latched_powers(read_power, first_resp);
+      for (int lane = 0; lane < LANES; lane++) expected_powers[lane] = latched ? power[lane] : 0;
+      if (read_power != expected_powers)
+        fail($sformatf("k %0d: P_LATCHED0..7 read %s after the UPDATE, expected %s", k, powers_text(read_power), powers_text(expected_powers)));
 
       wait_edge(command_edge + 2 * update_cycles + 100);
       expect_reg(REG_STATUS, STATUS_UPDATE_BUSY | STATUS_SWAP_PENDING, 32'h0);
@@ -2265,6 +2569,9 @@ module redwing_dpd_tb;
       $display("command_reset k %0d UPDATE: %s on edge %s, %s, no UPDATE_DONE, first access after the release %s",
                k, response_name(resp), edge_name(answer_offset), effect, response_name(first_resp));
     end
+
+    update_over_latch(update_cycles);
+    update_dropped_while_running(update_cycles);
 
     // UPDATE offered from S-2 to S+3
     // Cycle S is the first in which the slave no longer sees the core reset.
@@ -2323,6 +2630,76 @@ module redwing_dpd_tb;
     start_traffic(FAMILY_HELD);
     wait_index(64);
     expect_reg(REG_STATUS, 32'h00FFFF08, 32'h00FFFF08);
+  endtask
+
+  // CMD.BUF_RESTART THAT MEETS THE CORE RESET
+  // The front end holds rx_valid low from each restart until BUF_ARMED, as
+  // it must. Whether the reset drops the restart or stops it, the core reset
+  // resets both sides of every buffer, so the lanes must come back as after
+  // a core reset alone: every write side armed, no lane started or ready, no
+  // buffer error, and every lane starting on the same sample once samples
+  // flow again.
+  int restart_edges [10] = '{-4, -3, -2, -1, 0, 1, 2, 3, 4, 8};
+
+  task automatic restart_meets_reset();
+    logic [31:0] value;
+    logic [31:0] status;
+    logic [1:0] resp;
+    logic [1:0] first_resp;
+    int offer_edge;
+    int taken_edge;
+    int answer_edge;
+    int command_edge;
+    int answer_offset;
+    int released_edge;
+    int k;
+
+    // Reset-free BUF_RESTART
+    stop_traffic();
+    to_drive_point();
+    offer_edge = core_edge + 4;
+    timed_command(CMD_BUF_RESTART, offer_edge, resp, taken_edge, answer_edge);
+    take_delay = taken_edge - offer_edge;
+    if (resp != RESP_OKAY || answer_edge != taken_edge + 2 || take_delay < 2 || take_delay % 2 != 0)
+      fail($sformatf("reset-free BUF_RESTART offered after edge %0d is taken on edge %0d and answers %s on edge %0d",
+                     offer_edge, taken_edge, response_name(resp), answer_edge));
+    wait_cycles(LATENCY + 8);
+    end_epoch();
+    wait_status(STATUS_BUF_ARMED, STATUS_BUF_ARMED, 40);
+
+    foreach (restart_edges[i]) begin
+      k = restart_edges[i];
+      set_schedule(FAMILY_DENSE);
+      start_epoch();
+      wait_index(64);
+      expect_reg(REG_STATUS, STATUS_BUF_RUNNING | 32'h00FFFF00, STATUS_BUF_RUNNING | 32'h00FFFF00);
+      stop_traffic();
+      command_meets_reset(CMD_BUF_RESTART, k, resp, command_edge, answer_offset);
+      release_after_command();
+      released_edge = core_edge;
+
+      // First access after the release, then the buffers once armed
+      axi_read(REG_BUF_ERROR, value, first_resp);
+      if (first_resp != RESP_OKAY || value != 32'h0)
+        fail($sformatf("k %0d: BUF_ERROR read first after the core reset answers %s with %h, expected OKAY with zero", k, response_name(first_resp), value));
+      wait_edge(released_edge + 16);
+      reg_read(REG_STATUS, status);
+      if (status != STATUS_BUF_ARMED)
+        fail($sformatf("k %0d: STATUS reads %h sixteen cycles after a BUF_RESTART met the core reset, expected %h", k, status, STATUS_BUF_ARMED));
+      reg_read(REG_BUF_ERROR, value);
+      if (value != 32'h0) fail($sformatf("k %0d: BUF_ERROR reads %h after a BUF_RESTART met the core reset", k, value));
+      reg_read(REG_IRQ_STATUS, value);
+      if (value != 32'h0) fail($sformatf("k %0d: IRQ_STATUS is %h after a BUF_RESTART met the core reset", k, value));
+      if (irq) fail($sformatf("k %0d: irq high after a BUF_RESTART met the core reset", k));
+      $display("restart k %0d BUF_RESTART: %s on edge %s, STATUS %h after the release, BUF_ERROR zero, first access after the release %s",
+               k, response_name(resp), edge_name(answer_offset), status, response_name(first_resp));
+    end
+
+    // Samples flow again on every lane.
+    set_schedule(FAMILY_DENSE);
+    start_epoch();
+    wait_index(300);
+    expect_reg(REG_STATUS, 32'h00FFFF1F, 32'h00FFFF18);
   endtask
 
   // RUN CONTROL
