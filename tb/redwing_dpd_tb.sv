@@ -1987,25 +1987,35 @@ module redwing_dpd_tb;
     wait_index(64);
   endtask
 
-  // ONE LANE EIGHT SAMPLES APART
+  // ONE LANE DRIFTED APART
   // From a normal start one lane's receive clock runs 4 ps a period slow
-  // for 1,808 periods, eight samples in all, while the others keep the
-  // core rate. Its read side then passes its write side and the fill wraps
-  // below zero, which must read as underflow alone. Eight samples fast must
-  // read as overflow alone.
-  task automatic drift_lane_apart(input int lane, input bit fast);
+  // or fast, 226 periods a sample, while the others keep the core rate.
+  // Eight samples slow passes the read side over the write side, so the
+  // fill wraps below zero and must read as underflow alone. Eight samples
+  // fast must read as overflow alone.
+  // Twenty samples slow carries lane 6's synchronized fill from 6 on past
+  // 23 to 18, which a flag judged on the fill alone takes as overflow, so
+  // underflow must keep its direction. Twenty samples fast carries it past
+  // 24 to 26, where overflow must keep its. Both end well clear of the band
+  // that clears the flag, at 13 and at 1.
+  task automatic drift_lane_apart(input int lane, input bit fast, input int samples);
     logic [31:0] value;
     logic [31:0] flag;
+    int periods;
     flag = fast ? (32'h100 << lane) : (32'h1 << lane);
+    periods = $rtoi(samples * 2.0 * half / 0.004 + 0.5);
     check_state = CHECK_OFF;
     rx_drift_step[lane] = 0.004;
-    rx_drift[lane] = fast ? -1808 : 1808;
+    rx_drift[lane] = fast ? -periods : periods;
     while (rx_drift[lane] != 0) wait_cycles(16);
     wait_cycles(64);
     reg_read(REG_BUF_ERROR, value);
-    if (value != flag)
-      fail($sformatf("BUF_ERROR reads %h with lane %0d eight samples %s, expected %h (%s alone)", value, lane,
-                     fast ? "ahead" : "behind", flag, fast ? "OVERFLOW" : "UNDERFLOW"));
+    if (value != flag && fast)
+      fail($sformatf("BUF_ERROR reads %h with lane %0d %0d samples ahead, expected %h (OVERFLOW alone)", value, lane,
+                     samples, flag));
+    if (value != flag && !fast)
+      fail($sformatf("BUF_ERROR reads %h with lane %0d %0d samples behind, expected %h (UNDERFLOW alone)", value, lane,
+                     samples, flag));
     expect_reg(REG_IRQ_STATUS, 32'hFFFFFFFF, 32'h4);
     restart_buffers();
     reg_write(REG_BUF_ERROR, 32'h0000FFFF);
@@ -2025,8 +2035,10 @@ module redwing_dpd_tb;
       force_buffer_error(lane, 1'b1);
     end
     walk_fill();
-    drift_lane_apart(6, 1'b0);
-    drift_lane_apart(6, 1'b1);
+    drift_lane_apart(6, 1'b0, 8);
+    drift_lane_apart(6, 1'b1, 8);
+    drift_lane_apart(6, 1'b0, 20);
+    drift_lane_apart(6, 1'b1, 20);
   endtask
 
   // WATCHDOG
