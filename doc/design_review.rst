@@ -336,15 +336,17 @@ the sign-off pending list.
      - medium
      - The fill is read as an offset from the centre, eight, so 0 and 24 to
        31 are underflow and 14 to 23 overflow.
-     - bench ``RUN_R35``
+     - bench ``errors`` (lane 6 eight samples slow and fast) and
+       ``restart`` (BUF_ERROR judged whole)
    * - R36
      - The offset compare alone still turns a lane that stays empty (a slip
-       past about nine samples, or a stopped ``rx_clk``) into OVERFLOW after
-       its UNDERFLOW, since the fill wraps on past 23.
+       that goes on about eight samples past the underflow, or a stopped
+       ``rx_clk``) into OVERFLOW after its UNDERFLOW, since the fill wraps on
+       past 23, and a lane that stays full the other way.
      - medium
      - A flag keeps the direction it was raised with until the fill is back
        in the band from 1 to 13.
-     - bench ``RUN_R36``
+     - bench ``errors`` (lane 6 twenty samples slow and fast)
    * - R37
      - A lane that reaches ready 18 to 24 cycles before the common start
        begins with a fill of 24 to 30 and reports UNDERFLOW, although it has
