@@ -650,17 +650,22 @@ spread of the lanes' pins                     15 ps
 spread in one lane                            35 ps               80 ps
 top registers' mean against the lanes'        0 ps
 spread of the top's own registers             50 ps
-skew over every register of both levels       70 ps               100 ps
+skew over every register of both levels       70 ps
+skew over every ``core_clk`` sink, the SRAM   90 ps               100 ps
+clock pins included
 SRAM clock pins against their aim, 60 ps      0 ps                30 ps
 before the registers' mean
 ``cfg_clk`` mean against ``core_clk``'s       0 ps                30 ps
 ============================================  ==================  ==============
 
-The SRAM pins are measured against their aim and not counted in the block's
-skew, since their lead is designed and every SRAM path is timed with the
-pin's real arrival. A pin that is late against its aim gives back hold time
-on the SRAM's inputs and setup time on its read paths. One that is early
-takes setup time from its inputs and hold time from its read paths.
+The SRAM pins are measured against their aim, and they count in the block's
+skew, which is the spread over every ``core_clk`` sink. With the pins 60 ps
+before the registers' mean and the latest register 30 ps after it, the
+block's skew is aimed at 90 ps, which leaves 10 ps for the SRAM pins and the
+registers to stray from their aims together. A pin that is late against its
+aim gives back hold time on the SRAM's inputs and setup time on its read
+paths. One that is early takes setup time from its inputs and hold time from
+its read paths.
 
 Every figure of the table is a late arrival with the 5% derate, as the flat
 timing session reads it.
