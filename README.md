@@ -82,9 +82,12 @@ and run 31, whose figures the table below gives (record 25).
 
 Earlier releases are rebuilt from their commits: check the commit out in a
 clean clone, link `build/` to an empty folder and run `make -j2 signoff
-THREADS=7`, then `make handoff`. Release 2.0 is commit `048820f` (run 31,
-record 25); from later commits, `SIGNED_TOP=build/redwing_dpd` and `make
-signoff-release-top` check and sign off its top. Release 1.2 is commit `85b8d2d` (run 29,
+THREADS=7`, then `make handoff`. Release 2.1 is commit `3342572` (run 32,
+record 26), whose `make signoff` builds release 2.0 and wires in the
+metal-only ECO of `metal1.mk` and `eco/` (its bench by `make eco-bench-frozen`
+and `make eco-bench-patched`). Those files stay in the tree, and later
+commits neither build nor test them. Release 2.0 is commit `048820f` (run 31,
+record 25). Release 1.2 is commit `85b8d2d` (run 29,
 record 23), which builds release 1.1's top and applies its functional ECO on
 the way. Release 1.1 is commit `c4af62c` (run 27, record 21), and release
 1.0 commit `3b65367` (run 24, record 19). The tags `v1.0` and `v1.1` named
@@ -155,29 +158,25 @@ marked 'tool:'. Known weaknesses, and what no check catches yet:
 - The transmit launch flops hang on several leaves of the lane's tree, and
   only the forwarded clock's gate is moved to them; their spread is measured
   after every run, not held (design review, R22).
-- In release 2.0 an UPDATE that the core reset drops at k = -1 is answered
-  SLVERR but still loads P_LATCHED. Release 2.1 fixes it by its metal-only
-  ECO (record 26).
-- A swap released on the edge that resets the sequencer still raises
-  UPDATE_DONE, and a trigger that the core reset drops at k = -1 while an
-  update runs still counts in TRIG_IGNORED, in release 2.0 and 2.1 (design
-  review R32 and R33). No bench run covers either yet.
-- Release 2.1's bench checks a CAPTURE stopped at k = 0 to 3 (memories
-  unchanged, no CAPTURE_DONE) and a `CMD.BUF_RESTART` at each k of the
-  interface table. It still cannot tell whether a CAPTURE stopped before its
-  first write was taken, except by its OKAY answer.
+- The bench checks a CAPTURE stopped at k = 0 to 3 (memories unchanged, no
+  CAPTURE_DONE) and a `CMD.BUF_RESTART` at each k of the interface table. It
+  cannot tell whether a CAPTURE stopped before its first write was taken,
+  except by its OKAY answer. Near a core reset it cannot see whether a lane
+  took a swap, since the lanes reset before the new set reaches their
+  outputs, so it judges UPDATE_DONE there by the specification's timing.
+- The elastic buffer's read takes an entry on every `core_clk` edge without
+  looking at the synchronized write pointer. The entry is stable only because
+  the read starts at the centre and `rx_clk` is locked in frequency, so
+  sign-off lists the crossing on its reason and does not verify it. Past the
+  flags' band an entry can be sampled while it changes, which BUF_ERROR
+  reports (specification, Elastic buffer).
+- A lane that reaches ready 18 to 24 cycles before the common start begins
+  with a fill of 24 to 30 and reports UNDERFLOW, although it has overrun. The
+  front end's rule of one start cycle for all lanes keeps this out of
+  operation (design review R37).
 - The metal-only ECO procedure (specification) has run at the top once, as
   release 2.1 (record 26), after a trial on the lane (record 25). No spare
-  flop has been clocked yet. After an ECO the spare check names the used
-  cells, and reports the distance to the nearest complete group and to a free
-  cell of each kind without judging the base-layer aim: at the top 64.2 um
-  for NAND2 and NOR2 after release 2.1, against 60.4 um before.
-  Release 1.2's held route left two markers of the router's own checker on
-  M3 that were not traced; that level has retired.
-- The lane's VSS drop rose from 0.40% (run 28) to 0.44% at an unchanged
-  power. Its worst node is the row rail's last 4.2 um east of the last M5
-  strap, fed from one end, which holds a leaf clock buffer; release 1.2's
-  placement there is not kept (record 25).
+  flop has been clocked yet.
 - Synthesis merges the lane's replicated segment-select registers into one copy
   per tap, which `keep` does not stop; the select stage has 509 ps to spare.
 
