@@ -9,8 +9,8 @@ added R19 to R21, and a review of the changed clocking (the lane's forwarded
 clock centred on its window, the top's trunk, balance and trim, and the clock
 budget) added R22 to R29. A reading of release 2.1's patch, interface table
 and wiring plan, done while its first layout run was routing, added R31 to
-R34, and R32 and R33 stay open. Every fix below is in the specification except
-those of R19, which is proposed, and R22 and R24, which were not taken, each
+R34, and a reading of release 2.2's repairs added R35 to R39. Every fix below is in the specification except
+those of R19, which is proposed, and R22 and R37, which were not taken, each
 with its reason. The last column names the bench run (by its ``+test`` name),
 model test or flow run that covers the case. Bench runs and model tests pass.
 Of the cases that need the clock tree, routing or scan chains, R8 is covered:
@@ -296,29 +296,23 @@ the sign-off pending list.
        release 2.0, confirmed it.
      - sign-off ``equiv`` and ``rtl`` on the ECO top, run 32
    * - R32
-     - UPDATE_DONE is raised when a swap is released on the edge that resets
-       the sequencer: ``u_update_done`` is set by ``fire & ~drop_done`` and
-       cleared only by ``locked``, while the swap pipeline resets, so no lane
-       swaps. This contradicts the requests table's "no swap and no
-       UPDATE_DONE follow". Found in a sequencer-level simulation, in release
-       2.0 and 2.1.
+     - UPDATE_DONE was raised when a swap was released on the edge before the
+       sequencer's reset: ``u_update_done`` was set by ``fire & ~drop_done``
+       and cleared only by ``locked``, while the swap pipeline reset, so no
+       lane swapped. This contradicted the requests table's "no swap and no
+       UPDATE_DONE follow".
      - medium
-     - Open. It is outside release 2.1's change, which gates the latch load
-       and nothing else. A spare OA21 of group ``spare_c7_r1`` could gate the
-       set term the same way, but we have not made the change or written its
-       bench run.
-     - none yet (a bench run with a strobe on the reset edge while a swap
-       waits is planned)
+     - The event is set on the edge that loads the distribution's last
+       register, gated by the sequencer's reset (release 2.2).
+     - bench ``core_reset`` (strobe swept from X - 20 to X + 3 around the
+       reset)
    * - R33
-     - TRIG_IGNORED counts a trigger that the core reset dropped:
-       ``ignored_held`` is cleared only by ``locked``, so a CMD.UPDATE at
-       k = -1 while an update runs is answered SLVERR but counted. Found in a
-       sequencer-level simulation, in release 2.0 and 2.1.
+     - TRIG_IGNORED counted a trigger that the core reset dropped: a
+       CMD.UPDATE at k = -1 while an update ran was answered SLVERR but
+       counted.
      - low
-     - Open, outside release 2.1's change. The interface specification's
-       "a dropped command has no effect" does not hold for this count.
-     - none yet (``command_reset`` with an update running at k = -1, then
-       TRIG_IGNORED)
+     - The count is gated by the sequencer's reset (release 2.2).
+     - bench ``command_reset`` (k = -1 about 40 cycles into an update)
    * - R34
      - The bench and the model expected release 2.0's load at k = -1, so
        ``command_reset`` would fail on the patched RTL.
@@ -326,8 +320,8 @@ the sign-off pending list.
      - The bench patch of release 2.1 expects P_LATCHED unchanged at k = -1,
        and the model gates the latch (``latch_gated``), keeping release
        2.0's outcome as an option.
-     - ``make eco-bench-frozen`` (fails on release 2.0 at k = -1, twice) and
-       ``make eco-bench-patched``; model tests
+     - bench ``command_reset``, whose k = -1 checks fail twice on release
+       2.0's RTL; model tests
    * - R35
      - A lane that runs empty reports OVERFLOW as well as UNDERFLOW. The
        five-bit fill wraps to 31 and below once reads pass writes, and the

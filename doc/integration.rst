@@ -5,10 +5,10 @@ Redwing-DPD sits between the transmit front end, which sends crest-reduced
 samples on eight forwarded clocks, and the converter tile, which abuts its whole
 south edge. AXI4-Lite and the clocks enter on the north edge and the frame
 strobe on the west edge. Figures below name their run in the run table. The
-current top is release 2.0, run 31: both levels built from the RTL, which
+current top is release 2.2, run 34: both levels built from the RTL, which
 answers a CMD write dropped by the core reset with SLVERR (see Software),
-with spare cells in both levels. Figures that run 31 did not measure again
-keep the name of the run that did.
+with spare cells in both levels. Figures that run 34 did not measure again
+keep the name of the run that did, and describe an earlier layout.
 
 Clocks
 ------
@@ -85,15 +85,15 @@ lane's SLVT launch flops, and the launch flops sit within 5 um of their pins.
   rising edge of ``txN_clk`` is timed. Its duty cycle follows ``core_clk``
   through the gate and the output buffer and is not checked.
 * Each lane must be sampled with its own ``txN_clk``. The forwarded clocks
-  leave the pins 498.7 to 529.8 ps after ``core_clk`` at SS and 323.9 to
-  351.4 ps at FF (run 31), so they are not aligned with each other to better
+  leave the pins 502.4 to 533.6 ps after ``core_clk`` at SS and 326.5 to
+  339.7 ps at FF (run 34), so they are not aligned with each other to better
   than about 31 ps. The samples themselves are aligned, because the latency
   from a lane's buffer output to its pins is 14 ``core_clk`` cycles on every
   lane.
 * On the receive side data and valid must be stable from 200 ps before to
   200 ps after each rising edge of ``rxN_clk`` at the pins. The capture flops
-  use less. In run 31 the margins are 160.4 ps of setup and 132.7 ps of hold
-  at SS, so the flops need the data from 39.6 ps before to 67.3 ps after the
+  use less. In run 34 the margins are 162.1 ps of setup and 130.1 ps of hold
+  at SS, so the flops need the data from 37.9 ps before to 69.9 ps after the
   edge.
 
 The per-lane figures at both corners are in Transmit and receive windows.
@@ -220,9 +220,9 @@ their drops add.
 =====================  ======  ======================================  =====  ========
 level                  share   measured                                run    note
 =====================  ======  ======================================  =====  ========
-lane alone             0.5%    VDD 0.38%, VSS 0.40%                    24
-top with its lanes     2.5%    VDD 2.44% (17.1 mV, east end of lane    24     estimate
-                               7), VSS 2.18% (15.3 mV, in lane 4)
+lane alone             0.5%    VDD 0.34%, VSS 0.33%                    34
+top with its lanes     2.5%    VDD 2.48% (17.3 mV, east end of lane    34     estimate
+                               7), VSS 2.22% (15.5 mV, in lane 4)
 =====================  ======  ======================================  =====  ========
 
 The top's figure is solved over the whole die with the lanes' currents in it,
@@ -356,7 +356,7 @@ gate's SE in shift mode, so that every clock reaches its registers.
 Transmit and receive windows
 ----------------------------
 
-Flat timing of both final netlists in run 31, at SS
+Flat timing of both final netlists in run 34, at SS
 and FF in functional mode. All figures are in ps. ``tx min`` and ``tx max``
 are data minus clock at the pins against -52 to +30 ps. ``rx setup`` and
 ``rx hold`` are the capture flops' margins against the 200 ps window either
@@ -366,22 +366,22 @@ from the ``core_clk`` pin.
 ====  ======  ========  ========  ===========  ===========  ===========  ======
 lane  corner  tx min    tx max    ``txN_clk``  rx setup     rx hold      result
 ====  ======  ========  ========  ===========  ===========  ===========  ======
-0     SS        -39.09     +9.75  498.69       160.43       132.71       pass
-1     SS        -39.09     +9.75  508.80       160.43       132.71       pass
-2     SS        -39.09     +9.75  509.88       160.43       132.71       pass
-3     SS        -39.09     +9.75  510.90       160.43       132.71       pass
-4     SS        -39.09     +9.75  528.84       160.43       132.71       pass
-5     SS        -39.09     +9.75  529.84       160.43       132.71       pass
-6     SS        -39.09     +9.75  520.46       160.44       132.70       pass
-7     SS        -39.09     +9.75  518.10       160.43       132.71       pass
-0     FF        -20.71     +9.13  323.91       172.65       150.22       pass
-1     FF        -20.71     +9.13  333.27       172.65       150.22       pass
-2     FF        -20.71     +9.13  333.24       172.65       150.22       pass
-3     FF        -20.71     +9.13  334.22       172.65       150.22       pass
-4     FF        -20.71     +9.13  350.49       172.65       150.22       pass
-5     FF        -20.71     +9.13  351.44       172.65       150.22       pass
-6     FF        -20.71     +9.13  343.19       172.65       150.22       pass
-7     FF        -20.71     +9.13  341.00       172.65       150.22       pass
+0     SS        -35.94     +8.66  503.09       162.07       130.13       pass
+1     SS        -35.94     +8.66  507.98       162.06       130.13       pass
+2     SS        -35.94     +8.66  503.50       162.07       130.13       pass
+3     SS        -35.94     +8.66  502.37       162.07       130.13       pass
+4     SS        -35.94     +8.66  515.16       162.07       130.13       pass
+5     SS        -35.94     +8.66  513.92       162.07       130.13       pass
+6     SS        -35.94     +8.66  531.74       162.07       130.13       pass
+7     SS        -35.94     +8.66  533.59       162.07       130.13       pass
+0     FF        -19.02     +8.47  326.92       174.06       149.27       pass
+1     FF        -19.02     +8.47  331.44       174.06       149.27       pass
+2     FF        -19.02     +8.47  327.55       174.06       149.27       pass
+3     FF        -19.02     +8.47  326.50       174.06       149.27       pass
+4     FF        -19.02     +8.47  330.04       174.06       149.27       pass
+5     FF        -19.02     +8.47  328.97       174.06       149.27       pass
+6     FF        -19.02     +8.47  337.89       174.06       149.26       pass
+7     FF        -19.02     +8.47  339.74       174.06       149.27       pass
 ====  ======  ========  ========  ===========  ===========  ===========  ======
 
 The window figures are the same on every lane, because each is measured from
@@ -421,14 +421,14 @@ window (Timing views).
 Known limits
 ------------
 
-The block is not signed off. The lane's sign-off passes (runs 20, 24, 26,
-27, 28 and 29). The top's sign-off (runs 24, 26 and 27, and the ECO top's in
-runs 28 and 29) passes every check but the port buffer item, which cannot see
-into the lanes and stands among the pending sign-off items as a fault of the
-tool. Run 28's ECO top also missed its own goal of at most 150 rerouted nets,
-at 160; run 29, which routes the touched nets with every other net held,
-reroutes 122. The project's own check through both netlists finds one buffer
-at each of the 686 switching ports (run 29).
+The block is not signed off. The lane's sign-off passes (run 34).
+The top's sign-off (run 34) fails on the slew of one flop's clock pin at TT
+(107.1 ps against 60 ps) and is open on the port buffer item. The port buffer item cannot see into the lanes and stands
+among the pending sign-off items as a fault of the tool, and the project's
+own check through both netlists finds one buffer at each of the 686
+switching ports (run 34). The block's ``core_clk`` skew over every sink, the
+SRAM clock pins included, misses its 100 ps (133.3 ps at SS, run 34), and stands among the
+pending items too.
 
 In run 24, release 1.0, two of our own clock figures missed at FF:
 ``cfg_clk`` was 41.9 ps ahead of ``core_clk``'s mean against 30 ps, and
@@ -469,6 +469,10 @@ Known weaknesses that no check catches yet:
   simulation must use overwriting models, as the bench does.
 * Scan capture is not timed as a mode of its own, and equivalence is proved
   only with ``scan_en`` low.
+* The elastic buffer's read does not look at the synchronized write pointer.
+  Its entries are stable only while the drift stays inside the flags' band,
+  so sign-off lists that crossing on its reason and does not verify it. Past
+  the band a sample can be taken while it changes, and BUF_ERROR reports it.
 * DRC ran on 261 of the die's 1,302 windows, and 109,612 markers lie in 19
   rules that stock blocks break too (run 27). ASAP7 has no LVS deck, so LVS
   traces metal to the cells' pins and extracts no device.

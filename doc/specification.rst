@@ -1032,7 +1032,7 @@ route.
 Release 2.1's configuration, ``signoff/redwing_dpd_metal1.toml``, keeps all
 seven entries and adds ``layers`` for V6 to M9, which the held route may
 not touch. M1 is left out, since the new V1 vias land on its pins. Its reference netlist is the patched RTL's synthesis
-(``make metal1-synth``), so ``equiv`` proves the wired layout against the
+(``make metal1-synth`` at commit ``3342572``), so ``equiv`` proves the wired layout against the
 patch. Its ``nets_rerouted`` bound is 16, twice the eight nets that the edit
 touched. The spare check then takes the ECO's wiring file, names the used
 cells, and reports the distance to a free cell of each kind.

@@ -64,6 +64,10 @@ run   level and change            stage        WNS (ps)    TNS (ps)     hold (ps
 31    top, clean release 2.0      ECO rnd. 2   +7.78       0            +5.65        0         0      --         25
 31    top, sign-off               sign-off     +4.89       0            +5.65        0         0      2,623      25
 32    top, metal-only ECO         flat timing  +9.71       0            +5.63        --        0      --         26
+33    lane, reset repairs         sign-off     +18.90      0            +7.58        0         0      4,139      27
+33    top, on run 33's lane       ECO rnd. 2   +12.90      0            +4.27        0         0      --         27
+34    lane, centred M5 straps     sign-off     +10.99      0            +8.32        0         0      4,141      27
+34    top, on run 34's lane       sign-off     +12.85      0            +3.44        0         0      2,599      27
 ====  ==========================  ===========  ==========  ===========  ===========  ========  =====  =========  ==========
 
 Run 03 and 05 differ only in flow settings that do not touch the lane's timing

@@ -13,72 +13,59 @@ sequencer, a capture unit and an AXI4-Lite register file.
 
 ![Routed top](runs/redwing_dpd_routed.png)
 
-*Routed top of release 2.0 (run 31 of `runs/runs.rst`): eight lanes along
+*Routed top of release 2.2 (run 34 of `runs/runs.rst`): eight lanes along
 the south edge, the coefficient SRAM pairs low in the band and the capture
 SRAMs at its ends, cells coloured by unit, and the 20 spare groups as dark
 squares, seven in the channels between lanes and 13 across the band. The
 routed lane, with its 40 groups, is in `runs/dpd_lane_routed.png`.*
 
-**Status: release 2.1 built and checked step by step (run 32), not yet from
-one clean `make signoff`.** Release 2.1 is release 2.0 with a metal-only ECO
-on its top: an UPDATE that the core reset drops on the edge that would take
-it (k = -1) no longer loads P_LATCHED. Two spare cells of the top, a NOR2 and
-a NAND2 of group `spare_c7_r1`, gate the sequencer's latch load with its
-reset, and only eight nets on M2 to M6 were rerouted (record 26). The lane is
-release 2.0's. Its code is commit `1ef58c2`.
+**Status: release 2.2 is built but not signed off. The lane gives SIGNOFF
+PASS, the top fails on one clock pin's slew, and the block's `core_clk` skew
+over every sink misses its 100 ps.** Release 2.2 is
+a new base-layer layout of both levels (runs 33 and 34, record 27). Its RTL
+mends three faults at the core reset and in the buffer flags, with release
+2.1's latch fix folded in:
 
-- Run 32's build folder was a copy of run 31's. The content stamps reran no
-  stage of release 2.0, `make metal-eco` built the ECO top, and each sign-off
-  group and own check ran on its own on that database. Sign-off's logic, timing, layout and decks
-  groups pass but one item: equiv and rtl against the patched RTL, frozen
-  (base layers, placement, clock tree, ports, pins, outline), slack, LVS,
-  routing, power and IR. The one item is the 'tool:' port buffer row, as in
-  release 2.0. Setup is +4.89 ps and hold +5.63 ps (+5.65 ps before),
-  with 207.02 mW and a 2.44% drop, as in release 2.0, and DRC finds no
-  violation.
-- The bench patch of release 2.1 fails on release 2.0's RTL on exactly its
-  two k = -1 lines and passes on the patched copy; sign-off's bench, coverage,
-  mutants and gate simulation ran on the ECO and pass,
-  with release 2.0's coverage (99.6% / 98.9%) and mutants (93.3% / 85.0%).
-- Every own check passes on the ECO top's final database (251 judged
-  results), and no figure moved by more than 0.03 ps from run 31. The spare
-  check names the two used cells.
-- Not yet run for release 2.1: one clean `make -j2 signoff` of its commit,
-  `make handoff` of the ECO top, and sign-off with `--record`. Until then the
-  table below gives release 2.0's figures.
+- The sequencer raises no latch load, latch event or ignored-trigger count on
+  an edge that resets it, so an UPDATE that the core reset drops at k = -1 is
+  neither latched nor counted in TRIG_IGNORED.
+- UPDATE_DONE is raised when the swap leaves the sequencer, so a swap that
+  the core reset stops inside its distribution raises none.
+- A lane's buffer reads its fill as an offset from the centre, so a lane that
+  runs empty reports UNDERFLOW alone, and each flag keeps its direction while
+  the fill stays out of the band.
 
-**Release 2.0: the lane signed off, the top open on the 'tool:' row
-alone, every own check passing.** Release 2.0 is the base-layer spin after
-release 1.2. Its RTL is release 1.2's functional ECO folded in (commit
-`d281b53`): a CMD write that the core reset drops is answered SLVERR. Both
-levels carry spare cells for a later metal-only change (specification,
-Spare cells and Metal-only ECO procedure). Release 2.0 is commit `048820f`
-and run 31, whose figures the table below gives (record 25).
+Each repair has a bench check that fails on release 2.0's RTL and passes now
+(record 27). The lane's grid now centres its M5 straps, after run 33's lane
+missed its drop limit at a rail end (0.544% against 0.5%).
 
-- Run 31 is one `make -j2 signoff THREADS=7 SIGNOFF_FLAGS=--record` at
-  `048820f`, in a fresh clone with `build/` linked to an empty folder. It
-  built both levels from the RTL to GDS, ran both sign-offs and every own
-  check, and gave run 30's figures (record 24) to the last digit. The
-  commits after `048820f` add the metal-only ECO scripts, which `make
-  signoff` does not run, and the records.
-- The lane gives SIGNOFF PASS.
-- The top gives SIGNOFF OPEN: every check passes but one item.
-  - The check of a buffer at every port cannot see into the lanes, whose pins
-    meet 536 of the top's ports. Its row in `signoff/pending` starts with
-    'tool:', and `make port-buffers`, which links both netlists and finds one
-    buffer at each of the 686 switching ports, stands in and passes. Tried
-    again on signoff 1.6d, alone on run 30's top and in run 31, it gave the
-    same 536 ports.
-  - Setup (+4.9 ps), hold (+5.6 ps, shift mode at FF; +1.9 ps in release
-    1.2), slew, DRC, LVS, IR drop and power pass at every mode and corner.
-- Every own check passes on both final databases. The checks are flat
-  timing in both modes at SS and FF, insertion, block skew, lane skew, receive skew, the `cfg_clk`
-  offset and the SRAM pins against their aim at both corners, both windows on
-  every lane (flat and on the view), scan shift through all 18 chains,
-  four-state reset, port buffers, SLVT share, utilization, the floorplan and
-  scan check, and the spare check.
-- `make handoff THREADS=8 RUN=31` delivered both levels' views with their
-  spare lists, and each manifest names commit `048820f` and run 31.
+- The lane gives SIGNOFF PASS in run 34: setup +11.0 ps, hold +8.3 ps, a
+  drop of 0.34% (VDD) and 0.33% (VSS), 16.98 mW, coverage 100% of lines and
+  98.4% of branches, mutants 96.7% (the one survivor is equivalent) and 100%
+  in control logic.
+- The top gives SIGNOFF FAIL in run 34 on two items of `clocks`, and is
+  open on the 'tool:' port buffer row. The clock pin of one flop,
+  `u_sequencer.u_weighting.sum_q_2[21]`, sees 107.1 ps of slew at TT against
+  60 ps in both modes. It hangs on the leaf net `clknet_leaf_16`, whose
+  buffer stands 139 um east of it beside the capture unit's flops, and no
+  stage of the flow checks clock-pin slew at TT. Every other check passes:
+  setup +12.9 ps (func SS), hold +3.4 ps (shift FF), a drop of 2.48% (VDD,
+  in lane 7) against 2.5%, 209.2 mW, DRC and LVS, coverage 99.6% / 98.9% and
+  mutants 93.3% / 85.0%. Tried again on signoff 1.6d, the port buffer item
+  gave the same 536 ports, and `make port-buffers` passes on all 686.
+- Every own check passes on both final databases but the block's skew. Over
+  every `core_clk` sink, the ten SRAM clock pins included, it is 133.3 ps at
+  SS against 100 ps (83.1 ps at FF). The SRAM pins lead the registers by a
+  designed 60 ps, and the register spread is 86.9 ps. The miss stands in
+  `signoff/pending`, and no attempt to meet it has been run yet.
+- The elastic buffer's crossing into the read side is listed in the lane's
+  sign-off with its true reason, that the read is not gated by the
+  synchronized pointer, and is not verified.
+- Run 34 is not one clean `make signoff`. The lane's stages ran at commit
+  `e0e395c`, the top's at `4ba1723`, whose layout inputs are the same, the
+  lane's sign-off at `603162c`, and the top's sign-off and the own checks at
+  `145a802`. The commits between them change tests and documents only.
+  `make handoff` has not been run for release 2.2.
 
 Earlier releases are rebuilt from their commits: check the commit out in a
 clean clone, link `build/` to an empty folder and run `make -j2 signoff
@@ -96,40 +83,45 @@ in earlier records were local and are not published.
 Targets and results
 -------------------
 
-Every figure is run 31's (release 2.0) and comes from its `make signoff`;
-a figure in brackets names an earlier run for comparison.
+Every figure is run 34's (release 2.2) unless its row names another run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 904.22 ps (1105.92 MHz) | setup and hold met at SS, TT and FF in both modes at both levels in sign-off: lane +14.9 ps setup (an output unit path; its transmit outputs +20.3 ps) and +8.5 ps hold, top +4.9 ps setup (a capture SRAM read path at FF; +12.0 ps in run 29) and +5.6 ps hold (shift mode, FF, `scan_in[1]`; +1.9 ps in run 29) | 31 |
-| placed timing | WNS within 45 ps at SS | lane -29.5 ps, top -32.7 ps (the placement stage's last repair figure, before detailed placement; transmit outputs against an ideal forwarded clock) | 31 |
-| setup / hold uncertainty | 30 / 8 ps | in every SDC; sign-off's `sdc` check holds them | 31 |
-| lane latency, buffer to pins | 16 cycles at most, equal on all lanes | 14 on every lane (the bench's latency, which its runs check on every lane) | 31 |
-| throughput | 1 sample per cycle per lane | `tx_samples_per_cycle` 1.0 (bench `workload`) | 31 |
-| bench | self-checking against the bit-exact model | 11 runs in the lane and 12 at the top (with `command_reset`) pass on the RTL and on both synthesized and final netlists (gatesim) | 31 |
-| coverage | 90% of lines and branches | lane 100% / 98.4%, top bench 99.6% / 98.9% | 31 |
-| mutants | 26 of 30, and 14 of 20 in control logic | lane 100% (30 of 30) and 100% in control logic, top 93.3% and 85.0% in control logic | 31 |
-| lane size | about 28,000 cells, `NUM_TAPS` the only knob | 25,160 synthesized at `NUM_TAPS` 1; after routing 28,135 logic cells and 440 spares, 28,575 placed | 31 |
-| block size | about 240,000 placed cells | after routing 8 x 28,135 + 16,019 = 241,099 logic cells and 8 x 440 + 220 = 3,740 spares, 244,839 in all (the spare check's count; taps, fill and SRAMs left out) | 31 |
-| spare cells | 1% to 2% of each level's logic cells, every logic cell near a complete group | lane 40 groups, 440 cells, 1.56%, farthest logic cell 9.0 um from a group (aim 10 um); top 20 groups, 220 cells, 1.37%, farthest 60.4 um (aim 65 um); every input tied, every output open, every group within 0.66 um of its grid point and FIRM | 31 |
-| SLVT share | 35% of cells at most | lane 9.1%, top 1.0% (routed) | 31 |
-| lane starting utilization | 58% | 57.9% | 31 |
-| outline | about 3:1 | die 611.784 x 203.850 um (3.0:1), lane 67.176 x 98.550 um | 31 |
-| channels between lanes | 12 um at most | 10.008 um (lane outlines read from the final database) | 31 |
-| routing layers | lanes to M6, top to M7 | lane M2 to M6, top M2 to M7, both routed with no marker of the router's checker and none in sign-off's routing and DRC checks | 31 |
-| core_clk insertion | 600 ps at most | 562.2 ps at SS, 363.9 ps at FF over every register of both levels (flat; 577.2 ps and 369.0 ps in run 29) | 31 |
-| core_clk skew | 80 ps in a lane, 100 ps over the block | each lane 34.3 ps at SS and 19.8 ps at FF; over every register of both levels 81.7 ps at SS and 60.5 ps at FF (66.1 and 47.0 ps in run 29); SRAM pins -14.7 to +1.9 ps from their aim at SS and +2.9 to +18.8 ps at FF, against 30 ps; `cfg_clk` mean +14.7 ps at SS and -15.3 ps at FF against 30 ps (flat) | 31 |
-| rx_clk skew | 25 ps at the capture flops | 2.16 ps at SS, 1.59 ps at FF on every lane (flat) | 31 |
-| static IR drop | 0.5% in a lane, 2.5% at the top | lane VDD 0.38%, VSS 0.44%; top with its lanes VDD 2.44%, VSS 2.18% (sign-off; an estimate, since the SRAMs' currents rest on their typical-only model) | 31 |
-| transmit skew, receive margin | both windows met at SS and FF on all lanes | data minus clock -39.1 to +9.8 ps at SS and -20.7 to +9.1 ps at FF flat, -46.3 to +18.2 ps and -25.4 to +16.1 ps on the lane's view, against -52 to +30 ps; receive margins 160.4 and 132.7 ps at SS (every lane, `doc/integration.rst`) | 31 |
-| scan | 18 chains, synchronizers and spares only out of them | 18 chains, lane 1,457/1,456 flops, top 1,158/1,158; out of them 18 synchronizers and 40 spare flops per lane, 8 and 20 at the top; shift simulation passes through all 18 chains of the final netlists | 31 |
-| reset | no control output unknown after reset | 0 of 14 lane outputs and 0 of 41 top outputs unknown on the final netlists | 31 |
+| core clock | 904.22 ps (1105.92 MHz) | setup and hold met at SS, TT and FF in both modes in both sign-offs: lane +11.0 ps setup and +8.3 ps hold, top +12.9 ps setup (func SS) and +3.4 ps hold (shift FF); flat over both netlists +11.0 ps setup and +3.4 ps hold | 34 |
+| placed timing | WNS within 45 ps at SS | lane -29.5 ps, top -11.2 ps (the placement stage's last repair figure, before detailed placement; transmit outputs against an ideal forwarded clock) | 34 |
+| setup / hold uncertainty | 30 / 8 ps | in every SDC; sign-off's `sdc` check holds them | 34 |
+| lane latency, buffer to pins | 16 cycles at most, equal on all lanes | 14 on every lane (the bench's latency, which its runs check on every lane) | 34 |
+| throughput | 1 sample per cycle per lane | `tx_samples_per_cycle` 1.0 (bench `workload`) | 34 |
+| bench | self-checking against the bit-exact model | 11 runs in the lane and 12 at the top pass on the RTL and on both synthesized and final netlists (gatesim), with the checks of record 27 | 34 |
+| coverage | 90% of lines and branches | lane 100% / 98.4%, top bench 99.6% / 98.9% | 34 |
+| mutants | 26 of 30, and 14 of 20 in control logic | lane 96.7% (29 of 30, the survivor equivalent) and 100% in control logic, top 93.3% and 85.0% in control logic | 34 |
+| lane size | about 28,000 cells, `NUM_TAPS` the only knob | 25,333 synthesized at `NUM_TAPS` 1; after routing 28,476 logic cells and 440 spares, 28,916 placed | 34 |
+| block size | about 240,000 placed cells | after routing 8 x 28,476 + 15,838 = 243,646 logic cells and 8 x 440 + 220 = 3,740 spares, 247,386 in all (the spare check's count; taps, fill and SRAMs left out) | 34 |
+| spare cells | 1% to 2% of each level's logic cells, every logic cell near a complete group | lane 40 groups, 440 cells, 1.55%, farthest logic cell 9.4 um from a group (aim 10 um); top 20 groups, 220 cells, 1.39%, farthest 60.4 um (aim 65 um); every input tied, every output open, every group on its grid point | 34 |
+| SLVT share | 35% of cells at most | lane 10.4%, top 1.0% (routed) | 34 |
+| lane starting utilization | 58% | 57.9% | 34 |
+| outline | about 3:1 | die 611.784 x 203.850 um (3.0:1), lane 67.176 x 98.550 um | 34 |
+| channels between lanes | 12 um at most | 10.008 um (lane outlines read from the final database; the floorplan is unchanged since) | 31 |
+| routing layers | lanes to M6, top to M7 | lane M2 to M6, top M2 to M7, both routed with no marker of sign-off's routing and DRC checks | 34 |
+| core_clk insertion | 600 ps at most | 571.7 ps at SS, 363.1 ps at FF over every register of both levels (flat) | 34 |
+| core_clk skew | 80 ps in a lane, 100 ps over the block | **missed over the block**: 133.3 ps at SS over every `core_clk` sink, the ten SRAM clock pins included (83.1 ps at FF), listed in `signoff/pending`; over the registers alone 86.9 ps at SS and 63.2 ps at FF; each lane 52.3 ps at SS and 31.8 ps at FF; SRAM pins -16.2 to +2.5 ps from their aim at SS and within 22.9 ps at FF, against 30 ps; `cfg_clk` mean +6.5 ps at SS and -10.6 ps at FF against 30 ps (flat) | 34 |
+| rx_clk skew | 25 ps at the capture flops | 3.02 ps at SS, 2.32 ps at FF on every lane (flat) | 34 |
+| static IR drop | 0.5% in a lane, 2.5% at the top | lane VDD 0.34%, VSS 0.33%; top with its lanes VDD 2.48%, VSS 2.22% (sign-off; an estimate, since the SRAMs' currents rest on their typical-only model) | 34 |
+| transmit skew, receive margin | both windows met at SS and FF on all lanes | data minus clock -35.9 to +8.7 ps at SS and -19.0 to +8.5 ps at FF flat, -43.1 to +17.2 ps and -23.9 to +15.7 ps on the lane's view, against -52 to +30 ps; receive margins 162.1 and 130.1 ps at SS (every lane, `doc/integration.rst`) | 34 |
+| scan | 18 chains, synchronizers and spares only out of them | 18 chains, lane 1,457/1,456 flops, top 1,159/1,159; out of them 18 synchronizers and 40 spare flops per lane, 8 and 20 at the top; shift simulation passes through all 18 chains of the final netlists | 34 |
+| reset | no control output unknown after reset | 0 of 14 lane outputs and 0 of 41 top outputs unknown on the final netlists | 34 |
 
 Open items are listed in `signoff/pending`: the top's port buffer item,
-marked 'tool:'. Known weaknesses, and what no check catches yet:
+marked 'tool:', and the block's skew over every `core_clk` sink, a miss of
+the project's own clock figures. The top's clock-pin slew at TT fails
+sign-off and has no row, since it is to be mended, not waived. Known
+weaknesses, and what no check catches yet:
 
+- The flow checks no clock-pin slew at TT. In run 34 one flop of the
+  weighting unit ended 139 um from the buffer of the leaf net that clocks it,
+  and only sign-off saw its 107.1 ps (record 27).
 - The clock branches are balanced between SS and FF. In run 31 the block's
-  skew over every register is 81.7 ps at SS (66.1 ps in run 29). The lanes'
+  skew over every register was 81.7 ps at SS (66.1 ps in run 29). The lanes'
   `core_clk` pins see the clock from 278.7 ps (lane 0) to 310.5 ps (lane 5)
   at SS, because the trunk's east branch runs for 82 um beside an unbuffered
   read net of the east capture SRAM, whose coupling adds 27 ps to it, and the
@@ -146,7 +138,7 @@ marked 'tool:'. Known weaknesses, and what no check catches yet:
   its pins a slew that grows with load alone, so `repair_design` finds no
   miss, and only the routed extraction shows the delay. The top's ECO stage
   needs a second round for two of them, and the top's worst setup path
-  (+4.9 ps at FF) is one of these nets (record 25).
+  (+4.9 ps at FF in run 31) was one of these nets (record 25).
 - The flow gives OpenSTA's clock gate, which passes no rising edge while its
   enable is tied high, no special case, so the flow leaves the transmit ports
   out of repair after the clock tree. The lane's view gives the forwarded
