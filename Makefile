@@ -245,10 +245,11 @@ $(LANE_FINAL_VIEWS) $(LANE_CLOCK_SLEWS) &: $(LANE)/views.stamp
 # its GDS is streamed with and sign-off reads.
 $(TOP)/floorplan.stamp: $(LANE_FINAL_VIEWS)
 
-$(TOP)/cts.stamp: $(LANE_FINAL_VIEWS) flow/redwing_dpd/clock_trunk.tcl flow/redwing_dpd/clock_balance.tcl flow/redwing_dpd/clock_aim.tcl
+$(TOP)/cts.stamp: $(LANE_FINAL_VIEWS) flow/redwing_dpd/clock_trunk.tcl flow/redwing_dpd/clock_balance.tcl flow/redwing_dpd/clock_aim.tcl \
+	flow/redwing_dpd/clock_reach.tcl
 $(TOP)/grt.stamp: flow/redwing_dpd/clock_trim.tcl flow/redwing_dpd/clock_aim.tcl
 $(TOP)/eco.stamp: $(LANE_FINAL_VIEWS) $(LANE_CLOCK_SLEWS) flow/redwing_dpd/eco_clock.tcl flow/redwing_dpd/eco_clock_trim.tcl \
-	flow/redwing_dpd/eco_clock_check.tcl flow/redwing_dpd/clock_aim.tcl
+	flow/redwing_dpd/eco_clock_check.tcl flow/redwing_dpd/clock_aim.tcl flow/redwing_dpd/clock_reach.tcl
 
 # CHECKS
 check-floorplan: $(LANE)/3_3_scan.odb $(TOP)/3_3_scan.odb

@@ -6,6 +6,11 @@
 # arrival reaches it.
 source flow/redwing_dpd/clock_aim.tcl
 
+# Registers that the tree builder left far from their leaf buffers move to
+# the nearest leaf of their tree before the trees are aimed.
+source flow/redwing_dpd/clock_reach.tcl
+move_far_sinks $leaf_reach
+
 proc delay_root {net_name clock target} {
     if {[[ord::get_db_block] findNet $net_name] eq "NULL"} {
         error "no clock root net $net_name"

@@ -86,6 +86,75 @@ proc below {branch other} {
     return 0
 }
 
+# LEAF REACH
+source flow/redwing_dpd/clock_reach.tcl
+move_far_sinks $leaf_reach
+
+# LANE TRUNK
+# The clock stage trims the trunk on global routes. In run 34 the east half
+# then reached its lane pins 16 ps after the west half once extracted, since
+# the trim had made its level 1 buffer LVT, and lanes 6 and 7 a further
+# 18 ps later, on a level 2 net that also carries three SRAM branches. The
+# lanes' pins spread over 35 ps at SS, and the block's skew with them. Level
+# by level from the root, every trunk buffer is first made SLVT, and then
+# each buffer whose lanes are early against the latest of its level moves to
+# a slower flavour while that brings their mean arrival nearer. Each swap is
+# measured on the extraction, before the branches below read their errors.
+proc trunk_lane_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal]} {
+            continue
+        } elseif {[[$inst getMaster] getName] eq "dpd_lane"} {
+            lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        } elseif {[regexp {^trunk_\d+_\d+$} [$inst getName]]} {
+            lappend pins {*}[trunk_lane_pins [[$inst findITerm Y] getNet]]
+        }
+    }
+    return $pins
+}
+
+proc mean_pin_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$sum / [llength $pins]}]
+}
+
+set trunk_flavours [eco_flavours $trunk_buffer]
+foreach level {1 2} {
+    set trunk_branches {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp "^trunk_${level}_\\d+\$" [$inst getName]]} {
+            lappend trunk_branches $inst [trunk_lane_pins [[$inst findITerm Y] getNet]]
+            $inst swapMaster [$db findMaster [lindex $trunk_flavours end]]
+        }
+    }
+    set latest [tcl::mathfunc::max {*}[lmap {inst pins} $trunk_branches {mean_pin_arrival $pins}]]
+    foreach {inst pins} $trunk_branches {
+        set start [mean_pin_arrival $pins]
+        set arrival $start
+        while {$latest - $arrival > $swap_tolerance} {
+            set master [[$inst getMaster] getName]
+            set index [lsearch -exact $trunk_flavours $master]
+            if {$index <= 0} {
+                break
+            }
+            $inst swapMaster [$db findMaster [lindex $trunk_flavours $index-1]]
+            set trimmed [mean_pin_arrival $pins]
+            if {abs($latest - $trimmed) >= abs($latest - $arrival)} {
+                $inst swapMaster [$db findMaster $master]
+                break
+            }
+            set arrival $trimmed
+        }
+        puts [format "ECO trunk trim %s: %s, lanes at %.1f ps to %.1f ps against %.1f ps at SS" \
+            [$inst getName] [[$inst getMaster] getName] $start $arrival $latest]
+    }
+}
+
 # FF OFFSETS
 set fast_offsets {}
 set fast_steps {}
