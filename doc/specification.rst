@@ -585,6 +585,14 @@ then each delay chain and SRAM branch until its sinks are within 4 ps of
 their aim. An LVT chain can move either way, while the SLVT trunk and SRAM
 branch buffers can only be slowed.
 
+The tree builder hung one weighting register of run 34 on a leaf whose
+buffer stood 145 um away, and the wire gave its clock pin 107 ps of slew at
+TT, against sign-off's 60 ps. Once the trees are built, and again in every
+ECO round, a register of the register tree or the ``cfg_clk`` tree that
+stands more than 40 um from its leaf buffer moves to the leaf of the same
+tree whose buffer is nearest. In run 34 every other register stood within
+31 um of its leaf buffer but one, at 89 um.
+
 Once routed and extracted, the register tree and the ``cfg_clk`` tree came out
 about 45 ps earlier than on the global routes' estimate (run 22), and the
 lanes' registers 16 ps later than the lane's latency figure gives. That figure
@@ -596,6 +604,17 @@ latency of the lane's ``core_clk`` registers alone at that pin's slew, which
 the lane's flow writes for slews of 40 to 200 ps beside its views, at SS
 and at FF. Each round's FF check writes every branch's offset at FF for the
 next round's trim, which reads the SS offsets on the extraction itself.
+
+Before the branches, each round trims the lane trunk on the extraction.
+The global route stage's trim of the trunk reads estimated wires, and in
+run 34 the lanes' pins spread over 34.7 ps at SS once extracted. The east
+half came 16 ps late, since that trim had made its level 1 buffer LVT, and
+lanes 6 and 7 a further 18 ps, on a level 2 net that also carries three SRAM
+branches. Level by level from the root, every trunk buffer is made SLVT, and
+then each buffer whose lanes are early against the latest of its level moves
+to a slower flavour while that brings their mean pin arrival nearer. On run
+34's extraction this took the spread to 8.9 ps. A flavour swap keeps the
+cell's footprint, and the trunk's nets are routed again in the round.
 
 Balanced at SS alone (run 24), ``cfg_clk`` came out 41.9 ps early at FF and
 one SRAM pin 33.4 ps late. The ``cfg_clk`` path is mostly delay buffers,
@@ -620,7 +639,10 @@ detailed routing then routes the new and changed nets, and the next round's
 extraction judges the result. A branch more than 25 ps from its aim at
 either corner (the 30 ps of the table below less 5 ps for the difference
 between the top's own session and flat timing, 2.5 ps at FF in run 24)
-counts in the round's miss. The trim gives the timer
+counts in the round's miss, and so do the lanes' pins beyond 15 ps of
+spread, each top register or SRAM clock pin over 60 ps of slew at SS or FF
+(sign-off judges it at TT, where it is lower), and each register more than
+40 um from its leaf buffer. The trim gives the timer
 no estimated parasitics: with estimates from placement, the repair that
 follows re-estimated every net it resized the same way, and a long SRAM
 read wire that missed setup looked mended by four threshold swaps.

@@ -86,6 +86,10 @@ proc below {branch other} {
     return 0
 }
 
+# The retry of the ECO's detailed routing is defined here, since the
+# ECO sources this file before it routes.
+source flow/redwing_dpd/eco_route.tcl
+
 # LEAF REACH
 source flow/redwing_dpd/clock_reach.tcl
 move_far_sinks $leaf_reach
