@@ -68,6 +68,8 @@ run   level and change            stage        WNS (ps)    TNS (ps)     hold (ps
 33    top, on run 33's lane       ECO rnd. 2   +12.90      0            +4.27        0         0      --         27
 34    lane, centred M5 straps     sign-off     +10.99      0            +8.32        0         0      4,141      27
 34    top, on run 34's lane       sign-off     +12.85      0            +3.44        0         0      2,599      27
+35    lane, as run 34             sign-off     +10.99      0            +8.32        0         0      4,141      27
+35    top, leaf reach, trunk      sign-off     +12.85      0            -4.19        0         0      2,614      27
 ====  ==========================  ===========  ==========  ===========  ===========  ========  =====  =========  ==========
 
 Run 03 and 05 differ only in flow settings that do not touch the lane's timing

@@ -13,18 +13,18 @@ sequencer, a capture unit and an AXI4-Lite register file.
 
 ![Routed top](runs/redwing_dpd_routed.png)
 
-*Routed top of release 2.2 (run 34 of `runs/runs.rst`): eight lanes along
+*Routed top of release 2.2 (run 35 of `runs/runs.rst`): eight lanes along
 the south edge, the coefficient SRAM pairs low in the band and the capture
 SRAMs at its ends, cells coloured by unit, and the 20 spare groups as dark
 squares, seven in the channels between lanes and 13 across the band. The
 routed lane, with its 40 groups, is in `runs/dpd_lane_routed.png`.*
 
 **Status: release 2.2 is built but not signed off. The lane gives SIGNOFF
-PASS, the top fails on one clock pin's slew, and the block's `core_clk` skew
-over every sink misses its 100 ps.** Release 2.2 is
-a new base-layer layout of both levels (runs 33 and 34, record 27). Its RTL
-mends three faults at the core reset and in the buffer flags, with release
-2.1's latch fix folded in:
+PASS, the top fails hold in shift mode at FF by 4.2 ps on 17 AXI write data
+inputs, and the block's `core_clk` skew over every sink misses its 100 ps.**
+Release 2.2 is a new base-layer layout of both levels (runs 33 to 35, record
+27). Its RTL mends three faults at the core reset and in the buffer flags,
+with release 2.1's latch fix folded in:
 
 - The sequencer raises no latch load, latch event or ignored-trigger count on
   an edge that resets it, so an UPDATE that the core reset drops at k = -1 is
@@ -39,33 +39,35 @@ Each repair has a bench check that fails on release 2.0's RTL and passes now
 (record 27). The lane's grid now centres its M5 straps, after run 33's lane
 missed its drop limit at a rail end (0.544% against 0.5%).
 
-- The lane gives SIGNOFF PASS in run 34: setup +11.0 ps, hold +8.3 ps, a
-  drop of 0.34% (VDD) and 0.33% (VSS), 16.98 mW, coverage 100% of lines and
-  98.4% of branches, mutants 96.7% (the one survivor is equivalent) and 100%
-  in control logic.
-- The top gives SIGNOFF FAIL in run 34 on two items of `clocks`, and is
-  open on the 'tool:' port buffer row. The clock pin of one flop,
-  `u_sequencer.u_weighting.sum_q_2[21]`, sees 107.1 ps of slew at TT against
-  60 ps in both modes. It hangs on the leaf net `clknet_leaf_16`, whose
-  buffer stands 139 um east of it beside the capture unit's flops, and no
-  stage of the flow checks clock-pin slew at TT. Every other check passes:
-  setup +12.9 ps (func SS), hold +3.4 ps (shift FF), a drop of 2.48% (VDD,
-  in lane 7) against 2.5%, 209.2 mW, DRC and LVS, coverage 99.6% / 98.9% and
-  mutants 93.3% / 85.0%. Tried again on signoff 1.6d, the port buffer item
-  gave the same 536 ports, and `make port-buffers` passes on all 686.
-- Every own check passes on both final databases but the block's skew. Over
-  every `core_clk` sink, the ten SRAM clock pins included, it is 133.3 ps at
-  SS against 100 ps (83.1 ps at FF). The SRAM pins lead the registers by a
-  designed 60 ps, and the register spread is 86.9 ps. The miss stands in
-  `signoff/pending`, and no attempt to meet it has been run yet.
+- Run 35 is one `make -j2 signoff THREADS=11 SIGNOFF_FLAGS=--record` at
+  commit `a74c6e3`. Every lane stage and the top's stages up to placement
+  kept their content stamps from run 34, and the top ran again from its clock
+  tree. `make handoff` has not been run for release 2.2.
+- The lane gives SIGNOFF PASS in run 35: setup +11.0 ps, hold +8.3 ps, a
+  drop of 0.34% (VDD), 16.98 mW, coverage 100% of lines and 98.4% of
+  branches, mutants 96.7% (the one survivor is equivalent) and 100% in
+  control logic.
+- The top gives SIGNOFF FAIL in run 35 on `slack`: hold in shift mode at FF
+  is -4.2 ps, from `s_axi_wdata[5]` to `u_axi_slave.access_data[5]`, and 17
+  of 5,890 endpoints miss, by 42.5 ps in all. The ECO's own shift check read
+  the same -4.19 ps after its second and last round. The top is also open on
+  the 'tool:' port buffer row (536 ports, tried again on signoff 1.6d). Every
+  other check passes, among them clock-pin slew (worst 24.6 ps at TT against
+  60 ps, where run 34 failed at 107.1 ps), setup +12.9 ps (func SS), a drop
+  of 2.48% (VDD) against 2.5%, 209.2 mW, DRC and LVS.
+- The flow now moves a register that stands more than 40 um from its leaf
+  buffer to the nearest leaf of its tree, after the tree is built and in
+  every ECO round, and each ECO round trims the lane trunk on the extraction
+  and counts clock-pin slew over 60 ps. The ECO's detailed routing runs
+  again when it stops on DRT-1231, which run 35 met once.
+- Of the own checks, two fail: the flat hold in shift mode at FF (-4.19 ps,
+  the same paths) and the block's skew over every `core_clk` sink, 119.0 ps
+  at SS against 100 ps (93.4 ps at FF passes), listed in `signoff/pending`.
+  The register spread fell from 86.9 ps (run 34) to 64.1 ps; the rest is the
+  SRAM pins' designed 60 ps lead.
 - The elastic buffer's crossing into the read side is listed in the lane's
   sign-off with its true reason, that the read is not gated by the
   synchronized pointer, and is not verified.
-- Run 34 is not one clean `make signoff`. The lane's stages ran at commit
-  `e0e395c`, the top's at `4ba1723`, whose layout inputs are the same, the
-  lane's sign-off at `603162c`, and the top's sign-off and the own checks at
-  `145a802`. The commits between them change tests and documents only.
-  `make handoff` has not been run for release 2.2.
 
 Earlier releases are rebuilt from their commits: check the commit out in a
 clean clone, link `build/` to an empty folder and run `make -j2 signoff
@@ -87,7 +89,7 @@ Every figure is run 34's (release 2.2) unless its row names another run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 904.22 ps (1105.92 MHz) | setup and hold met at SS, TT and FF in both modes in both sign-offs: lane +11.0 ps setup and +8.3 ps hold, top +12.9 ps setup (func SS) and +3.4 ps hold (shift FF); flat over both netlists +11.0 ps setup and +3.4 ps hold | 34 |
+| core clock | 904.22 ps (1105.92 MHz) | **hold missed at the top in shift mode at FF**: -4.2 ps on 17 AXI write data inputs (run 35); otherwise setup and hold met at SS, TT and FF in both modes in both sign-offs: lane +11.0 ps setup and +8.3 ps hold, top +12.9 ps setup (func SS); flat over both netlists hold -4.19 ps (shift FF) | 35 |
 | placed timing | WNS within 45 ps at SS | lane -29.5 ps, top -11.2 ps (the placement stage's last repair figure, before detailed placement; transmit outputs against an ideal forwarded clock) | 34 |
 | setup / hold uncertainty | 30 / 8 ps | in every SDC; sign-off's `sdc` check holds them | 34 |
 | lane latency, buffer to pins | 16 cycles at most, equal on all lanes | 14 on every lane (the bench's latency, which its runs check on every lane) | 34 |
@@ -103,8 +105,8 @@ Every figure is run 34's (release 2.2) unless its row names another run.
 | outline | about 3:1 | die 611.784 x 203.850 um (3.0:1), lane 67.176 x 98.550 um | 34 |
 | channels between lanes | 12 um at most | 10.008 um (lane outlines read from the final database; the floorplan is unchanged since) | 31 |
 | routing layers | lanes to M6, top to M7 | lane M2 to M6, top M2 to M7, both routed with no marker of sign-off's routing and DRC checks | 34 |
-| core_clk insertion | 600 ps at most | 571.7 ps at SS, 363.1 ps at FF over every register of both levels (flat) | 34 |
-| core_clk skew | 80 ps in a lane, 100 ps over the block | **missed over the block**: 133.3 ps at SS over every `core_clk` sink, the ten SRAM clock pins included (83.1 ps at FF), listed in `signoff/pending`; over the registers alone 86.9 ps at SS and 63.2 ps at FF; each lane 52.3 ps at SS and 31.8 ps at FF; SRAM pins -16.2 to +2.5 ps from their aim at SS and within 22.9 ps at FF, against 30 ps; `cfg_clk` mean +6.5 ps at SS and -10.6 ps at FF against 30 ps (flat) | 34 |
+| core_clk insertion | 600 ps at most | 566.1 ps at SS over every register of both levels (flat) | 35 |
+| core_clk skew | 80 ps in a lane, 100 ps over the block | **missed over the block**: 119.0 ps at SS over every `core_clk` sink, the ten SRAM clock pins included (93.4 ps at FF), listed in `signoff/pending`; over the registers alone 64.1 ps at SS and 71.1 ps at FF (flat) | 35 |
 | rx_clk skew | 25 ps at the capture flops | 3.02 ps at SS, 2.32 ps at FF on every lane (flat) | 34 |
 | static IR drop | 0.5% in a lane, 2.5% at the top | lane VDD 0.34%, VSS 0.33%; top with its lanes VDD 2.48%, VSS 2.22% (sign-off; an estimate, since the SRAMs' currents rest on their typical-only model) | 34 |
 | transmit skew, receive margin | both windows met at SS and FF on all lanes | data minus clock -35.9 to +8.7 ps at SS and -19.0 to +8.5 ps at FF flat, -43.1 to +17.2 ps and -23.9 to +15.7 ps on the lane's view, against -52 to +30 ps; receive margins 162.1 and 130.1 ps at SS (every lane, `doc/integration.rst`) | 34 |
@@ -113,20 +115,23 @@ Every figure is run 34's (release 2.2) unless its row names another run.
 
 Open items are listed in `signoff/pending`: the top's port buffer item,
 marked 'tool:', and the block's skew over every `core_clk` sink, a miss of
-the project's own clock figures. The top's clock-pin slew at TT fails
-sign-off and has no row, since it is to be mended, not waived. Known
+the project's own clock figures. The top's hold miss in shift mode at FF
+fails sign-off and has no row, since it is to be mended, not waived. Known
 weaknesses, and what no check catches yet:
 
-- The flow checks no clock-pin slew at TT. In run 34 one flop of the
-  weighting unit ended 139 um from the buffer of the leaf net that clocks it,
-  and only sign-off saw its 107.1 ps (record 27).
+- The ECO rounds stop after two repairs. In run 35 the second left hold in
+  shift mode at FF at -4.19 ps on AXI write data inputs, and sign-off read the
+  same figure; no third round was run (record 27).
+- The ECO check counts the lanes' pin spread beyond 15 ps at FF as well, while
+  the trunk trim balances at SS alone. In run 35 the pins spread 7.4 ps at SS
+  and 22.5 ps at FF after the last round.
 - The clock branches are balanced between SS and FF. In run 31 the block's
   skew over every register was 81.7 ps at SS (66.1 ps in run 29). The lanes'
   `core_clk` pins see the clock from 278.7 ps (lane 0) to 310.5 ps (lane 5)
   at SS, because the trunk's east branch runs for 82 um beside an unbuffered
   read net of the east capture SRAM, whose coupling adds 27 ps to it, and the
-  wire to lane 1 is on M2 (record 25). No stage trims the trunk after
-  detailed routing. The SRAM pins lead by up to 75 ps at SS against their
+  wire to lane 1 is on M2 (record 25). Since run 35 each ECO round trims the
+  trunk on the extraction. The SRAM pins lead by up to 75 ps at SS against their
   designed 60 ps; the specification holds them to their aim.
 - The clock tree and global route stages balance the top to the lane's
   latency over all its registers, receive flops included, which is about
