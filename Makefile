@@ -249,7 +249,8 @@ $(TOP)/cts.stamp: $(LANE_FINAL_VIEWS) flow/redwing_dpd/clock_trunk.tcl flow/redw
 	flow/redwing_dpd/clock_reach.tcl
 $(TOP)/grt.stamp: flow/redwing_dpd/clock_trim.tcl flow/redwing_dpd/clock_aim.tcl
 $(TOP)/eco.stamp: $(LANE_FINAL_VIEWS) $(LANE_CLOCK_SLEWS) flow/redwing_dpd/eco_clock.tcl flow/redwing_dpd/eco_clock_trim.tcl \
-	flow/redwing_dpd/eco_clock_check.tcl flow/redwing_dpd/clock_aim.tcl flow/redwing_dpd/clock_reach.tcl flow/redwing_dpd/eco_route.tcl
+	flow/redwing_dpd/eco_clock_check.tcl flow/redwing_dpd/clock_aim.tcl flow/redwing_dpd/clock_reach.tcl flow/redwing_dpd/eco_route.tcl \
+	flow/redwing_dpd/eco_shift_hold.tcl flow/redwing_dpd/eco_shift_slack.tcl
 
 # CHECKS
 check-floorplan: $(LANE)/3_3_scan.odb $(TOP)/3_3_scan.odb

@@ -295,3 +295,8 @@ foreach branch $branches {
         $name $start_slow $start_fast $flavour_swaps $count $step $swaps \
         [expr {$start_slow - $slow_change}] [expr {$start_fast - $fast_change}]]
 }
+
+# SHIFT HOLD
+# The inputs' hold in shift is mended here too, since this file is where the
+# ECO takes the top's own work.
+source flow/redwing_dpd/eco_shift_hold.tcl
