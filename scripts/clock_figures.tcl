@@ -23,7 +23,7 @@ set block_skew_limit 100
 set lane_skew_limit 80
 set receive_skew_limit 25
 set cfg_offset_limit 30
-set sram_clock_lead 30
+set sram_clock_lead 60
 set sram_offset_limit 30
 
 # Clock arrival at each pin, late, with the derate of the corner. Every sink is

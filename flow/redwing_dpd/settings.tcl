@@ -56,7 +56,7 @@ set cts_options {-clk_nets {core_registers_clock cfg_clock}}
 set sram_net_pattern clknet_0_core_registers_clock
 set sram_branch_buffer BUFx8_ASAP7_75t_SL
 set sram_branch_span 40.0            ;# um of SRAM clock branch a buffer drives
-set sram_clock_lead 30.0             ;# ps, SRAM clock pins ahead of the registers
+set sram_clock_lead 60.0             ;# ps, SRAM clock pins ahead of the registers
 set forwarded_clock_gate ""
 set clock_root_ports {}
 
