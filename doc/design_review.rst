@@ -279,12 +279,12 @@ the sign-off pending list.
        them. One of them runs beside the lane trunk's east branch and couples
        27 ps into it, and no stage trims the trunk after detailed routing.
      - medium
-     - Open, for the next base-layer spin: buffer the read nets at
-       placement, space the trunk from its neighbours, and measure the lane
-       pins after the route. Release 2.0 meets timing and skew with them as
-       they are (record 25).
-     - sign-off ``slack`` at the top (+4.9 ps at FF on one of the nets);
-       project's ``clock_figures``, ``core_clk_skew_ps`` 81.7 ps at SS, run 31
+     - Partly mended. Each ECO round trims the lane trunk on the extraction
+       and measures the lane pins, which spread over 8.2 ps at SS and
+       20.5 ps at FF after the last round of run 36. The read nets are still
+       unbuffered and the trunk is not spaced from them, which is left for
+       the next base-layer spin.
+     - sign-off ``slack`` at the top; the ECO check's lane pin spread, run 36
    * - R31
      - Release 2.1's wiring of the latch fix: the two trigger trees reach the
        D inputs of 163 registers, the 150 latch registers, the latch event and
@@ -358,7 +358,10 @@ the sign-off pending list.
      - The clock figures judge the spread over every sink against 100 ps.
        The SRAM pins' designed lead of 60 ps leaves the block's aim near
        100 ps, so the target is missed and listed in ``signoff/pending``.
-     - project's ``clock_figures``, ``core_clk_skew_ps``
+       A lead of 30 ps (run 37) left the capture SRAMs' unbuffered read
+       nets (R30) 27.3 ps short of setup at SS, so the lead stays.
+     - project's ``clock_figures``, ``core_clk_skew_ps`` 119.0 ps at SS,
+       run 36
    * - R39
      - The lane's crossing of the buffer entries into R was taken on a reason
        that the RTL does not meet: the read is not gated by the synchronized

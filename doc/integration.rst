@@ -5,9 +5,9 @@ Redwing-DPD sits between the transmit front end, which sends crest-reduced
 samples on eight forwarded clocks, and the converter tile, which abuts its whole
 south edge. AXI4-Lite and the clocks enter on the north edge and the frame
 strobe on the west edge. Figures below name their run in the run table. The
-current top is release 2.2, run 34: both levels built from the RTL, which
+current top is release 2.2, run 36: both levels built from the RTL, which
 answers a CMD write dropped by the core reset with SLVERR (see Software),
-with spare cells in both levels. Figures that run 34 did not measure again
+with spare cells in both levels. Figures that run 36 did not measure again
 keep the name of the run that did, and describe an earlier layout.
 
 Clocks
@@ -85,14 +85,14 @@ lane's SLVT launch flops, and the launch flops sit within 5 um of their pins.
   rising edge of ``txN_clk`` is timed. Its duty cycle follows ``core_clk``
   through the gate and the output buffer and is not checked.
 * Each lane must be sampled with its own ``txN_clk``. The forwarded clocks
-  leave the pins 502.4 to 533.6 ps after ``core_clk`` at SS and 326.5 to
-  339.7 ps at FF (run 34), so they are not aligned with each other to better
-  than about 31 ps. The samples themselves are aligned, because the latency
+  leave the pins 517.6 to 528.0 ps after ``core_clk`` at SS and 328.4 to
+  347.0 ps at FF (run 36), so they are not aligned with each other to better
+  than about 19 ps. The samples themselves are aligned, because the latency
   from a lane's buffer output to its pins is 14 ``core_clk`` cycles on every
   lane.
 * On the receive side data and valid must be stable from 200 ps before to
   200 ps after each rising edge of ``rxN_clk`` at the pins. The capture flops
-  use less. In run 34 the margins are 162.1 ps of setup and 130.1 ps of hold
+  use less. In run 36 the margins are 162.1 ps of setup and 130.1 ps of hold
   at SS, so the flops need the data from 37.9 ps before to 69.9 ps after the
   edge.
 
@@ -356,7 +356,7 @@ gate's SE in shift mode, so that every clock reaches its registers.
 Transmit and receive windows
 ----------------------------
 
-Flat timing of both final netlists in run 34, at SS
+Flat timing of both final netlists in run 36, at SS
 and FF in functional mode. All figures are in ps. ``tx min`` and ``tx max``
 are data minus clock at the pins against -52 to +30 ps. ``rx setup`` and
 ``rx hold`` are the capture flops' margins against the 200 ps window either
@@ -366,22 +366,22 @@ from the ``core_clk`` pin.
 ====  ======  ========  ========  ===========  ===========  ===========  ======
 lane  corner  tx min    tx max    ``txN_clk``  rx setup     rx hold      result
 ====  ======  ========  ========  ===========  ===========  ===========  ======
-0     SS        -35.94     +8.66  503.09       162.07       130.13       pass
-1     SS        -35.94     +8.66  507.98       162.06       130.13       pass
-2     SS        -35.94     +8.66  503.50       162.07       130.13       pass
-3     SS        -35.94     +8.66  502.37       162.07       130.13       pass
-4     SS        -35.94     +8.66  515.16       162.07       130.13       pass
-5     SS        -35.94     +8.66  513.92       162.07       130.13       pass
-6     SS        -35.94     +8.66  531.74       162.07       130.13       pass
-7     SS        -35.94     +8.66  533.59       162.07       130.13       pass
-0     FF        -19.02     +8.47  326.92       174.06       149.27       pass
-1     FF        -19.02     +8.47  331.44       174.06       149.27       pass
-2     FF        -19.02     +8.47  327.55       174.06       149.27       pass
-3     FF        -19.02     +8.47  326.50       174.06       149.27       pass
-4     FF        -19.02     +8.47  330.04       174.06       149.27       pass
-5     FF        -19.02     +8.47  328.97       174.06       149.27       pass
-6     FF        -19.02     +8.47  337.89       174.06       149.26       pass
-7     FF        -19.02     +8.47  339.74       174.06       149.27       pass
+0     SS        -35.94     +8.66  517.63       162.07       130.13       pass
+1     SS        -35.94     +8.66  524.13       162.06       130.13       pass
+2     SS        -35.94     +8.66  522.45       162.07       130.13       pass
+3     SS        -35.94     +8.66  522.71       162.07       130.13       pass
+4     SS        -35.94     +8.66  519.88       162.07       130.13       pass
+5     SS        -35.94     +8.66  519.38       162.07       130.13       pass
+6     SS        -35.94     +8.66  526.08       162.07       130.13       pass
+7     SS        -35.94     +8.66  527.98       162.07       130.13       pass
+0     FF        -19.02     +8.47  341.26       174.06       149.27       pass
+1     FF        -19.02     +8.47  347.02       174.06       149.27       pass
+2     FF        -19.02     +8.47  345.81       174.06       149.27       pass
+3     FF        -19.02     +8.47  346.10       174.06       149.27       pass
+4     FF        -19.02     +8.47  328.86       174.06       149.27       pass
+5     FF        -19.02     +8.47  328.42       174.06       149.27       pass
+6     FF        -19.02     +8.47  333.52       174.06       149.26       pass
+7     FF        -19.02     +8.47  335.42       174.06       149.27       pass
 ====  ======  ========  ========  ===========  ===========  ===========  ======
 
 The window figures are the same on every lane, because each is measured from
@@ -421,14 +421,15 @@ window (Timing views).
 Known limits
 ------------
 
-The block is not signed off. The lane's sign-off passes (run 34).
-The top's sign-off (run 34) fails on the slew of one flop's clock pin at TT
-(107.1 ps against 60 ps) and is open on the port buffer item. The port buffer item cannot see into the lanes and stands
-among the pending sign-off items as a fault of the tool, and the project's
-own check through both netlists finds one buffer at each of the 686
-switching ports (run 34). The block's ``core_clk`` skew over every sink, the
-SRAM clock pins included, misses its 100 ps (133.3 ps at SS, run 34), and stands among the
-pending items too.
+The block is not signed off. The lane's sign-off passes (run 36). The top's
+sign-off (run 36) passes every check but the port buffer item, which cannot
+see into the lanes and stands among the pending sign-off items as a fault of
+the tool. The project's own check through both netlists finds one buffer at
+each of the 686 switching ports. The block's ``core_clk`` skew over every
+sink, the SRAM clock pins included, misses its 100 ps (119.0 ps at SS,
+run 36) and stands among the pending items too. The SRAM pins lead the
+registers by 60 ps because the capture SRAMs' read nets are unbuffered, and a
+30 ps lead missed setup on them (run 37).
 
 In run 24, release 1.0, two of our own clock figures missed at FF:
 ``cfg_clk`` was 41.9 ps ahead of ``core_clk``'s mean against 30 ps, and

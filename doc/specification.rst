@@ -647,6 +647,17 @@ no estimated parasitics: with estimates from placement, the repair that
 follows re-estimated every net it resized the same way, and a long SRAM
 read wire that missed setup looked mended by four threshold swaps.
 
+In shift the AXI inputs are timed from the ``scan_clk`` register nearest the
+mean arrival, while their ``cfg_clk`` registers get ``scan_clk`` about 49 ps
+later at FF, so these inputs have less hold time in shift than in either
+functional clock. The ECO repairs under the functional constraints, and one
+session cannot hold both modes, because an input delay with a reference pin
+can be neither replaced nor unset. Each round therefore reads every input's
+hold slack in shift on the round's extraction at both corners, in a session
+of its own, and puts buffers on the net of each port that lacks the 5 ps
+margin. Their fast delay must cover what the port lacks. In functional mode
+these inputs have most of a ``cfg_clk`` period of setup slack.
+
 In each lane the tree builder makes one tree for ``core_clk`` and one for
 ``rx_clk`` after its clock mux. The clock gate that forwards ``tx_clk`` is moved
 after the tree is built to the leaf net that clocks most of the transmit launch

@@ -1,4 +1,4 @@
-Release 2.2: reset-edge and buffer-flag repairs in a new layout (runs 33 and 34)
+Release 2.2: reset-edge and buffer-flag repairs in a new layout (runs 33 to 37)
 ================================================================================
 
 Release 2.1 was a metal-only ECO on release 2.0, and three more faults were
@@ -225,14 +225,113 @@ own ``RESULT`` lines              397, two fail (shift FF hold, block skew)
 ================================  ============================================
 
 The hold miss is on inputs of the AXI slave in shift mode at FF, which the
-ECO's repair did not reach in its two rounds. A third ECO round, or a hold
-margin for these ports, is the next step; neither has been run.
+ECO's repair did not reach in its two rounds.
+
+Run 36
+------
+
+The ECO repairs under the functional constraints, where the AXI inputs count
+from the ``cfg_clk`` register nearest the mean. In shift they count from the
+``scan_clk`` register nearest the mean, and the AXI slave's registers get
+``scan_clk`` 49 ps after it at FF:
+
+::
+
+    Startpoint: s_axi_wdata[5] (input port clocked by scan_clk)
+    Endpoint: u_axi_slave.access_data[5]$_DFFE_PP_
+                            317.31  317.31   clock network delay (propagated)
+                                    372.93   data arrival time
+                            366.33  366.33   clock network delay (propagated)
+                                     -4.19   slack (VIOLATED)
+
+The two modes cannot share one session, since an input delay with a
+reference pin can be neither replaced nor unset, and reading the shift SDC
+over the functional one stopped on it. Each ECO round now reads every
+input's hold slack in shift on the round's extraction at both corners, in a
+session of its own (``flow/redwing_dpd/eco_shift_slack.tcl``), and buffers
+the net of each port that lacks 5 ps (``flow/redwing_dpd/eco_shift_hold.tcl``).
+On run 35's last round it listed 27 such inputs and gave each one BUFx2 of
+11.1 ps at FF.
+
+Run 36 is ``make -j2 signoff THREADS=11 SIGNOFF_LANE_JOBS=4
+SIGNOFF_FLAGS=--record`` at commit ``e906d75`` in run 35's build folder, then
+``make handoff RUN=36``. Only the top's ECO stamp changed. The first round
+buffered one input (``scan_in[17]``) and the second 37, with 42 buffers.
+The ECO's miss went from 361.6 to 38.5 and 5.5, and what is left is the lanes' pin spread at FF
+(20.5 ps against 15 ps).
+
+::
+
+    SIGNOFF PASS dpd_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN redwing_dpd (not signed off): 28 passed; open: electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+================================  ==================  ==================
+item                              run 35              run 36
+================================  ==================  ==================
+top hold, shift FF                -4.19 ps            +5.87 ps
+top hold, func FF                 +5.09 ps            +5.87 ps
+top setup (func SS)               +12.85 ps           +12.85 ps
+top drop VDD, VSS                 2.48%, 2.22%        2.48%, 2.22%
+top power                         209.24 mW           209.24 mW
+top cell area                     2,614.1 um2         2,617.2 um2
+block skew, every sink, SS / FF   119.0 / 93.4 ps     119.0 / 90.4 ps
+register skew, SS / FF            64.1 / 71.1 ps      64.1 / 68.1 ps
+insertion at SS                   566.1 ps            566.1 ps
+own ``RESULT`` lines failing      2 of 397            1 of 397
+================================  ==================  ==================
+
+The top's one open item is the 'tool:' port buffer row, and ``make
+port-buffers`` passes. The one own line that fails is the block's skew over
+every sink, in ``signoff/pending``.
+
+Run 37
+------
+
+Over every ``core_clk`` sink the skew is the latest register (566.1 ps at
+SS) against the earliest SRAM pin (447.1 ps). The SRAM pins lead the
+registers' mean (524.5 ps) by 60 ps by design and by up to 18 ps more from
+their trim, so even on their aim they would leave 101 ps. Run 37 tried a lead
+of 30 ps, which aims the block at about 71 ps. On run 35's final database the
+SRAM inputs had 16.0 ps of hold at FF at worst (``u_capture_in_ram``), enough
+for the hold repair to take up the 18 ps that the later pins cost there.
+
+It ran at commit ``37d6ef1`` in a copy of run 35's build folder (``make
+build/redwing_dpd/final/6_final.gds THREADS=8``, then the top's sign-off and
+own checks), from the top's floorplan on, with the lane's stamps kept. The
+global route stage already ended at -10.6 ps of setup, and the ECO kept its
+first round:
+
+================================  ==================  ==================
+ECO check                         round 1             round 2
+================================  ==================  ==================
+func SS setup                     -27.25 ps           -30.95 ps
+func FF setup                     -14.20 ps           -16.59 ps
+func FF hold                      +4.77 ps            +5.05 ps
+================================  ==================  ==================
+
+The worst path is a capture SRAM read net. On round 1's extraction at SS:
+
+::
+
+    Startpoint: u_capture_in_ram.u_macro
+    Endpoint: u_capture.in_word[1]$_DFFE_PP_
+         1   25.3   42.1   35.3  486.1 ^ u_capture_in_ram_u_macro_clock_drive_3/Y (BUFx8_ASAP7_75t_SL)
+         1   71.2   38.2  239.8  729.0 v u_capture_in_ram.u_macro/rd_out[1] (fakeram_256x128)
+         1    1.4   28.5  608.6 1337.6 ^ _18462_/Y (NAND2x2_ASAP7_75t_SL)
+                                 -27.3   slack (VIOLATED)
+
+The read net loads the SRAM pin with 71.2 fF, and the NAND at its far end
+takes 608.6 ps. The SRAM's view gives the pin a slew from its load alone, so
+no repair buffers it, and the setup that the 60 ps lead gives these paths is
+what they need. The lead goes back to 60 ps, and the block's skew stays a
+listed miss. Buffering the read nets near the SRAM (design review R30) is the
+change that would let the lead shrink, and it needs a new base-layer run of
+the top.
 
 Not run
 -------
 
-* ``make handoff`` of release 2.2.
-* The view of the lanes' ``core_clk`` pins against the trunk after routing,
-  and the capture read nets (design review R30), which are as before.
+* Buffers on the capture SRAMs' read nets (design review R30), which are as
+  before.
 * A bench check of a lane that reaches ready early (R37), which lies outside
   the interface.

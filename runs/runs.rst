@@ -70,6 +70,9 @@ run   level and change            stage        WNS (ps)    TNS (ps)     hold (ps
 34    top, on run 34's lane       sign-off     +12.85      0            +3.44        0         0      2,599      27
 35    lane, as run 34             sign-off     +10.99      0            +8.32        0         0      4,141      27
 35    top, leaf reach, trunk      sign-off     +12.85      0            -4.19        0         0      2,614      27
+36    lane, as run 34             sign-off     +10.99      0            +8.32        0         0      4,141      27
+36    top, shift hold in ECO      sign-off     +12.85      0            +5.87        0         0      2,617      27
+37    top, SRAM lead 30 ps        ECO rnd. 1   -27.25      --           +4.77        --        --     --         27
 ====  ==========================  ===========  ==========  ===========  ===========  ========  =====  =========  ==========
 
 Run 03 and 05 differ only in flow settings that do not touch the lane's timing

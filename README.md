@@ -13,16 +13,16 @@ sequencer, a capture unit and an AXI4-Lite register file.
 
 ![Routed top](runs/redwing_dpd_routed.png)
 
-*Routed top of release 2.2 (run 35 of `runs/runs.rst`): eight lanes along
+*Routed top of release 2.2 (run 36 of `runs/runs.rst`): eight lanes along
 the south edge, the coefficient SRAM pairs low in the band and the capture
 SRAMs at its ends, cells coloured by unit, and the 20 spare groups as dark
 squares, seven in the channels between lanes and 13 across the band. The
 routed lane, with its 40 groups, is in `runs/dpd_lane_routed.png`.*
 
 **Status: release 2.2 is built but not signed off. The lane gives SIGNOFF
-PASS, the top fails hold in shift mode at FF by 4.2 ps on 17 AXI write data
-inputs, and the block's `core_clk` skew over every sink misses its 100 ps.**
-Release 2.2 is a new base-layer layout of both levels (runs 33 to 35, record
+PASS and the top SIGNOFF OPEN, whose one open item is the 'tool:' port
+buffer row. The block's `core_clk` skew over every sink misses its 100 ps.**
+Release 2.2 is a new base-layer layout of both levels (runs 33 to 36, record
 27). Its RTL mends three faults at the core reset and in the buffer flags,
 with release 2.1's latch fix folded in:
 
@@ -39,32 +39,27 @@ Each repair has a bench check that fails on release 2.0's RTL and passes now
 (record 27). The lane's grid now centres its M5 straps, after run 33's lane
 missed its drop limit at a rail end (0.544% against 0.5%).
 
-- Run 35 is one `make -j2 signoff THREADS=11 SIGNOFF_FLAGS=--record` at
-  commit `a74c6e3`. Every lane stage and the top's stages up to placement
-  kept their content stamps from run 34, and the top ran again from its clock
-  tree. `make handoff` has not been run for release 2.2.
-- The lane gives SIGNOFF PASS in run 35: setup +11.0 ps, hold +8.3 ps, a
+- Run 36 is one `make -j2 signoff THREADS=11 SIGNOFF_LANE_JOBS=4
+  SIGNOFF_FLAGS=--record` at commit `e906d75`, followed by `make handoff
+  RUN=36`. Every lane stage and the top's stages up to detailed routing kept
+  their content stamps from run 35, and the top ran again from its ECO.
+- The lane gives SIGNOFF PASS in run 36: setup +11.0 ps, hold +8.3 ps, a
   drop of 0.34% (VDD), 16.98 mW, coverage 100% of lines and 98.4% of
   branches, mutants 96.7% (the one survivor is equivalent) and 100% in
   control logic.
-- The top gives SIGNOFF FAIL in run 35 on `slack`: hold in shift mode at FF
-  is -4.2 ps, from `s_axi_wdata[5]` to `u_axi_slave.access_data[5]`, and 17
-  of 5,890 endpoints miss, by 42.5 ps in all. The ECO's own shift check read
-  the same -4.19 ps after its second and last round. The top is also open on
-  the 'tool:' port buffer row (536 ports, tried again on signoff 1.6d). Every
-  other check passes, among them clock-pin slew (worst 24.6 ps at TT against
-  60 ps, where run 34 failed at 107.1 ps), setup +12.9 ps (func SS), a drop
-  of 2.48% (VDD) against 2.5%, 209.2 mW, DRC and LVS.
-- The flow now moves a register that stands more than 40 um from its leaf
-  buffer to the nearest leaf of its tree, after the tree is built and in
-  every ECO round, and each ECO round trims the lane trunk on the extraction
-  and counts clock-pin slew over 60 ps. The ECO's detailed routing runs
-  again when it stops on DRT-1231, which run 35 met once.
-- Of the own checks, two fail: the flat hold in shift mode at FF (-4.19 ps,
-  the same paths) and the block's skew over every `core_clk` sink, 119.0 ps
-  at SS against 100 ps (93.4 ps at FF passes), listed in `signoff/pending`.
-  The register spread fell from 86.9 ps (run 34) to 64.1 ps; the rest is the
-  SRAM pins' designed 60 ps lead.
+- The top gives SIGNOFF OPEN in run 36. Every check passes but the 'tool:'
+  port buffer row (536 ports, tried again on signoff 1.6d): setup +12.9 ps
+  (func SS), hold +5.9 ps (FF, both modes), clock-pin slew 24.6 ps at TT
+  against 60 ps, a drop of 2.48% (VDD) against 2.5%, 209.2 mW, DRC and LVS.
+- Each ECO round now also reads every input's hold slack in shift mode on
+  the extraction and buffers the ports that lack 5 ps. Run 35 had missed
+  hold in shift at FF by 4.2 ps on 17 AXI write data inputs.
+- Of the 397 own `RESULT` lines, one fails: the block's skew over every
+  `core_clk` sink, 119.0 ps at SS against 100 ps (90.4 ps at FF passes),
+  listed in `signoff/pending`. Over the registers alone it is 64.1 ps. The
+  rest is the SRAM pins' designed 60 ps lead. A 30 ps lead (run 37, commit
+  `37d6ef1`) left the capture SRAMs' unbuffered read paths 27.3 ps short of
+  setup at SS, so the lead stays at 60 ps.
 - The elastic buffer's crossing into the read side is listed in the lane's
   sign-off with its true reason, that the read is not gated by the
   synchronized pointer, and is not verified.
@@ -89,7 +84,7 @@ Every figure is run 34's (release 2.2) unless its row names another run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 904.22 ps (1105.92 MHz) | **hold missed at the top in shift mode at FF**: -4.2 ps on 17 AXI write data inputs (run 35); otherwise setup and hold met at SS, TT and FF in both modes in both sign-offs: lane +11.0 ps setup and +8.3 ps hold, top +12.9 ps setup (func SS); flat over both netlists hold -4.19 ps (shift FF) | 35 |
+| core clock | 904.22 ps (1105.92 MHz) | setup and hold met at SS, TT and FF in both modes in both sign-offs: lane +11.0 ps setup and +8.3 ps hold, top +12.9 ps setup (func SS) and +5.9 ps hold (FF); flat over both netlists setup +11.0 ps and hold +5.87 ps | 36 |
 | placed timing | WNS within 45 ps at SS | lane -29.5 ps, top -11.2 ps (the placement stage's last repair figure, before detailed placement; transmit outputs against an ideal forwarded clock) | 34 |
 | setup / hold uncertainty | 30 / 8 ps | in every SDC; sign-off's `sdc` check holds them | 34 |
 | lane latency, buffer to pins | 16 cycles at most, equal on all lanes | 14 on every lane (the bench's latency, which its runs check on every lane) | 34 |
@@ -105,8 +100,8 @@ Every figure is run 34's (release 2.2) unless its row names another run.
 | outline | about 3:1 | die 611.784 x 203.850 um (3.0:1), lane 67.176 x 98.550 um | 34 |
 | channels between lanes | 12 um at most | 10.008 um (lane outlines read from the final database; the floorplan is unchanged since) | 31 |
 | routing layers | lanes to M6, top to M7 | lane M2 to M6, top M2 to M7, both routed with no marker of sign-off's routing and DRC checks | 34 |
-| core_clk insertion | 600 ps at most | 566.1 ps at SS over every register of both levels (flat) | 35 |
-| core_clk skew | 80 ps in a lane, 100 ps over the block | **missed over the block**: 119.0 ps at SS over every `core_clk` sink, the ten SRAM clock pins included (93.4 ps at FF), listed in `signoff/pending`; over the registers alone 64.1 ps at SS and 71.1 ps at FF (flat) | 35 |
+| core_clk insertion | 600 ps at most | 566.1 ps at SS over every register of both levels (flat) | 36 |
+| core_clk skew | 80 ps in a lane, 100 ps over the block | **missed over the block**: 119.0 ps at SS over every `core_clk` sink, the ten SRAM clock pins included (90.4 ps at FF), listed in `signoff/pending`; over the registers alone 64.1 ps at SS and 68.1 ps at FF, 52.4 ps at most in a lane (flat) | 36 |
 | rx_clk skew | 25 ps at the capture flops | 3.02 ps at SS, 2.32 ps at FF on every lane (flat) | 34 |
 | static IR drop | 0.5% in a lane, 2.5% at the top | lane VDD 0.34%, VSS 0.33%; top with its lanes VDD 2.48%, VSS 2.22% (sign-off; an estimate, since the SRAMs' currents rest on their typical-only model) | 34 |
 | transmit skew, receive margin | both windows met at SS and FF on all lanes | data minus clock -35.9 to +8.7 ps at SS and -19.0 to +8.5 ps at FF flat, -43.1 to +17.2 ps and -23.9 to +15.7 ps on the lane's view, against -52 to +30 ps; receive margins 162.1 and 130.1 ps at SS (every lane, `doc/integration.rst`) | 34 |
@@ -115,24 +110,21 @@ Every figure is run 34's (release 2.2) unless its row names another run.
 
 Open items are listed in `signoff/pending`: the top's port buffer item,
 marked 'tool:', and the block's skew over every `core_clk` sink, a miss of
-the project's own clock figures. The top's hold miss in shift mode at FF
-fails sign-off and has no row, since it is to be mended, not waived. Known
-weaknesses, and what no check catches yet:
+the project's own clock figures. Known weaknesses, and what no check catches
+yet:
 
-- The ECO rounds stop after two repairs. In run 35 the second left hold in
-  shift mode at FF at -4.19 ps on AXI write data inputs, and sign-off read the
-  same figure; no third round was run (record 27).
 - The ECO check counts the lanes' pin spread beyond 15 ps at FF as well, while
-  the trunk trim balances at SS alone. In run 35 the pins spread 7.4 ps at SS
-  and 22.5 ps at FF after the last round.
+  the trunk trim balances at SS alone. In run 36 the pins spread 8.2 ps at SS
+  and 20.5 ps at FF after the last round, which left the ECO's miss at 5.5.
 - The clock branches are balanced between SS and FF. In run 31 the block's
   skew over every register was 81.7 ps at SS (66.1 ps in run 29). The lanes'
   `core_clk` pins see the clock from 278.7 ps (lane 0) to 310.5 ps (lane 5)
   at SS, because the trunk's east branch runs for 82 um beside an unbuffered
   read net of the east capture SRAM, whose coupling adds 27 ps to it, and the
   wire to lane 1 is on M2 (record 25). Since run 35 each ECO round trims the
-  trunk on the extraction. The SRAM pins lead by up to 75 ps at SS against their
-  designed 60 ps; the specification holds them to their aim.
+  trunk on the extraction. The SRAM pins lead by up to 78 ps at SS against
+  their designed 60 ps (run 36), since their trim aims between SS and FF; the
+  specification holds them to their aim within 30 ps.
 - The clock tree and global route stages balance the top to the lane's
   latency over all its registers, receive flops included, which is about
   16 ps short of its `core_clk` registers; the ECO trim makes up the
@@ -143,7 +135,9 @@ weaknesses, and what no check catches yet:
   its pins a slew that grows with load alone, so `repair_design` finds no
   miss, and only the routed extraction shows the delay. The top's ECO stage
   needs a second round for two of them, and the top's worst setup path
-  (+4.9 ps at FF in run 31) was one of these nets (record 25).
+  (+4.9 ps at FF in run 31) was one of these nets (record 25). They are what
+  holds the SRAM lead at 60 ps: with 30 ps (run 37) one of them gave its NAND
+  608.6 ps of delay and missed setup by 27.3 ps at SS (record 27).
 - The flow gives OpenSTA's clock gate, which passes no rising edge while its
   enable is tied high, no special case, so the flow leaves the transmit ports
   out of repair after the clock tree. The lane's view gives the forwarded
@@ -189,7 +183,7 @@ project's sign-off.
 |---|---|
 | `make ci` | the test command: model tests, bench with coverage and mutants at both levels (the top's with the `command_reset` run), the lane through global placement with its floorplan and constraint checks and then through its spare stage, the early sign-off of both levels, and the port buffer check, the shift-mode receive proof, the hand-off's exception notes and the spare check on their bad inputs |
 | `make place` | both levels through synthesis, floorplan, power grid, global placement, spare cells and detailed placement |
-| `make lane-final`, `make top-final` | one level to GDS: scan stitching, clock tree, shift-mode hold, global routing with the top's clock trim, detailed routing, the ECO rounds (at the top a clock trim on the extraction, then repair, extraction and checks at SS and FF in both modes, at most two rounds), fill and GDS |
+| `make lane-final`, `make top-final` | one level to GDS: scan stitching, clock tree, shift-mode hold, global routing with the top's clock trim, detailed routing, the ECO rounds (at the top a clock trim on the extraction and buffers on inputs short of hold in shift, then repair, extraction and checks at SS and FF in both modes, at most two rounds), fill and GDS |
 | `make signoff` | both levels from the RTL to GDS, `signoff run` on the lane and the top, and the project's own checks on both final databases (floorplan and scan targets, SLVT share, lane utilization, four-state reset, scan shift, port buffers across the hierarchy, flat timing with the clock figures and the window table at SS and FF in both modes, the window table on the lane's timing view, the spare check) and the spare lists; `SIGNOFF_FLAGS=--record` writes the sign-off figures to `runs/signoff.csv`, and the lane's sign-off takes `SIGNOFF_LANE_JOBS` cores (4) beside the top's flow; the top's sign-off starts once its GDS is written |
 | `make spares` | the spare check on both final databases: spares by cell type and their share of the logic cells, the spares that the ECO's wiring file names as used (counted apart, wired as the file says), the distance from any logic cell to the nearest complete group and to the nearest free cell of each kind (the aim judged only where no spare is used), ties, open outputs, flops off trees and chains, and every group on its grid point and held there |
 | `make handoff` | the hand-off views of both levels in `build/handoff/LEVEL/` from the final databases: database, GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, func and shift SDC, each mode's timing exceptions with their reasons, the spare list with used cells marked, the ECO's wiring file and its rerouted nets and layers, and a manifest (`RUN=NN` names the run in it, and the top's names the ECO); `make spare-lists` (part of `make signoff`) writes the lists first |
