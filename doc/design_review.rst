@@ -358,8 +358,9 @@ the sign-off pending list.
      - The clock figures judge the spread over every sink against 100 ps.
        The SRAM pins' designed lead of 60 ps leaves the block's aim near
        100 ps, so the target is missed and listed in ``signoff/pending``.
-       A lead of 30 ps (run 37) left the capture SRAMs' unbuffered read
-       nets (R30) 27.3 ps short of setup at SS, so the lead stays.
+       A lead of 30 ps (run 37) gave 87.4 ps at SS, but left the capture
+       SRAMs' unbuffered read nets (R30) 27.3 ps short of setup at SS, so
+       the lead stays.
      - project's ``clock_figures``, ``core_clk_skew_ps`` 119.0 ps at SS,
        run 36
    * - R39

@@ -320,6 +320,19 @@ The worst path is a capture SRAM read net. On round 1's extraction at SS:
          1    1.4   28.5  608.6 1337.6 ^ _18462_/Y (NAND2x2_ASAP7_75t_SL)
                                  -27.3   slack (VIOLATED)
 
+Flat timing of the final netlists gave the same picture. The lead alone met
+the skew target, and setup failed:
+
+================================  ==================  ==================
+flat figure                       run 36, lead 60     run 37, lead 30
+================================  ==================  ==================
+skew over every sink, SS / FF     119.0 / 90.4 ps     87.4 / 68.1 ps
+earliest sink at SS               447.1 ps            480.3 ps
+latest register at SS             566.1 ps            567.7 ps
+setup, SS / FF                    +11.0 / +21.5 ps    -25.5 / -12.9 ps
+hold, FF                          +5.87 ps            +4.77 ps
+================================  ==================  ==================
+
 The read net loads the SRAM pin with 71.2 fF, and the NAND at its far end
 takes 608.6 ps. The SRAM's view gives the pin a slew from its load alone, so
 no repair buffers it, and the setup that the 60 ps lead gives these paths is

@@ -58,8 +58,8 @@ missed its drop limit at a rail end (0.544% against 0.5%).
   `core_clk` sink, 119.0 ps at SS against 100 ps (90.4 ps at FF passes),
   listed in `signoff/pending`. Over the registers alone it is 64.1 ps. The
   rest is the SRAM pins' designed 60 ps lead. A 30 ps lead (run 37, commit
-  `37d6ef1`) left the capture SRAMs' unbuffered read paths 27.3 ps short of
-  setup at SS, so the lead stays at 60 ps.
+  `37d6ef1`) gave 87.4 ps at SS, but left the capture SRAMs' unbuffered read
+  paths 27.3 ps short of setup at SS, so the lead stays at 60 ps.
 - The elastic buffer's crossing into the read side is listed in the lane's
   sign-off with its true reason, that the read is not gated by the
   synchronized pointer, and is not verified.
