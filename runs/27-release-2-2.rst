@@ -333,13 +333,24 @@ setup, SS / FF                    +11.0 / +21.5 ps    -25.5 / -12.9 ps
 hold, FF                          +5.87 ps            +4.77 ps
 ================================  ==================  ==================
 
+Its sign-off failed on that one path and on the slew at the far end of a
+read net. Its recorded figures stay in its own checkout, since the release
+is run 36's:
+
+::
+
+    SIGNOFF FAIL redwing_dpd (not signed off): 27 passed; failed: slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+            fail slew/func/SS: 1 pins over; worst _17100_/C 0.3347 ns (at most 0.32)
+            fail setup/func/SS: -0.027255 ns (at least 0), u_capture_in_ram.u_macro/rd_out[1] to u_capture.in_word[1]$_DFFE_PP_/D; 1 of 8491 endpoints miss, by 0.02726 ns in all
+
 The read net loads the SRAM pin with 71.2 fF, and the NAND at its far end
 takes 608.6 ps. The SRAM's view gives the pin a slew from its load alone, so
 no repair buffers it, and the setup that the 60 ps lead gives these paths is
 what they need. The lead goes back to 60 ps, and the block's skew stays a
 listed miss. Buffering the read nets near the SRAM (design review R30) is the
-change that would let the lead shrink, and it needs a new base-layer run of
-the top.
+change that would let the lead shrink. Only one endpoint missed, so a buffer
+on the worst read nets near the SRAM, made in the ECO, may be enough. We have
+not tried it.
 
 Not run
 -------
