@@ -290,6 +290,12 @@ runs (by their ``+test`` name) that create the case.
      - not accepted until the waiting access has completed, because the slave
        serves one access at a time, so register accesses wait as well
      - none
+   * - access offered while a response waits for ``s_axi_bready`` or
+       ``s_axi_rready``
+     - not accepted until that response's handshake, because the slave serves
+       one access at a time. The response holds its valid and its payload
+       until the handshake.
+     - ``memory``
    * - ``CMD.UPDATE`` while an update runs
      - ignored, TRIG_IGNORED counts it
      - ``commands``

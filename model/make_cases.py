@@ -34,6 +34,7 @@ FAMILY_LEVELS = 5
 FAMILY_LEVELS_INVERSE = 6
 FAMILY_FULL_SWEEP = 7
 FAMILY_ROUNDING = 8
+FAMILY_TIES = 9
 
 CONFIG_A = 1
 CONFIG_B = 2
@@ -66,6 +67,14 @@ FULL_SWEEP_SLOTS = 1024
 ROUNDING_OFFSET = (1 << 14) + 1  # 1 + 2^-14, so x shows in the low bits of g * x
 ROUNDING_CROSS = 1               # 2^-14
 ROUNDING_WALK = 32
+
+# A tie sample puts y of the CORDIC within 4 LSB of the input (64 after the
+# input shift) of zero where iteration 1, 2 or 3 takes its sign. The rays of
+# these decisions are 45 degrees, 45 +- atan(1/2) and 45 +- atan(1/2) +- atan(1/4).
+TIE_WINDOW = 64
+TIE_SCAN = 40
+TIE_RADIUS_LOW = 8000
+TIES_LENGTH = 256
 
 CORNERS = [(-32768, -32768), (32767, 32767), (-32768, 32767), (32767, -32768),
            (-32768, 0), (0, -32768), (32767, 0), (0, 32767)]
@@ -230,6 +239,70 @@ def check_rounding(lanes):
                 low = (ROUNDING_OFFSET * i - ROUNDING_CROSS * q) % (1 << 14)
             if low != target:
                 raise RuntimeError("rounding sample %d lands at %d, not %d" % (n, low, target))
+
+
+def tie_rays():
+    first = math.atan(0.5)
+    second = math.atan(0.25)
+    quarter = math.pi / 4
+    return ([(1, quarter)]
+            + [(2, quarter + s * first) for s in (1, -1)]
+            + [(3, quarter + s * first + t * second) for s in (1, -1) for t in (1, -1)])
+
+
+def tie_magnitudes(rng, step, angle):
+    while True:
+        radius = rng.uniform(TIE_RADIUS_LOW, 32767)
+        u = int(radius * math.cos(angle))
+        centre = int(radius * math.sin(angle))
+        found = [v for v in range(max(0, centre - TIE_SCAN), min(32767, centre + TIE_SCAN) + 1)
+                 if abs(model.cordic_stages(u, v)[step][1]) <= TIE_WINDOW]
+        if found:
+            return u, rng.choice(found)
+
+
+# Under the set that the bench plays, the output must move when m of the
+# newest sample moves one LSB either way, with the history that the first
+# period gives it.
+def shows_envelope_step(history, coef_set):
+    i, q, m = history[0]
+    base = model.output_sample(history, coef_set)
+    return all(model.output_sample([(i, q, m + step)] + history[1:], coef_set) != base for step in (-1, 1))
+
+
+# Ties of the first sign decisions of the envelope CORDIC, in every quadrant,
+# where a decision taken the wrong way moves m by one LSB.
+def ties_family(rng, length, coef_sets, num_taps):
+    rays = tie_rays()
+    lanes = []
+    for lane in range(LANES):
+        samples = []
+        history = [(0, 0, 0)] * num_taps
+        for n in range(length):
+            step, angle = rays[n % len(rays)]
+            quadrant = (n // len(rays)) % 4
+            for tries in range(1000):
+                u, v = tie_magnitudes(rng, step, angle)
+                i = -u if quadrant & 1 else u
+                q = -v if quadrant & 2 else v
+                candidate = [(i, q, model.envelope(i, q))] + history[:-1]
+                if shows_envelope_step(candidate, coef_sets[lane]):
+                    break
+            else:
+                raise RuntimeError("no tie sample on lane %d shows a step of m" % lane)
+            history = candidate
+            samples.append((i, q, 1))
+        lanes.append(samples)
+    return lanes
+
+
+def check_ties(lanes):
+    rays = tie_rays()
+    for samples in lanes:
+        for n, (i, q, valid) in enumerate(samples):
+            step = rays[n % len(rays)][0]
+            if abs(model.cordic_stages(i, q)[step][1]) > TIE_WINDOW:
+                raise RuntimeError("tie sample %d (%d, %d) is not on a tie of iteration %d" % (n, i, q, step))
 
 
 # COEFFICIENT SETS
@@ -443,6 +516,12 @@ def main():
         sets[(SET_V1, lane)] = model.sequencer_set(image, CONFIG_V, levels[lane], P_REF_V1, num_taps)
         sets[(SET_V2, lane)] = model.sequencer_set(image, CONFIG_V, inverse_levels[lane], P_REF_V2, num_taps)
         sets[(SET_R, lane)] = model.sequencer_set(image, CONFIG_R, 0, 0, num_taps)
+
+    # The ties family is drawn last, from its own generator, because its
+    # samples are picked against set A.
+    ties = ties_family(random.Random(20250613), TIES_LENGTH, [sets[(SET_A, lane)] for lane in range(LANES)], num_taps)
+    check_ties(ties)
+    families.append((FAMILY_TIES, ties, [SET_R, SET_A]))
 
     # Model self-checks that the bench relies on
     for family, lane_levels in ((FAMILY_FLAT, FLAT_LEVELS), (FAMILY_LEVELS, levels), (FAMILY_LEVELS_INVERSE, inverse_levels)):

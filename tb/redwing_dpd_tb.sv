@@ -32,7 +32,8 @@ module redwing_dpd_tb;
   localparam int FAMILY_LEVELS_INVERSE = 6;
   localparam int FAMILY_FULL_SWEEP = 7;
   localparam int FAMILY_ROUNDING = 8;
-  localparam int FAMILIES = 9;
+  localparam int FAMILY_TIES = 9;
+  localparam int FAMILIES = 10;
 
   localparam logic [15:0] REG_ID = 16'h0000;
   localparam logic [15:0] REG_BUILD = 16'h0004;
@@ -640,6 +641,12 @@ module redwing_dpd_tb;
   bit axi_now = 1'b0;
   int axi_timeout = 4000;
 
+  // With a hold of n >= 0, BREADY or RREADY stays low until VALID has been
+  // seen on n + 1 sample points, and rises for the handshake on the next
+  // edge. With -1 it is high from the start of the access.
+  int axi_b_hold = -1;
+  int axi_r_hold = -1;
+
   // With axi_now set the caller stands at a drive point, and the access is
   // offered there instead of one cfg_clk cycle later.
   task automatic axi_start();
@@ -655,6 +662,7 @@ module redwing_dpd_tb;
     bit address_taken;
     bit data_taken;
     int cycles = 0;
+    int held = 0;
     resp = RESP_ABORTED;
     axi_start();
     s_axi_awaddr = addr;
@@ -662,18 +670,21 @@ module redwing_dpd_tb;
     s_axi_wdata = data;
     s_axi_wstrb = strobe;
     s_axi_wvalid = 1'b1;
-    s_axi_bready = 1'b1;
+    s_axi_bready = (axi_b_hold < 0);
     while (!response_done) begin
       to_sample_point();
       address_taken = s_axi_awvalid && s_axi_awready;
       data_taken = s_axi_wvalid && s_axi_wready;
-      if (s_axi_bvalid && address_done && data_done) begin
+      if (s_axi_bvalid && !(address_done && data_done)) begin
+        fail($sformatf("write response to %h before its address and data were taken", addr));
+      end else if (s_axi_bvalid && s_axi_bready) begin
         resp = s_axi_bresp;
         response_done = 1'b1;
       end else if (s_axi_bvalid) begin
-        fail($sformatf("write response to %h before its address and data were taken", addr));
+        held++;
       end
       to_drive_point();
+      if (axi_b_hold >= 0 && !axi_abort && !response_done && held > axi_b_hold) s_axi_bready = 1'b1;
       if (address_taken) begin
         s_axi_awvalid = 1'b0;
         address_done = 1'b1;
@@ -699,23 +710,27 @@ module redwing_dpd_tb;
     bit response_done = 1'b0;
     bit address_taken;
     int cycles = 0;
+    int held = 0;
     resp = RESP_ABORTED;
     data = 32'h0;
     axi_start();
     s_axi_araddr = addr;
     s_axi_arvalid = 1'b1;
-    s_axi_rready = 1'b1;
+    s_axi_rready = (axi_r_hold < 0);
     while (!response_done) begin
       to_sample_point();
       address_taken = s_axi_arvalid && s_axi_arready;
-      if (s_axi_rvalid && address_done) begin
+      if (s_axi_rvalid && !address_done) begin
+        fail($sformatf("read data from %h before its address was taken", addr));
+      end else if (s_axi_rvalid && s_axi_rready) begin
         data = s_axi_rdata;
         resp = s_axi_rresp;
         response_done = 1'b1;
       end else if (s_axi_rvalid) begin
-        fail($sformatf("read data from %h before its address was taken", addr));
+        held++;
       end
       to_drive_point();
+      if (axi_r_hold >= 0 && !axi_abort && !response_done && held > axi_r_hold) s_axi_rready = 1'b1;
       if (address_taken) begin
         s_axi_arvalid = 1'b0;
         address_done = 1'b1;
@@ -978,6 +993,89 @@ module redwing_dpd_tb;
       fail($sformatf("AXI ready high in cfg reset (aw %b w %b ar %b)", s_axi_awready, s_axi_wready, s_axi_arready));
     if (!cfg_clk && !cfg_rst_n && cfg_reset_edges >= 4 && irq) fail("irq high in cfg reset");
   end
+
+  // AXI4-LITE HANDSHAKE RULES AT THE PORTS
+  // Judged at every sample point, so each handshake counts on the cfg_clk
+  // edge that follows it. The slave answers only an access whose address,
+  // and for a write also its data, was taken on an earlier edge. A response
+  // stays valid, with the same payload, until its ready. The slave serves
+  // one access at a time, so it takes no address or data while an earlier
+  // access waits for the handshake of its response; a response taken on the
+  // same edge counts as done. The rules are judged from the fifth cfg_clk
+  // edge after cfg_rst_n rises, where the slave's reset has ended, and
+  // forgotten from the edge where it falls.
+  int cfg_run_edges = 0;
+  int axi_reads_open = 0;
+  int axi_addresses_open = 0;
+  int axi_data_open = 0;
+  bit axi_r_waiting = 1'b0;
+  bit axi_b_waiting = 1'b0;
+  logic [31:0] axi_r_data_seen = 32'h0;
+  logic [1:0] axi_r_resp_seen = 2'b00;
+  logic [1:0] axi_b_resp_seen = 2'b00;
+
+  always @(posedge cfg_clk) begin
+    if (!cfg_rst_n) cfg_run_edges = 0;
+    else if (cfg_run_edges < INFINITE) cfg_run_edges++;
+  end
+
+  always @(negedge core_clk) begin
+    if (!cfg_clk) check_axi_handshakes();
+  end
+
+  function automatic void check_axi_handshakes();
+    bit read_address = s_axi_arvalid && s_axi_arready;
+    bit write_address = s_axi_awvalid && s_axi_awready;
+    bit write_data = s_axi_wvalid && s_axi_wready;
+    bit read_response = s_axi_rvalid && s_axi_rready;
+    bit write_response = s_axi_bvalid && s_axi_bready;
+    int reads_left;
+    int addresses_left;
+    int data_left;
+    if (!cfg_rst_n || cfg_run_edges < 5) begin
+      axi_reads_open = 0;
+      axi_addresses_open = 0;
+      axi_data_open = 0;
+      axi_r_waiting = 1'b0;
+      axi_b_waiting = 1'b0;
+      return;
+    end
+
+    // Valid held with its payload
+    if (axi_r_waiting && !s_axi_rvalid) fail("s_axi_rvalid fell before s_axi_rready rose");
+    if (axi_r_waiting && s_axi_rvalid && (s_axi_rdata != axi_r_data_seen || s_axi_rresp != axi_r_resp_seen))
+      fail($sformatf("read response changed from %h (%0d) to %h (%0d) before s_axi_rready rose",
+                     axi_r_data_seen, axi_r_resp_seen, s_axi_rdata, s_axi_rresp));
+    if (axi_b_waiting && !s_axi_bvalid) fail("s_axi_bvalid fell before s_axi_bready rose");
+    if (axi_b_waiting && s_axi_bvalid && s_axi_bresp != axi_b_resp_seen)
+      fail($sformatf("write response changed from %0d to %0d before s_axi_bready rose", axi_b_resp_seen, s_axi_bresp));
+
+    // A response only for an access taken earlier
+    if (s_axi_rvalid && axi_reads_open == 0) fail("s_axi_rvalid high with no read address taken and unanswered");
+    if (s_axi_bvalid && (axi_addresses_open == 0 || axi_data_open == 0))
+      fail($sformatf("s_axi_bvalid high with %0d write addresses and %0d data taken and unanswered",
+                     axi_addresses_open, axi_data_open));
+
+    // One access at a time
+    reads_left = axi_reads_open - int'(read_response && axi_reads_open > 0);
+    addresses_left = axi_addresses_open - int'(write_response && axi_addresses_open > 0);
+    data_left = axi_data_open - int'(write_response && axi_data_open > 0);
+    if (read_address && (reads_left > 0 || addresses_left > 0 || data_left > 0))
+      fail($sformatf("read address %h taken while an earlier access waits for its response", s_axi_araddr));
+    if (write_address && (reads_left > 0 || addresses_left > 0))
+      fail($sformatf("write address %h taken while an earlier access waits for its response", s_axi_awaddr));
+    if (write_data && (reads_left > 0 || data_left > 0))
+      fail($sformatf("write data %h taken while an earlier access waits for its response", s_axi_wdata));
+
+    axi_reads_open = reads_left + int'(read_address);
+    axi_addresses_open = addresses_left + int'(write_address);
+    axi_data_open = data_left + int'(write_data);
+    axi_r_waiting = s_axi_rvalid && !s_axi_rready;
+    axi_r_data_seen = s_axi_rdata;
+    axi_r_resp_seen = s_axi_rresp;
+    axi_b_waiting = s_axi_bvalid && !s_axi_bready;
+    axi_b_resp_seen = s_axi_bresp;
+  endfunction
 
   // STARTUP
   task automatic power_on();
@@ -1699,6 +1797,37 @@ module redwing_dpd_tb;
     if (write_resp != RESP_OKAY || read_resp != RESP_OKAY || value != 32'h0000BEEF)
       fail($sformatf("read offered with a write returns %h (%0d, %0d)", value, write_resp, read_resp));
 
+    // A held write response and a held read response. While BREADY stays
+    // low, BVALID and BRESP must hold, and a read offered meanwhile must wait
+    // for the write's response, so that it returns the written value. Then
+    // the same with the read's response held and a write offered. The
+    // handshake rules themselves are judged at the ports on every access.
+    axi_b_hold = 6;
+    fork
+      axi_write(REG_P_REF + 20, 32'h00001234, 4'hF, write_resp);
+      begin
+        do to_sample_point(); while (!s_axi_bvalid);
+        axi_read(REG_P_REF + 20, value, read_resp);
+      end
+    join
+    axi_b_hold = -1;
+    if (write_resp != RESP_OKAY || read_resp != RESP_OKAY || value != 32'h00001234)
+      fail($sformatf("read offered while a write response is held returns %h (%0d, %0d), expected 1234 after the write",
+                     value, write_resp, read_resp));
+    axi_r_hold = 6;
+    fork
+      axi_read(REG_P_REF + 20, value, read_resp);
+      begin
+        do to_sample_point(); while (!s_axi_rvalid);
+        axi_write(REG_P_REF + 20, 32'h00005678, 4'hF, write_resp);
+      end
+    join
+    axi_r_hold = -1;
+    if (write_resp != RESP_OKAY || read_resp != RESP_OKAY || value != 32'h00001234)
+      fail($sformatf("read whose response is held returns %h (%0d, %0d), expected 1234 from before the write",
+                     value, write_resp, read_resp));
+    expect_reg(REG_P_REF + 20, 32'hFFFFFFFF, 32'h5678);
+
     // A word written twice reads back as the second write
     reg_write(coef_addr(2, 253, 1'b0), 32'h0F0F0F0F);
     reg_write(coef_addr(2, 253, 1'b1), 32'hFFFF0000);
@@ -1872,14 +2001,18 @@ module redwing_dpd_tb;
     wait_index(last_sweep_first + int'(info[71]));
   endtask
 
-  // ROUNDING POINT OF THE OUTPUT SUMS
+  // ROUNDING POINT OF THE OUTPUT SUMS AND TIES OF THE ENVELOPE
   // A gain of 1 + 2^-14 with a cross gain of 2^-14 walks the low bits of
-  // each sum through the rounding point on every lane.
+  // each sum through the rounding point on every lane. Then set A meets
+  // samples on the ties of the envelope CORDIC's first sign decisions.
   task automatic test_rounding();
     int config_r;
+    int config_a;
+    int ties_first;
     set_phases(0.5, 0.95, 0.3, 0.05);
     power_on();
     config_r = int'(info[65]);
+    config_a = int'(info[44]);
     load_config(config_r);
     load_thresholds(0);
     reg_write(REG_CTRL, ctrl_value(1'b0, 1'b0, config_r, 10));
@@ -1892,6 +2025,23 @@ module redwing_dpd_tb;
     wait_cycles(32);
     settle_switch();
     wait_index(out_index + 2 * family_length[FAMILY_ROUNDING]);
+
+    // Ties of the envelope CORDIC: after eight invalid slots, which clear
+    // the history, every lane plays samples whose y lies within 4 LSB of
+    // zero where iteration 1, 2 or 3 takes its sign, in every quadrant.
+    // Under set A each of them moves the output if m moves by one LSB.
+    ties_first = fastest_slot() + 16;
+    add_segment(ties_first - 8, FAMILY_GAP);
+    add_segment(ties_first, FAMILY_TIES);
+    load_config(config_a);
+    reg_write(REG_CTRL, ctrl_value(1'b0, 1'b0, config_a, 10));
+    wait_index(ties_first + 8);
+    reg_write(REG_CMD, CMD_UPDATE);
+    expect_switch(SET_A);
+    take_interrupt(32'h1, 2000);
+    wait_cycles(32);
+    settle_switch();
+    wait_index(out_index + 2 * family_length[FAMILY_TIES]);
   endtask
 
   // BUFFER ERRORS LANE BY LANE
