@@ -73,6 +73,7 @@ run   level and change            stage        WNS (ps)    TNS (ps)     hold (ps
 36    lane, as run 34             sign-off     +10.99      0            +8.32        0         0      4,141      27
 36    top, shift hold in ECO      sign-off     +12.85      0            +5.87        0         0      2,617      27
 37    top, SRAM lead 30 ps        ECO rnd. 1   -27.25      --           +4.77        --        --     --         27
+38    both, bench: ties, AXI      mutants      --          --           --           --        --     --         28
 ====  ==========================  ===========  ==========  ===========  ===========  ========  =====  =========  ==========
 
 Run 03 and 05 differ only in flow settings that do not touch the lane's timing

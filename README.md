@@ -60,6 +60,13 @@ missed its drop limit at a rail end (0.544% against 0.5%).
   rest is the SRAM pins' designed 60 ps lead. A 30 ps lead (run 37, commit
   `37d6ef1`) gave 87.4 ps at SS, but left the capture SRAMs' unbuffered read
   paths 27.3 ps short of setup at SS, so the lead stays at 60 ps.
+- The bench now judges the AXI4-Lite handshake rules at the ports in every
+  run, holds each response's ready in the `memory` run, and plays samples
+  on the ties of the envelope CORDIC's first sign decisions in the
+  `rounding` run (run 38 at commit `27e7b9e`, record 28). Two one-line
+  faults that passed CI at commit `1430335`, one in each unit, now fail the
+  bench. The RTL is unchanged, so run 36's layouts and figures stand. The
+  netlists have not yet been simulated with these checks.
 - The elastic buffer's crossing into the read side is listed in the lane's
   sign-off with its true reason, that the read is not gated by the
   synchronized pointer, and is not verified.
@@ -89,9 +96,9 @@ Every figure is run 34's (release 2.2) unless its row names another run.
 | setup / hold uncertainty | 30 / 8 ps | in every SDC; sign-off's `sdc` check holds them | 34 |
 | lane latency, buffer to pins | 16 cycles at most, equal on all lanes | 14 on every lane (the bench's latency, which its runs check on every lane) | 34 |
 | throughput | 1 sample per cycle per lane | `tx_samples_per_cycle` 1.0 (bench `workload`) | 34 |
-| bench | self-checking against the bit-exact model | 11 runs in the lane and 12 at the top pass on the RTL and on both synthesized and final netlists (gatesim), with the checks of record 27 | 34 |
-| coverage | 90% of lines and branches | lane 100% / 98.4%, top bench 99.6% / 98.9% | 34 |
-| mutants | 26 of 30, and 14 of 20 in control logic | lane 96.7% (29 of 30, the survivor equivalent) and 100% in control logic, top 93.3% and 85.0% in control logic | 34 |
+| bench | self-checking against the bit-exact model | 11 runs in the lane and 12 at the top pass on the RTL and on both synthesized and final netlists (gatesim), with the checks of record 27 (run 34); with the AXI handshake rules and the envelope ties of record 28 they pass on the RTL at both levels, not yet run on the netlists (run 38) | 34, 38 |
+| coverage | 90% of lines and branches | lane 100% / 98.4%, top bench 99.6% / 98.9% (the same in both runs) | 34, 38 |
+| mutants | 26 of 30, and 14 of 20 in control logic | lane 96.7% (29 of 30, the survivor equivalent) and 100% in control logic, top 93.3% and 85.0% in control logic (the same in both runs) | 34, 38 |
 | lane size | about 28,000 cells, `NUM_TAPS` the only knob | 25,333 synthesized at `NUM_TAPS` 1; after routing 28,476 logic cells and 440 spares, 28,916 placed | 34 |
 | block size | about 240,000 placed cells | after routing 8 x 28,476 + 15,838 = 243,646 logic cells and 8 x 440 + 220 = 3,740 spares, 247,386 in all (the spare check's count; taps, fill and SRAMs left out) | 34 |
 | spare cells | 1% to 2% of each level's logic cells, every logic cell near a complete group | lane 40 groups, 440 cells, 1.55%, farthest logic cell 9.4 um from a group (aim 10 um); top 20 groups, 220 cells, 1.39%, farthest 60.4 um (aim 65 um); every input tied, every output open, every group on its grid point | 34 |
