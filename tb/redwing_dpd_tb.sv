@@ -746,6 +746,33 @@ module redwing_dpd_tb;
     s_axi_rready = 1'b0;
   endtask
 
+  // One access whose response is held for six cycles, and the other kind of
+  // access offered once that response is valid. The read must return
+  // read_value: the written value if the write went first, the old one if
+  // the read did.
+  task automatic held_response_then_other(input bit write_first, input logic [31:0] write_value,
+                                          input logic [31:0] read_value);
+    logic [31:0] value;
+    logic [1:0] write_resp;
+    logic [1:0] read_resp;
+    if (write_first) axi_b_hold = 6;
+    else axi_r_hold = 6;
+    fork
+      if (write_first) axi_write(REG_P_REF + 20, write_value, 4'hF, write_resp);
+      else axi_read(REG_P_REF + 20, value, read_resp);
+      begin
+        do to_sample_point(); while (!(write_first ? s_axi_bvalid : s_axi_rvalid));
+        if (write_first) axi_read(REG_P_REF + 20, value, read_resp);
+        else axi_write(REG_P_REF + 20, write_value, 4'hF, write_resp);
+      end
+    join
+    axi_b_hold = -1;
+    axi_r_hold = -1;
+    if (write_resp != RESP_OKAY || read_resp != RESP_OKAY || value != read_value)
+      fail($sformatf("%s held: the read returns %h (%0d, %0d), expected %h", write_first ? "write response" : "read response",
+                     value, write_resp, read_resp, read_value));
+  endtask
+
   task automatic reg_write(input logic [15:0] addr, input logic [31:0] data);
     logic [1:0] resp;
     axi_write(addr, data, 4'hF, resp);
@@ -1802,30 +1829,8 @@ module redwing_dpd_tb;
     // for the write's response, so that it returns the written value. Then
     // the same with the read's response held and a write offered. The
     // handshake rules themselves are judged at the ports on every access.
-    axi_b_hold = 6;
-    fork
-      axi_write(REG_P_REF + 20, 32'h00001234, 4'hF, write_resp);
-      begin
-        do to_sample_point(); while (!s_axi_bvalid);
-        axi_read(REG_P_REF + 20, value, read_resp);
-      end
-    join
-    axi_b_hold = -1;
-    if (write_resp != RESP_OKAY || read_resp != RESP_OKAY || value != 32'h00001234)
-      fail($sformatf("read offered while a write response is held returns %h (%0d, %0d), expected 1234 after the write",
-                     value, write_resp, read_resp));
-    axi_r_hold = 6;
-    fork
-      axi_read(REG_P_REF + 20, value, read_resp);
-      begin
-        do to_sample_point(); while (!s_axi_rvalid);
-        axi_write(REG_P_REF + 20, 32'h00005678, 4'hF, write_resp);
-      end
-    join
-    axi_r_hold = -1;
-    if (write_resp != RESP_OKAY || read_resp != RESP_OKAY || value != 32'h00001234)
-      fail($sformatf("read whose response is held returns %h (%0d, %0d), expected 1234 from before the write",
-                     value, write_resp, read_resp));
+    held_response_then_other(1'b1, 32'h00001234, 32'h00001234);
+    held_response_then_other(1'b0, 32'h00005678, 32'h00001234);
     expect_reg(REG_P_REF + 20, 32'hFFFFFFFF, 32'h5678);
 
     // A word written twice reads back as the second write
@@ -2005,6 +2010,17 @@ module redwing_dpd_tb;
   // A gain of 1 + 2^-14 with a cross gain of 2^-14 walks the low bits of
   // each sum through the rounding point on every lane. Then set A meets
   // samples on the ties of the envelope CORDIC's first sign decisions.
+  // An update to the given set on an unknown sample, then two periods of
+  // the family that plays.
+  task automatic update_and_play(input int set, input int family);
+    reg_write(REG_CMD, CMD_UPDATE);
+    expect_switch(set);
+    take_interrupt(32'h1, 2000);
+    wait_cycles(32);
+    settle_switch();
+    wait_index(out_index + 2 * family_length[family]);
+  endtask
+
   task automatic test_rounding();
     int config_r;
     int config_a;
@@ -2019,12 +2035,7 @@ module redwing_dpd_tb;
     reg_write(REG_IRQ_ENABLE, 32'h1);
     start_traffic(FAMILY_ROUNDING);
     wait_index(64);
-    reg_write(REG_CMD, CMD_UPDATE);
-    expect_switch(SET_R);
-    take_interrupt(32'h1, 2000);
-    wait_cycles(32);
-    settle_switch();
-    wait_index(out_index + 2 * family_length[FAMILY_ROUNDING]);
+    update_and_play(SET_R, FAMILY_ROUNDING);
 
     // Ties of the envelope CORDIC: after eight invalid slots, which clear
     // the history, every lane plays samples whose y lies within 4 LSB of
@@ -2036,12 +2047,7 @@ module redwing_dpd_tb;
     load_config(config_a);
     reg_write(REG_CTRL, ctrl_value(1'b0, 1'b0, config_a, 10));
     wait_index(ties_first + 8);
-    reg_write(REG_CMD, CMD_UPDATE);
-    expect_switch(SET_A);
-    take_interrupt(32'h1, 2000);
-    wait_cycles(32);
-    settle_switch();
-    wait_index(out_index + 2 * family_length[FAMILY_TIES]);
+    update_and_play(SET_A, FAMILY_TIES);
   endtask
 
   // BUFFER ERRORS LANE BY LANE
