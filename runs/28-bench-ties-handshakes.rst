@@ -3,9 +3,10 @@ Bench checks for two faults that passed CI (run 38)
 
 Two one-line faults in the RTL of commit ``1430335`` passed every CI test, and
 both show at the ports of ``redwing_dpd``. The RTL is unchanged. The bench
-and its vectors now fail on each, at commit ``27e7b9e``. Run 38 is ``signoff
-run --only lock,design,bench,coverage,mutants`` at both levels at that
-commit.
+and its vectors now fail on each, from commit ``27e7b9e`` on. Commit
+``ce77535`` moves two repeated sequences of the new tests into tasks, and
+every failure below was seen again there. Run 38 is ``signoff run --only
+lock,design,bench,coverage,mutants`` at both levels at ``ce77535``.
 
 The envelope's 3|Q| against |I| comparison
 ------------------------------------------
@@ -80,13 +81,15 @@ ready, and fails on the fifth.
 Run 38
 ------
 
-Figures from ``signoff run --only lock,design,bench,coverage,mutants``:
+Figures from ``signoff run --only lock,design,bench,coverage,mutants`` at
+``ce77535``: the top's in CI's ``top-bench`` check on a clean clone, with an
+empty HOME, and the lane's in a run of its own.
 
 =================  ==========================  ==========================
 figure             top                         lane
 =================  ==========================  ==========================
 bench              12 runs, 25 of 25 items     11 runs, 15 of 15 items
-RTL simulation     14.7 s over all runs        8.6 s over all runs
+RTL simulation     13.6 s over all runs        7.1 s over all runs
 lines / branches   99.6% / 98.9%               100% / 98.4%
 mutants            28 of 30, 17 of 20 control  29 of 30, 20 of 20 control
 =================  ==========================  ==========================

@@ -63,7 +63,7 @@ missed its drop limit at a rail end (0.544% against 0.5%).
 - The bench now judges the AXI4-Lite handshake rules at the ports in every
   run, holds each response's ready in the `memory` run, and plays samples
   on the ties of the envelope CORDIC's first sign decisions in the
-  `rounding` run (run 38 at commit `27e7b9e`, record 28). Two one-line
+  `rounding` run (run 38 at commit `ce77535`, record 28). Two one-line
   faults that passed CI at commit `1430335`, one in each unit, now fail the
   bench. The RTL is unchanged, so run 36's layouts and figures stand. The
   netlists have not yet been simulated with these checks.
